@@ -261,13 +261,13 @@ The later findings are listed below.
        spanned a sigma ratio of 1.29 and level 2 only 1.18, so level 2 held
        2 of 51,065 candidates.
      - Medium
-     - The kernels have the variance of their sigma. The truncated tails
-       then give level 2 the larger peak gain, and nearly every candidate is
-       at level 2. A kernel set fitted to the Gaussian DoG gains balances the
-       levels, but the 1/8-gray stored DoG then ties between levels, and
-       relocation falls to 86 %. Open.
-     - Relocation run and runs/pyramid-scales (share of candidates and
-       keypoints per level and octave).
+     - The kernels are fitted to the DoG responses of untruncated
+       Gaussians, which balances the peak gains, and the 26-neighbour test
+       lets a sample equal the neighbours that follow it, so that one sample
+       of a tie between levels survives. Levels 1 and 2 hold 41 % and 59 %
+       of the candidates, and relocation is 92.6 % and 92.3 %.
+     - Relocation run and runs/pyramid-scales (share per level and octave,
+       isolated blobs against an untruncated pyramid).
    * - 23
      - The descriptor builder alone reached 97.3 MHz out of context, and the
        compactor's bucket test and the scheduler's pixel handshake were ten

@@ -185,65 +185,76 @@ Mapping    1280 x 800      640 x 400       320 x 200
 Kernels
 -------
 
-Scale n has sigma 0.8 x 2^(n/3), and this is the discrete standard deviation
-of its kernel, the square root of the sum over k of k^2 c[abs(k)] / 1024. The
-supports end near 2 sigma, so a Gaussian of width sigma sampled on them falls
-short, with discrete sigmas of 0.79, 0.97, 1.25, 1.47 and 1.86. The kernels of
-scales 1 to 4 are therefore Gaussians of a larger width w, sampled on their
-supports and normalized, with w chosen so that the variance is sigma^2. The
-five taps of scale 0 leave one free value once the sum and the variance are
-fixed, and its centre is held at one half so that it stays a shift.
+Scale n has sigma 0.8 x 2^(n/3). The supports of 5, 5, 7, 7 and 9 taps end
+near 2 sigma, so no kernel on them has both the variance and the shape of a
+Gaussian of that sigma. The kernels are fitted instead so that the four DoG
+levels respond like those of untruncated Gaussians, and a blob is then found
+at the level and octave that an untruncated pyramid would give it. The fit
+minimizes the sum of squares of two errors over the real taps of scales 1 to
+4, as listed below.
 
-The integer outer taps are taken within 2 of 1024 times the real taps, and the
-centre tap takes the remainder of 1024. The numerator 2 x sum(k^2 c[k]) is
-always even, and the set kept is the one whose numerator is the even number
-nearest to 1024 sigma^2 and, among those, whose largest tap error is smallest.
-The floating-point model uses the real taps.
+1. The 2-D response H_(l+1)(wx) H_(l+1)(wy) - H_l(wx) H_l(wy) of each DoG
+   level against exp(-sigma_(l+1)^2 w^2 / 2) - exp(-sigma_l^2 w^2 / 2), on a
+   96 x 96 grid over 0 to pi in wx and wy. Each squared error is weighted
+   by 1/|w| (a natural-image spectrum), and the weights sum to 1.
+2. The centre response of each DoG level to sampled 2-D Gaussian blobs of
+   peak 1 and 48 widths from 0.5 to 4 samples (equal steps of the
+   logarithm), against the response of untruncated kernels (support
+   +-ceil(4 sigma)), weighted by 0.8.
+
+Scale 0 is held at 1/2, 7/32 and 1/32, so that its centre and outer taps are
+shifts. The fit is a Levenberg-Marquardt search that starts from Gaussians of
+the exact variance. The integer outer taps are taken within 2 of 1024 times
+the real taps and the centre tap takes the remainder of 1024. Each kernel in
+turn keeps the integer set of least fit error, over four sweeps. The
+floating-point model uses the real taps, and the bit-exact model holds both
+tables and the fit that reproduces them.
 
 The kernels are listed below, centre tap first.
 
-=====  =======  =====  =======  ==================================  ========
-Scale  Sigma    Taps   Width w  Coefficients c[0], c[1], ...        Discrete
-                                                                    sigma
-=====  =======  =====  =======  ==================================  ========
-0      0.800    5               512, 232, 24                        0.800
-1      1.008    5      1.069    386, 252, 67                        1.008
-2      1.270    7      1.305    316, 235, 96, 23                    1.270
-3      1.600    7      1.885    232, 201, 129, 66                   1.600
-4      2.016    9      2.326    186, 168, 128, 81, 42               2.016
-=====  =======  =====  =======  ==================================  ========
+=====  =======  =====  ==================================  ========
+Scale  Sigma    Taps   Coefficients c[0], c[1], ...        Discrete
+                                                           sigma
+=====  =======  =====  ==================================  ========
+0      0.800    5      512, 224, 32                        0.829
+1      1.008    5      410, 232, 75                        1.019
+2      1.270    7      326, 219, 112, 18                   1.272
+3      1.600    7      260, 191, 132, 59                   1.562
+4      2.016    9      208, 158, 138, 82, 30               1.941
+=====  =======  =====  ==================================  ========
 
-The sigma ratios of DoG levels 0 to 3 are 1.259, 1.260, 1.260 and 1.260, and
-2^(1/3) is 1.260. Scale 3 decimated by two gives the next octave a base sigma
-of 0.800 in its own samples.
+The discrete sigma is the square root of the sum over k of k^2 c[abs(k)] /
+1024. The sigma ratios of DoG levels 0 to 3 are 1.229, 1.248, 1.228 and
+1.242, and scale 3 decimated by two gives the next octave a base sigma of
+0.781 in its own samples.
 
-Each symmetric pair shares one pre-adder and one multiplier. The centre tap of
-scale 0 (512) and tap c[2] of scale 4 (128) are shifts, so a pass takes 17
+Each symmetric pair shares one pre-adder and one multiplier. The centre tap
+(512) and tap c[2] (32) of scale 0 are shifts, so a pass takes 17
 multipliers and an engine 34 MULT18X18D.
 
-Equal variances do not give the DoG levels equal gains. The flat tails of the
-truncated kernels raise the gain of levels 0 and 2 above that of level 1, so
-the scale extremum of nearly every blob is at level 2. The peak gain of level
-l is the largest value of abs(H_(l+1)(w)^2 - H_l(w)^2) for w from 0 to pi,
-which is the response of the 2-D kernels along the diagonal. Untruncated
-Gaussians give 0.168 at every level. Three kernel sets were measured, and
-they are compared below. The level 2 share counts the candidates of the
-committed test images, and relocation is the share after the cap in tracking
-and in mapping.
+The peak gain of DoG level l is the largest value of abs(H_(l+1)(w)^2 -
+H_l(w)^2) for w from 0 to pi, which is the response of the 2-D kernels along
+the diagonal. Untruncated Gaussians give 0.168 at every level. Three kernel
+sets were measured, and they are compared below. The level 2 share counts
+the candidates of the committed test images, and relocation is the share
+after the cap in tracking and in mapping. The first two sets were measured
+with a strict 26-neighbour test, and the fitted set with the tie rule of
+the Extremum Test.
 
 =======================  ========================  =======================  =======  ============
 Kernel set               Discrete sigmas           Peak gain, levels 0-3    Level 2  Relocation
 =======================  ========================  =======================  =======  ============
 Gaussian of width sigma  0.79 0.97 1.25 1.47 1.86  0.157 0.185 0.135 0.182  0.0 %    93.6, 92.7 %
-Exact variance (used)    0.80 1.01 1.27 1.60 2.02  0.187 0.167 0.193 0.179  100.0 %  91.3, 92.0 %
-Fit to the Gaussian DoG  0.80 0.99 1.24 1.53 1.89  0.167 0.170 0.165 0.167  50.6 %   86.3, 85.7 %
+Exact variance           0.80 1.01 1.27 1.60 2.02  0.187 0.167 0.193 0.179  100.0 %  91.3, 92.0 %
+Fitted (used)            0.83 1.02 1.27 1.56 1.94  0.168 0.168 0.167 0.170  58.6 %   92.6, 92.3 %
 =======================  ========================  =======================  =======  ============
 
-The fitted set balances the levels but misses the relocation target. Its
-levels 1 and 2 are nearly equal at many blob centres, so their stored D
-(step 1/8 gray level) ties and the strict 26-neighbour test rejects both
-samples. The exact-variance set holds the target and is used, and its
-keypoints are found at level 2.
+With the first two sets one level takes nearly every candidate, because the
+flat tails of the truncated kernels give it the larger peak gain. The fitted
+set shares the candidates between the levels, and its levels 1 and 2 are
+then nearly equal at many blob centres. Their stored D (step 1/8 gray
+level) ties there, and the tie rule keeps one of the two samples. With a
+strict test the fitted set relocated only 83.4 % and 82.3 %.
 
 Fixed-point arithmetic
 ----------------------
@@ -270,8 +281,15 @@ Next octave N          min((S_3 + 32) >> 6, 511) at even rows and columns       
 
 Every coefficient is positive and each kernel sums to 1024, so V_n is at most
 1024 x 511, below 2^19, and H_n at most 1024 x 32,704, below 2^25. Every
-stored sample is 9 bits wide. The relocation run in the run records shows
-whether this is enough for the relocation target.
+stored sample is 9 bits wide.
+
+The step of D stays 1/8 gray level, so D saturates at -32 and +31.875 gray
+levels. No candidate or delivered keypoint of the relocation scenes reaches
+that limit. A step of 1/16 gray level in the same 9 bits clamps at 16 gray
+levels. It was measured with the fitted kernels and the tie rule, and 492 of
+3,664 delivered keypoints (13 %) in tracking and 952 of 14,576 (6.5 %) in
+mapping then had D at the clamp. The clamped samples tie in broad plateaus
+and in the strength order, and relocation fell to 87.1 % and 90.7 %.
 
 Scale-Space Engine
 ==================
@@ -435,8 +453,14 @@ A sample of DoG level 1 or 2 at octave coordinates (x, y) is tested only when
 12 <= x <= W_o - 13 and 12 <= y <= H_o - 13, so every patch lies inside the
 octave. The test uses the stored values D.
 
-1. The sample must be strictly greater than all 26 neighbours in levels l-1, l
-   and l+1, or strictly less than all of them.
+1. The sample must be greater than the 13 neighbours that come before it and
+   greater than or equal to the 13 that come after it, or less than those
+   before and less than or equal to those after. The 26 neighbours in levels
+   l-1, l and l+1 are ordered by level, then row, then column, so neighbour
+   i (0 to 26, without 13) is at level l - 1 + floor(i / 9), row
+   y - 1 + floor((i mod 9) / 3) and column x - 1 + (i mod 3). Of two
+   neighbouring samples with equal D, only the earlier one can pass, and a
+   flat region gives no candidate.
 2. abs(D) must be at least the contrast threshold (register
    ``CONTRAST_THRESHOLD``, default 16, which is 2.0 gray levels).
 3. If both levels pass steps 1 and 2 at one position, only the level with the

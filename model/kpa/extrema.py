@@ -33,7 +33,10 @@ class Candidate(typing.NamedTuple):
 # Neighbourhoods
 # =============================================================================
 
-_RING = [(dy, dx) for dy in (-1, 0, 1) for dx in (-1, 0, 1) if (dy, dx) != (0, 0)]
+# Neighbours in level, row and column order, split at the centre
+_ORDER = [(plane, dy, dx) for plane in (-1, 0, 1) for dy in (-1, 0, 1) for dx in (-1, 0, 1)]
+_BEFORE = _ORDER[:13]
+_AFTER = _ORDER[14:]
 
 
 def _shifted(values, dy, dx, top, bottom, left, right):
@@ -41,15 +44,16 @@ def _shifted(values, dy, dx, top, bottom, left, right):
 
 
 def _neighbour_bounds(levels, level, window):
-    below, centre, above = levels[level - 1], levels[level], levels[level + 1]
-    shifts = [(below, 0, 0), (above, 0, 0)]
-    shifts += [(plane, dy, dx) for plane in (below, centre, above) for dy, dx in _RING]
+    # A sample must beat the neighbours before it and may equal those after
+    # it, so one sample of a plateau survives. Equal-or-greater on integers is
+    # greater than the neighbour minus one, which the bounds fold in.
     highest = None
     lowest = None
-    for plane, dy, dx in shifts:
-        values = _shifted(plane, dy, dx, *window)
-        highest = values if highest is None else np.maximum(highest, values)
-        lowest = values if lowest is None else np.minimum(lowest, values)
+    for group, margin in ((_BEFORE, 0), (_AFTER, 1)):
+        for plane, dy, dx in group:
+            values = _shifted(levels[level + plane], dy, dx, *window)
+            highest = values - margin if highest is None else np.maximum(highest, values - margin)
+            lowest = values + margin if lowest is None else np.minimum(lowest, values + margin)
     return highest, lowest
 
 

@@ -21,11 +21,11 @@ KERNEL_TAPS = (5, 5, 7, 7, 9)
 
 # Centre tap first, one entry per symmetric pair
 KERNELS = (
-    (512, 232, 24),
-    (386, 252, 67),
-    (316, 235, 96, 23),
-    (232, 201, 129, 66),
-    (186, 168, 128, 81, 42),
+    (512, 224, 32),
+    (410, 232, 75),
+    (326, 219, 112, 18),
+    (260, 191, 132, 59),
+    (208, 158, 138, 82, 30),
 )
 
 
@@ -45,6 +45,9 @@ DOG_MAX          = 255
 BAND_ROUND       = 32
 BAND_SHIFT       = 6
 BAND_MAX         = 511
+
+# Stored D steps per gray level, from scale steps of 1/128
+DOG_STEPS = 128 >> DOG_SHIFT
 
 
 # =============================================================================

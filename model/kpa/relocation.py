@@ -92,12 +92,11 @@ def loss_cause(keypoint, result, candidate_table, cut, config):
     cube = dog[level - 1:level + 2, y - 1:y + 2, x - 1:x + 2].ravel()
     centre = cube[13]
     others = np.delete(cube, 13)
-    extreme = others.max() if keypoint.polarity else others.min()
-    beyond = centre > extreme if keypoint.polarity else centre < extreme
-    if centre == extreme:
-        return "plateau tie in the 26 neighbours"
-    if not beyond:
+    exceeded = (others > centre).any() if keypoint.polarity else (others < centre).any()
+    if exceeded:
         return "not an extremum"
+    if (cube[:13] == centre).any():
+        return "plateau tie, earlier neighbour kept"
     if abs(centre) < config.contrast_threshold:
         return "below the contrast threshold"
     if not extrema.edge_test(dog[level], np.array([y]), np.array([x]))[0]:
@@ -106,12 +105,12 @@ def loss_cause(keypoint, result, candidate_table, cut, config):
 
 
 def tie_gap(keypoint, result, float_dog):
-    """Smallest float difference between a keypoint and the neighbours it ties with in stored D."""
+    """Smallest float difference between a keypoint and the earlier neighbours it ties with in stored D."""
     level, y, x = keypoint.level, keypoint.y, keypoint.x
     stored = np.asarray(result.pyramid.dog[keypoint.octave], dtype=np.int64)
     cube = stored[level - 1:level + 2, y - 1:y + 2, x - 1:x + 2].ravel()
     real = float_dog[level - 1:level + 2, y - 1:y + 2, x - 1:x + 2].ravel()
-    return min(abs(real[13] - real[i]) for i in range(27) if i != 13 and cube[i] == cube[13])
+    return min(abs(real[13] - real[i]) for i in range(13) if cube[i] == cube[13])
 
 
 # =============================================================================
@@ -122,7 +121,7 @@ def run_scene(kind, seed, frame_index, variant, config=None):
     config = params.Config() if config is None else config
     width, height = RESOLUTIONS[variant]
     image = render.render_scene(kind, seed, width, height, frame_index)
-    threshold = config.contrast_threshold / 8.0
+    threshold = config.contrast_threshold / params.DOG_STEPS
 
     exact = frame.process_frame(image, variant, config=config)
     found = float_model.candidates(image, threshold=threshold)
@@ -153,6 +152,8 @@ def run_scene(kind, seed, frame_index, variant, config=None):
         octaves=[sum(1 for k in delivered if k.octave == o) for o in range(params.OCTAVES)],
         levels=[sum(1 for k in delivered if k.level == l) for l in (1, 2)],
         exact_levels=[sum(1 for k in exact.kept if k.level == l) for l in (1, 2)],
+        exact_saturated=[sum(1 for c in group if c.value in (params.DOG_MIN, params.DOG_MAX))
+                         for group in (exact.candidates, exact.kept)],
         relocated=sum(flags),
         relocated_samples=sum(relocated(delivered, exact.kept, camera_pixels=False)),
         float_candidates=len(found),
@@ -191,16 +192,21 @@ def table(rows):
 def spread(rows):
     strengths = np.concatenate([row["strengths"] for row in rows])
     gaps = np.concatenate([row["tie_gaps"] for row in rows] + [[]])
-    saturated = np.sum(strengths >= params.DOG_MAX / 8.0)
+    saturated = np.sum(strengths >= params.DOG_MAX / params.DOG_STEPS)
     text = (f"Delivered float abs(D): median {np.median(strengths):.1f}, 95th percentile "
             f"{np.percentile(strengths, 95):.1f}, {saturated} of {strengths.size} at or above "
-            f"{params.DOG_MAX / 8.0:.3f} gray levels.")
+            f"{params.DOG_MAX / params.DOG_STEPS:.3f} gray levels.")
     if gaps.size:
         text += f" Plateau ties: {gaps.size}, median float gap {np.median(gaps):.3f} gray levels."
     float_levels = np.sum([row["levels"] for row in rows], axis=0)
     exact_levels = np.sum([row["exact_levels"] for row in rows], axis=0)
     text += (f"\nDelivered at DoG levels 1 and 2: float {float_levels[0]} and {float_levels[1]}, "
              f"bit-exact {exact_levels[0]} and {exact_levels[1]}.")
+    candidates = sum(row["exact_candidates"] for row in rows)
+    kept = sum(row["exact_kept"] for row in rows)
+    clamped = np.sum([row["exact_saturated"] for row in rows], axis=0)
+    text += (f"\nBit-exact D at the clamp: {clamped[0]} of {candidates} candidates, "
+             f"{clamped[1]} of {kept} delivered.")
     return text
 
 
@@ -246,7 +252,8 @@ def main(argv=None):
         if not kept or moved / kept < TARGET:
             missed.append(f"{variant} {_percent(moved, kept).strip()}")
         figures[variant] = [{k: v for k, v in row.items()
-                             if not isinstance(v, list) or k in ("octaves", "levels", "exact_levels")}
+                             if not isinstance(v, list) or k in ("octaves", "levels", "exact_levels",
+                                                                 "exact_saturated")}
                             for row in rows]
 
     if missed:

@@ -1,5 +1,5 @@
 # =============================================================================
-# scales.py : kernel widths and keypoint share per level
+# scales.py : kernel widths, level shares and blob scales
 # =============================================================================
 
 import argparse
@@ -103,6 +103,105 @@ def level_table(found, kept):
 
 
 # =============================================================================
+# Isolated blobs
+# =============================================================================
+
+BLOB_SIGMAS = tuple(round(0.8 * 2.0 ** (k / 6.0), 3) for k in range(22))
+BLOB_SPACING = 128
+BLOB_AMPLITUDE = 60.0
+BLOB_BACKGROUND = 128.0
+BLOB_OFFSETS = ((0.0, 0.0), (0.5, 0.0), (0.25, 0.75), (0.5, 0.5))
+
+
+def blob_centres(variant):
+    # Both polarities at each subpixel offset, 128 pixels apart so that no
+    # blob reaches the pyramid support of another at octave 2
+    width, height = variant.width, variant.height
+    xs = range(96, width - 64, BLOB_SPACING)
+    ys = range(88, height - 64, BLOB_SPACING)
+    slots = [(x, y) for y in ys for x in xs]
+    centres = []
+    for index, (x, y) in enumerate(slots):
+        dx, dy = BLOB_OFFSETS[index // 2 % len(BLOB_OFFSETS)]
+        centres.append((x + dx, y + dy, 1 if index % 2 == 0 else -1))
+    return centres
+
+
+def blob_image(variant, sigma):
+    y, x = np.mgrid[0:variant.height, 0:variant.width].astype(np.float64)
+    image = np.full(x.shape, BLOB_BACKGROUND)
+    for cx, cy, sign in blob_centres(variant):
+        image += sign * BLOB_AMPLITUDE * np.exp(-((x - cx) ** 2 + (y - cy) ** 2) / (2.0 * sigma * sigma))
+    return np.clip(np.floor(image + 0.5), 0, 254).astype(np.uint8)
+
+
+def strongest_near(found, cx, cy, sigma):
+    """Octave and level of the strongest candidate within reach of a blob centre."""
+    reach = max(1.5, 0.5 * sigma)
+    near = [c for c in found
+            if np.hypot(c.x * 2 ** c.octave - cx, c.y * 2 ** c.octave - cy) <= reach]
+    if not near:
+        return None
+    best = max(near, key=lambda c: abs(c.value))
+    return best.octave, best.level
+
+
+def blob_levels(variant_name="tracking", sigmas=BLOB_SIGMAS):
+    """Detected octave and level per blob for the bit-exact, float and untruncated float pyramids."""
+    variant = params.Variant(variant_name)
+    config = params.Config()
+    threshold = config.contrast_threshold / params.DOG_STEPS
+    rows = []
+    for sigma in sigmas:
+        image = blob_image(variant, sigma)
+        exact = extrema.find_candidates(pyramid.build_pyramid(image, variant), config)
+        ideal = float_model.candidates(image, threshold=threshold, untruncated=True)
+        truncated = float_model.candidates(image, threshold=threshold)
+        centres = blob_centres(variant)
+        rows.append(dict(
+            sigma=sigma,
+            exact=[strongest_near(exact, cx, cy, sigma) for cx, cy, _ in centres],
+            ideal=[strongest_near(ideal, cx, cy, sigma) for cx, cy, _ in centres],
+            truncated=[strongest_near(truncated, cx, cy, sigma) for cx, cy, _ in centres],
+        ))
+    return rows
+
+
+def _modal(found):
+    counts = collections.Counter(found)
+    place, count = counts.most_common(1)[0]
+    text = "none" if place is None else f"{place[0]}, {place[1]}"
+    return text if count == len(found) else f"{text} ({count} of {len(found)})"
+
+
+def blob_table(rows):
+    lines = ["| Blob sigma | Untruncated float | Float | Bit-exact | Bit-exact equal to untruncated |",
+             "|---:|---|---|---|---:|"]
+    agree = total = 0
+    for row in rows:
+        same = sum(a == b for a, b in zip(row["exact"], row["ideal"]))
+        agree += same
+        total += len(row["exact"])
+        lines.append(f"| {row['sigma']:.2f} | {_modal(row['ideal'])} | {_modal(row['truncated'])} "
+                     f"| {_modal(row['exact'])} | {same} of {len(row['exact'])} |")
+    lines.append(f"| all | | | | {agree} of {total} ({100.0 * agree / total:.1f} %) |")
+    return "\n".join(lines)
+
+
+def blob_summary(rows):
+    places = collections.Counter()
+    for row in rows:
+        for model in ("ideal", "truncated", "exact"):
+            for place in row[model]:
+                if place is not None:
+                    places[(model, place[1])] += 1
+    return ("Blobs detected at levels 1 and 2: "
+            + ", ".join(f"{name} {places[(model, 1)]} and {places[(model, 2)]}"
+                        for model, name in (("ideal", "untruncated float"), ("truncated", "float"),
+                                            ("exact", "bit-exact"))) + ".")
+
+
+# =============================================================================
 # Command line
 # =============================================================================
 
@@ -119,13 +218,19 @@ def main(argv=None):
         print(f"kpa.scales: no images under {args.root}", file=sys.stderr)
         return 1
     found, kept = count_levels(paths, config)
+    blobs = blob_levels()
     report = [f"kpa.scales, numpy {np.__version__}, CONTRAST_THRESHOLD {config.contrast_threshold}, "
               f"CARRY_LIMIT {config.carry_limit}", "",
               kernel_table(), "",
               gain_table(), "",
               f"{len(paths)} committed images: "
               + ", ".join(os.path.relpath(p, args.root) for p in paths), "",
-              level_table(found, kept)]
+              level_table(found, kept), "",
+              f"Isolated blobs, tracking frame, {len(blob_centres(params.Variant('tracking')))} per sigma "
+              f"(amplitude {BLOB_AMPLITUDE:g} on {BLOB_BACKGROUND:g}), octave and level of the strongest "
+              f"candidate within max(1.5, sigma / 2) camera pixels, before the cap:", "",
+              blob_table(blobs), "",
+              blob_summary(blobs)]
     print("\n".join(report))
     if args.out:
         with open(args.out, "w", encoding="ascii") as handle:

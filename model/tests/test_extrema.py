@@ -14,6 +14,8 @@ X = 16
 Y = 16
 NEIGHBOURS = [(level, dy, dx) for level in (-1, 0, 1) for dy in (-1, 0, 1) for dx in (-1, 0, 1)
               if (level, dy, dx) != (0, 0, 0)]
+EARLIER = NEIGHBOURS[:13]
+LATER = NEIGHBOURS[13:]
 
 
 def blank_levels():
@@ -57,15 +59,46 @@ def test_polarity_follows_the_comparison_not_the_sign():
     assert [(c.value, c.polarity) for c in found] == [(-20, 1)]
 
 
-@pytest.mark.parametrize("level, dy, dx", NEIGHBOURS)
-def test_tie_with_any_neighbour_is_rejected(level, dy, dx):
-    levels = blank_levels()
-    place_blob(levels[1], 100, 50)
-    levels[1 + level][Y + dy, X + dx] = 100
-    assert [c for c in run(levels) if (c.x, c.y) == (X, Y)] == []
+@pytest.mark.parametrize("level, dy, dx", EARLIER)
+def test_tie_with_an_earlier_neighbour_is_rejected(level, dy, dx):
+    for sign in (1, -1):
+        levels = blank_levels()
+        place_blob(levels[1], sign * 100, sign * 50)
+        levels[1 + level][Y + dy, X + dx] = sign * 100
+        assert [c for c in run(levels) if (c.x, c.y, c.level) == (X, Y, 1)] == []
 
-    levels[1 + level][Y + dy, X + dx] = 99
-    assert [(c.x, c.y, c.level) for c in run(levels)] == [(X, Y, 1)]
+        levels[1 + level][Y + dy, X + dx] = sign * 99
+        assert [(c.x, c.y, c.level) for c in run(levels)] == [(X, Y, 1)]
+
+
+@pytest.mark.parametrize("level, dy, dx", LATER)
+def test_tie_with_a_later_neighbour_is_kept(level, dy, dx):
+    for sign in (1, -1):
+        levels = blank_levels()
+        place_blob(levels[1], sign * 100, sign * 50)
+        levels[1 + level][Y + dy, X + dx] = sign * 100
+        kept = [(c.x, c.y, c.level, c.polarity) for c in run(levels) if (c.x, c.y, c.level) == (X, Y, 1)]
+        assert kept == [(X, Y, 1, int(sign > 0))]
+
+        levels[1 + level][Y + dy, X + dx] = sign * 101
+        assert [c for c in run(levels) if (c.x, c.y, c.level) == (X, Y, 1)] == []
+
+
+def test_plateau_keeps_its_first_sample_only():
+    # Two equal samples in any of the 13 directions leave one candidate, the
+    # one that comes first in level, row and column order
+    for level, dy, dx in LATER:
+        for sign in (1, -1):
+            levels = blank_levels()
+            levels[1][Y, X] = sign * 100
+            levels[1 + level][Y + dy, X + dx] = sign * 100
+            found = run(levels)
+            assert [(c.level, c.x, c.y) for c in found] == [(1, X, Y)], (level, dy, dx)
+
+
+def test_flat_region_gives_no_candidate():
+    levels = [np.full((SIZE, SIZE), 40, dtype=np.int64) for _ in range(4)]
+    assert run(levels) == []
 
 
 def test_contrast_threshold_is_inclusive():
@@ -190,12 +223,13 @@ def scalar_candidates(dog, octave, threshold):
             passing = {}
             for level in (1, 2):
                 centre = int(dog[level][y, x])
-                around = [int(dog[level + dl][y + dy, x + dx]) for dl, dy, dx in NEIGHBOURS]
+                earlier = [int(dog[level + dl][y + dy, x + dx]) for dl, dy, dx in EARLIER]
+                later = [int(dog[level + dl][y + dy, x + dx]) for dl, dy, dx in LATER]
                 if abs(centre) < threshold:
                     continue
-                if all(centre > v for v in around):
+                if all(centre > v for v in earlier) and all(centre >= v for v in later):
                     passing[level] = 1
-                elif all(centre < v for v in around):
+                elif all(centre < v for v in earlier) and all(centre <= v for v in later):
                     passing[level] = 0
             if not passing:
                 continue
@@ -253,6 +287,21 @@ def test_random_levels_match_scalar_reference():
                     strict += 1
             both += strict == 2
     assert both >= 3
+
+
+def test_coarse_random_levels_with_many_ties_match_scalar_reference():
+    rng = np.random.default_rng(9)
+    levels = [8 * rng.integers(-4, 5, (64, 72)) for _ in range(4)]
+    found = extrema.octave_candidates(levels, params.Config(), 0)
+    expected = scalar_candidates(levels, 0, 16)
+    assert len(expected) > 20
+    assert [(c.octave, c.y, c.x, c.level, c.value, c.polarity) for c in found] == expected
+
+    tied = 0
+    for octave, y, x, level, value, polarity in expected:
+        around = [levels[level + dl][y + dy, x + dx] for dl, dy, dx in LATER]
+        tied += value in around
+    assert tied > 10
 
 
 def test_both_levels_rule_is_exercised_by_scalar_reference():

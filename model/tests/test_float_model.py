@@ -48,17 +48,16 @@ def test_flat_image_stays_flat():
 # Extrema
 # =============================================================================
 
-# The flat tails of the 9-tap and 7-tap kernels give DoG level 2 the larger
-# gain, so a lone blob is found at level 2 and not at level 1.
-@pytest.mark.parametrize("sigma, octave", [(1.2, 0), (3.0, 1), (6.0, 2)])
-def test_blob_gives_one_extremum_at_its_centre(sigma, octave):
-    found = float_model.candidates(blob(sigma))
-    strongest = max(found, key=lambda c: abs(c.value))
-    assert (strongest.octave, strongest.level, strongest.polarity) == (octave, 2, 0)
-    assert strongest.value < -float_model.CONTRAST_THRESHOLD
-    for candidate in found:
-        assert (candidate.x << candidate.octave, candidate.y << candidate.octave) == (112, 80)
-    assert len({c.octave for c in found}) == len(found)
+@pytest.mark.parametrize("sigma, octave, level", [(1.2, 0, 1), (1.6, 1, 1), (3.0, 2, 1), (4.5, 2, 2)])
+def test_blob_gives_one_extremum_at_its_centre(sigma, octave, level):
+    for untruncated in (False, True):
+        found = float_model.candidates(blob(sigma), untruncated=untruncated)
+        strongest = max(found, key=lambda c: abs(c.value))
+        assert (strongest.octave, strongest.level, strongest.polarity) == (octave, level, 0)
+        assert strongest.value < -float_model.CONTRAST_THRESHOLD
+        for candidate in found:
+            assert (candidate.x << candidate.octave, candidate.y << candidate.octave) == (112, 80)
+        assert len({c.octave for c in found}) == len(found)
 
 
 def test_dark_blob_is_a_maximum():

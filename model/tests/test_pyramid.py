@@ -14,11 +14,11 @@ VECTORS = os.path.join(REPOSITORY, "tests", "cases", "vectors")
 
 # Kernel table of the specification, centre tap first
 SPECIFIED_KERNELS = (
-    (512, 232, 24),
-    (386, 252, 67),
-    (316, 235, 96, 23),
-    (232, 201, 129, 66),
-    (186, 168, 128, 81, 42),
+    (512, 224, 32),
+    (410, 232, 75),
+    (326, 219, 112, 18),
+    (260, 191, 132, 59),
+    (208, 158, 138, 82, 30),
 )
 
 
@@ -72,20 +72,32 @@ def test_kernel_table_matches_specification():
     assert params.KERNEL_TAPS == tuple(2 * len(c) - 1 for c in SPECIFIED_KERNELS)
 
 
-def test_kernels_sum_to_1024_with_the_variance_of_their_sigma():
-    for n, coefficients in enumerate(params.KERNELS):
+def test_kernels_sum_to_1024_and_fit_the_coefficient_field():
+    for coefficients in params.KERNELS:
         assert coefficients[0] + 2 * sum(coefficients[1:]) == 1024
-        numerator = 2 * sum(k * k * c for k, c in enumerate(coefficients))
-        assert abs(numerator - 1024 * params.scale_sigma(n) ** 2) <= 1.0
         assert all(a > b > 0 for a, b in zip(coefficients, coefficients[1:]))
+        assert coefficients[0] <= 512
+    assert params.KERNELS[0][0] == 512 and params.KERNELS[0][2] == 32
+
+
+def test_fit_reproduces_the_real_and_integer_tables():
+    fitted = kernels.fit_real_kernels()
+    for real, table in zip(fitted, kernels.real_kernels()):
+        assert len(real) == len(table)
+        assert max(abs(a - b) for a, b in zip(real, table)) < 1e-7
+    for real in kernels.real_kernels():
+        assert abs(real[0] + 2 * sum(real[1:]) - 1.0) < 1e-7
+    assert kernels.real_kernels()[0] == kernels.SCALE0 == (0.5, 7 / 32, 1 / 32)
     assert kernels.integer_kernels() == params.KERNELS
 
 
-def test_real_kernels_have_exact_variance():
-    for n, real in enumerate(kernels.real_kernels()):
-        assert abs(real[0] + 2 * sum(real[1:]) - 1.0) < 1e-12
-        assert abs(kernels.variance(real) - params.scale_sigma(n) ** 2) < 1e-9
-    assert kernels.real_kernels()[0][0] == 0.5
+def test_fit_balances_the_dog_gains():
+    from kpa import scales
+    omega = np.linspace(0.0, np.pi, 2001)
+    exact = [kernels.response(np.asarray(c) / 1024, omega) for c in params.KERNELS]
+    gains = scales.peak_gains(exact)
+    assert max(gains) - min(gains) < 0.004
+    assert all(abs(g - 0.168) < 0.003 for g in gains)
 
 
 # =============================================================================
@@ -100,17 +112,17 @@ def test_hand_computed_impulse():
     # Scale 0 centre: V = 512 x 510 = 261120, v = 16320, H = 512 x 16320, S = 8160
     assert levels.scales[0][0][8, 8] == 8160
 
-    # Scale 1 centre: V = 196860, v = 12304, H = 4749344, S = 4638
-    assert levels.scales[0][1][8, 8] == 4638
+    # Scale 1 centre: V = 209100, v = 13069, H = 5358290, S = 5233
+    assert levels.scales[0][1][8, 8] == 5233
 
-    # D_0 = (4638 - 8160 + 8) >> 4 = floor(-219.6) = -220
-    assert levels.dog[0][0][8, 8] == -220
+    # D_0 = (5233 - 8160 + 8) >> 4 = floor(-182.4) = -183
+    assert levels.dog[0][0][8, 8] == -183
 
-    # Scale 2 at row 9, column 10: V = 235 x 510 = 119850, v = 7491, H = 96 x 7491, S = 702
-    assert levels.scales[0][2][9, 10] == 702
+    # Scale 2 at row 9, column 10: V = 219 x 510 = 111690, v = 6981, H = 112 x 6981, S = 764
+    assert levels.scales[0][2][9, 10] == 764
 
-    # Scale 4 at row 12: V = 42 x 510 = 21420 rounds up to v = 1339, H = 186 x 1339, S = 243
-    assert levels.scales[0][4][12, 8] == 243
+    # Scale 4 at row 12: V = 30 x 510 = 15300, v = 956, H = 208 x 956, S = 194
+    assert levels.scales[0][4][12, 8] == 194
 
     # Outside the 9-tap reach nothing leaks
     assert levels.scales[0][4][8, 13] == 0
@@ -230,9 +242,18 @@ def test_full_mapping_frame_is_fast():
 
 def test_scale_report_of_one_short_image():
     from kpa import scales
-    assert "0.800 bit-exact" in scales.kernel_table()
+    assert "Octave base (scale 3 decimated): 0.781 bit-exact" in scales.kernel_table()
     gains = scales.gain_table().splitlines()[2:]
     assert len(gains) == params.DOG_LEVELS
     found, kept = scales.count_levels([os.path.join(VECTORS, "tracking_640x104.pgm")], params.Config())
     assert sum(found.values()) > 0 and sum(kept.values()) > 0
     assert set(found) <= {(o, l) for o in range(params.OCTAVES) for l in (1, 2)}
+
+
+def test_blobs_are_found_at_their_own_scale():
+    from kpa import scales
+    rows = scales.blob_levels(sigmas=(1.796, 2.263, 3.2, 4.525))
+    expected = [(1, 1), (1, 2), (2, 1), (2, 2)]
+    for row, place in zip(rows, expected):
+        assert row["ideal"] == [place] * len(row["ideal"])
+        assert row["exact"] == row["ideal"], row["sigma"]

@@ -407,15 +407,21 @@ module extremum_test #(
     assign centre2 = window[1][7];
 
     // Neighbour i of level 1 is level i / 9, row i % 9 / 3, column i % 3, and
-    // level 2 sees the same positions one level up.
+    // level 2 sees the same positions one level up. The sample may equal the
+    // neighbours that follow it, so of two equal samples the earlier passes.
     for (genvar i = 0; i < 27; i++) begin : neighbour
-        if (i != 13) begin : compare
-            localparam int BIT    = (i < 13) ? i : i - 1;
+        if (i < 13) begin : earlier
             localparam int SAMPLE = 3 * (i / 9) + (i % 9) / 3;
-            assign compare_above1[BIT] = $signed(centre1) > $signed(window[i % 3][SAMPLE]);
-            assign compare_below1[BIT] = $signed(centre1) < $signed(window[i % 3][SAMPLE]);
-            assign compare_above2[BIT] = $signed(centre2) > $signed(window[i % 3][SAMPLE + 3]);
-            assign compare_below2[BIT] = $signed(centre2) < $signed(window[i % 3][SAMPLE + 3]);
+            assign compare_above1[i] = $signed(centre1) > $signed(window[i % 3][SAMPLE]);
+            assign compare_below1[i] = $signed(centre1) < $signed(window[i % 3][SAMPLE]);
+            assign compare_above2[i] = $signed(centre2) > $signed(window[i % 3][SAMPLE + 3]);
+            assign compare_below2[i] = $signed(centre2) < $signed(window[i % 3][SAMPLE + 3]);
+        end else if (i > 13) begin : later
+            localparam int SAMPLE = 3 * (i / 9) + (i % 9) / 3;
+            assign compare_above1[i - 1] = $signed(centre1) >= $signed(window[i % 3][SAMPLE]);
+            assign compare_below1[i - 1] = $signed(centre1) <= $signed(window[i % 3][SAMPLE]);
+            assign compare_above2[i - 1] = $signed(centre2) >= $signed(window[i % 3][SAMPLE + 3]);
+            assign compare_below2[i - 1] = $signed(centre2) <= $signed(window[i % 3][SAMPLE + 3]);
         end
     end
 

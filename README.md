@@ -66,9 +66,9 @@ runs/ gives its command and the tree it ran on.
 
 | Item | Status | Figure | From |
 |---|---|---|---|
-| Bit-exact model, both variants | Done | 246 model tests pass | `make model-test`, commit 7c76064 |
-| Pyramid kernels | Variance of each kernel equals its sigma squared | DoG ratios 1.260, octave base 0.800; level balance open (known issues) | runs/pyramid-scales, commit 7c76064 |
-| Relocation (target 90 %) | Met | 91.3 % (640x400), 92.0 % (1280x800) after the cap | runs/relocation, commit 7c76064 |
+| Bit-exact model, both variants | Done | 252 model tests pass | `make model-test` |
+| Pyramid kernels | Fitted to the untruncated DoG, with a tie rule in the 26-neighbour test | peak gains 0.167 to 0.170, levels 1 and 2 hold 41 % and 59 % of the candidates, 159 of 176 isolated blobs at the octave and level of an untruncated pyramid | runs/pyramid-scales |
+| Relocation (target 90 %) | Met | 92.6 % (640x400), 92.3 % (1280x800) after the cap | runs/relocation |
 | Murphi models | Done | record path 1.06 M states, stager pipeline 4.3 M states, no error, 18 planted faults caught | `THREADS=2 make model`, commit 95a439e |
 | Main path, camera pins to bridge pins | Built | every keypoint record bit-exact to the model in twelve short-frame and ten full-size scenarios, 0 expired | `make sim`, `make full-sim` (runs/top-sim, section 5), commit b68f546 |
 | Rates on consecutive full-size frames | Measured | 183,897 (tracking) and 183,812 (mapping) keypoints/s at the pins against 184,320; worst latency 303 us; engine 80.6 % busy; HyperRAM 53.1 MB/s | runs/rates (trees before the registered record path of b68f546) |
@@ -95,8 +95,8 @@ requirements with its present figure, the run that gave it and its state.
 | 151 EBR, 98 multipliers | 180 DP16KD, 90 MULT18X18D | synthesis statistics (`flow/check_synth.py` in `make test`) | EBR above the estimate (42-row band, derived in the specification) |
 | 184,320 described keypoints per second | 183,897 (tracking), 183,812 (mapping) on the dense scene | runs/rates | Not met by 0.2 to 0.3 % (selection leaves tokens unused) |
 | Engines at 61.4 Mpixel/s, 81 % busy at 100 MHz | 80.6 % of engine cycles carry a sample | runs/rates | Met |
-| Three octaves, five scales, 9-tap largest kernel, separable symmetric integer filters, bit-exact, decimated octaves | every record bit-exact to the model in every scenario | `make sim`, `make full-sim`, runs/pyramid-scales | Met (level balance open) |
-| Relocation of 90 % within one pixel, same octave | 91.3 % (640x400), 92.0 % (1280x800) | runs/relocation | Met |
+| Three octaves, five scales, 9-tap largest kernel, separable symmetric integer filters, bit-exact, decimated octaves | every record bit-exact to the model in the twelve short-frame scenarios with the fitted kernels; full-size runs not yet repeated | `make sim`, runs/pyramid-scales | Met on short frames |
+| Relocation of 90 % within one pixel, same octave | 92.6 % (640x400), 92.3 % (1280x800) | runs/relocation | Met |
 | 26.5 MB/s of records, 35 MB/s bridge, caps 384 and 1,536 | 26.5 MB/s written to HyperRAM at the cap rate | runs/rates | Met |
 | 250 ms host stall loses nothing in 8 MB | 0 records lost, recovery 0.787 s | runs/rates | Met |
 | Camera 96 MHz, engine 100, descriptor 75, HyperRAM 100, bridge 60 MHz, hold too | every clock but the engine met around the locked shell in seven runs; engine 88.0 to 98.5 MHz (tracking), 91.3 to 99.6 MHz (mapping); hold 0 violations | runs/release-trial, commit b68f546 | Not met (engine clock) |
@@ -145,15 +145,6 @@ requirements with its present figure, the run that gave it and its state.
   their nets are routed again, so the pad path figures move between the
   variants. The shell outputs `pixel_data`, `pixel_valid` and four bits of
   `camera_events` leave the shell through one LUT after their flip-flops.
-- **Level balance of the pyramid.** With exact-variance kernels the flat
-  tails of the kernels truncated near 2 sigma give DoG level 2 the larger
-  peak gain, so nearly every candidate is at level 2 (40,502 of 40,507 on the
-  committed images), where before the change nearly every one was at level 1.
-  A kernel set fitted to the Gaussian DoG gains balances the levels (50.6 %
-  at level 2) but relocates only 86.3 % and 85.7 %, because the 1/8-gray
-  stored DoG then ties between levels in the strict 26-neighbour test. A
-  trial with a 1/16-gray stored DoG and a tie rule reached 91.3 % in tracking
-  only and needs a wider DoG store (runs/pyramid-scales).
 - **Keypoint rate 0.2 to 0.3 % below the cap rate on the dense scene.** The
   consecutive-frame runs deliver 183,897 and 183,812 keypoints per second
   against 184,320, because the bucket cap leaves a few tokens of the last
@@ -194,11 +185,13 @@ requirements with its present figure, the run that gave it and its state.
 - **Blank-top scene delivers about 60 % of the cap** (232 of 384 at 640x400),
   because the carry limit of 48 and the bucket cap bound what the dense lower
   half can keep.
-- **Relocation per scene.** Five scenes of twenty fall below 90 % on their
-  own (room seed 2 at 86.6 % and dense seed 2 at 87.5 % in tracking, dense
-  seed 2 at 86.4 % in mapping, blank-top at 85.8 % and 88.1 %). The main
-  losses are ties of the stored DoG in the strict 26-neighbour test and
-  strength ties at the cut.
+- **Relocation per scene.** Three mapping scenes of twenty fall below 90 %
+  on their own (room seed 2 at 89.7 %, dense seed 2 at 86.8 % and blank-top
+  at 86.5 %), and every tracking scene holds at least 90.6 %. The main
+  losses are the strength order at the cut of an interval and ties of the
+  stored DoG with an earlier neighbour. The relocation figure moves by about
+  1.5 points between fitted kernel sets that differ by one or two units in a
+  few taps, so the margin of 2.3 points is not much wider than that spread.
 - **Assumed device figures.** The camera link budget, the clock-tree skew
   margins and parts of the HyperRAM and bridge budgets use figures marked as
   assumed in the documents, because the family data sheet was not at hand.

@@ -1,78 +1,64 @@
-# Pyramid Scale Spacing
+# Pyramid Level Balance
 
 ## 1 Cause
 
-With the previous kernels level 2 held 2 of 51,065 candidates and none of
-3,303 delivered keypoints on the 13 committed test images. Each kernel was a
-Gaussian of width sigma sampled on a support that ends near 2 sigma, so every
-scale fell short of its sigma. The discrete sigmas were 0.793, 0.966, 1.245,
-1.466 and 1.863, which gives sigma ratios of 1.218, 1.288, 1.178 and 1.270 for
-DoG levels 0 to 3, and the next octave started at 0.733 instead of 0.800.
-Level 1 spanned the widest ratio and level 2 the narrowest. The peak gain of
-each DoG level (largest abs(H_(l+1)(w)^2 - H_l(w)^2), the 2-D response on the
-diagonal) was 0.157, 0.185, 0.135 and 0.182, against 0.168 at every level for
-untruncated Gaussians, so the scale extremum of every blob fell at level 1.
-The lines below are from before.txt.
+With the exact-variance kernels, DoG level 2 took 40,502 of the 40,507
+candidates of the 13 committed test images and level 1 almost none. The
+kernels are truncated near 2 sigma, and their flat tails gave levels 0 and 2
+the larger peak gain (0.187, 0.167, 0.193 and 0.179 against 0.168 for
+untruncated Gaussians). The scale extremum of nearly every blob was
+therefore at level 2, whatever its size. Isolated blobs show it directly.
+Only 92 of 176 blobs were found at the octave and level of an untruncated
+pyramid, and none at level 1.
 
-```
-| 1 | 1.008 | 5 | 410, 250, 57 | 0.966 | 0.967 | 1.218 |
-| 2 | 1.270 | 7 | 322, 237, 94, 20 | 1.245 | 1.242 | 1.288 |
-| 3 | 1.600 | 7 | 262, 216, 120, 45 | 1.466 | 1.468 | 1.178 |
-Octave base (scale 3 decimated): 0.733 bit-exact, 0.734 float, 0.800 intended.
-```
+A kernel set fitted to the Gaussian DoG balances the gains, but its levels 1
+and 2 are then nearly equal at many blob centres. Their stored D (step 1/8
+gray level) ties there, and the strict 26-neighbour test rejects both
+samples. With the strict test the fitted set of this change relocated only
+83.4 % in tracking and 82.3 % in mapping.
 
 ## 2 Fix
 
-Each kernel now has its sigma as its discrete standard deviation. Scales 1 to
-4 are Gaussians of a larger width (1.069, 1.305, 1.885 and 2.326) sampled on
-the same supports, and scale 0 keeps its centre at 512 so that it stays a
-shift. The integer taps sum to 1024 and their variance numerator is the even
-number nearest to 1024 sigma^2 (section Kernels of the specification). The
-floating-point model uses the real taps. The coefficients are listed below.
+The kernels are fitted to the DoG responses of untruncated Gaussians, over a
+1/|w|-weighted frequency grid and over the centre responses of sampled
+blobs, with scale 0 held at 512, 224 and 32 so that two of its taps are
+shifts (section Kernels of the specification). The fit and both tables are
+in `model/kpa/kernels.py`, and a model test repeats the fit. The supports of
+5, 5, 7, 7 and 9 taps stay, every tap is positive and at most 512, and every
+kernel sums to 1024. The coefficients are listed below.
 
-| Scale | Sigma | Previous coefficients | New coefficients | Discrete sigma, previous | Discrete sigma, new |
-|---:|---:|---|---|---:|---:|
-| 0 | 0.800 | 512, 234, 22 | 512, 232, 24 | 0.793 | 0.800 |
-| 1 | 1.008 | 410, 250, 57 | 386, 252, 67 | 0.966 | 1.008 |
-| 2 | 1.270 | 322, 237, 94, 20 | 316, 235, 96, 23 | 1.245 | 1.270 |
-| 3 | 1.600 | 262, 216, 120, 45 | 232, 201, 129, 66 | 1.466 | 1.600 |
-| 4 | 2.016 | 206, 184, 127, 69, 29 | 186, 168, 128, 81, 42 | 1.863 | 2.016 |
+| Scale | Previous coefficients | New coefficients | Discrete sigma, previous | Discrete sigma, new |
+|---:|---|---|---:|---:|
+| 0 | 512, 232, 24 | 512, 224, 32 | 0.800 | 0.829 |
+| 1 | 386, 252, 67 | 410, 232, 75 | 1.008 | 1.019 |
+| 2 | 316, 235, 96, 23 | 326, 219, 112, 18 | 1.270 | 1.272 |
+| 3 | 232, 201, 129, 66 | 260, 191, 132, 59 | 1.600 | 1.562 |
+| 4 | 186, 168, 128, 81, 42 | 208, 158, 138, 82, 30 | 2.016 | 1.941 |
 
-The DoG sigma ratios are now 1.259, 1.260, 1.260 and 1.260, and the octave
-base is 0.800. The widths of the filter do not change. Every coefficient is
-positive and at most 512, so it fits the 10-bit field of the `COEFFICIENT`
-table in `rtl/core/engine_filter.sv`, the vertical sum stays below 2^19 and
-the horizontal sum below 2^25. The centre of scale 0 is still 512, and tap
-c[2] of scale 4 is now 128, so Yosys makes both shifts. A pass takes 17
-MULT18X18D instead of 18, and the two engines 68 instead of 72, against the
-76 that the requirements give them. The pass was synthesized alone with the
-command below, and again with `TAP_WIDTH=15` and `SHIFT=10` for the
-horizontal pass.
+The peak gains are now 0.168, 0.168, 0.167 and 0.170. The octave base is
+0.781 instead of 0.800, because scale 3 is narrower than its sigma.
+
+The 26-neighbour test now takes a sample that is greater than the 13
+neighbours before it in level, row and column order and greater than or
+equal to the 13 after it (less and less or equal for a minimum). Of two
+neighbouring samples with equal D only the earlier passes, so a tie between
+levels leaves exactly one candidate. The stored D, the extremum store and
+the compactor's sort do not change.
+
+The filter pass was synthesized alone with the new table, with the command
+below and again with `TAP_WIDTH=15` and `SHIFT=10`. The two shifts of scale
+0 replace the shifts at the centre of scale 0 and at tap c[2] (128) of scale
+4, so the count of multipliers does not change.
 
 ```sh
-yosys -p "read_slang rtl/core/engine_filter.sv --top engine_filter -G TAP_WIDTH=9 -G SHIFT=4;
+yosys -p "read_slang engine_filter.sv --top engine_filter -G TAP_WIDTH=9 -G SHIFT=4;
           synth_ecp5 -top engine_filter; stat"
 ```
 
 | Pass | MULT18X18D, before | MULT18X18D, after | CCU2C, before | CCU2C, after |
 |---|---:|---:|---:|---:|
-| Vertical (`TAP_WIDTH` 9) | 18 | 17 | 226 | 221 |
-| Horizontal (`TAP_WIDTH` 15) | 18 | 17 | 315 | 310 |
-
-The spacing is right, but the levels are not balanced. The flat tails of the
-truncated kernels give levels 0 and 2 the larger gain (0.187, 0.167, 0.193
-and 0.179), so level 2 now takes the blobs that level 1 took before. A third
-kernel set was fitted by least squares to the four 2-D DoG responses of
-untruncated Gaussians, weighted by 1/|w| (a natural-image spectrum), with the
-centre of scale 0 held at 512. Its coefficients were 512, 231, 25 /
-412, 240, 66 / 328, 228, 103, 17 / 262, 201, 126, 54 / 210, 169, 135, 75, 28,
-with peak gains of 0.167, 0.170, 0.165 and 0.167. It balanced the levels
-(50.6 % of candidates at level 2) but relocated only 86.3 % (tracking) and
-85.7 % (mapping) after the cap. Its levels 1 and 2 are nearly equal at many
-blob centres, the stored D (step 1/8 gray level) then ties, and the strict
-26-neighbour test rejects both samples. Plateau ties grew to 10.6 % of the
-float keypoints in tracking. The exact-variance set holds the 90 % target and
-is the one used.
+| Vertical (`TAP_WIDTH` 9) | 17 | 17 | 221 | 212 |
+| Horizontal (`TAP_WIDTH` 15) | 17 | 17 | 310 | 312 |
 
 ## 3 Results
 
@@ -81,73 +67,147 @@ shown below by octave and level (before.txt and after.txt).
 
 | Octave | Level | Candidates, before | Candidates, after | Delivered, before | Delivered, after |
 |---:|---:|---:|---:|---:|---:|
-| 0 | 1 | 40,811 (79.9 %) | 4 (0.0 %) | 1,807 (54.7 %) | 0 |
-| 0 | 2 | 2 (0.0 %) | 33,789 (83.4 %) | 0 | 1,988 (61.6 %) |
-| 1 | 1 | 8,776 (17.2 %) | 0 | 1,332 (40.3 %) | 0 |
-| 1 | 2 | 0 | 5,653 (14.0 %) | 0 | 1,120 (34.7 %) |
-| 2 | 1 | 1,476 (2.9 %) | 1 (0.0 %) | 164 (5.0 %) | 0 |
-| 2 | 2 | 0 | 1,060 (2.6 %) | 0 | 120 (3.7 %) |
-| All | All | 51,065 | 40,507 | 3,303 | 3,228 |
+| 0 | 1 | 4 (0.0 %) | 7,813 (32.9 %) | 0 | 734 (23.3 %) |
+| 0 | 2 | 33,789 (83.4 %) | 11,053 (46.5 %) | 1,988 (61.6 %) | 1,340 (42.5 %) |
+| 1 | 1 | 0 | 1,677 (7.1 %) | 0 | 366 (11.6 %) |
+| 1 | 2 | 5,653 (14.0 %) | 2,425 (10.2 %) | 1,120 (34.7 %) | 598 (19.0 %) |
+| 2 | 1 | 1 (0.0 %) | 345 (1.5 %) | 0 | 44 (1.4 %) |
+| 2 | 2 | 1,060 (2.6 %) | 440 (1.9 %) | 120 (3.7 %) | 69 (2.2 %) |
+| All | 1 | 5 (0.0 %) | 9,835 (41.4 %) | 0 | 1,144 (36.3 %) |
+| All | 2 | 40,502 (100.0 %) | 13,918 (58.6 %) | 3,228 (100.0 %) | 2,007 (63.7 %) |
+| All | All | 40,507 | 23,753 | 3,228 | 3,151 |
 
-The fitted set gave 8,228 and 8,210 candidates at levels 1 and 2 of octave 0,
-1,503 and 1,756 at octave 1, and 308 and 318 at octave 2 (20,323 in all), and
-delivered 1,019 and 1,167, 367 and 473, and 50 and 64 (3,140 in all).
+Isolated Gaussian blobs of 22 widths from 0.8 to 9.05 camera pixels (steps of
+2^(1/6)) were rendered into tracking frames, eight per width at four
+subpixel offsets and both polarities, with an amplitude of 60 gray levels on
+128 (`kpa.scales.blob_levels`). The octave and level of the strongest
+candidate within max(1.5, sigma / 2) camera pixels of each centre, before
+the cap, are compared below with those of the float model on untruncated
+kernels. An entry shows the most frequent result and, where the eight blobs
+differ, its count.
+
+| Blob sigma | Untruncated float | Bit-exact, before | Bit-exact, after | Equal, before | Equal, after |
+|---:|---|---|---|---:|---:|
+| 0.80 | none | 0, 2 (4 of 8) | none | 4 | 8 |
+| 0.90 | none (7 of 8) | 0, 2 (4 of 8) | none (7 of 8) | 3 | 8 |
+| 1.01 | none (6 of 8) | 0, 2 (4 of 8) | 0, 1 (6 of 8) | 2 | 4 |
+| 1.13 | 0, 1 (5 of 8) | 0, 2 (4 of 8) | 0, 1 (6 of 8) | 0 | 5 |
+| 1.27 | 0, 2 (5 of 8) | 0, 2 (4 of 8) | 0, 2 (6 of 8) | 2 | 7 |
+| 1.43 | 0, 2 (6 of 8) | 0, 2 (4 of 8) | 0, 2 | 4 | 6 |
+| 1.60 | 1, 1 | 0, 2 (4 of 8) | 0, 2 (4 of 8) | 0 | 4 |
+| 1.80 | 1, 1 | 0, 2 (4 of 8) | 1, 1 | 0 | 8 |
+| 2.02 | 1, 2 | 1, 2 | 1, 2 | 8 | 8 |
+| 2.26 | 1, 2 | 1, 2 | 1, 2 | 8 | 8 |
+| 2.54 | 1, 2 | 1, 2 | 1, 2 | 8 | 8 |
+| 2.85 | 2, 1 | 1, 2 | 2, 1 (6 of 8) | 0 | 6 |
+| 3.20 | 2, 1 | 1, 2 | 2, 1 | 0 | 8 |
+| 3.59 | 2, 2 (6 of 8) | 2, 2 (7 of 8) | 2, 2 (7 of 8) | 5 | 7 |
+| 4.03 | 2, 2 | 2, 2 | 2, 2 | 8 | 8 |
+| 4.53 | 2, 2 | 2, 2 | 2, 2 | 8 | 8 |
+| 5.08 | 2, 2 | 2, 2 | 2, 2 | 8 | 8 |
+| 5.70 | none | 2, 2 | none | 0 | 8 |
+| 6.40 | none | 2, 2 | none | 0 | 8 |
+| 7.18 to 9.05 | none | none | none | 24 | 24 |
+| All | | | | 92 of 176 (52.3 %) | 159 of 176 (90.3 %) |
+
+The detected place now steps through octave 0 level 1, octave 0 level 2,
+octave 1 level 1 and so on as the blob grows, like the untruncated pyramid,
+and 42 and 77 blobs are found at levels 1 and 2 against 47 and 65 for the
+untruncated pyramid (0 and 142 before). Blobs narrower than about 1.1
+pixels and from 5.7 pixels on have their scale extremum at level 0 of octave
+0 or beyond level 2 of octave 2, which are not tested, so the untruncated
+pyramid finds none of them either. The remaining differences are at the
+borders between two places, where the eight offsets already split in the
+untruncated pyramid. The worst is 1.60 pixels, where half of the blobs are
+found at octave 0 level 2 instead of octave 1 level 1.
 
 The relocation run (runs/relocation) gives the figures below for the ten
 rendered scenes of each resolution.
 
 | Figure | Tracking, before | Tracking, after | Mapping, before | Mapping, after |
 |---|---:|---:|---:|---:|
-| Relocated after the cap | 93.6 % | 91.3 % | 92.7 % | 92.0 % |
-| Relocated, untruncated float model | 53.6 % | 59.0 % | 50.9 % | 58.7 % |
-| Float keypoints at levels 1 and 2 | 3,681 and 0 | 0 and 3,681 | 14,610 and 0 | 0 and 14,614 |
-| Bit-exact keypoints at levels 1 and 2 | 3,681 and 0 | 0 and 3,679 | 14,612 and 0 | 0 and 14,612 |
-| Float keypoints at octaves 0, 1 and 2 | 3,009, 543, 129 | 3,102, 456, 123 | 11,696, 1,739, 1,175 | 12,507, 1,317, 790 |
-| Plateau ties, share of float kept | 3.4 % | 5.5 % | 4.7 % | 5.8 % |
-| Delivered at the stored D limit | 0 | 3 | 0 | 8 |
+| Relocated after the cap | 91.3 % | 92.6 % | 92.0 % | 92.3 % |
+| Relocated before the cap | 87.1 % | 90.0 % | 86.8 % | 90.2 % |
+| Relocated, untruncated float model | 59.0 % | 77.7 % | 58.7 % | 78.7 % |
+| Float keypoints at levels 1 and 2 | 0 and 3,681 | 1,065 and 2,599 | 0 and 14,614 | 3,866 and 10,708 |
+| Bit-exact keypoints at levels 1 and 2 | 0 and 3,679 | 1,205 and 2,459 | 0 and 14,612 | 4,497 and 10,078 |
+| Scenes below 90 % | 3 | 0 | 2 | 3 |
+| Delivered at the stored D limit | 2 | 0 | 3 | 0 |
 
-The untruncated share rose by 5 to 8 points, so the bit-exact keypoints are
-closer to those of an ideal Gaussian pyramid. The relocation margin fell to
-1.3 points in tracking and 2.0 in mapping, and five of the twenty scenes are
-below 90 % on their own (three before).
+The share against the untruncated float model rose by about 19 points, so
+the bit-exact keypoints are much closer to those of an ideal Gaussian
+pyramid.
 
-## 4 Commands
+## 4 Options measured
 
-The after figures were made on commit 3a532d4 with the working tree of this
+The options below were tried with the same relocation run, on a trial
+script outside the repository that replaces the kernel table, the stored D
+step or the neighbour test of the model. Each used a contrast threshold of
+2.0 gray levels in its own step. The clamp counts are bit-exact delivered
+keypoints whose D is at -256 or 255.
+
+| Kernels | Stored D | 26-neighbour test | Tracking | Mapping | Delivered at the clamp |
+|---|---|---|---:|---:|---|
+| Exact variance | 9 bits, 1/8 gray | strict | 91.3 % | 92.0 % | 2 and 3 |
+| Exact variance | 9 bits, 1/8 gray | tie rule | 95.1 % | 95.3 % | 2 and 7 |
+| Fitted | 9 bits, 1/8 gray | strict | 83.4 % | 82.3 % | 0 and 0 |
+| Fitted (used) | 9 bits, 1/8 gray | tie rule | 92.6 % | 92.3 % | 0 and 0 |
+| Fitted | 9 bits, 1/16 gray, clamp at 16 gray | tie rule | 87.1 % | 90.7 % | 492 of 3,664 and 952 of 14,576 |
+| Fitted | 9 bits, 1/12 gray (3 x difference, shift 5) | tie rule | 93.6 % | 93.9 % | 43 of 3,667 and 112 of 14,577 |
+| Fitted | 10 bits, 1/16 gray | tie rule | 94.9 % | 94.7 % | 0 and 0 |
+
+The exact-variance set with the tie rule relocates best, but every one of
+its keypoints stays at level 2, so it does not meet the level balance. The
+1/16 step in 9 bits saturates 13 % of the delivered keypoints in tracking
+and 6.5 % in mapping, where 516 of 38,408 and 967 of 146,009 candidates are
+clamped. The tie rule keeps one sample of each clamped plateau, but it is
+the first in scan order and not the float peak (145 losses in tracking with
+a median float gap of 0.73 gray levels), and the strength order among
+clamped candidates is raster order, which put 197 float keypoints below the
+cut. The 1/16 step is therefore not used. The 1/12 step adds 1.0 and 1.6
+points but needs an adder on each DoG level and changes the unit of the
+record's D field and of `CONTRAST_THRESHOLD` (default 24), so it is left as
+a reserve.
+
+The blob weight of the fit was chosen by this run. With scale 0 held, blob
+weights of 0.4, 0.6 and 0.8 relocated 89.5, 90.9 and 92.6 % in tracking and
+89.6, 90.8 and 92.3 % in mapping, and six sets with a free scale 0 and
+weights from 0.2 to 1.2 gave 89.1 to 92.0 % and 88.5 to 91.7 %. Kernel sets that differ by one or two
+units in a few taps move the figure by up to 1.5 points, which is about the
+margin of every option with a 1/8 step.
+
+## 5 Commands
+
+The after figures were made on commit 84ebe1f with the working tree of this
 change, from the repository root, with Python 3.11.7 and numpy 2.4.6.
 
 ```sh
 PYTHONPATH=model python3 -m kpa.scales --out runs/pyramid-scales/after.txt
 PYTHONPATH=model python3 -m kpa.relocation --out runs/relocation
+PYTHONPATH=model python3 -m pytest -q model/tests
+PYTHONPATH=model python3 -m kpa vectors all --out tests/cases/vectors
 ```
 
 The before figures were made with the same tools on a copy of the model that
-takes params.py and float_model.py from commit 3a532d4, and on the filter of
-that commit.
+takes `params.py`, `kernels.py` and `extrema.py` from commit 84ebe1f, with
+the line `DOG_STEPS = 128 >> DOG_SHIFT` added to its `params.py`.
 
 ```sh
 mkdir -p /tmp/before && cp -r model /tmp/before/
-git show 3a532d4:model/kpa/params.py > /tmp/before/model/kpa/params.py
-git show 3a532d4:model/kpa/float_model.py > /tmp/before/model/kpa/float_model.py
+for f in params kernels extrema; do git show 84ebe1f:model/kpa/$f.py > /tmp/before/model/kpa/$f.py; done
+echo 'DOG_STEPS = 128 >> DOG_SHIFT' >> /tmp/before/model/kpa/params.py
 PYTHONPATH=/tmp/before/model python3 -m kpa.scales --root . --out runs/pyramid-scales/before.txt
 PYTHONPATH=/tmp/before/model python3 -m kpa.relocation --out /tmp/before/relocation
-git show 3a532d4:rtl/core/engine_filter.sv > /tmp/before/engine_filter.sv
 ```
 
-The vectors were written again with `PYTHONPATH=model python3 -m kpa vectors
-all --out tests/cases/vectors`. The input images did not change.
+## 6 Not checked
 
-## 5 Not checked
-
-The fitted kernel set was a trial in a scratch script that is not kept, so
-its figures cannot be repeated from the repository without that fit. Two
-trials of the same kind, with the fitted set in tracking only, estimated what
-would let a balanced pyramid hold the target. A stored D of 10 bits at 1/16
-gray level with the strict test relocated 90.4 %. A tie-break in the
-26-neighbour test (greater than or equal to the neighbours that follow the
-sample in level, row and column order) relocated 89.0 %, and both together
-91.3 %. Either one changes the extremum test and its DoG store, which this
-change leaves alone.
-
-The level counts come from the committed test images and the rendered scenes
-only, with no camera noise.
+The RTL took the new table and tie rule in `engine_filter.sv` and
+`extremum_test.sv`. `make unit-engine unit-compactor` passed against the
+regenerated vectors, and `make sim` passed its twelve short-frame scenarios
+on a tree that also held the token rule of runs/cap-fill. The full-size
+scenarios were not run in this change. The trial script of section 4 is not kept in the repository, so those
+rows cannot be repeated from it without rewriting the same replacements.
+The blob measurement uses noise-free blobs in tracking
+frames only, and the level counts come from the committed test images and
+the rendered scenes, with no camera noise.
