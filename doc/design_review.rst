@@ -194,7 +194,7 @@ The later findings are listed below.
      - ``CARRY_LIMIT`` defaults to 48, with which a dense frame keeps exactly
        its cap in both variants.
      - Model tests ``test_tokens_add_up_to_exactly_the_cap`` and
-       ``test_mapping_misses_the_cap_with_a_carry_limit_of_32``.
+       ``test_carry_limit_of_32_loses_no_tokens_at_the_frame_start``.
    * - 16
      - A HyperRAM reset flushes the record FIFO on both sides, but the ring
        rules count every record it destroys. The records in the FIFO are lost
@@ -278,3 +278,15 @@ The later findings are listed below.
        flip-flop, and the builder's square test is registered.
      - Out-of-context runs of every core unit (runs/ooc). Unit tests of the
        engine, compactor and builders.
+   * - 24
+     - On the dense scene the last interval holds detection row H - 8 alone,
+       which has 4 to 22 candidates, and cannot use its 8 x CAP tokens. A
+       dense frame kept 380 to 384 of 384 in tracking and 1,529 to 1,536 of
+       1,536 in mapping, 0.2 to 0.3 % below the cap rate.
+     - Medium
+     - Tokens are added only at intervals 2 to H/8 - 2, and a keypoint costs
+       one token per such interval, so the last of them is granted the rest
+       of the cap. Every dense frame of the rate scenarios keeps exactly its
+       cap in the model.
+     - Model tests ``test_a_sparse_last_row_still_fills_the_cap`` and
+       ``test_dense_scene_keeps_exactly_its_cap``, and runs/cap-fill.

@@ -530,26 +530,44 @@ Interval k closes when the extremum unit has tested every row with a detection
 row up to 8k + 7 in all three octaves. With N_o the number of completed rows
 of octave o, that is when N_0 >= 8k + 4 (for k >= 2), N_1 >= 4k - 2 (for
 k >= 4) and N_2 >= 2k - 5 (for k >= 10), each bound clipped to H_o - 11. At
-the frame end every remaining interval closes. A closed interval runs the
-steps below.
+the frame end every remaining interval closes.
 
-1. The token count T grows by 8 x CAP and is limited to ``CARRY_LIMIT`` x H,
-   where CAP is the frame cap and H the frame height. ``CARRY_LIMIT`` defaults
-   to 48 keypoints. Intervals 0 and 1 never hold a candidate because of the
-   12-sample border, and a limit of 32 would discard 11,264 tokens of a mapping
-   frame, which then keeps at most 1,521 of its 1,536.
-2. The grant is g = floor(T / H).
+Tokens are added only at the token intervals 2 to H/8 - 2, which number
+M = H/8 - 3 (47 in tracking, 97 in mapping and 10 at H = 104). Interval 2 holds
+the first octave 0 row (L = 17) because of the 12-sample border, and the last
+interval H/8 - 1 holds detection row H - 8 alone. A closed interval runs the
+steps below, with CAP the frame cap.
+
+1. At a token interval the token count T grows by CAP and is limited to
+   ``CARRY_LIMIT`` x M. ``CARRY_LIMIT`` defaults to 48 keypoints. At the
+   other intervals T is unchanged.
+2. The grant is g = floor(T / M).
 3. The interval's candidates are visited in strength order: abs(D)
    descending, then octave, y, x and level ascending.
 4. A candidate is kept if fewer than g have been kept in this interval and its
    release bucket holds fewer than ``BUCKET_CAP`` kept keypoints of this
    camera. Otherwise it is dropped.
-5. T falls by H for every kept keypoint.
+5. T falls by M for every kept keypoint.
 
 ``BUCKET_CAP`` is 12 per camera in tracking and 24 in mapping, so each engine's
 two builders are offered at most 24 keypoints per eight-row release bucket.
-The tokens added over a frame are exactly CAP x H, so a frame never exceeds its
-cap. The kept keypoints are numbered 0, 1, ... in the order of intervals and,
+The tokens added over a frame are exactly CAP x M, so a frame never exceeds its
+cap. While the carry limit has discarded no tokens, T at the close of interval
+H/8 - 2 is M times the keypoints that the frame still owes, so that interval is
+granted exactly the rest of the cap, and the last interval spends what it
+leaves (nothing on a dense frame). A frame therefore keeps exactly CAP when the carry limit discards
+nothing and its last two intervals hold that many candidates in release
+buckets that are not full. A dense frame's interval is granted 8 or 9
+keypoints in tracking and 15 or 16 in mapping, far below the default carry
+limit.
+
+Strength is compared only among the candidates of one interval. The grant
+spreads the cap evenly over the token intervals, so a weak keypoint of one
+interval can be kept while a stronger one of another interval is dropped. A
+grant that an interval cannot use stays in T and goes to the following
+intervals, up to the carry limit.
+
+The kept keypoints are numbered 0, 1, ... in the order of intervals and,
 within an interval, in strength order. The number is the keypoint index of the
 record.
 
@@ -606,19 +624,22 @@ Walk                    grant and bucket cap, number     at most N + 6 + 3K
 Drain                   memory write-to-read spacing     22
 ======================  ===============================  =================================
 
-An interval therefore takes at most 3N + 298 + 3K cycles. With K at most 48
-(the default carry limit) this is 1,210 per tracking camera (N <= 256) and
-1,978 in mapping (N <= 512), and both tracking cameras closing together need
-2,420. The longest selections measured were 799 cycles (tracking, full size,
-dense scene), 1,233 (mapping, full size) and 1,090 (full buffers, synthetic
-DoG values). Interval k closes after camera row 8k + 7 and the octave 1 and 2
-rows behind it, which the engine emits within one line period. Its earliest
-release is an octave 0 keypoint with L = 8k, whose release row 8k + 11 comes
-four line periods after camera row 8k + 7, which leaves at least three line
-periods (6,009 cycles in tracking) for the selection. A kept keypoint that
-reaches the table after its row has been completed is released on the next
-sweep. Interval k + 2 needs the buffer slot of interval k, and its first
-candidates arrive eight line periods after interval k closes.
+An interval therefore takes at most 3N + 298 + 3K cycles. K is at most the
+grant, and it is at most 5 x ``BUCKET_CAP`` at any ``CARRY_LIMIT``, because
+the keypoints of interval k release in buckets k + 1, k + 2, k + 3, k + 5 and
+k + 6 only. With K at most 60 in tracking and 120 in mapping this is 1,246 per
+tracking camera (N <= 256) and 2,194 in mapping (N <= 512), and both tracking
+cameras closing together need 2,492. The longest selections measured were
+799 cycles (tracking, full size, dense scene), 1,233 (mapping, full size) and
+1,090 (full buffers, synthetic DoG values). Interval k closes after camera row
+8k + 7 and the octave 1 and 2 rows behind it, which the engine emits within one
+line period. Its earliest release is an octave 0 keypoint with L = 8k, whose
+release row 8k + 11 comes four line periods after camera row 8k + 7, which
+leaves at least three line periods (6,009 cycles in tracking) for the
+selection. A kept keypoint that reaches the table after its row has been
+completed is released on the next sweep. Interval k + 2 needs the buffer slot
+of interval k, and its first candidates arrive eight line periods after
+interval k closes.
 
 Holding and release
 -------------------
@@ -627,8 +648,9 @@ Kept keypoints wait in a holding table of 256 entries per engine until scale 2
 row y + 12 of their stream has been completed on the sample bus. The bucket cap
 bounds the table at 7 x 24 = 168 waiting keypoints per engine, because a
 keypoint waits at most 44 camera rows (octave 2) and at most seven buckets are
-open. The bound holds while the job FIFO takes words, and the testbench checks
-it in every cycle.
+open. The bound depends on the bucket cap alone and holds at every
+``CARRY_LIMIT``. It holds while the job FIFO takes words, and the testbench
+checks it in every cycle.
 
 The free list is filled during the 256 cycles after reset. A sweep reads one
 table slot per cycle. When it reaches slot 0 it samples the completed rows of

@@ -79,8 +79,14 @@ def _strength_function(candidates, strength):
     return lambda position: values[position]
 
 
+def token_intervals(variant):
+    """Intervals that add CAP tokens, from the first that holds octave 0 row
+    BORDER to the one before the last."""
+    first = params.detection_row(0, params.BORDER) // params.INTERVAL_ROWS
+    return range(first, variant.intervals - 1)
+
+
 def _select_camera(camera, positions, candidates, strength_of, variant, config, result):
-    height = variant.height
     capacity = variant.buffer_capacity
 
     # Buffer per interval and octave, filled in raster order
@@ -96,13 +102,19 @@ def _select_camera(camera, positions, candidates, strength_of, variant, config, 
         c = candidates[position]
         return (-strength_of(position), c.octave, c.y, c.x, c.level)
 
+    # The last interval holds detection row H - 8 only, so it adds no tokens
+    # and spends what the others left. A keypoint costs one token per token
+    # interval, so the frame adds exactly CAP keypoints' worth.
+    adding = token_intervals(variant)
+    cost = len(adding)
     tokens = 0
-    token_limit = config.carry_limit * height
+    token_limit = config.carry_limit * cost
     bucket_fill = collections.Counter()
     index = 0
     for interval in range(variant.intervals):
-        tokens = min(tokens + params.INTERVAL_ROWS * variant.cap, token_limit)
-        grant = tokens // height
+        if interval in adding:
+            tokens = min(tokens + variant.cap, token_limit)
+        grant = tokens // cost
         tokens_before = tokens
 
         buffered = []
@@ -122,7 +134,7 @@ def _select_camera(camera, positions, candidates, strength_of, variant, config, 
                 index += 1
                 kept_here += 1
                 bucket_fill[bucket] += 1
-                tokens -= height
+                tokens -= cost
             else:
                 result.dropped.append(candidate)
                 dropped_here += 1

@@ -35,17 +35,25 @@ def dense_candidates(variant, step=16, rows=None):
 
 def check_dense_frame(variant, config):
     selection = compactor.select(dense_candidates(variant), variant, config)
+    adding = compactor.token_intervals(variant)
+    cost = len(adding)
     added = 0
     previous = 0
     for stats in selection.per_interval:
-        added += 8 * variant.cap
-        assert stats.tokens == min(previous + 8 * variant.cap, config.carry_limit * variant.height)
-        assert stats.grant == stats.tokens // variant.height
-        assert stats.tokens_after == stats.tokens - stats.kept * variant.height
+        step = variant.cap if stats.interval in adding else 0
+        added += step
+        assert stats.tokens == min(previous + step, config.carry_limit * cost)
+        assert stats.grant == stats.tokens // cost
+        assert stats.tokens_after == stats.tokens - stats.kept * cost
         assert 0 <= stats.tokens_after
         previous = stats.tokens_after
+
+    # Without discards the last token interval is granted the rest of the cap
+    last = selection.per_interval[adding[-1]]
+    kept_before = sum(s.kept for s in selection.per_interval[:last.interval])
+    assert last.grant == variant.cap - kept_before
     assert len(selection.per_interval) == variant.height // 8
-    assert added == variant.cap * variant.height
+    assert added == variant.cap * cost
     assert len(selection.kept) == variant.cap
 
 
@@ -54,10 +62,62 @@ def test_tokens_add_up_to_exactly_the_cap(name):
     check_dense_frame(params.Variant(name), params.Config())
 
 
-def test_mapping_misses_the_cap_with_a_carry_limit_of_32():
+@pytest.mark.parametrize("name, height, count", [("tracking", 400, 47), ("mapping", 800, 97),
+                                                 ("tracking", 104, 10), ("mapping", 104, 10)])
+def test_token_intervals_are_those_with_full_rows(name, height, count):
+    variant = params.Variant(name, height=height)
+    adding = compactor.token_intervals(variant)
+    assert (adding.start, adding.stop, len(adding)) == (2, variant.intervals - 1, count)
+
+    # Interval 2 holds the first octave 0 row, and the last one only row H - 8
+    first = params.detection_row(0, params.BORDER)
+    last = params.detection_row(0, height - params.BORDER - 1)
+    assert first // 8 == adding[0]
+    assert last == height - 8 and last // 8 == adding[-1] + 1
+
+
+@pytest.mark.parametrize("name", ["tracking", "mapping"])
+def test_a_sparse_last_row_still_fills_the_cap(name):
+    # Row H - 8 holds two candidates, as on rendered dense scenes
+    variant = params.Variant(name)
+    rows = list(range(12, variant.height - 13)) + [variant.height - 13]
+    found = [c for c in dense_candidates(variant, rows=rows)
+             if c.y < variant.height - 13 or c.x < 44]
+    assert sum(1 for c in found if c.interval == variant.intervals - 1) == 2
+    selection = compactor.select(found, variant)
+    assert len(selection.kept) == variant.cap
+    assert selection.per_interval[-1].kept == 0
+    assert selection.per_interval[-1].tokens == 0
+
+
+def test_last_interval_spends_the_carried_grant_up_to_the_bucket_cap():
+    variant = params.Variant("tracking")
+    last = variant.intervals - 1
+
+    # Octave 0 rows 384 to 386 (interval 48) and 387 (interval 49) release in bucket 50
+    before = [candidate(0, 12 + 2 * i, 384 + i % 3, 200) for i in range(variant.bucket_cap - 4)]
+    at_last = [candidate(0, 12 + 2 * i, 387, 100) for i in range(6)]
+    selection = compactor.select(before + at_last, variant, params.Config(carry_limit=255))
+    assert {c.bucket for c in before + at_last} == {50}
+    assert [s.kept for s in selection.per_interval[last - 1:]] == [variant.bucket_cap - 4, 4]
+    assert len(selection.kept) == variant.bucket_cap
+
+
+def test_last_interval_gets_nothing_after_the_carry_limit_binds():
+    # Every token interval of a short frame is held at the limit and uses it
+    variant = params.Variant("tracking", height=104)
+    selection = compactor.select(dense_candidates(variant, rows=range(12, 92)), variant,
+                                 params.Config(carry_limit=12))
+    assert [(s.grant, s.kept) for s in selection.per_interval[-3:]] == [(12, 12), (12, 12), (0, 0)]
+    assert selection.per_interval[-1].buffered > 0
+    assert len(selection.kept) == 118
+
+
+def test_carry_limit_of_32_loses_no_tokens_at_the_frame_start():
     variant = params.Variant("mapping")
     selection = compactor.select(dense_candidates(variant), variant, params.Config(carry_limit=32))
-    assert len(selection.kept) == 1521
+    assert selection.per_interval[2].grant == variant.cap // 97
+    assert len(selection.kept) == variant.cap
 
 
 @pytest.mark.parametrize("name", ["tracking", "mapping"])
@@ -76,7 +136,7 @@ def test_carry_never_lets_a_frame_exceed_its_cap(name):
 def test_carry_limit_bounds_the_tokens():
     variant = params.Variant("tracking")
     selection = compactor.select([], variant, params.Config(carry_limit=5), cameras=(0,))
-    assert max(s.tokens for s in selection.per_interval) == 5 * variant.height
+    assert max(s.tokens for s in selection.per_interval) == 5 * 47
     assert selection.per_interval[-1].grant == 5
 
 
@@ -210,6 +270,15 @@ def test_committed_candidate_and_kept_vectors_are_current(tmp_path):
                 assert fresh.read() == committed.read(), path
             checked += 1
     assert checked == 9
+
+
+def test_dense_scene_keeps_exactly_its_cap():
+    scene = os.path.join(os.path.dirname(VECTORS), "scenes", "dense_640x400_s1_f000.pgm")
+    variant = params.Variant("tracking")
+    levels = pyramid.build_pyramid(frame.read_pgm(scene), variant)
+    selection = compactor.select(extrema.find_candidates(levels), variant)
+    assert len(selection.kept) == variant.cap
+    assert selection.per_interval[-1].buffered > 0
 
 
 def test_full_size_frame_keeps_all_three_octaves():

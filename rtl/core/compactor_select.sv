@@ -20,6 +20,7 @@ module compactor_select #(
     input  logic        request_camera,
     input  logic        request_slot,
     input  logic [2:0]  request_interval,
+    input  logic        request_tokens,
     input  logic [8:0]  request_count0,
     input  logic [8:0]  request_count1,
     input  logic [8:0]  request_count2,
@@ -48,9 +49,10 @@ module compactor_select #(
     localparam int BASE1      = (VARIANT == 0) ? 192 : 384;
     localparam int BASE2      = (VARIANT == 0) ? 240 : 480;
 
-    // 8 x CAP split into whole grants and a remainder of H
-    localparam int GRANT_STEP     = 8 * CAP / HEIGHT0;
-    localparam int REMAINDER_STEP = 8 * CAP % HEIGHT0;
+    // CAP split into whole grants and a remainder of TOKEN_INTERVALS
+    localparam int TOKEN_INTERVALS = HEIGHT0 / 8 - 3;
+    localparam int GRANT_STEP      = CAP / TOKEN_INTERVALS;
+    localparam int REMAINDER_STEP  = CAP % TOKEN_INTERVALS;
 
     // Store word: {level, polarity, x[10:0], y[9:0], dog[8:0]}
     function automatic logic [8:0] magnitude(input logic [8:0] dog);
@@ -177,6 +179,7 @@ module compactor_select #(
     logic [8:0]  count1;
     logic [8:0]  count2;
     logic [7:0]  carry_limit;
+    logic        tokens;
     logic [9:0]  total;
 
     // per-camera state
@@ -395,6 +398,7 @@ module compactor_select #(
             count1       <= '0;
             count2       <= '0;
             carry_limit  <= '0;
+            tokens       <= 1'b0;
             total        <= '0;
             counted      <= 1'b0;
             cursor       <= '0;
@@ -473,6 +477,7 @@ module compactor_select #(
                         count1      <= request_count1;
                         count2      <= request_count2;
                         carry_limit <= request_carry_limit;
+                        tokens      <= request_tokens;
                         counted     <= 1'b0;
                         phase       <= SETUP;
                     end
@@ -480,8 +485,8 @@ module compactor_select #(
 
                 SETUP: begin
                     total      <= 10'(count0) + 10'(count1) + 10'(count2);
-                    sum_step   <= 11'(remainder[camera]) + 11'(REMAINDER_STEP);
-                    grant_step <= grant[camera] + 9'(GRANT_STEP);
+                    sum_step   <= 11'(remainder[camera]) + (tokens ? 11'(REMAINDER_STEP) : 11'd0);
+                    grant_step <= grant[camera] + (tokens ? 9'(GRANT_STEP) : 9'd0);
                     for (int b = 0; b < 16; b++) begin
                         if ({camera, 3'(interval + 3'd6)} == 4'(b)) begin
                             bucket[5 * b +: 5] <= '0;
@@ -492,8 +497,8 @@ module compactor_select #(
                 end
 
                 GRANT: begin
-                    if (sum_step >= 11'(HEIGHT0)) begin
-                        sum_step   <= sum_step - 11'(HEIGHT0);
+                    if (sum_step >= 11'(TOKEN_INTERVALS)) begin
+                        sum_step   <= sum_step - 11'(TOKEN_INTERVALS);
                         grant_step <= grant_step + 9'd1;
                     end
                     phase <= CLAMP;

@@ -265,6 +265,7 @@ module keypoint_compactor #(
     logic        request_camera;
     logic        request_slot;
     logic [2:0]  request_interval;
+    logic        request_tokens;
     logic [2:0][8:0] request_count;
     logic [7:0]  request_carry_limit;
     logic        request_next;
@@ -301,6 +302,7 @@ module keypoint_compactor #(
         .request_camera      (request_camera),
         .request_slot        (request_slot),
         .request_interval    (request_interval),
+        .request_tokens      (request_tokens),
         .request_count0      (request_count[0]),
         .request_count1      (request_count[1]),
         .request_count2      (request_count[2]),
@@ -352,6 +354,8 @@ module keypoint_compactor #(
         request_camera      <= picked_camera;
         request_slot        <= picked_interval[0];
         request_interval    <= picked_interval[2:0];
+        request_tokens      <= selected[picked_camera] >= 7'd2 &&
+                               selected[picked_camera] <= 7'(INTERVALS - 2);
         request_count       <= slot_fills(fill, picked_camera, picked_interval[0]);
         request_carry_limit <= live_carry_limit[picked_camera];
     end

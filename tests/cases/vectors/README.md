@@ -16,7 +16,7 @@ The images are listed below. Each is run as camera 0 with the default configurat
 | `mapping_1280x104.pgm` | mapping | 1280 x 104 | room, seed 2 | candidates, kept |
 | `tracking_640x400.pgm` | tracking | 640 x 400 | room, seed 3 | candidates, kept, descriptor source |
 
-The short images are run with ``FRAME_HEIGHT`` equal to their height, so H in the token rules is 104 while the cap, bucket cap and buffer capacities stay those of the variant. With the 12-sample border, octave 2 of a 104-row image has candidates in rows 12 and 13 only, and the 640 x 400 image covers all three octaves in full. The pyramid vectors of the mapping short image are left out to keep the directory under 3 MB, and `vectors pyramid --variant mapping --image tests/cases/vectors/mapping_1280x104.pgm` writes them in a few seconds.
+The short images are run with ``FRAME_HEIGHT`` equal to their height, so the token rules run over 13 intervals with M = 10 while the cap, bucket cap and buffer capacities stay those of the variant. With the 12-sample border, octave 2 of a 104-row image has candidates in rows 12 and 13 only, and the 640 x 400 image covers all three octaves in full. The pyramid vectors of the mapping short image are left out to keep the directory under 3 MB, and `vectors pyramid --variant mapping --image tests/cases/vectors/mapping_1280x104.pgm` writes them in a few seconds.
 
 ## 2 Formats
 
