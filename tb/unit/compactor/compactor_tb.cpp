@@ -718,9 +718,11 @@ int main(int argc, char **argv) {
     if (name == "plain") {
         base.frames = 2;
         list.push_back(base);
-    } else if (name == "carry12") {
+    } else if (name.compare(0, 5, "carry") == 0 && name.size() > 5 && name.size() <= 8 &&
+               name.find_first_not_of("0123456789", 5) == std::string::npos &&
+               std::stoi(name.substr(5)) <= 255) {
         base.frames = 2;
-        base.carry_limit = 12;
+        base.carry_limit = std::stoi(name.substr(5));
         list.push_back(base);
     } else if (name == "stall") {
         base.frames = 2;

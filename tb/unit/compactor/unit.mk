@@ -67,6 +67,12 @@ $(COMPACTOR_VECTORS)/directed.ok: tb/unit/compactor/directed.py
 	    --out $(dir $@) > /dev/null
 	@touch $@
 
+# Token and tie cases are committed sparse, and the model must still agree.
+$(COMPACTOR_VECTORS)/rules.ok: tb/unit/compactor/rule_cases.py $(wildcard tests/cases/compactor/*.txt)
+	@mkdir -p $(dir $@)
+	$(PYTHON) tb/unit/compactor/rule_cases.py expand --cases tests/cases/compactor --out $(dir $@) > /dev/null
+	@touch $@
+
 $(COMPACTOR_VECTORS)/room_1280x800_s4_f000.pgm:
 	@mkdir -p $(dir $@)
 	$(PYTHON) -m kpa.render --kind room --seed 4 --width 1280 --height 800 --out $(dir $@) > /dev/null
@@ -82,7 +88,7 @@ $(COMPACTOR_VECTORS)/room_1280x800.ok: $(COMPACTOR_VECTORS)/room_1280x800_s4_f00
 # Short frames (continuous integration)
 # -----------------------------------------------------------------------------
 COMPACTOR_SHORT := tracking_640x104 dense_640x104_s1_f000 blank-top_640x104_s1_f000 \
-                   mapping_1280x104 dense_1280x104_s1_f000 directed
+                   mapping_1280x104 dense_1280x104_s1_f000 directed rules
 
 unit-compactor: $(call compactor_model,0,0,104) $(call compactor_model,0,1,104) \
                 $(call compactor_model,1,0,104) \
@@ -94,6 +100,8 @@ unit-compactor: $(call compactor_model,0,0,104) $(call compactor_model,0,1,104) 
 	run t_plain        v0e0h104/Vkeypoint_compactor plain        vectors tracking_640x104 dense_640x104_s1_f000; \
 	run t_directed     v0e0h104/Vkeypoint_compactor plain        vectors directed directed_b; \
 	run t_carry12      v0e0h104/Vkeypoint_compactor carry12      vectors directed_c12 directed_b_c12; \
+	run t_tokens       v0e0h104/Vkeypoint_compactor carry8       vectors tokens_a tokens_b; \
+	run t_ties         v0e0h104/Vkeypoint_compactor plain        vectors ties_a ties_b; \
 	run t_blank        v0e0h104/Vkeypoint_compactor plain        vectors blank-top_640x104_s1_f000 tracking_640x104; \
 	run t_engine1      v0e1h104/Vkeypoint_compactor plain        vectors dense_640x104_s1_f000 tracking_640x104; \
 	run t_stall        v0e0h104/Vkeypoint_compactor stall        vectors tracking_640x104 dense_640x104_s1_f000; \
