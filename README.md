@@ -68,7 +68,7 @@ runs/ gives its command and the tree it ran on.
 |---|---|---|---|
 | Bit-exact model, both variants | Done | 252 model tests pass | `make model-test` |
 | Pyramid kernels | Fitted to the untruncated DoG, with a tie rule in the 26-neighbour test | peak gains 0.167 to 0.170, levels 1 and 2 hold 41 % and 59 % of the candidates, 159 of 176 isolated blobs at the octave and level of an untruncated pyramid | runs/pyramid-scales |
-| Relocation (target 90 %) | Met | 92.6 % (640x400), 92.3 % (1280x800) after the cap | runs/relocation |
+| Relocation (target 90 %) | Met | 92.8 % (640x400), 92.5 % (1280x800) after the cap | runs/relocation, commit 5f8df59 |
 | Murphi models | Done | record path 1.06 M states, stager pipeline 4.3 M states, no error, 18 planted faults caught | `THREADS=2 make model`, commit 95a439e |
 | Main path, camera pins to bridge pins | Built | every keypoint record bit-exact to the model in twelve short-frame and ten full-size scenarios, 0 expired | `make sim`, `make full-sim` (runs/top-sim, section 5), commit b68f546 |
 | Rates on consecutive full-size frames | Measured | 183,897 (tracking) and 183,812 (mapping) keypoints/s at the pins against 184,320; worst latency 303 us; engine 80.6 % busy; HyperRAM 53.1 MB/s | runs/rates (trees before the registered record path of b68f546) |
@@ -93,10 +93,10 @@ requirements with its present figure, the run that gave it and its state.
 | Device LFE5U-85F-8BG381, one SystemVerilog source, two variants | `VARIANT` parameter of `kpa_top` | `make test` (lint, synthesis, packing of both) | Met |
 | About 45,600 LUTs per variant | 56,125 (tracking) and 54,051 (mapping) LUTs after synthesis | `flow/check_synth.py` in `make test`, commit b68f546 | Not met |
 | 151 EBR, 98 multipliers | 180 DP16KD, 90 MULT18X18D | synthesis statistics (`flow/check_synth.py` in `make test`) | EBR above the estimate (42-row band, derived in the specification) |
-| 184,320 described keypoints per second | 183,897 (tracking), 183,812 (mapping) on the dense scene | runs/rates | Not met by 0.2 to 0.3 % (selection leaves tokens unused) |
+| 184,320 described keypoints per second | model 184,320 in both variants, every dense frame at its cap (commit 5f8df59); RTL 183,897 (tracking), 183,812 (mapping) on the dense scene with the previous token rule | runs/cap-fill, runs/rates | Not met until the full-size rate runs are repeated on the present token rule |
 | Engines at 61.4 Mpixel/s, 81 % busy at 100 MHz | 80.6 % of engine cycles carry a sample | runs/rates | Met |
 | Three octaves, five scales, 9-tap largest kernel, separable symmetric integer filters, bit-exact, decimated octaves | every record bit-exact to the model in the twelve short-frame scenarios with the fitted kernels; full-size runs not yet repeated | `make sim`, runs/pyramid-scales | Met on short frames |
-| Relocation of 90 % within one pixel, same octave | 92.6 % (640x400), 92.3 % (1280x800) | runs/relocation | Met |
+| Relocation of 90 % within one pixel, same octave | 92.8 % (640x400), 92.5 % (1280x800) | runs/relocation, commit 5f8df59 | Met |
 | 26.5 MB/s of records, 35 MB/s bridge, caps 384 and 1,536 | 26.5 MB/s written to HyperRAM at the cap rate | runs/rates | Met |
 | 250 ms host stall loses nothing in 8 MB | 0 records lost, recovery 0.787 s | runs/rates | Met |
 | Camera 96 MHz, engine 100, descriptor 75, HyperRAM 100, bridge 60 MHz, hold too | every clock but the engine met around the locked shell in seven runs; engine 88.0 to 98.5 MHz (tracking), 91.3 to 99.6 MHz (mapping); hold 0 violations | runs/release-trial, commit b68f546 | Not met (engine clock) |
@@ -145,13 +145,16 @@ requirements with its present figure, the run that gave it and its state.
   their nets are routed again, so the pad path figures move between the
   variants. The shell outputs `pixel_data`, `pixel_valid` and four bits of
   `camera_events` leave the shell through one LUT after their flip-flops.
-- **Keypoint rate 0.2 to 0.3 % below the cap rate on the dense scene.** The
-  consecutive-frame runs deliver 183,897 and 183,812 keypoints per second
-  against 184,320, because the bucket cap leaves a few tokens of the last
-  interval unused (the dense tracking frame keeps 380 of 384). The hardware
-  delivers every keypoint the selection keeps. The model test of the cap was
-  changed from "cap less 2" to "cap less the last interval's grant", with a
-  new check that every middle interval uses its whole grant.
+- **Keypoint rate at the cap not yet shown in full-size RTL runs.** With the
+  previous token rule the last interval left part of its grant unused, and
+  the consecutive-frame runs delivered 183,897 and 183,812 keypoints per
+  second against 184,320. Commit 5f8df59 adds tokens only at intervals 2 to
+  H/8 - 2, so the model keeps exactly the cap on every dense frame of the
+  rate scenarios (12,288 and 15,360 keypoints, runs/cap-fill). The RTL takes
+  the same rule, and `make sim` passed its short-frame scenarios on a tree
+  with the fitted kernels and the token rule (runs/pyramid-scales). The
+  full-size rate runs have not been repeated at 5f8df59, and until they are
+  the rate target stays open.
 - **LUTs above the estimate.** Synthesis gives 56,125 LUTs for the tracking
   design and 54,051 for mapping (commit b68f546) against the requirements'
   estimate of about 45,600.
@@ -182,16 +185,21 @@ requirements with its present figure, the run that gave it and its state.
 - **Rotated-patch bound holds only for textures with a dominant orientation.**
   On random blob textures 17 to 20 % of rotated pairs exceed 0.35 of the
   descriptor norm, because only the highest orientation peak is kept.
-- **Blank-top scene delivers about 60 % of the cap** (232 of 384 at 640x400),
-  because the carry limit of 48 and the bucket cap bound what the dense lower
-  half can keep.
+- **Blank-top scene delivers 235 of 384 and 808 of 1,536 keypoints** at
+  640x400 and 1280x800 (commit 5f8df59). While the upper half is blank the
+  carry limit of 48 discards the tokens, so 149 and 728 keypoints of the cap
+  are lost. With a limit of 255, the largest value the core takes, a
+  tracking frame reaches its bucket-cap bound of 307 to 324, so no rule that
+  keeps the bucket cap can fill the cap there, and a mapping frame keeps
+  1,015 (runs/cap-fill). The reset value of `CARRY_LIMIT` is held in the
+  locked shell and stays at 48, and a host can write 255.
 - **Relocation per scene.** Three mapping scenes of twenty fall below 90 %
-  on their own (room seed 2 at 89.7 %, dense seed 2 at 86.8 % and blank-top
-  at 86.5 %), and every tracking scene holds at least 90.6 %. The main
+  on their own (room seed 2 at 89.8 %, dense seed 2 at 86.7 % and blank-top
+  at 86.4 %), and every tracking scene holds at least 90.6 %. The main
   losses are the strength order at the cut of an interval and ties of the
   stored DoG with an earlier neighbour. The relocation figure moves by about
   1.5 points between fitted kernel sets that differ by one or two units in a
-  few taps, so the margin of 2.3 points is not much wider than that spread.
+  few taps, so the margin of 2.5 points is not much wider than that spread.
 - **Assumed device figures.** The camera link budget, the clock-tree skew
   margins and parts of the HyperRAM and bridge budgets use figures marked as
   assumed in the documents, because the family data sheet was not at hand.

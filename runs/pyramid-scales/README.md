@@ -63,19 +63,25 @@ yosys -p "read_slang engine_filter.sv --top engine_filter -G TAP_WIDTH=9 -G SHIF
 ## 3 Results
 
 The candidates and delivered keypoints of the 13 committed test images are
-shown below by octave and level (before.txt and after.txt).
+shown below by octave and level (before.txt and after.txt). The after
+columns come from commit 5f8df59, which also holds the token rule of
+runs/cap-fill, and the before columns from the exact-variance kernels with
+the previous token rule. The token rule changes only the delivered counts.
+With the fitted kernels and the previous rule (commit e714820) 3,151
+keypoints were delivered, and the before steps of section 5 with the
+present rule deliver 3,238.
 
 | Octave | Level | Candidates, before | Candidates, after | Delivered, before | Delivered, after |
 |---:|---:|---:|---:|---:|---:|
-| 0 | 1 | 4 (0.0 %) | 7,813 (32.9 %) | 0 | 734 (23.3 %) |
-| 0 | 2 | 33,789 (83.4 %) | 11,053 (46.5 %) | 1,988 (61.6 %) | 1,340 (42.5 %) |
-| 1 | 1 | 0 | 1,677 (7.1 %) | 0 | 366 (11.6 %) |
-| 1 | 2 | 5,653 (14.0 %) | 2,425 (10.2 %) | 1,120 (34.7 %) | 598 (19.0 %) |
-| 2 | 1 | 1 (0.0 %) | 345 (1.5 %) | 0 | 44 (1.4 %) |
-| 2 | 2 | 1,060 (2.6 %) | 440 (1.9 %) | 120 (3.7 %) | 69 (2.2 %) |
-| All | 1 | 5 (0.0 %) | 9,835 (41.4 %) | 0 | 1,144 (36.3 %) |
-| All | 2 | 40,502 (100.0 %) | 13,918 (58.6 %) | 3,228 (100.0 %) | 2,007 (63.7 %) |
-| All | All | 40,507 | 23,753 | 3,228 | 3,151 |
+| 0 | 1 | 4 (0.0 %) | 7,813 (32.9 %) | 0 | 727 (23.0 %) |
+| 0 | 2 | 33,789 (83.4 %) | 11,053 (46.5 %) | 1,988 (61.6 %) | 1,339 (42.3 %) |
+| 1 | 1 | 0 | 1,677 (7.1 %) | 0 | 367 (11.6 %) |
+| 1 | 2 | 5,653 (14.0 %) | 2,425 (10.2 %) | 1,120 (34.7 %) | 613 (19.4 %) |
+| 2 | 1 | 1 (0.0 %) | 345 (1.5 %) | 0 | 47 (1.5 %) |
+| 2 | 2 | 1,060 (2.6 %) | 440 (1.9 %) | 120 (3.7 %) | 72 (2.3 %) |
+| All | 1 | 5 (0.0 %) | 9,835 (41.4 %) | 0 | 1,141 (36.1 %) |
+| All | 2 | 40,502 (100.0 %) | 13,918 (58.6 %) | 3,228 (100.0 %) | 2,024 (63.9 %) |
+| All | All | 40,507 | 23,753 | 3,228 | 3,165 |
 
 Isolated Gaussian blobs of 22 widths from 0.8 to 9.05 camera pixels (steps of
 2^(1/6)) were rendered into tracking frames, eight per width at four
@@ -122,19 +128,22 @@ untruncated pyramid. The worst is 1.60 pixels, where half of the blobs are
 found at octave 0 level 2 instead of octave 1 level 1.
 
 The relocation run (runs/relocation) gives the figures below for the ten
-rendered scenes of each resolution.
+rendered scenes of each resolution. The after columns come from 5f8df59 and
+the before columns from the exact-variance kernels with the previous token
+rule. With the present rule the exact-variance kernels relocate 91.5 % and
+92.2 % after the cap.
 
 | Figure | Tracking, before | Tracking, after | Mapping, before | Mapping, after |
 |---|---:|---:|---:|---:|
-| Relocated after the cap | 91.3 % | 92.6 % | 92.0 % | 92.3 % |
+| Relocated after the cap | 91.3 % | 92.8 % | 92.0 % | 92.5 % |
 | Relocated before the cap | 87.1 % | 90.0 % | 86.8 % | 90.2 % |
-| Relocated, untruncated float model | 59.0 % | 77.7 % | 58.7 % | 78.7 % |
-| Float keypoints at levels 1 and 2 | 0 and 3,681 | 1,065 and 2,599 | 0 and 14,614 | 3,866 and 10,708 |
-| Bit-exact keypoints at levels 1 and 2 | 0 and 3,679 | 1,205 and 2,459 | 0 and 14,612 | 4,497 and 10,078 |
+| Relocated, untruncated float model | 59.0 % | 78.3 % | 58.7 % | 78.8 % |
+| Float keypoints at levels 1 and 2 | 0 and 3,681 | 1,070 and 2,621 | 0 and 14,614 | 3,823 and 10,809 |
+| Bit-exact keypoints at levels 1 and 2 | 0 and 3,679 | 1,210 and 2,481 | 0 and 14,612 | 4,469 and 10,163 |
 | Scenes below 90 % | 3 | 0 | 2 | 3 |
 | Delivered at the stored D limit | 2 | 0 | 3 | 0 |
 
-The share against the untruncated float model rose by about 19 points, so
+The share against the untruncated float model rose by 19 and 20 points, so
 the bit-exact keypoints are much closer to those of an ideal Gaussian
 pyramid.
 
@@ -142,7 +151,9 @@ pyramid.
 
 The options below were tried with the same relocation run, on a trial
 script outside the repository that replaces the kernel table, the stored D
-step or the neighbour test of the model. Each used a contrast threshold of
+step or the neighbour test of the model. Every option was measured with the
+previous token rule, so the used set shows 92.6 % and 92.3 % as at commit
+e714820, against 92.8 % and 92.5 % at 5f8df59. Each used a contrast threshold of
 2.0 gray levels in its own step. The clamp counts are bit-exact delivered
 keypoints whose D is at -256 or 255.
 
@@ -178,8 +189,14 @@ margin of every option with a 1/8 step.
 
 ## 5 Commands
 
-The after figures were made on commit 84ebe1f with the working tree of this
-change, from the repository root, with Python 3.11.7 and numpy 2.4.6.
+The after figures were first made on commit 84ebe1f with the working tree
+of this change, from the repository root, with Python 3.11.7 and numpy
+2.4.6. At commit 5f8df59 after.txt was written again with the first command
+below, in the checkout and on a `git archive` copy with the same output, and
+the after columns of section 3 were taken from the relocation run of that
+commit (runs/relocation). Only the delivered counts differ from those of
+e714820, whose after.txt came out unchanged when it was repeated on a copy
+of that commit.
 
 ```sh
 PYTHONPATH=model python3 -m kpa.scales --out runs/pyramid-scales/after.txt
@@ -199,6 +216,12 @@ echo 'DOG_STEPS = 128 >> DOG_SHIFT' >> /tmp/before/model/kpa/params.py
 PYTHONPATH=/tmp/before/model python3 -m kpa.scales --root . --out runs/pyramid-scales/before.txt
 PYTHONPATH=/tmp/before/model python3 -m kpa.relocation --out /tmp/before/relocation
 ```
+
+before.txt was made with the previous token rule and is kept as it was. The
+same steps on a `git archive` copy of 5f8df59 give the same candidates and
+3,238 delivered keypoints (1,980, 1,136 and 122 at level 2 of octaves 0, 1
+and 2), and their relocation run gives 91.5 % and 92.2 %. Both exited with
+status 0.
 
 ## 6 Not checked
 
