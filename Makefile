@@ -147,10 +147,8 @@ $(foreach v,$(VARIANTS),$(eval $(call variant_rules,$(v))))
 # -----------------------------------------------------------------------------
 SHELL_PLACEMENT := constraints/shell_placement.txt
 
-# The engine floorplan is left out by default, because the static placer's
-# final legalisation does not finish with it on the present netlists.
-# FLOORPLAN=flow/floorplan.py brings it back.
-FLOORPLAN       ?=
+# Every multiplier is bound to a DSP block of its own clock before placement
+FLOORPLAN       ?= flow/multiplier_sites.py
 PNR_TIMEOUT     ?= 2h
 PNR_OPTIONS      = $(DEVICE) --lpf $(LPF) --placer static $(addprefix --pre-place ,$(FLOORPLAN))
 SIGNOFF_FILES   := flow/timing_graph.py flow/hold_check.py flow/crossing_check.py \

@@ -265,9 +265,11 @@ The later findings are listed below.
        Gaussians, which balances the peak gains, and the 26-neighbour test
        lets a sample equal the neighbours that follow it, so that one sample
        of a tie between levels survives. Levels 1 and 2 hold 41 % and 59 %
-       of the candidates, and relocation is 92.6 % and 92.3 %.
-     - Relocation run and runs/pyramid-scales (share per level and octave,
-       isolated blobs against an untruncated pyramid).
+       of the candidates, and relocation is 92.8 % and 92.5 % with the token
+       rule of row 24.
+     - Relocation run, runs/pyramid-scales (share per level and octave,
+       isolated blobs against an untruncated pyramid) and the directed
+       compactor cases ``ties_a`` and ``ties_b``.
    * - 23
      - The descriptor builder alone reached 97.3 MHz out of context, and the
        compactor's bucket test and the scheduler's pixel handshake were ten
@@ -289,4 +291,21 @@ The later findings are listed below.
        of the cap. Every dense frame of the rate scenarios keeps exactly its
        cap in the model.
      - Model tests ``test_a_sparse_last_row_still_fills_the_cap`` and
-       ``test_dense_scene_keeps_exactly_its_cap``, and runs/cap-fill.
+       ``test_dense_scene_keeps_exactly_its_cap``, the directed compactor
+       cases ``tokens_a`` and ``tokens_b``, and runs/cap-fill.
+   * - 25
+     - Around the locked shell the engine clock reached 88.0 to 99.6 MHz.
+       The static placer left filter multipliers up to 100 columns from
+       their pair and product registers, synthesis merged the reset-release
+       flops of both engines into one flop that drove both halves of the
+       die, and the edge-test and builder multipliers were placed wherever
+       sites were free.
+     - High
+     - Every multiplier takes its operand and product registers into the
+       MULT18X18D (``registered_multiplier``), the reset-release flops are
+       kept per instance, and every multiplier is bound before placement to
+       a DSP block that holds only its own clock, because nextpnr times a
+       multiplier moved to CLK1 against CLK0.
+     - ``unit-multiplier`` (both forms against a reference product), the
+       netlist smoke test, the crossing check (fails on a multiplier clocked
+       through another pin), and the locked runs of runs/release.

@@ -196,7 +196,7 @@ minimizes the sum of squares of two errors over the real taps of scales 1 to
 1. The 2-D response H_(l+1)(wx) H_(l+1)(wy) - H_l(wx) H_l(wy) of each DoG
    level against exp(-sigma_(l+1)^2 w^2 / 2) - exp(-sigma_l^2 w^2 / 2), on a
    96 x 96 grid over 0 to pi in wx and wy. Each squared error is weighted
-   by 1/|w| (a natural-image spectrum), and the weights sum to 1.
+   by 1/abs(w) (a natural-image spectrum), and the weights sum to 1.
 2. The centre response of each DoG level to sampled 2-D Gaussian blobs of
    peak 1 and 48 widths from 0.5 to 4 samples (equal steps of the
    logarithm), against the response of untruncated kernels (support
@@ -230,7 +230,9 @@ The discrete sigma is the square root of the sum over k of k^2 c[abs(k)] /
 
 Each symmetric pair shares one pre-adder and one multiplier. The centre tap
 (512) and tap c[2] (32) of scale 0 are shifts, so a pass takes 17
-multipliers and an engine 34 MULT18X18D.
+multipliers and an engine 34 MULT18X18D. Each multiplier holds the last pair
+register and the product register inside its MULT18X18D as the operand and
+output registers, so the latency is that of the fabric form.
 
 The peak gain of DoG level l is the largest value of abs(H_(l+1)(w)^2 -
 H_l(w)^2) for w from 0 to pi, which is the response of the 2-D kernels along
@@ -494,7 +496,8 @@ both are read in the same cycle. Each word is written back three cycles after
 its read with the newer row moved down and the new sample added. The store
 holds 161,280 bits in 165,888, so nine EBRs is the least that holds it.
 Only the chosen level reaches the edge test, so its three MULT18X18D serve
-both levels.
+both levels. The second differences of stage G are the operand registers of
+these blocks, and the products of stage H their output registers.
 
 Keypoint Compactor
 ==================
@@ -905,7 +908,8 @@ Interval between load starts           at most 828     817 to 819 on average
 
 Each builder uses three EBRs, two for the patches of its job slots and one for
 the weight tables Wd and Wo and a quarter-wave cosine table from which Ct and
-St are taken, and four MULT18X18D.
+St are taken, and four MULT18X18D. The operand registers and the product
+register of each are inside the block.
 
 Reset of the band pointers
 --------------------------
@@ -1903,26 +1907,29 @@ below.
 - Every bridge pin flop is in its I/O cell, except for TXE_N, whose routed
   delay is bounded in the bridge timing budget of the Interface.
 
-The engine floorplan of ``flow/floorplan.py`` is not used by default, and
-``FLOORPLAN=flow/floorplan.py`` adds it to the ``pnr`` and reference runs. It
-gives each engine one region over the two upper DSP rows and the EBR row
-between them (y 8 to 36). Engine 0 serves the left cameras and takes the left
-half of the die, and engine 1 takes the right half. The regions are listed
-below with their sites and the cells that each engine places in them.
+Every multiplier is bound to a DSP site before placement by
+``flow/multiplier_sites.py``, which every ``pnr`` and reference run takes
+(``FLOORPLAN`` in the Makefile). The four MULT18X18D of one DSP block share
+its clock inputs, and where two clocks meet in one block nextpnr moves one
+multiplier to CLK1 but still times it against CLK0. Each block therefore
+holds multipliers of one clock, and the crossing check fails when a
+multiplier uses any clock pin but CLK0. Engine 0 serves the left cameras and
+takes the left half of the die, and engine 1 the right half. The groups are
+listed below, and within its half-row each group fills the whole blocks
+nearest its anchor first.
 
-==============  ==========  ==========  ========  ==============================
-Region          x           MULT18X18D  DP16KD    Logic cells
-==============  ==========  ==========  ========  ==============================
-engine0_region  0 to 62     34 of 54    13 of 27  filters, window and scheduler
-engine1_region  63 to 126   34 of 50    13 of 25  filters, window and scheduler
-==============  ==========  ==========  ========  ==============================
+==================================  ==========  =========  =====================  ===========
+Group                               Clock       DSP row y  Half-row, anchor       Multipliers
+==================================  ==========  =========  =====================  ===========
+Vertical pass of engine e           engine      34         side e, centre         17
+Horizontal pass and edge test of e  engine      10         side e, centre         20
+Builders of engine e                descriptor  58         side e, quarter point  8
+==================================  ==========  =========  =====================  ===========
 
-The line-store EBRs and the multipliers of both filters are in the region
-with their logic, and the rest of each engine is placed by wirelength. Only
-the whole floorplan has closed the engine clock with margin, and neither
-constraining the filters alone nor the multipliers and block RAMs alone has.
-The static placer's final legalisation does not finish with the regions on
-the present netlists, so the release runs are made without them.
+The rest of the core is placed by wirelength around the bound multipliers
+and the locked shell. Every multiplier keeps its operand and product
+registers inside the block, so each path to or from a multiplier is one
+route.
 
 Internal Interfaces
 ===================
@@ -2306,10 +2313,9 @@ Target                      Step                                              Ou
                                                                               ``runs/io-paths``
 ==========================  ================================================  ==========================================
 
-``FLOORPLAN=flow/floorplan.py`` adds the engine floorplan to the ``pnr`` and
-reference runs. Every nextpnr run is ended after ``PNR_TIMEOUT`` (2 h), because the
-static placer's final legalisation has been seen to stop making progress with
-the engine floorplan, and a run that is ended fails.
+Every nextpnr run is ended after ``PNR_TIMEOUT`` (2 h), because the static
+placer's final legalisation has been seen to stop making progress with
+placement regions, and a run that is ended fails.
 
 ``flow/release_report.py`` writes the clock, hold, crossing, pad and shell
 results of every release run to ``runs/release/signoff.txt`` and copies each
@@ -2357,9 +2363,8 @@ camera edge clocks                          edge, ECLKSYNCB     160 ps  assumed
 clock routed through fabric wires           general routing     0       routed delays in the SDF
 ==========================================  ==================  ======  =========================
 
-The endpoints are listed below by cell. A multiplier is an endpoint only when
-its input or pipeline registers are used, which is not the case in the
-current netlists.
+The endpoints are listed below by cell. Every multiplier of the design uses
+its input registers, so each is an endpoint.
 
 ==================  =========================================================
 Cell                Pins checked

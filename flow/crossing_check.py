@@ -38,6 +38,10 @@ DESIGN_CROSSINGS = [
      "logic": False, "bound": None},
 ]
 
+# Register clock settings of a multiplier
+MULTIPLIER_CLOCK_SETTINGS = ("REG_INPUTA_CLK", "REG_INPUTB_CLK", "REG_INPUTC_CLK",
+                             "REG_PIPELINE_CLK", "REG_OUTPUT_CLK")
+
 HANDSHAKE_SOURCE = "register_crossing.sv"
 
 # Pointer synchronizers of the asynchronous FIFOs, which carry Gray code
@@ -488,6 +492,24 @@ def report(rows, control, memories):
     return "\n".join(lines) + "\n", failures
 
 
+def moved_multipliers(netlist):
+    """Multipliers whose registers nextpnr moved to another clock pin.
+
+    The four MULT18X18D of a DSP block share its clock inputs. Where two
+    clocks meet in one block, nextpnr connects the second to CLK1 and
+    changes the register settings, but its timing model and SDF still time
+    the block against CLK0, so every figure of that block would be wrong."""
+    moved = []
+    for cell, entry in sorted(netlist.cells.items()):
+        if entry["type"] != "MULT18X18D":
+            continue
+        for name in MULTIPLIER_CLOCK_SETTINGS:
+            if netlist.parameter(cell, name) not in (None, "NONE", "CLK0"):
+                moved.append(cell)
+                break
+    return moved
+
+
 def main():
     sys.setrecursionlimit(20000)
     parser = argparse.ArgumentParser(description="clock-domain crossings of a routed nextpnr-ecp5 run")
@@ -504,8 +526,12 @@ def main():
         if not fmax:
             raise FlowError("report.json has no clock section")
         periods = {name: 1e6 / entry["constraint"] for name, entry in fmax.items()}
-        graph = TimingGraph(Sdf(paths["design.sdf"]))
         netlist = Netlist(paths["routed.json"])
+        moved = moved_multipliers(netlist)
+        if moved:
+            raise FlowError(f"{len(moved)} multipliers are clocked through a pin other than CLK0, which "
+                            "nextpnr still times against CLK0: " + ", ".join(moved[:5]))
+        graph = TimingGraph(Sdf(paths["design.sdf"]))
         rows, control, memories = check(graph, netlist, periods)
     except FlowError as error:
         print(f"crossing_check: {error}")

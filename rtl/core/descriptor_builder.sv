@@ -418,12 +418,16 @@ module descriptor_builder #(
 
     // Every unit holds its operands at zero while it does not own a
     // multiplier, so the operands are merged with an OR instead of a mux.
-    always_ff @(posedge clock) begin
-        for (int i = 0; i < 4; i++) begin
-            operand_a[i] <= accumulate_a[i] | normalize_a[i] | ((i == 0) ? orientation_a : 17'd0);
-            operand_b[i] <= accumulate_b[i] | normalize_b[i] | ((i == 0) ? orientation_b : 17'd0);
-            product[i]   <= operand_a[i] * operand_b[i];
-        end
+    for (genvar i = 0; i < 4; i++) begin : g_multiplier
+        assign operand_a[i] = accumulate_a[i] | normalize_a[i] | ((i == 0) ? orientation_a : 17'd0);
+        assign operand_b[i] = accumulate_b[i] | normalize_b[i] | ((i == 0) ? orientation_b : 17'd0);
+
+        registered_multiplier #(.A_WIDTH(17), .B_WIDTH(17)) multiplier (
+            .clock   (clock),
+            .a       (operand_a[i]),
+            .b       (operand_b[i]),
+            .product (product[i])
+        );
     end
 
     // ========================================================================

@@ -55,18 +55,48 @@ module engine_filter #(
 
             // Pair sums wait POSITION cycles so that each product meets its
             // place in the chain exactly when the partial sum arrives.
+            logic [PAIR_WIDTH-1:0] pair_sum;
             logic [PAIR_WIDTH-1:0] pair [POSITION+1];
             logic [SUM_WIDTH-1:0]  product;
 
+            if (j == 0) begin : g_centre
+                assign pair_sum = PAIR_WIDTH'(tap[4]);
+            end else begin : g_pair
+                assign pair_sum = PAIR_WIDTH'(tap[4+j]) + PAIR_WIDTH'(tap[4-j]);
+            end
+
             always_ff @(posedge clock) begin
-                if (j == 0) pair[0] <= PAIR_WIDTH'(tap[4]);
-                else        pair[0] <= PAIR_WIDTH'(tap[4+j]) + PAIR_WIDTH'(tap[4-j]);
+                pair[0] <= pair_sum;
                 for (int d = 1; d <= POSITION; d++) pair[d] <= pair[d-1];
             end
 
-            // multiplier with registers on both sides
-            always_ff @(posedge clock) begin
-                product <= SUM_WIDTH'(pair[POSITION]) * SUM_WIDTH'(COEFFICIENT[10*(5*n + j) +: 10]);
+            localparam logic [9:0] WEIGHT = COEFFICIENT[10*(5*n + j) +: 10];
+
+            // A power-of-two weight is a shift. Every other product takes the
+            // last pair register and the product register into the block.
+            if ((WEIGHT & (WEIGHT - 10'd1)) == 10'd0) begin : g_shift
+                always_ff @(posedge clock) begin
+                    product <= SUM_WIDTH'(pair[POSITION]) * SUM_WIDTH'(WEIGHT);
+                end
+            end else begin : g_block
+                logic [PAIR_WIDTH-1:0] multiplicand;
+
+                if (POSITION == 0) begin : g_direct
+                    assign multiplicand = pair_sum;
+                end else begin : g_delayed
+                    assign multiplicand = pair[POSITION-1];
+                end
+
+                registered_multiplier #(
+                    .A_WIDTH (PAIR_WIDTH),
+                    .B_WIDTH (10),
+                    .P_WIDTH (SUM_WIDTH)
+                ) multiplier (
+                    .clock   (clock),
+                    .a       (multiplicand),
+                    .b       (WEIGHT),
+                    .product (product)
+                );
             end
 
             // adder chain, rounding injected at the first stage

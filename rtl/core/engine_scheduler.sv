@@ -154,15 +154,18 @@ module engine_scheduler
     // Input qualification
     // ========================================================================
 
-    // Ports refuse transfers until the cycle after reset is released.
+    // Ports refuse transfers until the cycle after reset is released. The
+    // flop is kept, because synthesis would otherwise merge it with the
+    // other engine's and drive both engines from one side of the die.
+    (* keep *)
     always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            running     <= 1'b0;
-            abort_level <= 2'b00;
-        end else begin
-            running     <= 1'b1;
-            abort_level <= camera_abort;
-        end
+        if (!reset_n) running <= 1'b0;
+        else          running <= 1'b1;
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) abort_level <= 2'b00;
+        else          abort_level <= camera_abort;
     end
 
     // Each port is a two-entry skid buffer, so that pixel_ready leaves from a

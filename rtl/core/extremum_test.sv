@@ -580,10 +580,17 @@ module extremum_test #(
     logic        g_level;
     logic        g_polarity;
     logic [8:0]  g_dog;
-    logic signed [10:0] g_dxx;
-    logic signed [10:0] g_dyy;
-    logic signed [10:0] g_dxy;
-    logic signed [11:0] g_trace;
+    logic signed [10:0] chosen_dxx;
+    logic signed [10:0] chosen_dyy;
+    logic signed [10:0] chosen_dxy;
+    logic signed [11:0] chosen_trace;
+
+    // The second differences go straight into the operand registers of the
+    // multipliers, which stand for stage G.
+    assign chosen_dxx   = choose2 ? f_dxx2 : f_dxx1;
+    assign chosen_dyy   = choose2 ? f_dyy2 : f_dyy1;
+    assign chosen_dxy   = choose2 ? f_dxy2 : f_dxy1;
+    assign chosen_trace = choose2 ? 12'(f_dxx2) + 12'(f_dyy2) : 12'(f_dxx1) + 12'(f_dyy1);
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) g_valid <= 1'b0;
@@ -598,10 +605,6 @@ module extremum_test #(
         g_level    <= choose2;
         g_polarity <= choose2 ? maximum2 : maximum1;
         g_dog      <= choose2 ? f_dog2 : f_dog1;
-        g_dxx      <= choose2 ? f_dxx2 : f_dxx1;
-        g_dyy      <= choose2 ? f_dyy2 : f_dyy1;
-        g_dxy      <= choose2 ? f_dxy2 : f_dxy1;
-        g_trace    <= choose2 ? 12'(f_dxx2) + 12'(f_dyy2) : 12'(f_dxx1) + 12'(f_dyy1);
     end
 
     // ========================================================================
@@ -632,6 +635,27 @@ module extremum_test #(
     logic signed [33:0] k_det121;
     logic signed [30:0] k_trace160;
 
+    registered_multiplier #(.A_WIDTH(11), .B_WIDTH(11), .SIGNED(1'b1)) product_multiplier (
+        .clock   (clock),
+        .a       (chosen_dxx),
+        .b       (chosen_dyy),
+        .product (h_product)
+    );
+
+    registered_multiplier #(.A_WIDTH(11), .B_WIDTH(11), .SIGNED(1'b1)) cross_multiplier (
+        .clock   (clock),
+        .a       (chosen_dxy),
+        .b       (chosen_dxy),
+        .product (h_cross)
+    );
+
+    registered_multiplier #(.A_WIDTH(12), .B_WIDTH(12), .SIGNED(1'b1)) trace_multiplier (
+        .clock   (clock),
+        .a       (chosen_trace),
+        .b       (chosen_trace),
+        .product (h_trace)
+    );
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) edge_valid <= '0;
         else          edge_valid <= {edge_valid[2:0], g_valid};
@@ -645,10 +669,6 @@ module extremum_test #(
         edge_level    <= {edge_level[2:0], g_level};
         edge_polarity <= {edge_polarity[2:0], g_polarity};
         edge_dog      <= {edge_dog[2:0], g_dog};
-
-        h_product  <= 22'(g_dxx) * 22'(g_dyy);
-        h_cross    <= 22'(g_dxy) * 22'(g_dxy);
-        h_trace    <= 24'(g_trace) * 24'(g_trace);
 
         i_det16    <= (27'(h_product) <<< 4) - 27'(h_cross);
         i_trace160 <= (31'(h_trace) <<< 7) + (31'(h_trace) <<< 5);

@@ -34,9 +34,12 @@ module keypoint_dispatcher (
     localparam logic [1:0] TYPE_TOKEN_FIRST = 2'd1;
     localparam logic [1:0] TYPE_TOKEN_NEXT  = 2'd2;
 
-    // Both ports stay refused until the first edge after the reset ends
+    // Both ports stay refused until the first edge after the reset ends. The
+    // flop is kept, because synthesis would otherwise merge it with the other
+    // dispatcher's and drive both clusters from one side of the die.
     logic running;
 
+    (* keep *)
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) running <= 1'b0;
         else          running <= 1'b1;

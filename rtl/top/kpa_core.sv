@@ -185,7 +185,9 @@ module kpa_core #(
         // base that the merger adds to a frame counter to give the start
         // number. The counts have no reset and freeze while the engine domain
         // is in reset, and the sum is left to the merger to keep an adder off
-        // the engine clock.
+        // the engine clock. The running flop is kept, because synthesis would
+        // otherwise merge it with the other engine's.
+        (* keep *)
         always_ff @(posedge engine_clock or negedge engine_reset_n) begin
             if (!engine_reset_n) engine_running <= 1'b0;
             else                 engine_running <= 1'b1;

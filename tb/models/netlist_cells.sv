@@ -96,6 +96,20 @@ module MULT18X18D (
         return name.getc(name.len() - 1) - "0";
     endfunction
 
+    // The lines are fixed by parameters, so each is worked out once
+    localparam int A_CLOCK         = index_of(REG_INPUTA_CLK);
+    localparam int A_ENABLE        = index_of(REG_INPUTA_CE);
+    localparam int A_RESET         = index_of(REG_INPUTA_RST);
+    localparam int B_CLOCK         = index_of(REG_INPUTB_CLK);
+    localparam int B_ENABLE        = index_of(REG_INPUTB_CE);
+    localparam int B_RESET         = index_of(REG_INPUTB_RST);
+    localparam int PIPELINE_CLOCK  = index_of(REG_PIPELINE_CLK);
+    localparam int PIPELINE_ENABLE = index_of(REG_PIPELINE_CE);
+    localparam int PIPELINE_RESET  = index_of(REG_PIPELINE_RST);
+    localparam int OUTPUT_CLOCK    = index_of(REG_OUTPUT_CLK);
+    localparam int OUTPUT_ENABLE   = index_of(REG_OUTPUT_CE);
+    localparam int OUTPUT_RESET    = index_of(REG_OUTPUT_RST);
+
     wire [17:0] a_in = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
     wire [17:0] b_in = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
     wire [17:0] c_in = {C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0};
@@ -110,14 +124,14 @@ module MULT18X18D (
     wire  [35:0] pipeline_stage;
     wire  [35:0] output_stage;
 
-    always @(posedge clocks[index_of(REG_INPUTA_CLK)]) begin
-        if (resets[index_of(REG_INPUTA_RST)]) a_held <= '0;
-        else if (enables[index_of(REG_INPUTA_CE)]) a_held <= {SIGNEDA, a_in};
+    always @(posedge clocks[A_CLOCK]) begin
+        if (resets[A_RESET]) a_held <= '0;
+        else if (enables[A_ENABLE]) a_held <= {SIGNEDA, a_in};
     end
 
-    always @(posedge clocks[index_of(REG_INPUTB_CLK)]) begin
-        if (resets[index_of(REG_INPUTB_RST)]) b_held <= '0;
-        else if (enables[index_of(REG_INPUTB_CE)]) b_held <= {SIGNEDB, b_in};
+    always @(posedge clocks[B_CLOCK]) begin
+        if (resets[B_RESET]) b_held <= '0;
+        else if (enables[B_ENABLE]) b_held <= {SIGNEDB, b_in};
     end
 
     assign a_stage = REG_INPUTA_CLK == "NONE" ? {SIGNEDA, a_in} : a_held;
@@ -125,16 +139,16 @@ module MULT18X18D (
     assign product = 36'($signed({a_stage[18] & a_stage[17], a_stage[17:0]}) *
                          $signed({b_stage[18] & b_stage[17], b_stage[17:0]}));
 
-    always @(posedge clocks[index_of(REG_PIPELINE_CLK)]) begin
-        if (resets[index_of(REG_PIPELINE_RST)]) pipeline_held <= '0;
-        else if (enables[index_of(REG_PIPELINE_CE)]) pipeline_held <= product;
+    always @(posedge clocks[PIPELINE_CLOCK]) begin
+        if (resets[PIPELINE_RESET]) pipeline_held <= '0;
+        else if (enables[PIPELINE_ENABLE]) pipeline_held <= product;
     end
 
     assign pipeline_stage = REG_PIPELINE_CLK == "NONE" ? product : pipeline_held;
 
-    always @(posedge clocks[index_of(REG_OUTPUT_CLK)]) begin
-        if (resets[index_of(REG_OUTPUT_RST)]) output_held <= '0;
-        else if (enables[index_of(REG_OUTPUT_CE)]) output_held <= pipeline_stage;
+    always @(posedge clocks[OUTPUT_CLOCK]) begin
+        if (resets[OUTPUT_RESET]) output_held <= '0;
+        else if (enables[OUTPUT_ENABLE]) output_held <= pipeline_stage;
     end
 
     assign output_stage = REG_OUTPUT_CLK == "NONE" ? pipeline_stage : output_held;

@@ -4,7 +4,8 @@
 BUILDER_DIR  := $(BUILD)/unit/builder
 BUILDER_TB   := tb/unit/builder
 BUILDER_VLT  := verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style
-BUILDER_RTL  := rtl/common/ram_dual_clock.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
+BUILDER_RTL  := rtl/common/ram_dual_clock.sv rtl/common/registered_multiplier.sv \
+                rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
                 $(sort $(wildcard rtl/core/builder_*.sv)) rtl/core/descriptor_builder.sv \
                 rtl/core/patch_band.sv rtl/core/keypoint_dispatcher.sv rtl/core/descriptor_cluster.sv
 BUILDER_VECTORS := tests/cases/vectors/descriptor.txt

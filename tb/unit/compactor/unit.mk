@@ -4,7 +4,8 @@
 
 COMPACTOR_DIR     := $(BUILD)/unit/compactor
 COMPACTOR_VECTORS := $(COMPACTOR_DIR)/vectors
-COMPACTOR_RTL     := rtl/common/ram_dual_clock.sv rtl/core/extremum_test.sv \
+COMPACTOR_RTL     := rtl/common/ram_dual_clock.sv rtl/common/registered_multiplier.sv \
+                     rtl/core/extremum_test.sv \
                      rtl/core/compactor_select.sv rtl/core/compactor_holding.sv \
                      rtl/core/keypoint_compactor.sv
 COMPACTOR_TB      := tb/unit/compactor/compactor_tb.cpp

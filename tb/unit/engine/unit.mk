@@ -3,7 +3,8 @@
 # =============================================================================
 
 ENGINE_DIR     := $(BUILD)/engine/unit
-ENGINE_RTL     := rtl/common/ram_dual_clock.sv rtl/core/engine_package.sv \
+ENGINE_RTL     := rtl/common/ram_dual_clock.sv rtl/common/registered_multiplier.sv \
+                  rtl/core/engine_package.sv \
                   rtl/core/engine_filter.sv rtl/core/engine_scheduler.sv \
                   rtl/core/scale_space_engine.sv
 ENGINE_TB      := tb/unit/engine/engine_tb.cpp
