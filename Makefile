@@ -192,11 +192,13 @@ pnr: $(foreach v,$(VARIANTS),pnr-$(v))
 bitstream: $(foreach v,$(VARIANTS),bitstream-$(v))
 
 # The reference run places the shell for every other run. It is tracking on
-# seed 1 without the lock, with the camera ports and the HyperRAM capture
-# flops kept beside their pins, and its shell sites are written to the committed
+# seed 1 without the lock, with the camera ports kept beside their pins and the
+# HyperRAM capture flops bound beside their pads, and its shell sites and the
+# routes from the DQ pads to the capture flops are written to the committed
 # placement with the hash of the shell netlist they belong to. The file is
 # not written when the reference misses a clock of the shell, because every
-# locked run would inherit the failing paths. The core clocks may miss here,
+# locked run would inherit the failing paths, nor when nextpnr logs any other
+# error, such as an illegal placement. The core clocks may miss here,
 # since every locked run places the core again.
 REFERENCE := $(BUILD)/pnr/shell-reference
 
@@ -210,7 +212,8 @@ shell-reference: synth-tracking
 	    --sdf $(REFERENCE)/design.sdf --write $(REFERENCE)/routed.json \
 	    --placed-svg $(REFERENCE)/placement.svg --log $(REFERENCE)/nextpnr.log
 	-$(PYTHON) flow/timing_report.py $(REFERENCE)
-	$(PYTHON) flow/shell_lock.py write --timing $(REFERENCE)/report.json $(REFERENCE)/routed.json \
+	$(PYTHON) flow/shell_lock.py write --timing $(REFERENCE)/report.json --log $(REFERENCE)/nextpnr.log \
+	    --routing 'shell\.memory_pads\.dq_pin\[[0-9]\]\.dq_pad/O' $(REFERENCE)/routed.json \
 	    $(BUILD)/synth/shell.json $(SHELL_PLACEMENT)
 
 # Both variants of one seed, compared with each other

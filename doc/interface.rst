@@ -350,9 +350,9 @@ Item                                                   Window
 =====================================================  ========
 Byte period                                            5.00 ns
 Device DQ-to-DQ skew and output jitter (assumed)       -1.00
-CK duty-cycle distortion seen by the device            -0.20
+CK duty-cycle distortion at the device (estimate)      -0.20
 Board length mismatch between DQ lines (estimate)      -0.20
-Pad to capture flop spread (nextpnr, 1.03 to 1.63 ns)  -0.60
+Pad to capture flop spread (limit, 0.14 ns routed)     -0.60
 Capture clock skew across the 16 flops (estimate)      -0.10
 Fabric flop setup and hold (estimate)                  -0.30
 Capture clock jitter (estimate)                        -0.10
@@ -382,8 +382,17 @@ Power-up time                                 150 us            150 us
 
 The two crossings inside the PHY hold by construction, as the Crossings
 subsection of the Specification states. The CK enable leaves 7.5 ns against
-2.66 ns routed. The pad-to-flop spread must be read again from the locked
-shell placement.
+2.66 ns routed.
+
+Each DQ bit's two capture flops sit in the two logic tiles below the point
+where its pad enters the fabric, and the routes from the pads to them are
+locked with the shell (Floorplan section of the Specification). Every bit
+then has the same two delays in nextpnr, 0.628 to 0.758 ns to its rising flop
+and 0.633 to 0.766 ns to its falling flop, so the routed spread of 0.138 ns
+is almost entirely the minimum-to-maximum range of one route. The clock skew
+row stays an estimate, because nextpnr gives a global clock net no delay. The
+16 flops are in rows 2 and 3 and are clocked from one spine of the upper-left
+quadrant, through the two branches of its tap at column 13.
 
 USB Bridge
 ==========

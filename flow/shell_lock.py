@@ -271,6 +271,27 @@ def check_reference_timing(report_path, pattern):
                         + ", ".join(missed))
 
 
+def check_reference_log(log_path, pattern):
+    """nextpnr reports an illegal placement as an error and still routes it,
+    and the reference ignores its exit status because core clocks may miss.
+    Every error line other than a core clock's frequency therefore stops the
+    placement from being written."""
+    if not os.path.isfile(log_path):
+        raise LockError(f"missing {log_path}")
+    errors = []
+    with open(log_path, errors="replace") as handle:
+        for line in handle:
+            if not line.startswith("ERROR:"):
+                continue
+            clock = re.match(r"ERROR: Max frequency for clock\s+'([^']+)'", line)
+            if clock and not re.search(pattern, clock.group(1)):
+                continue
+            errors.append(line.strip())
+    if errors:
+        raise LockError("the reference log reports errors, so its placement is not written: "
+                        + "; ".join(errors[:5]))
+
+
 def check_fresh(record, lock_path, netlist):
     digest = netlist_digest(netlist)
     if digest != record["netlist"]:
@@ -283,6 +304,8 @@ def check_fresh(record, lock_path, netlist):
 # =============================================================================
 
 def save(design, path, prefix, netlist, reference, routing):
+    """Write the shell sites, and the routing of the shell nets whose key
+    matches the pattern ROUTING (None saves no routing)."""
     members = design.shell_cells(prefix)
     if not members:
         raise LockError(f"no cell starts with {prefix}")
@@ -295,9 +318,11 @@ def save(design, path, prefix, netlist, reference, routing):
     record = {"prefix": prefix, "netlist": netlist_digest(netlist), "reference": reference,
               "cells": {stable: cell_record(design.cells[name]) for stable, name in sorted(members.items())},
               "nets": {}}
-    if routing:
+    if routing is not None:
         record["nets"] = {key: design.nets[net]["routing"]
-                          for key, net in sorted(design.shell_nets(members).items())}
+                          for key, net in sorted(design.shell_nets(members).items()) if re.fullmatch(routing, key)}
+        if not record["nets"]:
+            raise LockError(f"no shell net matches the routing pattern {routing}")
     write_lock(record, path)
     print(f"shell_lock: saved {len(record['cells'])} cells and {len(record['nets'])} nets to {path}")
 
@@ -427,10 +452,10 @@ def take_bypass_input(ctx, cell, bel):
 
 
 def lock_routing(ctx, record, strength):
-    """Bind the saved routing of every net inside the shell.
+    """Bind the saved routing of every net of the placement file.
 
-    A net whose wires or pips are no longer free is left whole to the
-    router, so the shell stays routed even where its old route is blocked."""
+    A saved route whose wires or pips are taken stops the run, because the
+    router would give that net another delay."""
     design = Design.from_context(ctx)
     members = design.shell_cells(record["prefix"])
     nets = design.shell_nets(members)
@@ -458,9 +483,9 @@ def lock_routing(ctx, record, strength):
                 else:
                     ctx.bindWire(wire, net, strength)
             bound += 1
-    print(f"shell_lock: locked the routing of {bound} shell nets")
     if blocked:
-        print(f"shell_lock: {len(blocked)} shell nets are left to the router: " + "; ".join(blocked[:5]))
+        raise LockError(f"{len(blocked)} locked shell routes are blocked: " + "; ".join(blocked[:5]))
+    print(f"shell_lock: locked the routing of {bound} shell nets")
 
 
 def run_in_nextpnr(ctx, strength):
@@ -473,7 +498,8 @@ def run_in_nextpnr(ctx, strength):
         if not netlist:
             raise LockError("set SHELL_NETLIST to the shell netlist that the placement belongs to")
         save(Design.from_context(ctx), path, os.environ.get("SHELL_PREFIX", DEFAULT_PREFIX), netlist,
-             os.environ.get("SHELL_REFERENCE", "unnamed run"), os.environ.get("SHELL_LOCK_ROUTING") == "1")
+             os.environ.get("SHELL_REFERENCE", "unnamed run"),
+             ".*" if os.environ.get("SHELL_LOCK_ROUTING") == "1" else None)
         return
     record = read_lock(path)
     if netlist:
@@ -484,12 +510,12 @@ def run_in_nextpnr(ctx, strength):
     design = Design.from_context(ctx)
     restore_placement(ctx, record, design.shell_cells(record["prefix"]), strength)
 
-    # The routing lock holds on small designs, but on the full design the
-    # LUT input permutations of a slice depend on the core cells beside the
-    # shell, so it is only taken on request.
-    if os.environ.get("SHELL_LOCK_ROUTING") == "1":
-        if not record["nets"]:
-            raise LockError(f"{path} holds no routing")
+    # Every route of the file is locked. On the full design the file holds
+    # only the pad-to-capture nets, because the LUT input permutations of a
+    # shell slice depend on the core cells beside it.
+    if os.environ.get("SHELL_LOCK_ROUTING") == "1" and not record["nets"]:
+        raise LockError(f"{path} holds no routing")
+    if record["nets"]:
         lock_routing(ctx, record, strength)
 
 
@@ -517,6 +543,18 @@ def check(lock_path, routed_path):
     lines = [f"{'':32s} {'placement':>10s} {'run':>10s}",
              f"{'shell cells':32s} {len(record['cells']):10d} {len(members):10d}",
              f"{'same name, type and BEL':32s} {'':10s} {same:10d}"]
+
+    # Locked routes
+    nets = design.shell_nets(members)
+    missing = sorted(set(record["nets"]) - set(nets))
+    rerouted = sorted(key for key in set(record["nets"]) & set(nets)
+                      if set(record["nets"][key]) != set(design.nets[nets[key]]["routing"]))
+    if missing:
+        problems.append(f"{len(missing)} locked shell nets are missing from the run: " + ", ".join(missing[:10]))
+    if rerouted:
+        problems.append(f"{len(rerouted)} locked shell nets are routed differently: " + ", ".join(rerouted[:10]))
+    lines += [f"{'locked routes':32s} {len(record['nets']):10d} {len(record['nets']) - len(missing):10d}",
+              f"{'same wires and pips':32s} {'':10s} {len(record['nets']) - len(missing) - len(rerouted):10d}"]
     return lines, problems
 
 
@@ -557,8 +595,11 @@ def main():
     write.add_argument("netlist", help="shell netlist that the run was built from")
     write.add_argument("placement")
     write.add_argument("--reference", default="tracking seed 1")
-    write.add_argument("--routing", action="store_true", help="save the routing of the shell nets too")
+    write.add_argument("--routing", nargs="?", const=".*", metavar="PATTERN",
+                       help="save the routing of the shell nets whose key (driver/port) matches PATTERN, "
+                            "or of every shell net")
     write.add_argument("--timing", help="report.json of the reference run, whose shell clocks must be met")
+    write.add_argument("--log", help="nextpnr log of the reference run, which must hold no error but core clocks")
     write.add_argument("--shell-clocks", default=SHELL_CLOCKS, help="pattern of the shell clock net names")
     write.add_argument("--prefix", default=DEFAULT_PREFIX)
 
@@ -586,6 +627,8 @@ def main():
         if arguments.command == "write":
             if arguments.timing:
                 check_reference_timing(arguments.timing, arguments.shell_clocks)
+            if arguments.log:
+                check_reference_log(arguments.log, arguments.shell_clocks)
             save(Design.from_json(arguments.routed), arguments.placement, arguments.prefix, arguments.netlist,
                  arguments.reference, arguments.routing)
             return 0
@@ -598,7 +641,7 @@ def main():
         else:
             lines, problems = compare(arguments.first, arguments.second, arguments.prefix,
                                       arguments.require_routing)
-    except (LockError, KeyError, ValueError) as error:
+    except (LockError, KeyError, ValueError, re.error) as error:
         print(f"shell_lock: {error}")
         return 1
     text = "\n".join(lines + [f"shell_lock: {problem}" for problem in problems]) + "\n"
