@@ -164,7 +164,31 @@ The logic grew by 619 LUTs without the kept hierarchy and by 727 LUTs (1.7 %) wi
 
 Each new check was seen to fail on a bad input. `flow/ooc.py table` failed on the before runs, where the builder reached 97.3 MHz, and `flow/ooc.py shared` failed on the core netlist of 3a532d4. The check of the scheduler's skid buffer stopped the engine testbench (tracking, 30 % stalls) on a copy of `engine_scheduler.sv` whose `pixel_ready` stayed high with both registers full. The check of the builder stopped the builder testbench on a copy of `builder_scan.sv` that did not hold C at the start of a pass.
 
-## 6. Open Items
+## 6. Release Commit
+
+Every unit was run again on commit 9c4a7af, where every multiplier keeps
+its registers in the MULT18X18D and the kernels and token rule have
+changed, with `make -j2 ooc` and `make -j2 ooc OOC_VARIANT=mapping` in a
+clean clone. Every unit met its target in both variants, as listed below in
+MHz and LUTs.
+
+| Unit | Target | Tracking | Mapping | LUTs, tracking | LUTs, mapping |
+|---|---:|---:|---:|---:|---:|
+| scale_space_engine | 133 | 178.7 | 163.2 | 3,998 | 3,575 |
+| engine_scheduler | 133 | 153.1 | 177.6 | 1,375 | 971 |
+| keypoint_compactor | 133 | 147.0 | 146.3 | 5,381 | 5,386 |
+| compactor_select | 133 | 163.1 | 178.7 | 896 | 914 |
+| patch_band, engine clock | 133 | 163.7 | 171.1 | 1,437 | 1,294 |
+| patch_band, descriptor clock | 100 | 135.6 | 132.4 | | |
+| keypoint_dispatcher | 100 | 326.9 | 326.9 | 34 | 34 |
+| descriptor_builder | 100 | 116.1 | 113.5 | 5,382 | 5,357 |
+| record_merger | 100 | 133.6 | 135.5 | 1,486 | 1,117 |
+
+The filter paths of section 3 are gone from the engine, which rose from
+150.9 to 178.7 MHz in tracking, and its deepest path is now the scheduler's
+abort input at seven levels.
+
+## 7. Open Items
 
 The following items failed or were not checked:
 
