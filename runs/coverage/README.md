@@ -2,9 +2,7 @@
 
 The `coverage` target measures Verilator line coverage of the RTL over every top-level scenario of `make sim`, run on the short-frame models (FRAME_HEIGHT 104, and the small ring for `ring_full`) built with `--coverage-line`. The RTL is copied once when the target starts, and every coverage model and the band and builder unit testbenches are built from that copy, so that all counts refer to the same lines. `tb/top/coverage.py` merges the counts, classifies the lines that Verilator cannot count, and fails below 90 % in total or in any of `patch_band.sv`, `builder_scan.sv` and `builder_cordic.sv`.
 
-The figures below come from the command below, run on the working tree of commit 3a532d4 with the RTL changes then in progress (pipelined builder and compactor). It took 9 min 46 s, the builds of the three models included.
-
-    make -j2 BUILD=build/cov coverage
+The figures below come from `make release`, run in a clean clone of commit 9c4a7af, which runs the `coverage` target beside the other release sets. The target took 11 min 41 s there, the builds of the three models included, and passed. The figures of the earlier record were made with `make -j2 BUILD=build/cov coverage` on the working tree of commit 3a532d4.
 
 ## 1 Cause
 
@@ -26,32 +24,31 @@ The short-frame models stop at row 103, so entries 2 to 12 of the row placement 
 
 ## 3 Results
 
-The three files and the total are compared below with the previous record. The counted share leaves out unmeasured and unreachable lines, the top-level share leaves out the lines that only a unit testbench reached, and the last column counts the unmeasured lines as missed.
+The three files and the total are compared below with the first record and with the run on commit 3a532d4. The counted share leaves out unmeasured and unreachable lines, the top-level share leaves out the lines that only a unit testbench reached, and the last column counts the unmeasured lines as missed. The last three columns are those of the release.
 
-| File | Previous record | Counted | Top-level alone | Unmeasured as missed |
-|---|---|---|---|---|
-| `patch_band.sv` | 74.8 % | 100.0 % (236 of 236) | 95.3 % | 98.3 % |
-| `builder_scan.sv` | 76.7 % | 100.0 % (170 of 170) | 100.0 % | 100.0 % |
-| `builder_cordic.sv` | 73.3 % | 100.0 % (45 of 45) | 100.0 % | 100.0 % |
-| `builder_tables.sv` | 3.6 % | 100.0 % (81 of 81) | 100.0 % | 97.6 % |
-| Total | 92.1 % (4,119 of 4,472) | 97.8 % (4,499 of 4,601) | 97.5 % | 96.9 % |
+| File | First record | 3a532d4 | Counted | Top-level alone | Unmeasured as missed |
+|---|---|---|---|---|---|
+| `patch_band.sv` | 74.8 % | 100.0 % | 100.0 % (236 of 236) | 95.3 % | 98.3 % |
+| `builder_scan.sv` | 76.7 % | 100.0 % | 100.0 % (179 of 179) | 100.0 % | 100.0 % |
+| `builder_cordic.sv` | 73.3 % | 100.0 % | 100.0 % (45 of 45) | 100.0 % | 100.0 % |
+| `builder_tables.sv` | 3.6 % | 100.0 % | 100.0 % (81 of 81) | 100.0 % | 97.6 % |
+| Total | 92.1 % (4,119 of 4,472) | 97.8 % (4,499 of 4,601) | 97.7 % (4,535 of 4,644) | 97.4 % | 96.8 % |
 
-The line counts differ from the previous record because the RTL changed in between and because the unreachable lines are left out. The report lines of the run were:
+The line counts differ between the records because the RTL changed in between and because the unreachable lines are left out. The report lines of the release run were:
 
-    total                                      4601   4499     11      41        5   97.8 %
-    coverage: top-level scenarios alone 97.5 %, with the unit testbenches 97.8 %
+    total                                      4644   4535     11      41        5   97.7 %
+    coverage: top-level scenarios alone 97.4 %, with the unit testbenches 97.7 %
     coverage: 41 lines unmeasured, each a case item or branch inside a function that ends in return, which Verilator line coverage never counts
-    coverage: counted as missed they would give 96.9 %
-    coverage: 97.8 % meets the target of 90 %
-    coverage: scenario camera_loss failed its scoreboard
-    coverage: scenario collisions failed its scoreboard
+    coverage: counted as missed they would give 96.8 %
+    coverage: 97.7 % meets the target of 90 %
 
-Every file is listed below. Unit counts the lines that only a unit testbench reached, and engine_package.sv, descriptor_cluster.sv and kpa_top.sv hold no instrumented line.
+Every file of the release run is listed below. Unit counts the lines that only a unit testbench reached, and engine_package.sv, descriptor_cluster.sv and kpa_top.sv hold no instrumented line.
 
 | File | Lines | Hit | Unit | Unmeasured | Unreachable | Share |
 |---|---|---|---|---|---|---|
 | `rtl/common/async_fifo.sv` | 31 | 31 | 0 | 0 | 0 | 100.0 % |
 | `rtl/common/ram_dual_clock.sv` | 4 | 4 | 0 | 0 | 0 | 100.0 % |
+| `rtl/common/registered_multiplier.sv` | 5 | 5 | 0 | 0 | 0 | 100.0 % |
 | `rtl/common/reset_sync.sv` | 7 | 7 | 0 | 0 | 0 | 100.0 % |
 | `rtl/common/sync_bit.sv` | 7 | 7 | 0 | 0 | 0 | 100.0 % |
 | `rtl/shell/camera_port.sv` | 37 | 37 | 0 | 0 | 0 | 100.0 % |
@@ -62,7 +59,7 @@ Every file is listed below. Unit counts the lines that only a unit testbench rea
 | `rtl/shell/hyperram_controller.sv` | 301 | 285 | 0 | 16 | 0 | 94.7 % |
 | `rtl/shell/i2c_master.sv` | 176 | 172 | 0 | 0 | 0 | 97.7 % |
 | `rtl/shell/packetizer.sv` | 83 | 78 | 0 | 0 | 0 | 94.0 % |
-| `rtl/shell/record_fifo.sv` | 48 | 48 | 0 | 0 | 0 | 100.0 % |
+| `rtl/shell/record_fifo.sv` | 55 | 55 | 0 | 0 | 0 | 100.0 % |
 | `rtl/shell/record_stager.sv` | 329 | 300 | 0 | 0 | 0 | 91.2 % |
 | `rtl/shell/register_crossing.sv` | 83 | 78 | 0 | 0 | 0 | 94.0 % |
 | `rtl/shell/register_file.sv` | 128 | 126 | 0 | 0 | 0 | 98.4 % |
@@ -72,25 +69,25 @@ Every file is listed below. Unit counts the lines that only a unit testbench rea
 | `rtl/core/builder_accumulate.sv` | 138 | 138 | 0 | 0 | 0 | 100.0 % |
 | `rtl/core/builder_cordic.sv` | 45 | 45 | 0 | 0 | 0 | 100.0 % |
 | `rtl/core/builder_normalize.sv` | 192 | 191 | 0 | 0 | 0 | 99.5 % |
-| `rtl/core/builder_orientation.sv` | 135 | 134 | 0 | 0 | 0 | 99.3 % |
-| `rtl/core/builder_scan.sv` | 170 | 170 | 0 | 0 | 3 | 100.0 % |
+| `rtl/core/builder_orientation.sv` | 137 | 136 | 0 | 0 | 0 | 99.3 % |
+| `rtl/core/builder_scan.sv` | 179 | 179 | 0 | 0 | 3 | 100.0 % |
 | `rtl/core/builder_tables.sv` | 81 | 81 | 0 | 2 | 0 | 100.0 % |
 | `rtl/core/compactor_holding.sv` | 94 | 94 | 0 | 0 | 0 | 100.0 % |
-| `rtl/core/compactor_select.sv` | 242 | 241 | 0 | 11 | 0 | 99.6 % |
-| `rtl/core/descriptor_builder.sv` | 90 | 80 | 0 | 0 | 0 | 88.9 % |
-| `rtl/core/engine_filter.sv` | 10 | 10 | 0 | 0 | 0 | 100.0 % |
-| `rtl/core/engine_scheduler.sv` | 379 | 365 | 0 | 0 | 0 | 96.3 % |
-| `rtl/core/extremum_test.sv` | 252 | 252 | 0 | 0 | 0 | 100.0 % |
-| `rtl/core/keypoint_compactor.sv` | 313 | 307 | 0 | 8 | 0 | 98.1 % |
+| `rtl/core/compactor_select.sv` | 244 | 241 | 0 | 11 | 0 | 98.8 % |
+| `rtl/core/descriptor_builder.sv` | 85 | 75 | 0 | 0 | 0 | 88.2 % |
+| `rtl/core/engine_filter.sv` | 8 | 8 | 0 | 0 | 0 | 100.0 % |
+| `rtl/core/engine_scheduler.sv` | 378 | 364 | 0 | 0 | 0 | 96.3 % |
+| `rtl/core/extremum_test.sv` | 249 | 249 | 0 | 0 | 0 | 100.0 % |
+| `rtl/core/keypoint_compactor.sv` | 314 | 304 | 0 | 8 | 0 | 96.8 % |
 | `rtl/core/keypoint_dispatcher.sv` | 37 | 35 | 0 | 0 | 0 | 94.6 % |
 | `rtl/core/patch_band.sv` | 236 | 236 | 11 | 4 | 2 | 100.0 % |
-| `rtl/core/record_merger.sv` | 173 | 173 | 0 | 0 | 0 | 100.0 % |
+| `rtl/core/record_merger.sv` | 201 | 200 | 0 | 0 | 0 | 99.5 % |
 | `rtl/core/scale_space_engine.sv` | 102 | 101 | 0 | 0 | 0 | 99.0 % |
 | `rtl/top/kpa_core.sv` | 35 | 34 | 0 | 0 | 0 | 97.1 % |
 | `rtl/top/kpa_shell.sv` | 36 | 36 | 0 | 0 | 0 | 100.0 % |
-| Total | 4601 | 4499 | 11 | 41 | 5 | 97.8 % |
+| Total | 4644 | 4535 | 11 | 41 | 5 | 97.7 % |
 
-One file remains below 90 % and was not worked on here: `descriptor_builder.sv` (88.9 %). `record_stager.sv` is at 91.2 % with `ring_full` in the runs and was at 88.4 % without it on the same tree.
+One file remains below 90 % and was not worked on: `descriptor_builder.sv` (88.2 %, 10 lines missed). `record_stager.sv` is at 91.2 % with 29 lines missed, and `engine_scheduler.sv` at 96.3 % with 14.
 
 ## 4 Lines from unit testbenches
 
@@ -117,6 +114,6 @@ The 41 unmeasured lines are return items that no monitor covers, or whose select
 
 ## 6 Failed and not checked
 
-Two scenarios failed checks in this run, so the target failed after reporting coverage. `camera_loss` failed two of its 200 checks (`STATUS` read 0x0000030E where 0x0000031E was expected while camera 0 was lost, and 0x0000030D for 0x0000032D while camera 1 was lost). `collisions` failed one of 524 ("response to the command taken at 2650.2 us waited 146 bytes, at most 144"). Both scenarios and the units behind them were being changed at the time, and earlier runs of the same target failed `resets` and `link_late` instead. The coverage figures do not depend on these checks.
+Every scenario passed its scoreboard in the release run. In the run on commit 3a532d4, `camera_loss` failed two of its 200 checks (`STATUS` read back with the wrong lost-camera bits) and `collisions` one of 524 (a response waited 146 bytes, at most 144), and the target failed after reporting coverage. Both scenarios pass in the release with 200 and 502 checks.
 
-The monitors read internal signals by hierarchical name (`valid_1`, `y_1`, `residue_3`, `read_y0`, `read_residue` and `setup_step` of the band, `active`, `distance`, `position_x`, `row_offset` of the sweep, `valid_stage` of the CORDIC and `address` of the tables). A rename breaks the coverage build, which then fails. A zero-count `return` line that no monitor covers is left out as unmeasured even if it is truly never reached, so the unmeasured list must be read with every run. Only line coverage is measured. The full-size models are not run with coverage, and the target will be run again on the final RTL.
+The monitors read internal signals by hierarchical name (`valid_1`, `y_1`, `residue_3`, `read_y0`, `read_residue` and `setup_step` of the band, `active`, `distance`, `position_x`, `row_offset` of the sweep, `valid_stage` of the CORDIC and `address` of the tables). A rename breaks the coverage build, which then fails. A zero-count `return` line that no monitor covers is left out as unmeasured even if it is truly never reached, so the unmeasured list must be read with every run. Only line coverage is measured. The full-size models are not run with coverage.

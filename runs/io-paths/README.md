@@ -84,6 +84,24 @@ All 16 flops are clocked from spine UL13 of the upper-left quadrant, through the
 
 `sh tests/cases/flow/run.sh` passed all 41 expectations with the changed `shell_lock.py` (3 minutes).
 
-## 6. Not run
+## 6. Release runs
 
-Tracking seed 1 on the third placement was still in the last iterations of the router when this record was written. Seeds 2 to 4, `make release` and `make test` were not run. The third reference used the Makefile from before commit c703cb1, so it was placed without `flow/multiplier_sites.py`, which the current `make shell-reference` adds. The nextpnr delay model has no variation between pads of one bank, so the routed spread shows only the route differences. `mapping-1.txt` is the table of mapping seed 1 on the third placement. `tracking-1.txt` is still the table of the earlier locked tracking run on the old placement (spread 0.729 ns).
+`make release` was run in a clean clone of commit 9c4a7af, whose committed placement is the third reference. The tables of its runs are the `VARIANT-SEED.txt` files of this folder. The finished runs are listed below.
+
+| Run | Capture spread (ns) | Earliest and latest capture path (ns) | Pad budgets met | Locked routes the same |
+|---|---:|---|---:|---:|
+| tracking seed 1 | 0.138 | 0.628 to 0.766 | 7 of 7 | 8 of 8 |
+| tracking seed 2 | 0.138 | 0.628 to 0.766 | 7 of 7 | 8 of 8 |
+| tracking seed 3 | 0.138 | 0.628 to 0.766 | 7 of 7 | 8 of 8 |
+| tracking seed 4 | 0.138 | 0.628 to 0.766 | 7 of 7 | 8 of 8 |
+| mapping seed 1 | 0.138 | 0.628 to 0.766 | 7 of 7 | 8 of 8 |
+| mapping seed 2 | 0.138 | 0.628 to 0.766 | 7 of 7 | 8 of 8 |
+| mapping seed 4 | 0.138 | 0.628 to 0.766 | 7 of 7 | 8 of 8 |
+
+Every finished run kept the eight capture routes and all 20,367 shell cells of the reference, so the capture spread is that of the reference in each. The camera clock group has no routed figure and is listed, not judged. Seeds 2 of both variants missed the engine clock, which does not affect these tables.
+
+Mapping seed 3 was ended at 2 h in the router and has no tables.
+
+## 7. Not run
+
+The third reference used the Makefile from before commit c703cb1, so it was placed without `flow/multiplier_sites.py`, which the current `make shell-reference` adds. The nextpnr delay model has no variation between pads of one bank, so the routed spread shows only the route differences. `tracking-1.txt` is now that of the release run.

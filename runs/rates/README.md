@@ -8,35 +8,19 @@ The three runs are listed below. `make rates` builds the two full-size models wi
 
 | Scenario | Variant | Frames | Host | Simulated | Wall time |
 |---|---|---|---|---|---|
-| `rates_tracking.toml` | tracking | 8 per camera, 120 Hz | random TXE_N gaps, no stall | 68.3 ms | 6 to 7 min |
-| `rates_mapping.toml` | mapping | 5 per camera, 60 Hz | random TXE_N gaps, no stall | 85.0 ms | 7 min |
-| `stall_tracking.toml` | tracking | 144 per camera, 120 Hz | 35 MB/s on average, 250 ms stall from 30 ms | 1.20 s | 72 min |
+| `rates_tracking.toml` | tracking | 8 per camera, 120 Hz | random TXE_N gaps, no stall | 68.3 ms | 6 min 14 s |
+| `rates_mapping.toml` | mapping | 5 per camera, 60 Hz | random TXE_N gaps, no stall | 85.0 ms | 6 min 43 s |
+| `stall_tracking.toml` | tracking | 144 per camera, 120 Hz | 35 MB/s on average, 250 ms stall from 30 ms | 1.20 s | 81 min 24 s |
 
-The command is shown below. The stall run takes most of the time, and its simulator time-out is 4 h. The wall times above are those of a whole run (streams, simulation and scoreboard) with three runs side by side on a shared machine.
+The command is shown below. The stall run takes most of the time, and its simulator time-out is 4 h. The wall times above are those of a whole run (streams, simulation and scoreboard) in the release, beside the place and route runs.
 
     make BUILD=build/rates rates
 
-In each copy of section 2 the three runs were started one by one, with the stall run first, and `make rates` was then run in the same folder. It reported "3 runs, 0 faults" in both copies. The commands were the following, with FOLDER the build folder of the copy.
-
-    make BUILD=FOLDER FOLDER/topsim/rates/stall/judged
-    make BUILD=FOLDER FOLDER/topsim/rates/tracking/judged
-    make BUILD=FOLDER FOLDER/topsim/rates/mapping/judged
-    make BUILD=FOLDER rates
+The figures below come from the release run, `make release` in a clean clone of commit 9c4a7af, which ran `make rates` beside the other release sets. The stall run had not ended when this record was written, so `tables.md` of the release did not exist yet. The tables of section 4 were made from the two finished run folders with `tb/top/rates.py --out build/relrec/tables.md build/topsim/rates/tracking build/topsim/rates/mapping`, which reported "2 runs, 0 faults".
 
 ## 2. Tree state
 
-The runs were made twice, because the RTL was being changed while they ran. Both sets were made with the same make rules, in a copy of the sources under the build folder, so that the RTL could not change under a running build.
-
-| Set | Sources | RTL |
-|---|---|---|
-| Commit | `git archive HEAD` of commit 3a532d4db36983dbdb5ac44d4d3a53e3027ad693, with the rate files added | as committed |
-| Working tree | copy of the working tree taken at 20:29 UTC | uncommitted changes in the files listed below |
-
-The rate files added to the commit set are `tb/top/rate_monitor.sv`, `tb/top/rates.py`, the three scenarios, the rate section of `tb/top.mk` with the simulator time-out of `top_run` taken at run time, the `recovery_us` key in `tb/top/prepare.py` and its use in the latency check of `tb/scoreboard.py`. In the working-tree copy the following RTL files differed from the commit: `builder_scan.sv`, `compactor_select.sv`, `descriptor_builder.sv`, `descriptor_cluster.sv`, `engine_filter.sv`, `engine_scheduler.sv`, `keypoint_compactor.sv`, `patch_band.sv`, `record_merger.sv`, `scale_space_engine.sv` (all in `rtl/core`), `record_stager.sv`, `kpa_shell.sv`, `kpa_top.sv`, `kpa_core.sv` and the new `rtl/shell/record_fifo.sv`. The model (`model/kpa`, including the new pyramid coefficients), the camera and host models and the scoreboard had uncommitted changes as well.
-
-The short runs were repeated on the live working tree as it stood at 21:54 UTC, whose RTL differed from the commit in the same files and in `rtl/shell/clock_monitor.sv`. Both passed, tracking with 479 checks and 183,835 keypoint records per second at the pins, mapping with 167 checks and 184,001 per second, with the same busy shares as the working-tree set to 0.1 points. The stall run of that state had not finished when this record was written.
-
-A first tracking run on the live working tree at 20:15 UTC failed 68 of 471 checks. When its scoreboard ran, `model/kpa/params.py` already held the new pyramid coefficients while `rtl/core/engine_filter.sv` was still unchanged, so the RTL found about 5,600 candidates per frame against about 1,600 in the model. Two I2C log checks that the scoreboard had gained meanwhile failed as well. That run was discarded, and the copies above were used instead.
+The runs used the committed sources of 9c4a7af with no change, in the build folder of the clone. The rate files, the scenarios and the RTL are those of the commit.
 
 ## 3. Busy and bandwidth
 
@@ -54,93 +38,72 @@ Every figure is counted in the clock of its unit, from the end of frame 0 to the
 
 ## 4. Steady frames
 
-The results of the runs without a stall are listed below. The commit set and the working-tree set are shown on separate rows (C and W). Every frame of every run was bit-exact, with zero expired keypoints and zero ring drops.
+The results of the runs without a stall are listed below. Every frame of both runs was bit-exact, with zero expired keypoints and zero ring drops.
 
-| Run | Set | Frames exact | Keypoint records | Checks | At the pins (1/s) | Share of 184,320 | Worst latency |
-|---|---|---|---|---|---|---|---|
-| tracking | C | 32 of 32 | 12,254 | 468 passed, 0 failed | 183,897 | 99.8 % | 273 us |
-| mapping | C | 10 of 10 | 15,313 | 156 passed, 0 failed | 183,812 | 99.7 % | 303 us |
-| tracking | W | 32 of 32 | 12,254 | 479 passed, 0 failed | 183,850 | 99.7 % | 252 us |
-| mapping | W | 10 of 10 | 15,331 | 167 passed, 0 failed | 183,989 | 99.8 % | 281 us |
+| Run | Frames exact | Keypoint records | Checks | At the pins (1/s) | Share of 184,320 | Worst latency |
+|---|---|---|---|---|---|---|
+| tracking | 32 of 32 | 12,288 | 479 passed, 0 failed | 184,350 | 100.0 % | 166 us |
+| mapping | 10 of 10 | 15,360 | 167 passed, 0 failed | 184,493 | 100.1 % | 196 us |
+
+The passed and kept fields of the frame-end records give exactly 184,320 per second in both runs. The pin figure is counted between the window ends and the other two per frame period, so the pin share can exceed 100 %. The simulator ran at 243 us/s (tracking) and 281 us/s (mapping).
 
 The busy shares and the HyperRAM use over the same windows are listed below. Engine figures are given for engines 0 and 1, builder figures for builders 0 to 3.
 
-| Run | Set | Engine samples (%) | Engine rows (%) | Builder front (%) | Builder holds a job (%) | HyperRAM write + read | Controller in a burst |
-|---|---|---|---|---|---|---|---|
-| tracking | C | 80.6, 80.6 | 83.6, 83.6 | 49.7, 49.6, 49.8, 49.6 | 53.7, 53.6, 54.0, 53.8 | 26.5 + 26.6 = 53.1 MB/s (26.5 % of peak) | 35.4 % |
-| mapping | C | 80.6, 80.6 | 83.5, 83.5 | 49.8, 49.7, 49.7, 49.6 | 54.4, 54.3, 54.2, 54.1 | 26.5 + 26.5 = 53.0 MB/s (26.5 %) | 35.3 % |
-| tracking | W | 80.6, 80.6 | 83.6, 83.6 | 49.7, 49.6, 49.8, 49.6 | 54.0, 53.9, 54.2, 54.0 | 26.6 + 26.6 = 53.1 MB/s (26.6 %) | 35.4 % |
-| mapping | W | 80.6, 80.6 | 83.5, 83.5 | 49.7, 49.7, 49.7, 49.6 | 54.5, 54.6, 54.6, 54.5 | 26.5 + 26.5 = 53.0 MB/s (26.5 %) | 35.3 % |
+| Run | Engine samples (%) | Engine rows (%) | Builder front (%) | Builder holds a job (%) | HyperRAM write + read | Controller in a burst |
+|---|---|---|---|---|---|---|
+| tracking | 80.6, 80.6 | 83.6, 83.6 | 49.8, 49.8, 49.9, 49.8 | 54.2, 54.2, 54.4, 54.3 | 26.6 + 26.6 = 53.2 MB/s (26.6 % of peak) | 35.5 % |
+| mapping | 80.6, 80.6 | 83.5, 83.5 | 49.9, 49.8, 49.9, 49.8 | 54.9, 54.8, 54.9, 54.8 | 26.6 + 26.6 = 53.2 MB/s (26.6 %) | 35.4 % |
 
-The engine sample share equals the derived 80.6 % in both variants. The row share matches the derived load without holds in tracking and is 0.5 points below it in mapping. A builder's front is busy for 49.7 %, which is about 810 descriptor cycles per keypoint at the delivered rate, inside the 900 of the specification. The HyperRAM figures agree with the derived 53 MB/s and 35 %.
+The engine sample share equals the derived 80.6 % in both variants. The row share matches the derived load without holds in tracking and is 0.5 points below it in mapping. A builder front is busy for 49.8 to 49.9 %, inside the 55 % of the specification. The HyperRAM figures agree with the derived 53.2 MB/s and 35 %.
 
-The keypoint rate is 0.2 to 0.3 % below 184,320 in every run. The hardware delivered every keypoint that the compactor kept (passed equals kept in every frame-end record), and the bit-exact model keeps exactly the same keypoints. The shortfall is therefore set by the selection rules on this scene, which keep 379 to 384 of 384 per tracking frame and 1,524 to 1,536 of 1,536 per mapping frame, and not by the throughput of the pipeline.
+Every frame of the scene now fills the cap, 384 records per tracking frame and 1,536 per mapping frame, so the rate of 184,320 per second is shown at the pins.
 
-The latency of every frame of the commit set is listed below in microseconds, from the last pixel of the frame to its frame-end record at the pins, with the keypoint records of the frame in parentheses. Tracking comes first.
+The latency of every tracking frame is listed below in microseconds, from the last pixel of the frame to its frame-end record at the pins, with the keypoint records of the frame in parentheses.
 
 | Frame | Camera 0 | Camera 1 | Camera 2 | Camera 3 |
 |---|---|---|---|---|
-| 0 | 199 (382) | 188 (383) | 240 (381) | 233 (384) |
-| 1 | 223 (384) | 167 (381) | 248 (382) | 215 (382) |
-| 2 | 214 (384) | 183 (383) | 251 (382) | 236 (384) |
-| 3 | 238 (384) | 193 (384) | 273 (384) | 248 (384) |
-| 4 | 218 (384) | 186 (384) | 256 (383) | 241 (384) |
-| 5 | 195 (380) | 187 (383) | 236 (381) | 233 (384) |
-| 6 | 209 (383) | 192 (384) | 230 (379) | 243 (384) |
-| 7 | 205 (384) | 193 (384) | 242 (381) | 242 (384) |
+| 0 | 164 (384) | 150 (384) | 165 (384) | 152 (384) |
+| 1 | 165 (384) | 156 (384) | 166 (384) | 156 (384) |
+| 2 | 158 (384) | 156 (384) | 160 (384) | 159 (384) |
+| 3 | 163 (384) | 149 (384) | 163 (384) | 149 (384) |
+| 4 | 162 (384) | 157 (384) | 161 (384) | 156 (384) |
+| 5 | 159 (384) | 152 (384) | 159 (384) | 151 (384) |
+| 6 | 159 (384) | 152 (384) | 159 (384) | 152 (384) |
+| 7 | 160 (384) | 163 (384) | 162 (384) | 165 (384) |
 
 The mapping latencies are listed below in the same form.
 
 | Frame | Camera 0 | Camera 1 |
 |---|---|---|
-| 0 | 273 (1535) | 254 (1524) |
-| 1 | 257 (1536) | 244 (1527) |
-| 2 | 263 (1532) | 258 (1530) |
-| 3 | 293 (1534) | 303 (1534) |
-| 4 | 244 (1529) | 272 (1532) |
+| 0 | 162 (1536) | 196 (1536) |
+| 1 | 136 (1536) | 183 (1536) |
+| 2 | 139 (1536) | 187 (1536) |
+| 3 | 136 (1536) | 156 (1536) |
+| 4 | 147 (1536) | 166 (1536) |
 
-Every latency is below 0.31 ms, against the 1.5 ms limit and the 0.88 ms budget of the specification.
+Every latency is below 0.2 ms, against the 1.5 ms limit and the 0.88 ms budget of the specification.
 
 ## 5. Host stall
 
 The stall run sends 144 dense frames per camera at 120 Hz, so the cameras run at the cap rate for 1.2 s. The host holds TXE_N high from 30 ms to 280 ms. Outside the stall it takes bytes with random gaps of 1 to 64 CLKOUT cycles (21,612 ppm chance per open cycle), which averages 35 MB/s, the bridge rate of the specification's budget. The scoreboard checks every record and reports the latency of every frame without judging it. `rates.py` judges it by the specification's rule instead: every frame that ends after the ring has emptied must meet 1.5 ms.
 
-The results of the commit set are listed below, beside the figures of the Record ring and Latency subsections of the specification. The ring is taken as empty in the first 100 us window after the stall whose lowest used count is zero.
+The release stall run passed: 576 of 576 frames bit-exact, 221,184 keypoint records, 0 mismatches and 0 expired, 7,531 checks passed, 1.2017 s simulated in 81.4 minutes. The figures from `tables.md` of the release are listed below, with those of the specification beside them.
 
 | Quantity | Measured | Specification |
 |---|---|---|
-| Frames, all bit-exact | 576 of 576, 220,572 keypoint records | every record |
-| Checks of the scoreboard | 7,520 passed, 0 failed | |
-| Records written into the ring during the stall | 26.54 MB/s | 26.6 MB/s |
-| Ring used at the stall end | 46,059 slots (6.63 MB) | 46,200 slots (6.65 MB) |
-| Ring high-water mark | 46,060 slots | at most 57,230 |
+| Stall | 30.0 to 280.0 ms | 250 ms |
+| Records written into the ring during the stall | 26.61 MB/s | 26.6 MB/s |
+| Ring used at the stall end | 46,184 slots (6.65 MB) | 46,200 slots (6.65 MB) |
+| Ring high-water mark | 46,184 slots | at most 57,230 |
 | Records dropped by the ring | 0 | 0 |
-| Bridge rate during the drain | 35.00 MB/s | 35 MB/s |
-| Net drain rate | 8.46 MB/s | 8.4 MB/s |
-| HyperRAM before the stall | 52.5 MB/s, 35.0 % in bursts | 53 MB/s, 35 % |
-| HyperRAM during the drain | 61.5 MB/s, 41.2 % in bursts | 41 % |
-| Ring empty after the stall end | 0.784 s | 0.79 s |
-| Latency within 1.5 ms from the frame ending | 0.787 s after the stall end | 0.79 s |
-| Worst latency of a frame ending after the stall | 189 ms | 190 ms |
-| Worst latency after the ring emptied | 0.24 ms | 1.5 ms |
+| Bridge rate during the drain | 35.01 MB/s | 35 MB/s |
+| Net drain rate | 8.39 MB/s | 8.4 MB/s |
+| HyperRAM before the stall, write + read | 52.2 MB/s, 34.8 % in bursts | 53 MB/s, 35 % |
+| HyperRAM during the drain, write + read | 61.6 MB/s, 41.2 % in bursts | 41 % |
+| Ring empty after the stall end | 0.792 s (window 0.1 ms) | 0.79 s |
+| Latency within the limit from the frame ending at | 0.795 s after the stall end | 0.79 s |
 
-No record was lost and every record was bit-exact. The recovery of 0.787 s agrees with the specification's 0.79 s, because the measured backlog and the net drain rate are within 1 % of the derived ones. The worst latency of any frame, 249.6 ms, belongs to frame 3 of camera 2, which ended 3.5 ms into the stall.
-
-The latency of camera 1 over the run is shown below. The last frame over the limit (camera 2, frame 126) ended 0.779 s after the stall with a latency of 1.75 ms.
-
-| Frame end (ms) | Frame | Latency |
-|---|---|---|
-| 25.1 | 2 | 0.20 ms |
-| 100.1 | 11 | 233.3 ms |
-| 283.5 | 33 | 188.9 ms |
-| 500.1 | 59 | 136.7 ms |
-| 800.1 | 95 | 64.1 ms |
-| 1,000.1 | 119 | 15.8 ms |
-| 1,050.1 | 125 | 3.72 ms |
-| 1,066.7 | 127 | 0.19 ms |
-| 1,200.1 | 143 | 0.20 ms |
-
-The working-tree set gave the same picture. All 576 frames were bit-exact (7,531 checks passed, 0 failed), the ring held 46,053 slots at the stall end and dropped nothing, the bridge took 35.02 MB/s during the drain, and the ring was empty 0.782 s after the stall. From the frame that ended 0.778 s after the stall every latency was within the limit, so the recovery was 0.782 s.
+No record was lost, and the ring emptied 0.792 s after the stall ended, which is 6.65 MB drained at 8.39 MB/s. The specification's 0.79 s is the same quotient rounded.
 
 ## 6. Checks of the script
 
@@ -148,4 +111,8 @@ The failure of `rates.py` was shown on copies of a tracking run folder, each wit
 
 ## 7. Not checked
 
-The scene delivers 99.7 to 99.8 % of the cap, so the rate of 184,320 per second itself is not shown. No scene that fills the cap in every frame was tried. The cameras run free in these runs and ignore the triggers. The host model takes bytes at random times with a fixed mean, and no real FT232H or host driver is modelled. The busy figures depend on internal names (`u_scheduler.head_state`, `front_state`, `occupancy`, `stager.used`), so a renamed signal stops the rate build, which then fails.
+No scene other than the dense one was run for rates. The cameras run free in these runs and ignore the triggers. The host model takes bytes at random times with a fixed mean, and no real FT232H or host driver is modelled. The busy figures depend on internal names (`u_scheduler.head_state`, `front_state`, `occupancy`, `stager.used`), so a renamed signal stops the rate build, which then fails.
+
+## 8. Previous runs
+
+The earlier rate records were made on older trees (commit 3a532d4 and working-tree copies), where the dense scene kept 379 to 384 of 384 records per tracking frame and 1,524 to 1,536 of 1,536 per mapping frame. They gave 183,897 (tracking) and 183,812 (mapping) keypoint records per second at the pins, and their stall runs recovered within 0.79 s with no ring drop.
