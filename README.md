@@ -81,7 +81,7 @@ runs/ gives its command and the tree it ran on. Release 1.0 is commit
 | Place and route around the locked shell | Release condition met in both variants | tracking seeds 1, 3 and 4 and mapping seeds 1 and 4 meet every clock, hold and check (engine 100.81 to 111.69 MHz); seeds 2 miss the engine clock by 2.6 and 3.2 %; mapping seed 3 ended at 2 h in the router | runs/release, release 1.0 |
 | Synthesis and packing in CI | Done | both variants pack with the real LPF, 65 of 205 pins | `make test` |
 | Planted faults in CI | Done | 3 of 3 caught (one in the LPF, two in the RTL) | `make mutants` |
-| `.ci/run` on a clean clone, empty HOME | Passes | 690 s | commit c703cb1 |
+| `.ci/run` on a clean clone, empty HOME | Passes | 552 s | commit 9e1d887 |
 
 ## Targets of the requirements
 
@@ -114,7 +114,7 @@ missed the engine clock and mapping seed 3 was ended at 2 h.
 | 90 % line coverage, netlist smoke test, four-state run | 97.7 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, release 1.0 | Met |
 | Bitstream packs | packed for every seed that met its checks | `make release` (`ecppack`), release 1.0 | Met |
 | Murphi models of the record path and stager | no error | `make model`, release 1.0 | Met |
-| CI of about twenty minutes with three planted faults | 690 s on a clean clone with an empty HOME, 3 of 3 faults caught | `.ci/run`, commit c703cb1 | Met |
+| CI of about twenty minutes with three planted faults | 552 s on a clean clone with an empty HOME, 3 of 3 faults caught | `.ci/run`, commit 9e1d887 | Met |
 | Tile masks of 16x16 pixels | not built (a later addition in the requirements) | | Open |
 
 ## Known issues
