@@ -621,6 +621,10 @@ rules below.
 - Error flag 8 of a frame-end record marks a frame counter that an engine
   domain reset restarted, and flag 9 a descriptor domain reset, each since
   the previous frame-end record of the camera that the merger wrote.
+- A keypoint job that a reset of the engine or descriptor domain destroys
+  after the compactor wrote it into the job FIFO is counted in the jobs
+  destroyed field (body bytes 36-37) of the next frame-end record of its
+  camera, whether its frame has a record or not.
 - A FIFO word without the first-word mark outside a record is dropped and
   counted in ``WORDS_DROPPED``.
 - A record that the bridge has begun when the output FIFO is flushed by a

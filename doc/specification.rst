@@ -657,8 +657,14 @@ checks it in every cycle.
 
 The free list is filled during the 256 cycles after reset. A sweep reads one
 table slot per cycle. When it reaches slot 0 it samples the completed rows of
-every stream, the live frame of each camera and which frames have ended. A keypoint of a frame that has ended is released at once, and one
-of the live frame when its row has been completed. A release that the job FIFO
+every stream, the live frame of each camera, which frames have ended and
+which cameras have a closing frame whose token is not yet written. A keypoint
+of a frame that has ended is released at once, and one of the live frame when
+its row has been completed. A keypoint of the live frame waits while the
+closing frame of its camera has not written its token, so that no job of a
+frame enters the job FIFO ahead of the token of the frame before. This
+matters only while the job FIFO is full, because the closing frame's
+keypoints are otherwise released before any of the next frame. A release that the job FIFO
 cannot take at once is staged in a release register, and a release that
 finds the register full holds the sweep on that slot, so the table releases
 at most one keypoint every two cycles. Keypoints therefore leave in the
@@ -962,7 +968,7 @@ Frame-end record
 
 The frame-end header is byte 0 ``0x46``, byte 1 the camera, bytes 2-3 the frame
 counter bits 15:0, and zero in bytes 4 to 15. The body is shown below. Bytes
-36 to 127 are zero.
+38 to 127 are zero.
 
 ======  =============================================================================
 Bytes   Field
@@ -975,24 +981,29 @@ Bytes   Field
 14-15   Kept
 16-17   Dropped, candidates less kept (saturating)
 18-19   Overflow
-20-21   Expired jobs of this camera reported since its last frame-end record
+20-21   Expired jobs of this camera reported since the last frame-end record
+        of this camera that the merger wrote
 22-23   Lost (kept but never written to the job FIFO)
 24-25   Keypoint records dropped by the ring since the last frame-end record
         of this camera that was written
 26-27   Frame-end records of this camera dropped by the ring since then, with
         the frames lost (bytes 32-33) that those records carried
 28-29   Error flags
-30-31   Keypoint records of this camera passed to the stager since its last
-        frame-end record
+30-31   Keypoint records of this camera passed to the stager since the last
+        frame-end record of this camera that the merger wrote
 32-33   Frames lost: frame starts of this camera that end without a frame-end
         record of the merger, since the last frame-end record of this camera
         that the merger wrote (see Frames without a frame-end record)
 34-35   Start number: frame starts of this camera since configuration, the
         first start being 0, bits 15:0
+36-37   Jobs destroyed: keypoint jobs of this camera that were written into the
+        job FIFO and destroyed by a reset of the engine or descriptor domain,
+        since the last frame-end record of this camera that the merger wrote
 ======  =============================================================================
 
-Every 16-bit count saturates at 65,535, except the frames lost and the start
-number, which are taken modulo 65,536. The error flags are listed below.
+Every 16-bit count saturates at 65,535, except the expired, passed, frames
+lost, start number and jobs destroyed fields, which are taken modulo 65,536.
+The error flags are listed below.
 
 =====  ===========================================================
 Bit    Flag
@@ -1048,30 +1059,49 @@ The host can therefore tell the following from the records alone:
   frame counter has restarted in between, and the frames lost are identified
   by their start numbers only.
 - Keypoint records of a frame without a frame-end record that reach the host
-  carry that frame's counter. The passed and expired counts of the next
-  frame-end record of the camera include them, so the balance below holds
-  only when the frames lost field is 0.
+  carry that frame's counter. The passed, expired and jobs destroyed counts of
+  the next frame-end record of the camera include the jobs of those frames,
+  so the number of jobs that the compactor wrote for the frames lost follows
+  from the balance below.
+- Keypoints that the compactor kept for a frame lost to an engine domain reset
+  but had not yet written into the job FIFO are not jobs and are not counted.
+  The frame is counted in frames lost, and its kept count was never sent.
 
-The keypoint balance of a frame-end record whose frames lost field is 0 is
-shown below, with the names of the byte table above. Of the records passed,
-those that the ring drops are counted in bytes 24-25 of the same frame-end
-record, because the stager decides on them before it. A record that a reset
-of the HyperRAM or bridge domain destroys is counted in a later frame-end
-record of the camera, as the Records after a reset subsection lists.
+The keypoint balance of a frame-end record is shown below, with the names of
+the byte table above. Of the records passed, those that the ring drops are
+counted in bytes 24-25 of the same frame-end record, because the stager
+decides on them before it. A record that a reset of the HyperRAM or bridge
+domain destroys is counted in a later frame-end record of the camera, as the
+Records after a reset subsection lists.
 
 ==========================  ==================================================
 Condition                   Balance
 ==========================  ==================================================
-flag 5 clear                kept = lost + expired + passed
-flag 5 set                  kept - lost - expired - passed is the number of
-                            keypoint jobs of the frame destroyed by a
-                            descriptor domain reset (0 or more)
+frames lost 0               kept = lost + expired + passed + jobs destroyed
+frames lost above 0         passed + expired + jobs destroyed - (kept - lost)
+                            is the number of keypoint jobs that the
+                            compactor wrote for the frames lost
 ==========================  ==================================================
 
 Flag 5 is set on every frame whose frame-end token is still in the compactor
 while the descriptor domain is in reset. A frame whose token had already left
-the compactor loses the token with its jobs and is counted as lost, so no
-other frame can lose jobs to a core reset.
+the compactor loses the token and is counted as lost. The jobs of either
+frame that the reset destroyed are counted in the jobs destroyed field.
+
+The jobs destroyed field is the difference of two counts per camera, each
+taken modulo 65,536 and cleared only by configuration. The compactor counts
+the keypoint jobs of the camera that the job FIFO takes (issued), and the
+fourth word of a frame-end token carries the issued count when the token is
+written. The merger counts the keypoint records of the camera that it
+passes and the expired jobs that are reported (finished). When the merger
+completes a token, the jobs destroyed are the issued count of the token less
+the finished count, less that same difference at the last frame-end record of
+the camera that the merger wrote. Every job that the job FIFO takes is
+passed, expired or destroyed before the token of its frame completes, because
+the token waits for every earlier job of its engine, and no job of a later
+frame of the camera enters the job FIFO before it (Holding and release). The issued count freezes while the engine
+domain is in reset, and the finished count counts a record closed in the last
+cycle before a descriptor domain reset.
 
 The merger's passed and expired counts, its start numbers and flags 8 and 9
 are held in flops that only configuration clears, so a descriptor domain reset
@@ -1105,10 +1135,15 @@ job complete when the merger takes its last word. The token then goes to the
 merger, which formats the frame-end record from it.
 
 The merger counts, per camera, the keypoint records that it passes (when it
-writes their last word) and the expired jobs that are reported, and clears
-both counts when it completes a frame-end token of that camera. The counts go into bytes 30-31 and 20-21 of
-the frame-end record body. Because the token waits for every earlier job of
-its engine, these are the counts of the frame that the token ends.
+writes their last word) and the expired jobs that are reported, from
+configuration on and modulo 65,536. When it completes a frame-end token of
+the camera, it takes both counts and writes their increase since the last
+frame-end record of the camera that it wrote whole into bytes 30-31 and 20-21
+of the body. The counts taken become the new starting points only when the
+record's last word is written, so the jobs of a frame whose record a reset
+cuts are counted in the next record of the camera. Because the token waits
+for every earlier job of its engine, the counts of a record that follows its
+camera's last record are those of the frame that the token ends.
 
 The merger writes whole records into the input FIFO and never interleaves two
 records. Its six sources (builders 0 to 3 and the frame-end records of engines
@@ -1323,9 +1358,13 @@ path model (``model/murphi/record_path.m``) follows every record as a message
 from the job queue to the host. A message that its receiver does not expect in
 its state (a job for a busy builder, a completion without a job, a controller
 command during a burst, a burst completion that the stager did not start) is
-an error. It resets the HyperRAM domain or the descriptor domain once, at any
-time, and checks the frames lost and the keypoint balance of the Records
-section. The stager pipeline model (``model/murphi/stager_pipeline.m``)
+an error. It resets the engine, descriptor or HyperRAM domain once, at any
+time, and checks the frames lost, the jobs destroyed and the keypoint balance
+of the Records section. Each token carries the issued count of its camera.
+The merger keeps its passed and expired counts from configuration on, with
+the values of the last frame-end record that it wrote whole. It completes a
+token in one step and writes the frame-end record in a later one, and builder
+records wait in between. The stager pipeline model (``model/murphi/stager_pipeline.m``)
 follows the accept stage, the controller and both FIFOs cycle by cycle, with
 the ring registers above and only the stalls of this section. The merger and
 the host may each move or wait in every cycle.
@@ -1351,9 +1390,10 @@ Input FIFO              2 records                     4 words
 Record length           1 message                     3 words
 Output FIFO             1 record                      4 words
 Ring                    3 slots, reserve 2            3 slots, reserve 1
-Resets                  1 of the HyperRAM or the      none
-                        descriptor domain, at any
-                        time
+Resets                  1 of the engine,              none
+                        descriptor or HyperRAM
+                        domain, at any time
+Count modulus           4                             not modelled
 Burst timing            start and completion          command 1, read latency 1,
                                                       1 word per cycle, end 1
 ======================  ============================  ==============================
@@ -1364,8 +1404,9 @@ reserve or the whole ring is really full. Each model declares cover
 conditions (ring full, both kinds of drop, counts delivered, a decision during
 an uncommitted write, a token waiting for both builders, a reset
 with records destroyed, a record held in the record FIFO through a HyperRAM
-reset, a frames lost count delivered, a frame delivered after one of its jobs
-was destroyed) and fails if one is never reached.
+reset, a frames lost count delivered, a jobs destroyed count delivered, also
+with frames lost, an expired count delivered, a job dispatched while a
+frame-end record waits in the merger) and fails if one is never reached.
 
 =========================================  ===================================================
 Property                                   Checked by
@@ -1378,8 +1419,19 @@ Frames lost counted                        record path: tokens destroyed = frame
                                            lost written equal the tokens destroyed since the
                                            last frame-end record
 Keypoint balance                           record path: a delivered frame-end record with no
-                                           frames lost has kept - passed equal to the jobs of
-                                           its frame that the reset destroyed
+                                           frames lost has kept = passed + expired + jobs
+                                           destroyed, and one with frames lost has passed +
+                                           expired + jobs destroyed - kept equal to the jobs
+                                           issued for the frames lost
+Job accounting                             record path: per camera, jobs issued = keypoint
+                                           records delivered + the dropped, expired and
+                                           jobs destroyed counts delivered + the counts of
+                                           frame-end records that the ring dropped or
+                                           destroyed + jobs in flight (in the queue,
+                                           dispatcher and builders, keypoint records behind
+                                           the merger, counts not yet reported, and the
+                                           merger's balance above that of its last written
+                                           record, which is never negative)
 No loss without a count                    record path: produced = held + delivered +
                                            destroyed, and destroyed = counts pending +
                                            carried + delivered in frame-end records;
@@ -1407,8 +1459,8 @@ by default. The results of ``THREADS=2 make model`` are shown below.
 =================  ============  ==============  ==========
 Model              States        Rules fired     Time (s)
 =================  ============  ==============  ==========
-Record path        1,055,896     3,268,362       63
-Stager pipeline    4,300,847     15,124,194      153
+Record path        1,455,573     4,751,787       137
+Stager pipeline    4,300,847     15,124,194      158
 =================  ============  ==============  ==========
 
 The same script plants the faults below, one at a time, in a copy of a model,
@@ -1422,9 +1474,10 @@ Fault                        Model             Reported
 ===========================  ================  =====================================================
 Job completes when the       record path       builder received a job while busy
 builder finishes
-Token passes with one job    record path       kept less passed is not the jobs destroyed (the
-outstanding                                    frame-end record reaches the host before the
-                                               keypoint record that arrives too late)
+Token passes with one job    record path       every issued job is received, counted or in flight
+outstanding                                    (the merger counts the outstanding job as
+                                               destroyed, so the record balances, but its
+                                               balance goes negative)
 Keypoint records may use     record path       no keypoint record in the reserve
 the reserve
 Read starts during a write   record path       command while a burst is in flight
@@ -1437,8 +1490,15 @@ Record FIFO flushed by a     record path       no record vanishes
 HyperRAM reset
 Start numbers restart at a   record path       frames lost do not match the tokens destroyed
 descriptor reset
-Passed counts cleared by a   record path       kept less passed is not the jobs destroyed
+Passed counts cleared by a   record path       every issued job is received, counted or in flight
 descriptor reset
+Passed count taken when the  record path       passed and jobs destroyed miss the jobs of the
+token completes                                frames lost
+Passed starting point never  record path       kept less passed is not the jobs destroyed
+moved
+Jobs destroyed starting      record path       every issued job is received, counted or in flight
+point moved when the token
+completes
 Dropped frame-end record     record path       every destroyed record is counted
 forgets its frames lost
 Used count raised at write   stager pipeline   ring pointers match the slots held (without that
@@ -1466,19 +1526,37 @@ record FIFO flush by the stager ``resets`` test, the start numbers and counts
 across a descriptor reset by the merger testbench). An input FIFO shorter
 than one record was also tried, and the model then never wrote a record.
 
+The jobs destroyed field brought two more counterexamples. In the first, a
+descriptor domain reset cut a frame-end record after its token had completed,
+and the merger had already cleared the passed and expired counts of that
+frame, so the next record reported frames lost 1 without the jobs of the lost
+frame. The merger now moves the starting points of its counts only when a
+record is written whole, and the merger testbench replays the case. In the
+second, the ring dropped a frame-end record that carried jobs destroyed and
+expired counts, and the stager hands on only its frames lost. That case is
+left open and listed in the known issues, and the job accounting property
+counts those jobs explicitly.
+
 The models leave out the following:
 
 - the second engine, whose dispatcher is independent of the first and only
   adds another source to the merger
-- the engine domain reset, refused frame starts and flag 8, so start numbers
-  equal frame numbers in the model
+- refused frame starts, flag 8 and the restart of the frame counter, so start
+  numbers equal frame numbers. An engine domain reset loses a camera's frame
+  in the model only if the frame has jobs issued
 - the compactor during a descriptor reset, which waits in the model instead
   of discarding released keypoints as lost, and flags 5 and 9
 - a record cut part way by a reset, because the merger writes a record in
-  one step, so the withdrawal of its words by the record FIFO is not checked
+  one step, so the withdrawal of its words by the record FIFO is not checked.
+  A reset can cut a frame-end record between its token and its writing
 - the second job slot of each builder, because a builder of the model holds
   one job at a time and takes the next only when idle
-- keypoints that expire in a builder, frame aborts and their error flags
+- expiry other than of a job in a job channel at an engine domain reset,
+  which reaches the dispatcher and the merger in one step, and frame aborts
+  and their error flags
+- a second reset, so a starting point moved at the wrong time is caught only
+  by the job accounting property
+- counts above 3, because the model takes them modulo 4
 - count saturation, and bit 6 of the error flags after a reset
 - the timing of a reset, which the record path model takes as one step and
   the pipeline model leaves out, so the walk of the FIFO memories after
@@ -1492,7 +1570,10 @@ The first record path model, with up to 2 keypoint jobs per frame and no limit
 in all, had passed 43 million states after 300 s and was cut down to a total
 of 3 keypoint jobs. With the descriptor reset added, 3 jobs in all gave 6.9
 million states in 311 s on 2 threads before the liveness proof had started,
-so the total was cut to 2 and the reserve raised to 2.
+so the total was cut to 2 and the reserve raised to 2. The jobs destroyed
+field, the separate token step of the merger and the engine domain reset
+raised the record path model from 1,055,896 to 1,455,573 states (63 s to
+137 s on 2 threads).
 
 Ring test cases
 ---------------
@@ -1839,9 +1920,8 @@ left without a frame-end record, and the start numbers name them.
        Keypoint records of the lost frames that the builders finish reach the
        host with their old frame counters. These records, and the jobs of the
        lost frames that expire instead, are in the passed and expired counts
-       of that first record. Jobs in the job FIFOs are lost with their frames
-       and are not counted, because their frames have no record to hold a
-       count.
+       of that first record. The jobs in the job FIFOs are destroyed and
+       counted in its jobs destroyed field.
    * - Descriptor
      - Every frame whose token was in a job FIFO, a dispatcher or the merger,
        including a frame-end record that the merger had not finished
@@ -1849,9 +1929,10 @@ left without a frame-end record, and the start numbers name them.
      - The next record of each camera has flag 9 set and frames lost equal to
        those frames of that camera (with any refused starts). A frame whose
        token was still in its compactor ends with a record that has flag 5
-       set, and kept - lost - expired - passed of that record is the number
-       of its keypoint jobs that the reset destroyed. Every keypoint and
-       frame-end record that the merger had written whole reaches the stager.
+       set. The jobs in the job FIFOs, the dispatchers, the builders and the
+       merger are destroyed and counted in the jobs destroyed field of the
+       next record of their camera. Every keypoint and frame-end record that
+       the merger had written whole reaches the stager.
    * - HyperRAM
      - None. A frame-end record destroyed in the stager is counted in bytes
        26-27 instead.
@@ -1881,11 +1962,12 @@ left without a frame-end record, and the start numbers name them.
        started and have no start number.
 
 Records are lost without a count in the record stream only where the table
-says so. The keypoint jobs of a lost frame that a core reset destroyed are
-not counted, because the frame has no record to hold the count. The record
-that the bridge was writing at a reset of the bridge domain is not counted,
-and the record that it was writing at a reset of the HyperRAM domain is
-counted in ``RECORDS_CUT`` only.
+says so. The record that the bridge was writing at a reset of the bridge
+domain is not counted, and the record that it was writing at a reset of the
+HyperRAM domain is completed with zero bytes and counted in ``RECORDS_CUT``
+only. Keypoints of a frame lost to an engine domain reset that the compactor
+had not yet written into the job FIFO are not counted, because that frame's
+kept count was never sent.
 
 Floorplan
 =========
@@ -2018,7 +2100,9 @@ before the last engine domain reset. The merger adds the frame counter to it
 to give the start number. The
 second word carries candidates (63:48), kept (47:32), dropped (31:16) and
 overflow (15:0). The third word carries the start-of-frame timestamp (63:32)
-and the end-of-frame timestamp (31:0). The fourth word carries lost (63:48).
+and the end-of-frame timestamp (31:0). The fourth word carries lost (63:48)
+and the issued count of the camera when the token is written (47:32), which
+the Frame-end record section defines.
 Unused bits are zero. The compactor takes the timestamps from the frame sync
 unit, which captures its microsecond timebase when the receiver's frame-active
 level rises and falls (within three engine cycles of the receiver).
