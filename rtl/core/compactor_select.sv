@@ -68,6 +68,36 @@ module compactor_select #(
         endcase
     endfunction
 
+    // Flag of the release bucket. The flags are turned by the constant of
+    // release_bucket, and y selects the flag without an adder.
+    function automatic logic [7:0] turned(input logic [7:0] flags, input int turn);
+        logic [7:0] result;
+        for (int i = 0; i < 8; i++) result[i] = flags[(i + turn) % 8];
+        return result;
+    endfunction
+
+    function automatic logic bucket_flag(input logic [7:0] flags, input logic [1:0] octave,
+                                         input logic [5:0] y);
+        logic [7:0] plain;
+        logic [7:0] carried;
+        case (octave)
+            2'd0: begin
+                plain = turned(flags, 2);
+                return plain[y[5:3]];
+            end
+            2'd1: begin
+                plain   = turned(flags, 4);
+                carried = turned(flags, 5);
+                return y[1] ? carried[y[4:2]] : plain[y[4:2]];
+            end
+            default: begin
+                plain   = turned(flags, 1);
+                carried = turned(flags, 2);
+                return y[0] ? carried[y[3:1]] : plain[y[3:1]];
+            end
+        endcase
+    endfunction
+
     function automatic logic [1:0] offset_octave(input logic [8:0] offset);
         if (offset >= 9'(BASE2))      return 2'd2;
         else if (offset >= 9'(BASE1)) return 2'd1;
@@ -188,6 +218,7 @@ module compactor_select #(
     logic [79:0]           bucket;
     logic [1:0][10:0]      index;
     logic [15:0]           bucket_full;
+    logic [15:0]           bucket_almost;
 
     assign kept_total = index;
     assign ready      = (phase == IDLE);
@@ -282,7 +313,9 @@ module compactor_select #(
 
     logic [9:0]  walk_position;
     logic        walk_stop;
-    logic        walk_hold;
+    logic        walk_more;
+    logic        walk_room;
+    logic [3:0]  outstanding;
     logic        r1_valid;
     logic        r2_valid;
     logic [8:0]  r2_offset;
@@ -293,12 +326,10 @@ module compactor_select #(
     logic        r5_valid;
     logic [31:0] r5_word;
     logic        walk_issue;
+    logic        walk_drop;
     logic        walk_empty;
 
-    // A kept keypoint that is not taken holds the whole walk. The memories
-    // keep their outputs while their read enables are low.
-    assign walk_hold  = keep_valid && !keep_ready;
-    assign walk_issue = (phase == WALK) && !walk_stop && (walk_position != total) && !walk_hold;
+    assign walk_issue = (phase == WALK) && !walk_stop && walk_more && walk_room;
     assign walk_empty = !r1_valid && !r2_valid && !r3_valid && !r4_valid && !r5_valid &&
                         !keep_valid;
 
@@ -307,17 +338,42 @@ module compactor_select #(
     logic [1:0]  r5_octave;
     logic [7:0]  r5_bucket;
     logic [7:0]  camera_full;
+    logic [7:0]  camera_almost;
     logic        r5_full;
+    logic        r5_almost;
+    logic        r5_filled;
     logic        grant_zero;
     logic        keep_now;
 
-    // The bucket of the r5 keypoint is held one-hot and tested against the
-    // full flags as they stand in the same cycle. The flags already count the
-    // keypoint kept in the cycle before, so no bypass is needed.
-    assign r4_bucket   = release_bucket(r4_octave, r4_word[14:9]);
-    assign camera_full = camera ? bucket_full[15:8] : bucket_full[7:0];
-    assign r5_full     = (r5_bucket & camera_full) != '0;
-    assign keep_now    = r5_valid && !walk_hold && !grant_zero && !r5_full;
+    // The full flag of the r5 keypoint is looked up at r4, and r5_filled adds
+    // a fill of the same bucket by the keypoint kept at r5 in that cycle. This
+    // keeps keep_now to one LUT, and it relies on a camera never being
+    // restarted during its own walk.
+    assign r4_bucket     = release_bucket(r4_octave, r4_word[14:9]);
+    assign camera_full   = camera ? bucket_full[15:8] : bucket_full[7:0];
+    assign camera_almost = camera ? bucket_almost[15:8] : bucket_almost[7:0];
+    assign r5_almost     = (r5_bucket & camera_almost) != '0;
+    assign keep_now      = r5_valid && !grant_zero && !r5_full && !r5_filled;
+
+    // ------------------------------------------------------------------------
+    // Output queue
+    // ------------------------------------------------------------------------
+
+    localparam int QUEUE_DEPTH = 8;
+
+    logic [44:0] queue_memory [16];
+    logic [3:0]  queue_write;
+    logic [3:0]  queue_read;
+    logic [3:0]  queue_count;
+    logic        queue_push;
+    logic        queue_pop;
+
+    // Every entry belongs to the walking camera, because the queue drains
+    // before DONE.
+    assign queue_push  = keep_now;
+    assign queue_pop   = keep_valid && keep_ready;
+    assign keep_camera = camera;
+    assign {keep_octave, keep_index, keep_data} = queue_memory[queue_read];
 
     // ------------------------------------------------------------------------
     // Memory ports
@@ -326,7 +382,7 @@ module compactor_select #(
     assign p2_magnitude = magnitude(p2_dog);
 
     always_comb begin
-        store_read         = cursor_issue || (r2_valid && !walk_hold);
+        store_read         = cursor_issue || r2_valid;
         store_read_address = (phase == WALK) ? store_location(camera, slot, r2_offset)
                                              : store_location(camera, slot, cursor[8:0]);
 
@@ -384,12 +440,19 @@ module compactor_select #(
             r3_valid     <= 1'b0;
             r4_valid     <= 1'b0;
             r5_valid     <= 1'b0;
+            walk_room    <= 1'b1;
+            walk_drop    <= 1'b0;
+            outstanding  <= '0;
+            queue_write  <= '0;
+            queue_read   <= '0;
+            queue_count  <= '0;
             keep_valid   <= 1'b0;
             finish       <= 1'b0;
             grant        <= '0;
             remainder    <= '0;
             bucket       <= '0;
             bucket_full  <= '0;
+            bucket_almost <= '0;
             index        <= '0;
             camera       <= 1'b0;
             slot         <= 1'b0;
@@ -409,13 +472,13 @@ module compactor_select #(
             prefix_magnitude  <= '0;
             walk_position <= '0;
             walk_stop    <= 1'b0;
+            walk_more    <= 1'b0;
             grant_step   <= '0;
             sum_step     <= '0;
             grant_zero   <= 1'b0;
             finish_camera <= 1'b0;
         end else begin
             finish <= 1'b0;
-            if (!walk_hold) keep_valid <= keep_now;
 
             // count and place pipeline
             p1_valid <= cursor_issue;
@@ -429,13 +492,24 @@ module compactor_select #(
             q2_valid <= q1_valid;
 
             // walk pipeline
-            if (!walk_hold) begin
-                r1_valid <= walk_issue;
-                r2_valid <= r1_valid;
-                r3_valid <= r2_valid;
-                r4_valid <= r3_valid;
-                r5_valid <= r4_valid;
-            end
+            r1_valid <= walk_issue;
+            r2_valid <= r1_valid;
+            r3_valid <= r2_valid;
+            r4_valid <= r3_valid;
+            r5_valid <= r4_valid;
+
+            // The room flag leaves out the pop of the same cycle to keep
+            // keep_ready off the issue path. It still allows an issue in every
+            // cycle, because only six keypoints are outstanding at that rate.
+            walk_drop   <= r5_valid && !keep_now;
+            outstanding <= outstanding + 4'(walk_issue) - 4'(walk_drop) - 4'(queue_pop);
+            walk_room   <= outstanding + 4'(walk_issue) - 4'(walk_drop) < 4'(QUEUE_DEPTH);
+
+            // output queue
+            if (queue_push) queue_write <= queue_write + 4'd1;
+            if (queue_pop)  queue_read  <= queue_read + 4'd1;
+            queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
+            keep_valid  <= queue_push || queue_count > 4'(queue_pop);
 
             if (keep_now) begin
                 grant[camera]                  <= grant[camera] - 9'd1;
@@ -444,6 +518,7 @@ module compactor_select #(
                     if (camera == 1'(b / 8) && r5_bucket[b % 8]) begin
                         bucket[5 * b +: 5] <= bucket[5 * b +: 5] + 5'd1;
                         bucket_full[b]     <= bucket[5 * b +: 5] == 5'(BUCKET_CAP - 1);
+                        bucket_almost[b]   <= bucket[5 * b +: 5] == 5'(BUCKET_CAP - 2);
                     end
                 end
                 index[camera]                  <= index[camera] + 11'd1;
@@ -453,11 +528,13 @@ module compactor_select #(
                 grant[restart_camera]     <= '0;
                 remainder[restart_camera] <= '0;
                 if (restart_camera) begin
-                    bucket[79:40]     <= '0;
-                    bucket_full[15:8] <= '0;
+                    bucket[79:40]       <= '0;
+                    bucket_full[15:8]   <= '0;
+                    bucket_almost[15:8] <= '0;
                 end else begin
-                    bucket[39:0]      <= '0;
-                    bucket_full[7:0]  <= '0;
+                    bucket[39:0]        <= '0;
+                    bucket_full[7:0]    <= '0;
+                    bucket_almost[7:0]  <= '0;
                 end
                 index[restart_camera]     <= '0;
             end
@@ -491,6 +568,7 @@ module compactor_select #(
                         if ({camera, 3'(interval + 3'd6)} == 4'(b)) begin
                             bucket[5 * b +: 5] <= '0;
                             bucket_full[b]     <= 1'b0;
+                            bucket_almost[b]   <= 1'b0;
                         end
                     end
                     phase <= GRANT;
@@ -537,6 +615,7 @@ module compactor_select #(
                         prefix_magnitude  <= 10'd256;
                         walk_position     <= '0;
                         walk_stop         <= 1'b0;
+                        walk_more         <= 1'b1;
                         phase             <= DRAIN;
                     end
                 end
@@ -555,8 +634,10 @@ module compactor_select #(
                 end
 
                 WALK: begin
-                    if (walk_issue)
+                    if (walk_issue) begin
                         walk_position <= walk_position + 10'd1;
+                        walk_more     <= walk_position + 10'd1 != total;
+                    end
                     if (keep_now && grant[camera] == 9'd1)
                         walk_stop <= 1'b1;
                     if ((walk_stop || walk_position == total) && walk_empty)
@@ -612,19 +693,31 @@ module compactor_select #(
         else if (q2_valid)
             running <= running + q2_count;
 
-        if (!walk_hold) begin
-            r2_offset   <= order_offset;
-            r3_offset   <= r2_offset;
-            r4_octave   <= offset_octave(r3_offset);
-            r4_word     <= store_word;
-            r5_octave   <= r4_octave;
-            r5_bucket   <= 8'b1 << r4_bucket;
-            r5_word     <= r4_word;
-            keep_camera <= camera;
-            keep_octave <= r5_octave;
-            keep_data   <= r5_word;
-            keep_index  <= index[camera];
-        end
+        r2_offset <= order_offset;
+        r3_offset <= r2_offset;
+        r4_octave <= offset_octave(r3_offset);
+        r4_word   <= store_word;
+        r5_octave <= r4_octave;
+        r5_bucket <= 8'b1 << r4_bucket;
+        r5_full   <= bucket_flag(camera_full, r4_octave, r4_word[14:9]);
+        r5_filled <= keep_now && r5_almost && bucket_flag(r5_bucket, r4_octave, r4_word[14:9]);
+        r5_word   <= r4_word;
+
+        // The queue memory is written in every cycle to keep keep_now off its
+        // write enable. The word written is never the head, because the
+        // memory has 16 words for at most eight entries.
+        queue_memory[queue_write] <= {r5_octave, index[camera], r5_word};
     end
+
+    // ========================================================================
+    // Checks
+    // ========================================================================
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clock) begin
+        if (reset_n && queue_push && !queue_pop && queue_count == 4'(QUEUE_DEPTH))
+            $error("selection output queue overflow");
+    end
+`endif
 
 endmodule
