@@ -75,6 +75,7 @@ def frame_end_counts(selection, camera, kept_count):
         dropped=selection.dropped_count(camera),
         overflow=selection.overflow_count(camera),
         passed=kept_count,
+        jobs_destroyed=0,
     )
 
 

@@ -15,14 +15,14 @@ COUNT_MAX = 0xFFFF
 
 _KEYPOINT_HEADER = struct.Struct("<BBHHHHhHH")
 _FRAME_END_HEADER = struct.Struct("<BBH12x")
-_FRAME_END_BODY = struct.Struct("<III" + "H" * 12 + "92x")
+_FRAME_END_BODY = struct.Struct("<III" + "H" * 13 + "90x")
 
 FRAME_END_COUNTS = ("candidates", "kept", "dropped", "overflow", "expired", "lost",
                     "ring_keypoints_dropped", "ring_frames_dropped", "errors", "passed",
-                    "frames_lost", "start_number")
+                    "frames_lost", "start_number", "jobs_destroyed")
 
 # Taken modulo 65,536 rather than saturated
-FRAME_END_MODULAR = ("frames_lost", "start_number")
+FRAME_END_MODULAR = ("expired", "passed", "frames_lost", "start_number", "jobs_destroyed")
 
 # Frame-end fields that the model cannot predict, as byte ranges of the record
 FRAME_END_MASKED = {
@@ -123,7 +123,7 @@ def unpack(record_bytes):
 
     if record[0] == FRAME_END_TYPE:
         _, camera, frame_low = _FRAME_END_HEADER.unpack_from(record)
-        if any(record[4:HEADER_BYTES]) or any(record[HEADER_BYTES + 36:]):
+        if any(record[4:HEADER_BYTES]) or any(record[HEADER_BYTES + 38:]):
             raise ValueError("frame-end record has non-zero reserved bytes")
         frame_counter, sof, eof, *fields = _FRAME_END_BODY.unpack_from(record, HEADER_BYTES)
         if frame_counter & 0xFFFF != frame_low:

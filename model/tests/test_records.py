@@ -72,7 +72,7 @@ def test_keypoint_field_limits(field, low, high):
 COUNT_OFFSETS = {
     "candidates": 12, "kept": 14, "dropped": 16, "overflow": 18, "expired": 20, "lost": 22,
     "ring_keypoints_dropped": 24, "ring_frames_dropped": 26, "errors": 28, "passed": 30,
-    "frames_lost": 32, "start_number": 34,
+    "frames_lost": 32, "start_number": 34, "jobs_destroyed": 36,
 }
 
 
@@ -95,7 +95,7 @@ def test_frame_end_layout_byte_by_byte():
     assert body_bytes[8:12] == bytes([0x08, 0x07, 0x06, 0x05])
     for name, offset in COUNT_OFFSETS.items():
         assert body_bytes[offset:offset + 2] == fields[name].to_bytes(2, "little"), name
-    assert body_bytes[36:] == bytes(92)
+    assert body_bytes[38:] == bytes(90)
 
 
 def test_frame_end_round_trip():
@@ -111,10 +111,12 @@ def test_frame_end_counts_saturate():
     assert (unpacked["candidates"], unpacked["dropped"], unpacked["kept"]) == (65535, 65535, 65535)
 
 
-def test_frame_end_start_number_wraps():
+def test_frame_end_modular_counts_wrap():
     unpacked = records.unpack(records.pack_frame_end(camera=0, frame_counter=1, start_number=65537,
-                                                     frames_lost=65536))
-    assert (unpacked["start_number"], unpacked["frames_lost"]) == (1, 0)
+                                                     frames_lost=65536, jobs_destroyed=65538,
+                                                     expired=70000, passed=65539))
+    assert (unpacked["start_number"], unpacked["frames_lost"], unpacked["jobs_destroyed"]) == (1, 0, 2)
+    assert (unpacked["expired"], unpacked["passed"]) == (70000 - 65536, 3)
 
 
 def test_unpack_rejects_malformed_records():
@@ -124,8 +126,9 @@ def test_unpack_rejects_malformed_records():
         with pytest.raises(ValueError):
             records.unpack(bad)
     end = records.pack_frame_end(camera=1, frame_counter=5)
+    assert records.unpack(end[:52] + b"\x01" + end[53:])["jobs_destroyed"] == 1
     with pytest.raises(ValueError):
-        records.unpack(end[:52] + b"\x01" + end[53:])
+        records.unpack(end[:54] + b"\x01" + end[55:])
     with pytest.raises(ValueError):
         records.unpack(end[:2] + b"\x06" + end[3:])
 
@@ -138,7 +141,7 @@ def test_scoreboard_masks_only_unknown_frame_end_fields():
                                     errors=records.RESET_FLAGS)
     assert records.matches(expected, actual)
     for name in ("frame_counter", "candidates", "kept", "dropped", "overflow", "expired", "lost",
-                 "passed", "frames_lost"):
+                 "passed", "frames_lost", "jobs_destroyed"):
         wrong = records.pack_frame_end(**dict(counts, **{name: 77}))
         assert not records.matches(expected, wrong), name
     flagged = records.pack_frame_end(**counts, errors=records.ERROR_FLAGS["crc_error"])
@@ -169,6 +172,7 @@ def test_frame_records_follow_the_selection():
     assert (end["camera"], end["frame_counter"]) == (2, 70000)
     assert end["candidates"] == len(result.candidates)
     assert end["kept"] == end["passed"] == len(keypoints)
+    assert end["jobs_destroyed"] == 0
     assert end["kept"] + end["dropped"] == end["candidates"]
     assert end["overflow"] == len(result.selection.overflow)
     assert end["sof_timestamp"] == end["eof_timestamp"] == 0

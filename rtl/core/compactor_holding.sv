@@ -23,6 +23,8 @@ module compactor_holding (
 
     input  logic [1:0][2:0][9:0] release_limit,
     input  logic [1:0]           live_tag,
+    input  logic [1:0]           closing_valid,
+    input  logic [1:0]           closing_tag,
     input  logic [1:0][1:0]      frame_done,
     input  logic [1:0][1:0]      purge,
 
@@ -118,9 +120,14 @@ module compactor_holding (
     // Release state is sampled when slot 0 is examined, so one sweep releases
     // the keypoints whose rows were complete when it started. A keypoint at
     // row y of a live frame is released when y is below the stream's limit,
-    // which is its completed rows less 12.
+    // which is its completed rows less 12. It waits while the closing frame
+    // of its camera has not written its token, so that no job of a frame
+    // enters the job FIFO ahead of the token of the frame before, which the
+    // merger's per-frame counts rely on.
     logic [59:0]          snap_rows;
     logic [1:0]           snap_tag;
+    logic [1:0]           snap_closing;
+    logic [1:0]           snap_closing_tag;
     logic [3:0]           snap_done;
     logic [3:0]           purged;
 
@@ -140,9 +147,10 @@ module compactor_holding (
         s2_camera     = s2_word[62];
         s2_tag        = s2_word[61];
         s2_octave     = s2_word[44:43];
-        s2_releasable = snap_done[{s2_camera, s2_tag}] ||
-                        (s2_tag == snap_tag[s2_camera] &&
-                         s2_word[18:9] < stream_limit(snap_rows, s2_camera, s2_octave));
+        s2_releasable = (snap_done[{s2_camera, s2_tag}] ||
+                         (s2_tag == snap_tag[s2_camera] &&
+                          s2_word[18:9] < stream_limit(snap_rows, s2_camera, s2_octave))) &&
+                        !(snap_closing[s2_camera] && s2_tag != snap_closing_tag[s2_camera]);
 
         // An insertion owns the write port, so a removal in the same cycle is
         // retried, as is a release that the job output cannot take.
@@ -273,6 +281,8 @@ module compactor_holding (
         if (s1_valid && s1_slot == 8'd0) begin
             snap_rows <= release_limit;
             snap_tag  <= live_tag;
+            snap_closing     <= closing_valid;
+            snap_closing_tag <= closing_tag;
             snap_done <= frame_done;
         end
     end

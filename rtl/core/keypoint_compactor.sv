@@ -405,6 +405,8 @@ module keypoint_compactor #(
         .refuse_tag    (refuse_tag),
         .release_limit (release_limit),
         .live_tag      (live_tag),
+        .closing_valid (closing_valid),
+        .closing_tag   (closing_tag),
         .frame_done    (frame_done),
         .purge         (purge),
         .occupancy     (table_occupancy)
@@ -500,6 +502,7 @@ module keypoint_compactor #(
     logic [1:0]  job_word;
     logic        job_camera;
     logic        job_tag;
+    logic [1:0][15:0] issued;
 
     assign output_free = !job_valid || job_ready;
 
@@ -559,7 +562,7 @@ module keypoint_compactor #(
         assign token_words[c][1] = {closing_candidates[c], 5'd0, closing_kept[c],
                                     closing_dropped[c], closing_overflow[c]};
         assign token_words[c][2] = {closing_start_time[c], closing_end_time[c]};
-        assign token_words[c][3] = {5'd0, lost, 48'd0};
+        assign token_words[c][3] = {5'd0, lost, issued[c], 32'd0};
     end
 
     logic [7:0][63:0] token_masked;
@@ -587,6 +590,16 @@ module keypoint_compactor #(
 
     assign job_taken  = job_valid && job_ready && !job_peer_in_reset;
     assign token_done = job_taken && job_is_token && job_word == 2'd3;
+
+    // Keypoint jobs per camera since configuration. The counts have no reset
+    // and stand still while the engine domain is in reset, because job_valid
+    // is cleared then, so that the merger can tell the jobs a reset destroyed.
+    initial issued = '0;
+
+    always_ff @(posedge clock) begin
+        for (int c = 0; c < 2; c++)
+            if (job_taken && !job_is_token && job_camera == 1'(c)) issued[c] <= issued[c] + 16'd1;
+    end
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin

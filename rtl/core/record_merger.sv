@@ -38,12 +38,6 @@ module record_merger #(
     localparam int RESTARTED_FLAG  = 8;
     localparam int DESCRIPTOR_FLAG = 9;
 
-    function automatic logic [15:0] saturating_add(logic [15:0] count, logic [1:0] increment);
-        logic [16:0] sum;
-        sum = {1'b0, count} + 17'(increment);
-        return sum[16] ? 16'hFFFF : sum[15:0];
-    endfunction
-
     // ========================================================================
     // Token collection
     // ========================================================================
@@ -62,6 +56,7 @@ module record_merger #(
     logic [15:0] token_lost [2];
     logic [15:0] token_expired [2];
     logic [15:0] token_passed [2];
+    logic [15:0] token_balance [2];
     logic [1:0]  pending;
     logic        closing_in_output;
     logic [1:0]  token_take;
@@ -87,36 +82,27 @@ module record_merger #(
     // Per-camera counts
     // ========================================================================
 
-    // A token completes only after every record of its frame has been taken
-    // here, and the next frame's jobs are dispatched only after it, so the
-    // counts are read and cleared in the cycle that the token completes. The
-    // increments of that cycle belong to the closing frame. The counts, the
-    // start numbers and the flags below survive a domain reset and freeze
-    // while it is asserted, so that the next frame-end record of each camera
-    // can tell what the reset took.
+    // The passed and expired counts run from configuration, modulo 65,536,
+    // and are taken in the cycle that a token completes, whose increments
+    // belong to the closing frame. A record carries their increase since the
+    // last frame-end record of its camera written whole, so a record cut by a
+    // reset leaves its jobs to the next one. The counts, the start numbers
+    // and the flags below survive a domain reset and freeze while it is
+    // asserted.
     logic [15:0] passed_count [CAMERAS];
     logic [15:0] expired_count [CAMERAS];
-    logic [1:0]  passed_increment [CAMERAS];
     logic [1:0]  expired_increment [CAMERAS];
     logic [15:0] passed_total [CAMERAS];
     logic [15:0] expired_total [CAMERAS];
-    logic        count_clear [CAMERAS];
     logic        record_closed;
     logic [1:0]  record_camera;
 
     always_comb begin
         for (int k = 0; k < CAMERAS; k++) begin
-            passed_increment[k]  = {1'b0, record_closed && record_camera == 2'(k)};
             expired_increment[k] = 2'(expired_valid[0] && expired_camera[1:0] == 2'(k)) +
                                    2'(expired_valid[1] && expired_camera[3:2] == 2'(k));
-            passed_total[k]      = saturating_add(passed_count[k], passed_increment[k]);
-            expired_total[k]     = saturating_add(expired_count[k], expired_increment[k]);
-            count_clear[k]       = 1'b0;
-            for (int c = 0; c < 2; c++) begin
-                if (token_complete[c] && token_camera[c] == 2'(k)) begin
-                    count_clear[k] = 1'b1;
-                end
-            end
+            passed_total[k]      = passed_count[k] + 16'(record_closed && record_camera == 2'(k));
+            expired_total[k]     = expired_count[k] + 16'(expired_increment[k]);
         end
     end
 
@@ -132,8 +118,8 @@ module record_merger #(
     always_ff @(posedge clock) begin
         for (int k = 0; k < CAMERAS; k++) begin
             if (running) begin
-                passed_count[k]  <= count_clear[k] ? '0 : passed_total[k];
-                expired_count[k] <= count_clear[k] ? '0 : expired_total[k];
+                passed_count[k]  <= passed_total[k];
+                expired_count[k] <= expired_total[k];
             end else if (record_closed) begin
                 passed_count[k]  <= passed_total[k];
             end
@@ -154,6 +140,7 @@ module record_merger #(
                 token_lost[c]    <= '0;
                 token_expired[c] <= '0;
                 token_passed[c]  <= '0;
+                token_balance[c] <= '0;
                 pending[c]       <= 1'b0;
             end
         end else begin
@@ -179,13 +166,17 @@ module record_merger #(
                     end
                 end
 
+                // Counts since configuration, and issued less finished jobs
                 if (token_complete[c]) begin
                     token_expired[c] <= '0;
                     token_passed[c]  <= '0;
+                    token_balance[c] <= '0;
                     for (int k = 0; k < CAMERAS; k++) begin
                         if (token_camera[c] == 2'(k)) begin
                             token_expired[c] <= expired_total[k];
                             token_passed[c]  <= passed_total[k];
+                            token_balance[c] <= token_data[72*c+32 +: 16] - passed_total[k] -
+                                                expired_total[k];
                         end
                     end
                     pending[c] <= 1'b1;
@@ -247,20 +238,28 @@ module record_merger #(
     end
 
     // ========================================================================
-    // Frames without a frame-end record
+    // Frames and jobs without a record
     // ========================================================================
 
-    // The start number and the start base of the last frame-end record
-    // written whole. The base changes only when an engine reset restarts the
-    // frame counter. Both move at the last word of the record, so a record
-    // cut by a reset leaves its frame counted as lost.
+    // The start number, the start base, the passed and expired counts and
+    // the issued less finished jobs of the last frame-end record written
+    // whole. The base changes only when an engine reset restarts the frame
+    // counter. All of them move at the last word of the record, so a record
+    // cut by a reset leaves its frame counted as lost and its jobs to the
+    // next record.
     logic [15:0]        last_start [CAMERAS];
     logic [15:0]        last_base [CAMERAS];
+    logic [15:0]        last_passed [CAMERAS];
+    logic [15:0]        last_expired [CAMERAS];
+    logic [15:0]        last_balance [CAMERAS];
     logic [CAMERAS-1:0] descriptor_reset_seen;
     logic               configured;
     logic [1:0]         end_camera;
     logic [15:0]        end_base;
     logic [15:0]        end_lost;
+    logic [15:0]        end_destroyed;
+    logic [15:0]        end_passed;
+    logic [15:0]        end_expired;
     logic               end_restarted;
     logic               end_reset_seen;
     logic               end_taken;
@@ -268,6 +267,9 @@ module record_merger #(
     logic [1:0]         written_camera;
     logic [15:0]        written_start;
     logic [15:0]        written_base;
+    logic [15:0]        written_balance;
+    logic [15:0]        written_passed;
+    logic [15:0]        written_expired;
 
     assign token_source  = grant >= 3'd4;
     assign token_cluster = grant[0];
@@ -276,11 +278,17 @@ module record_merger #(
         end_camera     = token_camera[token_cluster];
         end_base       = token_base[token_cluster];
         end_lost       = '0;
+        end_destroyed  = '0;
+        end_passed     = '0;
+        end_expired    = '0;
         end_restarted  = 1'b0;
         end_reset_seen = 1'b0;
         for (int k = 0; k < CAMERAS; k++) begin
             if (end_camera == 2'(k)) begin
                 end_lost       = token_start[token_cluster] - last_start[k] - 16'd1;
+                end_destroyed  = token_balance[token_cluster] - last_balance[k];
+                end_passed     = token_passed[token_cluster] - last_passed[k];
+                end_expired    = token_expired[token_cluster] - last_expired[k];
                 end_restarted  = end_base != last_base[k];
                 end_reset_seen = descriptor_reset_seen[k];
             end
@@ -292,8 +300,11 @@ module record_merger #(
         configured            = 1'b0;
         descriptor_reset_seen = '0;
         for (int k = 0; k < CAMERAS; k++) begin
-            last_start[k] = 16'hFFFF;
-            last_base[k]  = '0;
+            last_start[k]   = 16'hFFFF;
+            last_base[k]    = '0;
+            last_balance[k] = '0;
+            last_passed[k]  = '0;
+            last_expired[k] = '0;
         end
     end
 
@@ -305,6 +316,9 @@ module record_merger #(
             if (end_written && written_camera == 2'(k)) begin
                 last_start[k]            <= written_start;
                 last_base[k]             <= written_base;
+                last_balance[k]          <= written_balance;
+                last_passed[k]           <= written_passed;
+                last_expired[k]          <= written_expired;
                 descriptor_reset_seen[k] <= 1'b0;
             end
         end
@@ -314,9 +328,12 @@ module record_merger #(
     // Held from the last word taken until it is written into the FIFO
     always_ff @(posedge clock) begin
         if (end_taken) begin
-            written_camera <= end_camera;
-            written_start  <= token_start[token_cluster];
-            written_base   <= end_base;
+            written_camera  <= end_camera;
+            written_start   <= token_start[token_cluster];
+            written_base    <= end_base;
+            written_balance <= token_balance[token_cluster];
+            written_passed  <= token_passed[token_cluster];
+            written_expired <= token_expired[token_cluster];
         end
     end
 
@@ -334,13 +351,14 @@ module record_merger #(
             6'd6:    end_word = token_times[c][31:0];
             6'd7:    end_word = {token_counts[c][47:32], token_counts[c][63:48]};
             6'd8:    end_word = {token_counts[c][15:0], token_counts[c][31:16]};
-            6'd9:    end_word = {token_lost[c], token_expired[c]};
+            6'd9:    end_word = {token_lost[c], end_expired};
             6'd11: begin
-                end_word = {token_passed[c], token_flags[c]};
+                end_word = {end_passed, token_flags[c]};
                 end_word[RESTARTED_FLAG]  = end_restarted;
                 end_word[DESCRIPTOR_FLAG] = end_reset_seen;
             end
             6'd12:   end_word = {token_start[c], end_lost};
+            6'd13:   end_word = {16'd0, end_destroyed};
             default: end_word = '0;
         endcase
     end
@@ -456,5 +474,19 @@ module record_merger #(
     assign merged_valid = out_valid;
     assign merged_data  = out_data;
     assign merged_last  = out_last;
+
+    // ========================================================================
+    // Checks
+    // ========================================================================
+
+`ifndef SYNTHESIS
+    // Each engine's job FIFO, dispatcher, builders and this unit hold about
+    // 520 jobs, so a count above four such flushes is a negative difference.
+    always_ff @(posedge clock) begin
+        if (advance && token_source && word_index == 6'd13 && end_destroyed > 16'd2048)
+            $error("camera %0d jobs destroyed %0d, above the jobs that can be outstanding",
+                   end_camera, end_destroyed);
+    end
+`endif
 
 endmodule

@@ -138,7 +138,8 @@ struct Scenario {
     int camera_offset = 317;      // camera 1 behind camera 0, cycles
     int contrast = 16;
     int carry_limit = 48;
-    int ready_mode = 0;           // 0 always, 1 random, 2 long stalls
+    int ready_mode = 0;           // 0 always, 1 random, 2 long stalls, 3 one hold
+    long hold_from = 0, hold_until = 0;
     int abort_camera = -1, abort_frame = 0, abort_row = 0;
     long reset_at = -1;           // cycle of reset assertion
     int reset_length = 20;
@@ -189,8 +190,10 @@ struct FrameRun {
     // observed
     size_t candidate_seen[3] = {0, 0, 0};
     std::set<int> jobs;
+    long jobs_taken = 0;
     bool token_done = false;
     uint64_t token[4] = {0, 0, 0, 0};
+    long issued = -1;              // issued count the token must carry
     long release_cycle[3][1024];   // cycle the row_done of row y was sent
 };
 
@@ -254,6 +257,9 @@ private:
     int token_word = 0;
     FrameRun *token_frame = nullptr;
     std::vector<FrameRun *> released_token_order;
+    long issued[2] = {0, 0};       // keypoint jobs per camera, never reset
+    long tokens_passed_by_later_jobs = 0;
+    long later_jobs_ahead = 0;
 
     int ready_row(int octave, int row) const;
     void camera_row_complete(FrameRun *run, int row);
@@ -495,6 +501,15 @@ void Bench::check_job(const uint32_t *word) {
         FrameRun *run = found->second;
         CHECK(!run->token_done, "second token for camera %d frame %ld", camera, counter);
         CHECK(bits(word, 16, 16) == 0 && bits(word, 64, 4) == 0, "token word 0 has nonzero reserved bits");
+
+        // No job of a later frame of the camera may go out ahead of the token
+        long later = 0;
+        for (auto *other : runs)
+            if (other->camera == camera && other->number > run->number) later += other->jobs_taken;
+        CHECK(later == 0, "token of camera %d frame %ld behind %ld jobs of a later frame", camera, counter, later);
+        run->issued = issued[camera] & 0xFFFF;
+        if (later) tokens_passed_by_later_jobs++;
+        later_jobs_ahead += later;
         token_frame = run;
         token_frame->token[0] = bits(word, 0, 64);
         token_word = 1;
@@ -502,6 +517,7 @@ void Bench::check_job(const uint32_t *word) {
     }
 
     CHECK(type == 0, "job word of type %d", type);
+    issued[camera]++;
     int octave = int(bits(word, 66, 2));
     int level = int(bits(word, 65, 1)) + 1;
     int polarity = int(bits(word, 64, 1));
@@ -517,6 +533,7 @@ void Bench::check_job(const uint32_t *word) {
     if (found == by_counter.end()) return;
     FrameRun *run = found->second;
     CHECK(!run->token_done, "job after the token of camera %d frame %ld", camera, frame);
+    run->jobs_taken++;
     const Vectors *v = run->vectors;
     CHECK(index >= 0 && index < int(v->kept.size()), "job index %d out of range", index);
     if (index < 0 || index >= int(v->kept.size())) return;
@@ -570,7 +587,9 @@ void Bench::finish() {
         CHECK(counter == run->counter, "token counter %ld expected %ld", counter, run->counter);
         CHECK(start == run->start_time && end == run->end_time, "token times %u %u expected %u %u",
               start, end, run->start_time, run->end_time);
-        CHECK((t[3] & 0xFFFFFFFFFFFFull) == 0, "token reserved bits");
+        CHECK((t[3] & 0xFFFFFFFFull) == 0, "token reserved bits");
+        CHECK(long((t[3] >> 32) & 0xFFFF) == run->issued, "camera %d frame %d issued %ld expected %ld",
+              run->camera, run->number, long((t[3] >> 32) & 0xFFFF), run->issued);
         int released_jobs = int(run->jobs.size());
         CHECK(lost == kept - released_jobs, "camera %d frame %d lost %d but kept %d released %d",
               run->camera, run->number, lost, kept, released_jobs);
@@ -632,6 +651,8 @@ void Bench::finish() {
     }
     printf("%s: %ld cycles, %ld jobs, %d complete frames, max queue %ld rows, max table %ld, max lateness %ld\n",
            scenario.name.c_str(), cycle, released, complete, max_queue, max_occupancy, max_lateness);
+    printf("%s: issued %ld and %ld jobs, %ld tokens behind %ld jobs of a later frame\n", scenario.name.c_str(),
+           issued[0], issued[1], tokens_passed_by_later_jobs, later_jobs_ahead);
 }
 
 // ============================================================================
@@ -676,6 +697,9 @@ void Bench::run() {
                 ready = !ready;
                 ready_until = cycle + (ready ? 20000 + long(random() % 30000) : 30000 + long(random() % 60000));
             }
+            break;
+        case 3:
+            ready = cycle < scenario.hold_from || cycle >= scenario.hold_until;
             break;
         default:
             ready = true;
@@ -729,6 +753,16 @@ int main(int argc, char **argv) {
         base.ready_mode = 2;
         base.check_occupancy = false;
         base.seed = 7;
+        list.push_back(base);
+    } else if (name == "end-stall") {
+        // The job FIFO is full from the last rows of frame 0 until frame 1
+        // has keypoints to release, so both frames leave the table together
+        long frame_cycles = long(FRAME_LINES) * LINE_PERIOD;
+        base.frames = 2;
+        base.ready_mode = 3;
+        base.hold_from = 500 + long(HEIGHT - 24) * LINE_PERIOD;
+        base.hold_until = 500 + frame_cycles + long(HEIGHT / 2) * LINE_PERIOD;
+        base.check_occupancy = false;
         list.push_back(base);
     } else if (name == "random-ready") {
         base.frames = 2;

@@ -106,6 +106,7 @@ unit-compactor: $(call compactor_model,0,0,104) $(call compactor_model,0,1,104) 
 	run t_blank        v0e0h104/Vkeypoint_compactor plain        vectors blank-top_640x104_s1_f000 tracking_640x104; \
 	run t_engine1      v0e1h104/Vkeypoint_compactor plain        vectors dense_640x104_s1_f000 tracking_640x104; \
 	run t_stall        v0e0h104/Vkeypoint_compactor stall        vectors tracking_640x104 dense_640x104_s1_f000; \
+	run t_end_stall    v0e0h104/Vkeypoint_compactor end-stall    vectors dense_640x104_s1_f000 tracking_640x104; \
 	run t_random_ready v0e0h104/Vkeypoint_compactor random-ready vectors dense_640x104_s1_f000 tracking_640x104; \
 	run t_abort        v0e0h104/Vkeypoint_compactor abort        vectors tracking_640x104 dense_640x104_s1_f000; \
 	run t_reset        v0e0h104/Vkeypoint_compactor reset        vectors tracking_640x104 dense_640x104_s1_f000; \

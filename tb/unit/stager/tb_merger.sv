@@ -87,6 +87,15 @@ module tb_merger #(
     logic        reset_seen [4];
     int          frames_skipped;
 
+    // Jobs per camera since start-up: issued, finished and destroyed. A
+    // frame-end record carries the jobs destroyed since the last one written.
+    int          issued [4];
+    int          passed_all [4];
+    int          expired_all [4];
+    int          destroyed_all [4];
+    int          written_destroyed [4];
+    logic [15:0] received_destroyed [4];
+
     function automatic record_t keypoint_record(int camera, int frame, int index);
         record_t r;
         for (int i = 0; i < RECORD_WORDS; i++) r[i] = $urandom;
@@ -154,6 +163,7 @@ module tb_merger #(
                     expire_request[b / 2] = 1'b1;
                     expire_request_camera[2*(b/2) +: 2] = 2'(builder_camera[b]);
                     expired_since[builder_camera[b]]++;
+                    expired_all[builder_camera[b]]++;
                     builder_busy[b] = 1'b0;
                     outstanding[b / 2]--;
                 end
@@ -163,6 +173,8 @@ module tb_merger #(
             expire_request[1] = 1'b1;
             expire_request_camera[3:2] = 2'd3;
             expired_since[3]++;
+            expired_all[3]++;
+            issued[3]++;
         end
     end
 
@@ -181,8 +193,9 @@ module tb_merger #(
         builder_word[b]   = 0;
         builder_camera[b] = camera;
         builder_delay[b]  = $urandom_range(stall == 0 ? 5 : 60, 0);
-        builder_expire[b] = $urandom_range(99, 0) < EXPIRY_RATE;
+        builder_expire[b] = $urandom_range(99, 0) < expiry_rate;
         if (!builder_expire[b]) expected_open[camera].push_back(builder_record[b]);
+        issued[camera]++;
         outstanding[cluster]++;
         builder_busy[b] = 1'b1;
     endtask
@@ -253,13 +266,14 @@ module tb_merger #(
         r[6]  = times[31:0];
         r[7]  = {counts[47:32], counts[63:48]};
         r[8]  = {counts[15:0], counts[31:16]};
-        r[9]  = {lost, 16'(expired_since[camera] > 65535 ? 65535 : expired_since[camera])};
-        r[11] = {16'(passed_since[camera] > 65535 ? 65535 : passed_since[camera]), flags};
+        r[9]  = {lost, 16'(expired_since[camera])};
+        r[11] = {16'(passed_since[camera]), flags};
         r[12] = {start, 16'd0};
+        r[13] = 32'(destroyed_all[camera]);
         expected_end[camera].push_back(r);
         passed_since[camera]  = 0;
         expired_since[camera] = 0;
-        offer_word(cluster, {2'd2, 6'd0, lost, 48'd0});
+        offer_word(cluster, {2'd2, 6'd0, lost, 16'(issued[camera]), 32'd0});
 
         // A stray following word is dropped
         if (cut) offer_word(cluster, {2'd2, 70'h3F_FFFF});
@@ -291,6 +305,7 @@ module tb_merger #(
     int      received_words;
     logic    received_end;
     int      stall;
+    int      expiry_rate;
 
     always @(posedge clock) begin
         merged_ready <= $urandom_range(99, 0) >= stall;
@@ -327,6 +342,7 @@ module tb_merger #(
                     end else begin
                         record_t     want;
                         logic [15:0] base;
+                        int          destroyed;
                         want = expected_end[camera].pop_front();
                         base = want[12][31:16] - want[4][15:0];
                         want[12][15:0] = want[12][31:16] - written_start[camera] - 16'd1;
@@ -335,6 +351,10 @@ module tb_merger #(
                         written_start[camera] = want[12][31:16];
                         written_base[camera]  = base;
                         reset_seen[camera]    = 1'b0;
+                        destroyed = int'(want[13]);
+                        want[13]  = {16'd0, 16'(destroyed - written_destroyed[camera])};
+                        written_destroyed[camera]  = destroyed;
+                        received_destroyed[camera] = received[13][15:0];
                         for (int i = 0; i < RECORD_WORDS; i++) begin
                             if (received[i] !== want[i]) begin
                                 fail($sformatf("camera %0d frame-end word %0d is %08h, expected %08h",
@@ -360,6 +380,7 @@ module tb_merger #(
                         expected_open[camera].delete(match);
                     end
                     passed_since[camera]++;
+                    passed_all[camera]++;
                 end
             end
         end
@@ -390,12 +411,19 @@ module tb_merger #(
 
     // The merger keeps its counts, start numbers and flags across its own
     // reset. An expiry notice that it had not yet counted is lost with the
-    // reset, and so is the record that it had not finished.
+    // reset, and so is the record that it had not finished. Every job not
+    // yet passed or reported expired is then destroyed.
     task automatic reset_all(logic start_up);
         reset_n = 1'b0;
         for (int c = 0; c < 2; c++) begin
-            if (expired_valid[c]) expired_since[expired_camera[2*c +: 2]]--;
-            if (expire_request[c]) expired_since[expire_request_camera[2*c +: 2]]--;
+            if (expired_valid[c]) begin
+                expired_since[expired_camera[2*c +: 2]]--;
+                expired_all[expired_camera[2*c +: 2]]--;
+            end
+            if (expire_request[c]) begin
+                expired_since[expire_request_camera[2*c +: 2]]--;
+                expired_all[expire_request_camera[2*c +: 2]]--;
+            end
         end
         expire_request = '0;
         for (int b = 0; b < 4; b++) begin
@@ -406,18 +434,33 @@ module tb_merger #(
             builder_camera[b] = 0;
             wait_cycles[b]    = 0;
         end
+        // The counts of a frame-end record that never came go to the next
+        // record of its camera
         for (int k = 0; k < 4; k++) begin
+            if (!start_up) begin
+                foreach (expected_end[k][i]) begin
+                    passed_since[k]  += int'(expected_end[k][i][11][31:16]);
+                    expired_since[k] += int'(expected_end[k][i][9][15:0]);
+                end
+            end
             expected_end[k].delete();
             expected_open[k].delete();
             if (start_up) begin
-                passed_since[k]  = 0;
-                expired_since[k] = 0;
-                next_start[k]    = 0;
-                written_start[k] = 16'hFFFF;
-                written_base[k]  = '0;
-                reset_seen[k]    = 1'b0;
+                passed_since[k]       = 0;
+                expired_since[k]      = 0;
+                next_start[k]         = 0;
+                written_start[k]      = 16'hFFFF;
+                written_base[k]       = '0;
+                reset_seen[k]         = 1'b0;
+                issued[k]             = 0;
+                passed_all[k]         = 0;
+                expired_all[k]        = 0;
+                destroyed_all[k]      = 0;
+                written_destroyed[k]  = 0;
+                received_destroyed[k] = '0;
             end else begin
                 reset_seen[k]    = 1'b1;
+                destroyed_all[k] = issued[k] - passed_all[k] - expired_all[k];
             end
         end
         for (int c = 0; c < 2; c++) begin
@@ -426,6 +469,16 @@ module tb_merger #(
             token_word[c]  = '0;
         end
         received_words = 0;
+    endtask
+
+    // Bytes 36-37 of the last frame-end record of a camera, against a fixed
+    // count. A record that never came leaves the mark and fails.
+    task automatic expect_destroyed(int camera, int count);
+        if (received_destroyed[camera] != 16'(count)) begin
+            fail($sformatf("camera %0d jobs destroyed %0d, expected %0d", camera,
+                           received_destroyed[camera], count));
+        end
+        received_destroyed[camera] = 16'hFFFF;
     endtask
 
     task automatic drain();
@@ -446,6 +499,7 @@ module tb_merger #(
         expire_request_camera = '0;
         forced_expiry  = 1'b0;
         stall          = STALL_RATE;
+        expiry_rate    = EXPIRY_RATE;
         frames_skipped = 0;
         expired_valid  = '0;
         reset_all(1'b1);
@@ -465,7 +519,7 @@ module tb_merger #(
         join
         drain();
 
-        // Expiry count saturates at 65,535
+        // Expiry count wraps at 65,536
         @(negedge clock);
         forced_expiry = 1'b1;
         repeat (70_000) @(negedge clock);
@@ -501,6 +555,7 @@ module tb_merger #(
         builder_camera[0] = 0;
         builder_busy[0]   = 1'b1;
         outstanding[0]    = 1;
+        issued[0]++;
         received_words    = 0;
         drain();
         if (expected_open[0].size() != 0) fail("record after the reset not delivered");
@@ -513,6 +568,64 @@ module tb_merger #(
         for (int k = 0; k < 4; k += 2) begin
             if (expected_end[k].size() != 0) fail($sformatf("camera %0d frame-end record after the reset missing", k));
             if (reset_seen[k]) fail($sformatf("camera %0d frame-end record after the reset not checked", k));
+        end
+        expect_destroyed(0, 1);
+        expect_destroyed(2, 0);
+
+        // Two jobs of camera 1 never reach a builder, as after an engine
+        // reset upstream, and its token still counts them as issued
+        stall       = 0;
+        expiry_rate = 0;
+        for (int j = 0; j < 3; j++) run_job(1, 1, 5, j);
+        issued[1]        += 2;
+        destroyed_all[1] += 2;
+        send_token(1, 1, 5, 1'b0);
+        drain();
+        expect_destroyed(1, 2);
+
+        // One job of camera 3 never arrives either, and the output stalls
+        // inside its frame-end record. Two jobs of camera 1 wait in the
+        // builders behind that record when a reset cuts it.
+        issued[3]        += 1;
+        destroyed_all[3] += 1;
+        stall = 100;
+        send_token(1, 3, 100, 1'b0);
+        run_job(1, 1, 6, 0);
+        run_job(1, 1, 6, 1);
+        repeat (100) @(negedge clock);
+        if (!merged_valid || !merged_data[32] || expected_end[3].size() != 1) begin
+            fail("frame-end record of camera 3 not held in the output before the reset");
+        end
+        reset_all(1'b0);
+        repeat (3) @(negedge clock);
+        reset_n = 1'b1;
+        stall   = 0;
+
+        // The cut record's count goes to the next record of camera 3
+        send_token(1, 3, 101, 1'b0);
+        send_token(1, 1, 6, 1'b0);
+        drain();
+        expect_destroyed(3, 1);
+        expect_destroyed(1, 2);
+        send_token(1, 1, 7, 1'b0);
+        drain();
+        expect_destroyed(1, 0);
+
+        // A record written whole in the cycle before a reset is finished, so
+        // nothing of camera 2 is destroyed
+        run_job(0, 2, 8, 0);
+        do @(posedge clock); while (!(merged_valid && merged_ready && merged_last && !merged_data[32]));
+        @(negedge clock);
+        reset_all(1'b0);
+        repeat (3) @(negedge clock);
+        reset_n = 1'b1;
+        send_token(0, 2, 8, 1'b0);
+        drain();
+        expect_destroyed(2, 0);
+        for (int k = 0; k < 4; k++) begin
+            if (expected_end[k].size() + expected_open[k].size() != 0) begin
+                fail($sformatf("camera %0d has records missing after the destroyed jobs", k));
+            end
         end
         $display("start numbers skipped %0d times", frames_skipped);
 

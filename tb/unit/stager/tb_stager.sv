@@ -663,6 +663,7 @@ module tb_stager #(
     record_t     builder_record [4];
     int          builder_word [4];
     int          outstanding [2];
+    int          issued [4];
     logic [3:0]  record_valid;
     logic [3:0]  record_ready;
     logic [127:0] record_data;
@@ -751,7 +752,7 @@ module tb_stager #(
                             token_words[e][0] = {2'd1, job.camera, 4'd0, 16'd0, job.frame, 16'd0, 16'd0};
                             token_words[e][1] = {2'd2, 70'd0};
                             token_words[e][2] = {2'd2, 70'd0};
-                            token_words[e][3] = {2'd2, 70'd0};
+                            token_words[e][3] = {2'd2, 22'd0, 16'(issued[job.camera]), 32'd0};
                             token_index[e]    = 0;
                             token_busy[e]     = 1'b1;
                             blocked           = 1'b1;
@@ -769,6 +770,7 @@ module tb_stager #(
                             builder_word[b]   = 0;
                             builder_record[b] = make_record(int'(job.camera), 1'b0, int'(job.frame), 0);
                             outstanding[e]++;
+                            issued[job.camera]++;
                             job_queue.delete(n);
                             n--;
                         end
@@ -1297,6 +1299,7 @@ module tb_stager #(
             last_frame_end[c] = -1;
             withdrawn[c] = 0;
             cut[c] = 0;
+            issued[c] = 0;
         end
         for (int b = 0; b < 4; b++) begin
             builder_busy[b] = 1'b0;
