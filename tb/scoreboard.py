@@ -50,6 +50,7 @@ CLOCK_LOSS_US = 2.05
 # Frame-end body fields that let the host count frames without a record
 FRAMES_LOST_BYTE = 32
 START_NUMBER_BYTE = 34
+JOBS_DESTROYED_BYTE = 36
 FLAG_COUNTER_RESTART = 1 << 8
 FLAG_DESCRIPTOR_SINCE = 1 << 9
 
@@ -721,9 +722,10 @@ class Scoreboard:
     def carry_counts(self, name, want, end):
         """Expected frame-end with the counts that run since the last record.
 
-        Passed and expired count from the camera's last frame-end record, so
-        after a frame that got none they also hold that frame's keypoints,
-        and frames lost counts that frame if the core lost its token.
+        Passed, expired and jobs destroyed count from the camera's last
+        frame-end record, so after a frame that got none they also hold that
+        frame's keypoints, and frames lost counts that frame if the core lost
+        its token.
         """
         want = bytearray(want)
         self.report.note(f"{name}: frames lost {end['frames_lost']} after a frame without its record")
@@ -732,10 +734,12 @@ class Scoreboard:
         self.report.check(end["passed"] >= own_passed,
                           f"{name}: passed {end['passed']} holds this frame's {own_passed} after a frame "
                           f"without its record")
-        self.report.note(f"{name}: passed {end['passed']} and expired {end['expired']} include the frame "
-                         f"before, which got no record")
+        destroyed = end.get("jobs_destroyed", 0)
+        self.report.note(f"{name}: passed {end['passed']}, expired {end['expired']} and jobs destroyed "
+                         f"{destroyed} include the frame before, which got no record")
         struct.pack_into("<H", want, records.HEADER_BYTES + 30, end["passed"])
         struct.pack_into("<H", want, records.HEADER_BYTES + 20, end["expired"])
+        struct.pack_into("<H", want, records.HEADER_BYTES + JOBS_DESTROYED_BYTE, destroyed)
         return bytes(want)
 
     def matches_some_model(self, fields, item):
@@ -1038,14 +1042,6 @@ class Scoreboard:
                 cut = between(cut_ends[camera], since, received.offset)
                 host_frames += lost + ring
 
-                # Keypoint balance of a frame that follows its camera's last record
-                if lost == 0:
-                    missing = received.end["kept"] - received.end["lost"] - received.end["expired"] - \
-                        received.end["passed"]
-                    report.check(missing >= 0 if flags & FLAG_CORE_RESET else missing == 0,
-                                 f"{name}: kept - lost - expired - passed is {missing} with flag 5 "
-                                 f"{'set' if flags & FLAG_CORE_RESET else 'clear'}")
-
                 # Keypoint records passed since the last record reach the host,
                 # are dropped by the ring or are cut by the bridge
                 if not ring and not cut:
@@ -1131,10 +1127,190 @@ class Scoreboard:
             stats = self.summary["cameras"].setdefault(camera, {})
             stats.update(frames_lost=host_frames, records_cut=host_records)
 
+    def whole_frame_ends(self, camera):
+        """Frame-end records of a camera that no reset cut, in arrival order."""
+        return [r for r in self.received.get(camera, []) if not self.is_cut(Item("frame_end", r.offset, r.raw))]
+
+    def check_job_balance(self):
+        """Keypoint jobs of every frame-end record, with those of the frames that it counts as lost."""
+        report = self.report
+
+        def body(received, offset):
+            return struct.unpack_from("<H", received.raw, records.HEADER_BYTES + offset)[0]
+
+        for camera in sorted(self.received):
+            received_frames = self.whole_frame_ends(camera)
+            for position, received in enumerate(received_frames):
+                end = received.end
+                name = f"camera {camera} counter {received.counter}"
+                lost_frames = body(received, FRAMES_LOST_BYTE)
+                destroyed = body(received, JOBS_DESTROYED_BYTE)
+                if lost_frames == 0:
+                    balance = end["kept"] - end["lost"] - end["expired"] - end["passed"] - destroyed
+                    report.check(balance == 0,
+                                 f"{name}: kept {end['kept']} is lost {end['lost']} + expired {end['expired']} "
+                                 f"+ passed {end['passed']} + jobs destroyed {destroyed} (off by {balance})")
+                    continue
+
+                # The lost frames are named by their counters only while no
+                # frame-end record of the camera went missing in between
+                jobs = end["passed"] + end["expired"] + destroyed - (end["kept"] - end["lost"])
+                previous = received_frames[position - 1] if position else None
+                since = received_frames[position - 2].offset if position > 1 else -1
+                if previous is None:
+                    counters = None
+                elif end["errors"] & FLAG_COUNTER_RESTART:
+                    old = max(0, lost_frames - received.counter)
+                    counters = {(previous.counter + k) & 0xFFFF for k in range(1, old + 1)} | \
+                        {k & 0xFFFF for k in range(min(received.counter, lost_frames))}
+                else:
+                    counters = {(received.counter - k) & 0xFFFF for k in range(1, lost_frames + 1)}
+                gone = end["ring_frames_dropped"] or any(
+                    item.kind == "frame_end" and item.data[1] & 3 == camera and self.is_cut(item)
+                    and since < item.offset < received.offset for item in self.items)
+                arrived = 0
+                if not gone:
+                    arrived = sum(1 for (_, other, counter), group in self.orphans.items() if other == camera
+                                  and (counters is None or counter in counters)
+                                  for item in group.values() if since < item.offset < received.offset)
+                else:
+                    report.note(f"{name}: keypoint records of the {lost_frames} frames lost are not told apart, "
+                                f"because a frame-end record of the camera went missing before it")
+                report.check(jobs >= arrived,
+                             f"{name}: passed + expired + jobs destroyed - (kept - lost) gives {jobs} jobs for "
+                             f"the {lost_frames} frames lost, at least their {arrived} keypoint records received")
+
+    def check_job_conservation(self):
+        """Keypoint jobs written into the job FIFOs against the host's counts over the whole run."""
+        report = self.report
+        logged = read_job_log(self.directory, report)
+        if logged is None:
+            if self.probes:
+                report.check(False, "job monitor log exists")
+            else:
+                report.note("keypoint jobs written are not checked, the netlist model has no job monitor")
+            return
+        totals, core_resets = logged
+
+        def body(received, offset):
+            return struct.unpack_from("<H", received.raw, records.HEADER_BYTES + offset)[0]
+
+        # Keypoint records by camera, whole or cut by a reset, and where a
+        # reset cut a frame-end record
+        whole = collections.Counter()
+        cut = collections.Counter()
+        cut_ends = collections.defaultdict(list)
+        ends = collections.Counter()
+        unknown = 0
+        for item in self.items:
+            if item.kind == "keypoint":
+                (cut if self.is_cut(item) else whole)[item.data[1] & 3] += 1
+            elif item.kind == "frame_end":
+                if self.is_cut(item):
+                    cut_ends[item.data[1] & 3].append(item.offset)
+                else:
+                    ends[item.data[1] & 3] += 1
+        for item in self.partial:
+            if len(item.data) < 2:
+                unknown += int(item.data[0] in (records.KEYPOINT_TYPE, records.FRAME_END_TYPE))
+            elif item.data[0] == records.KEYPOINT_TYPE:
+                cut[item.data[1] & 3] += 1
+            elif item.data[0] == records.FRAME_END_TYPE:
+                cut_ends[item.data[1] & 3].append(item.offset)
+
+        # Jobs written equal the host's counts summed over the camera's records
+        for camera, total in sorted(totals.items()):
+            planned = [e for e in self.frames.get(camera, []) if e.status not in ("absent", "unsent")]
+            if not planned and not total["written"]:
+                continue
+            name = f"camera {camera}"
+            frames = self.whole_frame_ends(camera)
+            ring = sum(r.end["ring_keypoints_dropped"] for r in frames)
+            expired = sum(r.end["expired"] for r in frames)
+            destroyed = sum(body(r, JOBS_DESTROYED_BYTE) for r in frames)
+            counted = whole[camera] + ring + expired + destroyed + cut[camera]
+            report.note(f"{name}: {total['written']} keypoint jobs written, the host counts {whole[camera]} "
+                        f"received + {ring} dropped by the ring + {expired} expired + {destroyed} jobs destroyed "
+                        f"+ {cut[camera]} cut = {counted} (monitor: {total['passed']} passed, {total['expired']} "
+                        f"expired, {total['destroyed']} destroyed)")
+            reasons = []
+            dropped_ends = sum(r.end["ring_frames_dropped"] for r in frames)
+            if dropped_ends:
+                reasons.append(f"the ring dropped {dropped_ends} of its frame-end records, and their counts "
+                               f"never reach the host")
+            if cut_ends[camera]:
+                reasons.append(f"a reset cut {len(cut_ends[camera])} of its frame-end records")
+            if ends[camera] != len(frames):
+                reasons.append(f"{ends[camera] - len(frames)} of its frame-end records were not unpacked")
+            if unknown:
+                reasons.append(f"{unknown} records were cut by a bridge reset before their camera byte")
+            if total["in_flight"]:
+                reasons.append(f"{total['in_flight']} jobs were in flight when the run ended")
+            if planned and planned[-1].received is None:
+                reasons.append(f"its last frame {planned[-1].number} has no frame-end record to carry the "
+                               f"counts of the last jobs")
+            # Each of these leaves jobs out of the host's counts, never adds one
+            if reasons:
+                report.note(f"{name}: keypoint jobs written not checked for equality, because "
+                            + "; ".join(reasons))
+                report.check(counted <= total["written"],
+                             f"{name}: the host counts {counted} keypoint jobs, at most the {total['written']} "
+                             f"written into the job FIFO")
+                continue
+            report.check(counted == total["written"],
+                         f"{name}: {total['written']} keypoint jobs written into the job FIFO equal the "
+                         f"{counted} that the host counts (off by {counted - total['written']})")
+
+        # Jobs that each core reset destroyed are counted by the next
+        # frame-end record of their camera, before any later core reset
+        starts = sorted((r for r in self.resets if r["domain"] in ("engine", "descriptor")),
+                        key=lambda r: r["start_us"])
+        shown = collections.defaultdict(int)
+        for logged_reset in core_resets:
+            domain = logged_reset["domain"]
+            label = f"{domain} reset at {logged_reset['start_us']:.0f} us"
+            match = [r for r in starts
+                     if r["domain"] == domain and abs(r["start_us"] - logged_reset["start_us"]) < 1.0]
+            if not report.check(bool(match), f"{label}, with {sum(logged_reset['destroyed'])} jobs destroyed, "
+                                             f"is in the reset events"):
+                continue
+            first = match[0]["bytes_at_start"]
+            later = [r["bytes_at_start"] for r in starts if r["start_us"] > match[0]["start_us"]]
+            last = later[0] if later else len(self.data) + 1
+            for camera, count in enumerate(logged_reset["destroyed"]):
+                window = [r for r in self.whole_frame_ends(camera) if first <= r.offset < last]
+                field = sum(body(r, JOBS_DESTROYED_BYTE) for r in window)
+                shown[domain] += field
+                if not count and not field:
+                    continue
+                if not window or any(first <= offset < last for offset in cut_ends[camera]) or \
+                        any(r.end["ring_frames_dropped"] for r in window):
+                    report.note(f"camera {camera}: {count} jobs destroyed by the {label} not compared, because "
+                                f"a frame-end record of the camera after it is missing, cut or dropped by the ring")
+                    continue
+                report.check(field == count,
+                             f"camera {camera}: jobs destroyed {field} in the frame-end records after the {label}, "
+                             f"the job monitor saw {count} destroyed")
+
+        for reset in starts:
+            report.check(any(r["domain"] == reset["domain"] and abs(r["start_us"] - reset["start_us"]) < 1.0
+                             for r in core_resets),
+                         f"{reset['domain']} reset at {reset['start_us']:.0f} us is in the job monitor log")
+
+        # A scenario may require that its resets hit jobs in flight
+        for domain in self.expected.get("require_jobs_destroyed", []):
+            hits = [sum(r["destroyed"]) for r in core_resets if r["domain"] == domain]
+            report.check(any(hits), f"the {domain} resets destroy {hits} keypoint jobs in flight, at least 1 "
+                                    f"in one of them")
+            report.check(shown[domain] > 0, f"jobs destroyed add up to {shown[domain]} in the frame-end records "
+                                            f"after the {domain} resets, at least 1")
+
     def check_extras(self):
         report = self.report
         self.check_counter_steps()
         self.check_lost_frames()
+        self.check_job_balance()
+        self.check_job_conservation()
 
         # The first frame-end of every camera after a ring reset carries its flag
         for reset in self.resets:
@@ -1864,6 +2040,36 @@ def read_trigger_log(directory, camera, report):
                 report.check(False, f"camera {camera} trigger log line parsed: {line.strip()}")
     report.check(ended, f"camera {camera} trigger log is complete")
     return accepted
+
+
+def read_job_log(directory, report):
+    """Keypoint jobs per camera and the jobs that each core reset destroyed, from the job monitor."""
+    path = os.path.join(directory, "jobs.log")
+    totals, resets = {}, []
+    if not os.path.exists(path):
+        return None
+    ended = False
+    with open(path, encoding="ascii") as handle:
+        for line in handle:
+            fields = line.split()
+            try:
+                if fields[:2] == ["monitor", "jobs"]:
+                    continue
+                if fields and fields[0] == "jobs" and len(fields) == 7:
+                    written, passed, expired, destroyed, in_flight = (int(f) for f in fields[2:])
+                    totals[int(fields[1])] = dict(written=written, passed=passed, expired=expired,
+                                                  destroyed=destroyed, in_flight=in_flight)
+                elif fields and fields[0] == "reset" and len(fields) == 8:
+                    resets.append(dict(domain=fields[1], start_us=int(fields[2]) / 1e6,
+                                       end_us=int(fields[3]) / 1e6, destroyed=[int(f) for f in fields[4:]]))
+                elif fields and fields[0] == "end" and len(fields) == 2:
+                    ended = True
+                else:
+                    raise ValueError
+            except ValueError:
+                report.check(False, f"job monitor log line parsed: {line.strip()}")
+    report.check(ended and len(totals) == 4, f"job monitor log is complete ({len(totals)} cameras)")
+    return totals, resets
 
 
 def read_ring_size(path):

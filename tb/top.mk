@@ -14,6 +14,10 @@ TOP_WRAPPERS   := camera_gearing clock_generator bridge_io hyperram_phy
 TOP_PORT_PAIRS := $(foreach f,$(TOP_WRAPPERS),rtl/shell/$(f).sv=tb/models/$(f).sv)
 TOP_TIMEOUT    := 1500
 
+# Keypoint jobs at the job FIFOs, a ground truth that the host cannot see.
+# Every RTL model carries it, and the netlist model cannot.
+TOP_JOB_MONITOR := tb/top/job_monitor.sv
+
 # Reset nets of kpa_top that the testbench logs and forces
 TOP_PROBES     := +define+KPA_RESET_ENGINE=dut.shell.resets.engine_reset_n \
                   +define+KPA_RESET_DESCRIPTOR=dut.shell.resets.descriptor_reset_n \
@@ -35,13 +39,13 @@ top_model = $(TOPSIM)/$(1)/Vtb_top
 
 # name, VARIANT, FRAME_HEIGHT, extra Verilator options, cores, RTL when not SIM_RTL
 define top_build
-$(call top_model,$(1)): $(SIM_RTL) $(TOP_TB) $(TOP_MODELS) tb/top.mk \
+$(call top_model,$(1)): $(SIM_RTL) $(TOP_TB) $(TOP_JOB_MONITOR) $(TOP_MODELS) tb/top.mk \
                         $(foreach f,$(TOP_WRAPPERS),rtl/shell/$(f).sv)
 	@mkdir -p $$(dir $$@)
 	@$(PYTHON) tb/top/check_ports.py $(TOP_PORT_PAIRS)
 	@echo "top: building $(1)"
 	@$(TOP_VERILATOR) -j $(5) -GVARIANT=$(2) -GFRAME_HEIGHT=$(3) $(4) $(TOP_PROBES) -Mdir $$(dir $$@) \
-	    $(TOP_MODELS) $(or $(6),$(SIM_RTL)) $(TOP_TB) > $$(dir $$@)build.log 2>&1 || \
+	    $(TOP_MODELS) $(or $(6),$(SIM_RTL)) $(TOP_TB) $(TOP_JOB_MONITOR) > $$(dir $$@)build.log 2>&1 || \
 	    { grep -m 20 -A 3 "%Error" $$(dir $$@)build.log; echo "top: build of $(1) failed"; exit 1; }
 endef
 $(eval $(call top_build,tracking104,0,104,,2))

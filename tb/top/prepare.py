@@ -282,6 +282,7 @@ def prepare(scenario_path, out, build):
         smoke=scenario.get("smoke", False), report_delivery=scenario.get("report_delivery", False),
         require_zero_expired=scenario.get("require_zero_expired", False),
         require_boundary_keypoints=scenario.get("require_boundary_keypoints", 0),
+        require_jobs_destroyed=scenario.get("require_jobs_destroyed", []),
         recovery_us=float(scenario.get("recovery_us", 0.0)), frame_sync=frame_sync,
         ring=scenario.get("ring", {}))
     with open(os.path.join(out, "expected.json"), "w", encoding="ascii") as handle:

@@ -2,6 +2,7 @@
 # test_scoreboard.py : scoreboard on model-made streams with planted faults
 # =============================================================================
 
+import collections
 import json
 import os
 import random
@@ -202,6 +203,30 @@ def write_run(directory, items, log_lines=None, finish="idle", delay_us=0):
             handle.write(line + "\n")
         if finish:
             handle.write(f"tb_top: finished 6000000000 {finish}\n")
+    write_job_log(directory, items)
+
+
+def write_job_log(directory, items, extra=0, resets=()):
+    """Job monitor totals of a design that loses no job without a count."""
+    passed = collections.Counter()
+    expired = collections.Counter()
+    destroyed = collections.Counter()
+    for item in items:
+        if item[0] == records.KEYPOINT_TYPE:
+            passed[item[1] & 3] += 1
+        elif item[0] == records.FRAME_END_TYPE and len(item) == records.RECORD_BYTES:
+            expired[item[1]] += struct.unpack_from("<H", item, records.HEADER_BYTES + 20)[0]
+            passed[item[1]] += struct.unpack_from("<H", item, records.HEADER_BYTES + 24)[0]
+            destroyed[item[1]] += struct.unpack_from("<H", item, records.HEADER_BYTES + 36)[0]
+    with open(os.path.join(directory, "jobs.log"), "w", encoding="ascii") as handle:
+        handle.write("monitor jobs\n")
+        for domain, start_us, counts in resets:
+            handle.write(f"reset {domain} {int(start_us * 1e6)} {int((start_us + 20.0) * 1e6)} "
+                         + " ".join(str(count) for count in counts) + "\n")
+        for camera in range(4):
+            written = passed[camera] + expired[camera] + destroyed[camera] + (extra if camera == 0 else 0)
+            handle.write(f"jobs {camera} {written} {passed[camera]} {expired[camera]} {destroyed[camera]} 0\n")
+        handle.write("end 6000000000\n")
 
 
 def judge(directory):
@@ -511,7 +536,7 @@ def test_boundary_scene_fills_both_sides():
 # Frames without a frame-end record after domain resets
 # =============================================================================
 
-def lost_frame_board(directory, changes):
+def lost_frame_board(directory, changes, orphans=2):
     """Three frame-end records of camera 0 around an engine and a descriptor reset."""
     board = scoreboard.Scoreboard(directory)
     board.expected["resets"] = [dict(domain="engine"), dict(domain="descriptor")]
@@ -523,15 +548,17 @@ def lost_frame_board(directory, changes):
 
     # Frame 1 is cut by the engine reset, frame 3 gets its record after the descriptor reset
     rows = [dict(number=0, counter=0, start=0, lost=0, flags=0, sof=500.0),
-            dict(number=2, counter=0, start=2, lost=1, flags=scoreboard.FLAG_COUNTER_RESTART, sof=5300.0),
-            dict(number=3, counter=1, start=3, lost=0, flags=scoreboard.FLAG_DESCRIPTOR_SINCE, sof=7700.0)]
+            dict(number=2, counter=0, start=2, lost=1, flags=scoreboard.FLAG_COUNTER_RESTART, sof=5300.0,
+                 passed=2),
+            dict(number=3, counter=1, start=3, lost=0, flags=scoreboard.FLAG_DESCRIPTOR_SINCE, sof=7700.0,
+                 kept=2, destroyed=2)]
     for row, change in zip(rows, changes):
         row.update(change)
     received = []
     for position, row in enumerate(rows):
         raw = bytearray(records.pack_frame_end(camera=0, frame_counter=row["counter"], kept=row.get("kept", 0),
                                                passed=row.get("passed", 0)))
-        struct.pack_into("<HHH", raw, records.HEADER_BYTES + 32, row["lost"], row["start"], 0)
+        struct.pack_into("<HHH", raw, records.HEADER_BYTES + 32, row["lost"], row["start"], row.get("destroyed", 0))
         struct.pack_into("<H", raw, records.HEADER_BYTES + 28, row["flags"])
         end = dict(records.unpack(bytes(raw[:records.HEADER_BYTES + 32]) + bytes(96)), errors=row["flags"])
         frame = scoreboard.CameraFrame(0, row["number"], "", sof_us=row["sof"], eof_us=row["sof"] + 2100.0)
@@ -539,10 +566,19 @@ def lost_frame_board(directory, changes):
                                                  matched=frame))
     board.received = {0: received}
     board.items = [scoreboard.Item("frame_end", r.offset, r.raw) for r in received]
+
+    # Keypoint records of frame 1, which the engine reset left without its record
+    board.orphans = {}
+    for index in range(orphans):
+        item = scoreboard.Item("keypoint", 10 + index, bytes([records.KEYPOINT_TYPE, 0, 1, 0]) + bytes(139) + b"\1")
+        board.items.append(item)
+        board.orphans.setdefault((0, 0, 1), {})[index] = item
+    board.items.sort(key=lambda item: item.offset)
     board.frames = {0: [r.matched for r in received]}
     board.frames[0].insert(1, scoreboard.CameraFrame(0, 1, "", sof_us=2900.0, eof_us=5000.0))
     board.summary["cameras"] = {}
     board.check_lost_frames()
+    board.check_job_balance()
     return board.report
 
 
@@ -559,7 +595,9 @@ LOST_FRAME_PLANTS = {
                                                    scoreboard.FLAG_DESCRIPTOR_SINCE)],
     "descriptor flag missing": [{}, {}, dict(flags=0)],
     "more lost than sent": [{}, dict(lost=3, start=4), dict(start=5)],
-    "keypoints lost without flag 5": [{}, {}, dict(kept=1)],
+    "kept keypoint without a count": [{}, {}, dict(kept=3)],
+    "jobs destroyed without a kept keypoint": [{}, {}, dict(destroyed=3)],
+    "frame lost with fewer jobs than its records": [{}, dict(kept=1), {}],
     "keypoint record lost without a count": [dict(kept=1, passed=1), {}, {}],
     "frame in progress at the engine reset not counted": [{}, dict(lost=0, start=1), dict(start=2)],
     "frame lost after a camera reset": [dict(lost=1), {}, {}],
@@ -569,6 +607,90 @@ LOST_FRAME_PLANTS = {
 @pytest.mark.parametrize("changes", LOST_FRAME_PLANTS.values(), ids=LOST_FRAME_PLANTS.keys())
 def test_planted_lost_frame_fault_fails(run_directory, changes):
     assert lost_frame_board(run_directory, changes).failed > 0
+
+
+# =============================================================================
+# Keypoint jobs written against the record stream
+# =============================================================================
+
+def job_board(tmp_path, run_directory, destroyed=2, extra=0, ring_frames=0, monitor=True, required=(),
+              monitor_destroyed=2, probes=True):
+    """Camera 0 with four keypoint records and two frame-end records around a descriptor reset."""
+    shutil.copy(os.path.join(run_directory, "expected.json"), tmp_path)
+    board = scoreboard.Scoreboard(str(tmp_path))
+    board.expected["require_jobs_destroyed"] = list(required)
+    board.probes = probes
+    board.resets = [dict(domain="descriptor", start_us=3000.0, end_us=3020.0, bytes_at_start=4 * 144)]
+    board.partial = []
+
+    # Frame 0 passes three records, frame 1 one of its three kept and loses two to the reset
+    stream = []
+    for index in range(3):
+        stream.append(bytes([records.KEYPOINT_TYPE, 0, 0, 0, index]) + bytes(138) + b"\1")
+    stream.append(records.pack_frame_end(camera=0, frame_counter=0, kept=3, passed=3))
+    stream.append(bytes([records.KEYPOINT_TYPE, 0, 1, 0, 0]) + bytes(138) + b"\1")
+    end = bytearray(records.pack_frame_end(camera=0, frame_counter=1, kept=3, passed=1, ring_frames_dropped=ring_frames,
+                                           errors=scoreboard.FLAG_CORE_RESET))
+    struct.pack_into("<H", end, records.HEADER_BYTES + 36, destroyed)
+    stream.append(bytes(end))
+    board.items = [scoreboard.Item("keypoint" if data[0] == records.KEYPOINT_TYPE else "frame_end", 144 * k, data)
+                   for k, data in enumerate(stream)]
+    board.data = b"".join(stream)
+
+    board.received = {0: []}
+    board.frames = {0: []}
+    for number, item in enumerate(i for i in board.items if i.kind == "frame_end"):
+        end = dict(records.unpack(item.data[:records.HEADER_BYTES + 32] + bytes(96)))
+        received = scoreboard.ReceivedFrame(0, number, item.offset, end, item.data, {}, 0)
+        board.received[0].append(received)
+        board.frames[0].append(scoreboard.CameraFrame(0, number, "", received=received))
+    board.orphans = {}
+    if monitor:
+        write_job_log(str(tmp_path), stream, extra=extra,
+                      resets=[("descriptor", 3000.0, [monitor_destroyed, 0, 0, 0])])
+    board.check_job_balance()
+    board.check_job_conservation()
+    return board.report
+
+
+def test_jobs_written_match_the_record_stream(tmp_path, run_directory):
+    report = job_board(tmp_path, run_directory, required=["descriptor"])
+    assert report.failed == 0 and report.passed >= 5, "\n".join(report.lines)
+
+
+JOB_PLANTS = {
+    "jobs destroyed not counted": (dict(destroyed=0, extra=2), "keypoint jobs written into the job FIFO"),
+    "job written and never counted": (dict(extra=1), "keypoint jobs written into the job FIFO"),
+    "destroyed jobs counted twice": (dict(destroyed=4, extra=2), "the job monitor saw 2 destroyed"),
+    "monitor log missing": (dict(monitor=False), "job monitor log exists"),
+    "reset destroys no job": (dict(required=["descriptor"], monitor_destroyed=0), "keypoint jobs in flight"),
+    "required reset never made": (dict(required=["engine"]), "engine resets destroy [] keypoint jobs"),
+}
+
+
+@pytest.mark.parametrize("plant, message", JOB_PLANTS.values(), ids=JOB_PLANTS.keys())
+def test_planted_job_count_fault_fails(tmp_path, run_directory, plant, message):
+    report = job_board(tmp_path, run_directory, **plant)
+    assert any(line.startswith("  FAIL") and message in line for line in report.lines), "\n".join(report.lines)
+
+
+def test_jobs_written_skipped_with_a_note_after_a_ring_drop(tmp_path, run_directory):
+    report = job_board(tmp_path, run_directory, ring_frames=1, extra=5)
+    assert report.failed == 0, "\n".join(report.lines)
+    assert any("jobs written not checked for equality, because the ring dropped 1" in line
+               for line in report.lines)
+
+
+def test_jobs_counted_beyond_those_written_fail_after_a_ring_drop(tmp_path, run_directory):
+    report = job_board(tmp_path, run_directory, ring_frames=1, extra=-1)
+    assert any(line.startswith("  FAIL") and "at most the 5 written" in line for line in report.lines), \
+        "\n".join(report.lines)
+
+
+def test_jobs_written_skipped_with_a_note_on_the_netlist(tmp_path, run_directory):
+    report = job_board(tmp_path, run_directory, monitor=False, probes=False)
+    assert report.failed == 0, "\n".join(report.lines)
+    assert any("the netlist model has no job monitor" in line for line in report.lines)
 
 
 # =============================================================================

@@ -10,7 +10,7 @@ The scenarios are listed below.
 |---|---|---|---|---|
 | `tracking.toml` | `sim` | tracking | 104 | four cameras, two frames each, a CRC error on camera 0, a 30 us clock stop on camera 2, drifting clocks, host gaps and a 0.8 ms stall |
 | `mapping.toml` | `sim` | mapping | 104 | two cameras, two frames each, drifting clocks |
-| `resets.toml` | `sim` | tracking | 104 | the reset of each domain alone in mid-traffic, seven frames per camera |
+| `resets.toml` | `sim` | tracking | 104 | the reset of each domain alone in mid-traffic, seven frames per camera, with keypoint jobs destroyed by the engine and descriptor resets |
 | `tracking_full.toml` | `full-sim` | tracking | 400 | one full frame per camera |
 | `mapping_full.toml` | `full-sim` | mapping | 800 | one full frame per camera |
 | `dense_full.toml` | `full-sim` | tracking | 400 | the dense scene on every camera, which must show zero expired keypoints |
@@ -57,6 +57,7 @@ The top-level keys and tables are listed below. Times are in microseconds from t
 | `[[reset]] domain`, `at_us`, `length_us` | one reset of `engine`, `descriptor`, `hyperram`, `bridge` or `camera0` to `camera3` |
 | `require_zero_expired`, `report_delivery` | extra checks of the full-size scenes |
 | `require_boundary_keypoints` | least number of model keypoints kept on each side of an interval boundary in every clean frame |
+| `require_jobs_destroyed` | domains (`engine`, `descriptor`) of which some reset must destroy keypoint jobs and have them counted in the jobs destroyed field |
 | `since`, `increase` in a read command | note of an earlier read of the same counter, and the least and most step between the two |
 | `recovery_us` | time after the end of a stall within which a frame that starts has its latency reported and not checked |
 | `extra_us` | time after the expected end of the run before it counts as a time-out (4000) |
@@ -159,7 +160,16 @@ In a run with resets the scoreboard counts the frames and keypoint records that 
 - Flag 8 is set exactly when an engine reset started between the two frame starts, which is exactly when the start number less the frame counter has moved.
 - Flag 9 is set when a descriptor reset started after the earlier record arrived and before the later frame ended. It is clear when no descriptor reset started between one line period before the earlier frame ended and the arrival of the later record.
 - The passed count of the later record equals the keypoint records of the camera received between the two, plus its ring-dropped keypoint count, plus at most the keypoint records cut in between. The check is left out when a frame-end record was dropped or cut in between, because its passed count is lost with it.
-- A record whose frames lost field is 0 has kept equal to lost, expired and passed together, or greater with flag 5 set.
 
 The first record of a frame that starts after an engine reset has flag 8 set, and its frames lost field counts at least the frames of its camera that were in progress at the reset. After a HyperRAM, bridge or camera reset the next record of the camera to arrive has a frames lost field of 0 unless flag 7 is set. That check is left out when an engine or descriptor reset started after the frame of the record before it. The totals of both counts for every camera are printed as notes.
 
+## 10 Keypoint jobs
+
+Every run checks the keypoint balance of the Records section on each frame-end record that no reset cut. A record whose frames lost field is 0 must have kept equal to lost, expired, passed and jobs destroyed together. For a record with frames lost above 0, passed + expired + jobs destroyed - (kept - lost) gives the jobs of the frames lost, and it must be at least the keypoint records received without a frame-end record that carry those frames' counters. When a frame-end record of the camera was dropped or cut since the record before, those frames cannot be told from the dropped one, and the bound falls to 0.
+
+A monitor bound into every RTL model (`tb/top/job_monitor.sv`) counts, per camera, the keypoint jobs that each job FIFO takes, the keypoint records that the merger writes whole, the expired reports and, at the release of every engine or descriptor reset, the jobs that the reset destroyed. It writes them to `jobs.log` in the run directory. The netlist model has no monitor, and its run says so in a note. The scoreboard then checks the following for every camera:
+
+- The jobs written equal the keypoint records received, ring-dropped, expired, destroyed (the jobs destroyed field) and cut by a reset, each summed over the camera's frame-end records.
+- The jobs destroyed fields of the camera's records that arrive after a core reset, and before the next one, add up to what the monitor saw that reset destroy.
+
+Equality cannot hold when a frame-end record of the camera was dropped by the ring (`ring_full`) or cut by a reset, when a record was cut before its camera byte, when jobs were still in flight at the end or when the camera's last frame has no record, because the counts of those records never reach the host. The run then says why in a note and checks only that the host counts no more jobs than were written. The per-reset comparison is left out, with a note, when one of the camera's records after the reset is cut or follows a ring drop. A scenario with `require_jobs_destroyed` fails unless a reset of each domain named destroys at least one job and the records after those resets count at least one. In `resets`, the engine reset at 3,700 us finds jobs queued in the job FIFOs, and the descriptor reset at 8,500 us jobs in flight.
