@@ -1472,8 +1472,9 @@ still has to count the write in flight, as the used count fault shows.
 ===========================  ================  =====================================================
 Fault                        Model             Reported
 ===========================  ================  =====================================================
-Job completes when the       record path       builder received a job while busy
-builder finishes
+Job completes when the       record path       builder received a job while busy, or every
+builder finishes                               issued job is received, counted or in flight
+                                               (the verifier threads may meet either first)
 Token passes with one job    record path       every issued job is received, counted or in flight
 outstanding                                    (the merger counts the outstanding job as
                                                destroyed, so the record balances, but its

@@ -17,6 +17,7 @@ const
   RESERVE      : 2;
   RESETS       : 1;
   COUNT_MAX    : 4;
+  WRAP         : 4;
 
 type
   camera_t   : scalarset(2);
@@ -24,14 +25,17 @@ type
   frame_t    : 0..FRAMES-1;
   slot_t     : 0..SLOTS-1;
   count_t    : 0..COUNT_MAX;
+  wrapped_t  : 0..WRAP-1;
   kind_t     : enum { KEYPOINT, FRAME_END };
 
-  -- kept is defined for tokens only
+  -- kept and issued are defined for tokens only, expires for keypoint jobs
   job_t : record
-    token  : boolean;
-    camera : camera_t;
-    frame  : frame_t;
-    kept   : 0..KEYPOINTS;
+    token   : boolean;
+    camera  : camera_t;
+    frame   : frame_t;
+    kept    : 0..KEYPOINTS;
+    issued  : 0..JOB_BUDGET;
+    expires : boolean;
   end;
 
   -- the fields after frame are defined for frame-end records only
@@ -42,8 +46,10 @@ type
     dropped     : count_t;
     lost        : count_t;
     kept        : 0..KEYPOINTS;
-    passed      : 0..JOB_BUDGET;
+    passed      : wrapped_t;
     frames_lost : 0..FRAMES;
+    destroyed   : wrapped_t;
+    expired     : wrapped_t;
   end;
 
   builder_state_t    : enum { B_IDLE, B_READY };
@@ -65,6 +71,7 @@ var
   -- compactor side
   next_frame       : array [camera_t] of 0..FRAMES;
   frame_keypoints  : array [camera_t] of 0..KEYPOINTS;
+  issued_count     : array [camera_t] of 0..JOB_BUDGET;
 
   -- job queue and dispatcher
   queue            : array [0..QUEUE_DEPTH-1] of job_t;
@@ -80,16 +87,22 @@ var
   builder_state    : array [builder_t] of builder_state_t;
   builder_job      : array [builder_t] of job_t;
 
-  -- merger, whose counts and next start number survive its reset
+  -- merger, whose counts, marks and next start number survive its reset
   passed_count     : array [camera_t] of 0..JOB_BUDGET;
+  expired_count    : array [camera_t] of 0..JOB_BUDGET;
   next_start       : array [camera_t] of 0..FRAMES;
+  written_passed   : array [camera_t] of wrapped_t;
+  written_expired  : array [camera_t] of wrapped_t;
+  written_balance  : array [camera_t] of wrapped_t;
+  closing_valid    : boolean;
+  closing          : record_t;
 
   -- record FIFO from the merger to the stager, kept across a reset of
   -- either side
   input_fifo       : array [0..INPUT_DEPTH-1] of record_t;
   input_count      : 0..INPUT_DEPTH;
 
-  -- resets, one of either domain
+  -- resets, one of the engine, descriptor or HyperRAM domain
   in_reset         : boolean;
   descriptor_reset : boolean;
   resets_left      : 0..RESETS;
@@ -120,22 +133,43 @@ var
   host_next_frame  : array [camera_t] of 0..FRAMES;
 
   -- bookkeeping for the properties
-  produced_kp      : array [camera_t] of 0..FRAMES*KEYPOINTS;
   delivered_kp     : array [camera_t] of 0..FRAMES*KEYPOINTS;
   delivered_fe     : array [camera_t] of 0..FRAMES;
   destroyed_kp     : array [camera_t] of 0..FRAMES*KEYPOINTS;
   destroyed_fe     : array [camera_t] of 0..FRAMES;
   reported_dropped : array [camera_t] of count_t;
   reported_lost    : array [camera_t] of count_t;
-  jobs_destroyed   : array [camera_t] of array [frame_t] of 0..KEYPOINTS;
+  jobs_destroyed   : array [camera_t] of 0..JOB_BUDGET;
+  reported_jobs    : array [camera_t] of 0..16;
+  reported_expired : array [camera_t] of 0..16;
+  jobs_not_carried : array [camera_t] of 0..16;
+  frame_jobs       : array [camera_t] of array [0..FRAMES-2] of 0..KEYPOINTS;
   frames_destroyed : array [camera_t] of 0..FRAMES;
-  frames_unreported: array [camera_t] of 0..FRAMES;
+  frame_lost       : array [camera_t] of array [frame_t] of boolean;
   reported_frames  : array [camera_t] of 0..FRAMES;
   frames_carried   : array [camera_t] of 0..FRAMES;
 
 -- ============================================================================
 -- Helpers
 -- ============================================================================
+
+-- The job queue is emptied by a reset of either side. Its tokens are charged
+-- to the frames lost and its jobs to the jobs destroyed.
+procedure flush_queue();
+begin
+  for i := 0 to QUEUE_DEPTH-1 do
+    if i < queue_count then
+      if queue[i].token then
+        frames_destroyed[queue[i].camera]  := frames_destroyed[queue[i].camera] + 1;
+        frame_lost[queue[i].camera][queue[i].frame] := true;
+      else
+        jobs_destroyed[queue[i].camera] := jobs_destroyed[queue[i].camera] + 1;
+      end;
+    end;
+  end;
+  undefine queue;
+  queue_count := 0;
+end;
 
 function next_slot(s : slot_t) : slot_t;
 begin
@@ -148,10 +182,11 @@ begin
     dropped_count[r.camera] := dropped_count[r.camera] + 1;
     destroyed_kp[r.camera]  := destroyed_kp[r.camera] + 1;
   else
-    dropped_count[r.camera] := dropped_count[r.camera] + r.dropped;
-    lost_count[r.camera]    := lost_count[r.camera] + r.lost + 1 + r.frames_lost;
-    destroyed_fe[r.camera]  := destroyed_fe[r.camera] + 1;
-    frames_carried[r.camera] := frames_carried[r.camera] + r.frames_lost;
+    dropped_count[r.camera]    := dropped_count[r.camera] + r.dropped;
+    lost_count[r.camera]       := lost_count[r.camera] + r.lost + 1 + r.frames_lost;
+    destroyed_fe[r.camera]     := destroyed_fe[r.camera] + 1;
+    frames_carried[r.camera]   := frames_carried[r.camera] + r.frames_lost;
+    jobs_not_carried[r.camera] := jobs_not_carried[r.camera] + r.destroyed + r.expired;
   end;
 end;
 
@@ -162,23 +197,28 @@ begin
 end;
 
 -- field 0 counts keypoint records, 1 frame-end records, 2 and 3 the
--- dropped and lost counts that frame-end records carry, 4 their frames lost
-function share(r : record_t; c : camera_t; field : 0..4) : count_t;
+-- dropped and lost counts that frame-end records carry, 4 their frames
+-- lost, 5 their jobs destroyed and 6 their expired jobs. Field 7 counts the
+-- jobs that a record delivers or reports, other than its passed count.
+function share(r : record_t; c : camera_t; field : 0..7) : 0..16;
 begin
   if r.camera != c then return 0; end;
   if r.kind = KEYPOINT then
-    if field = 0 then return 1; else return 0; end;
+    if field = 0 | field = 7 then return 1; else return 0; end;
   end;
   switch field
   case 0: return 0;
   case 1: return 1;
   case 2: return r.dropped;
   case 3: return r.lost;
-  else    return r.frames_lost;
+  case 4: return r.frames_lost;
+  case 5: return r.destroyed;
+  case 6: return r.expired;
+  else    return r.dropped + r.destroyed + r.expired;
   end;
 end;
 
-function before_merger(c : camera_t; field : 0..4) : 0..16;
+function before_merger(c : camera_t; field : 0..7) : 0..16;
 var n : 0..16;
 begin
   n := 0;
@@ -197,21 +237,18 @@ begin
         if builder_job[b].camera = c then n := n + 1; end;
       end;
     end;
-  elsif token_valid then
-    if token.camera = c then n := n + 1; end;
+  else
+    if token_valid then
+      if token.camera = c then n := n + 1; end;
+    end;
+    if closing_valid then
+      if closing.camera = c then n := n + 1; end;
+    end;
   end;
   return n;
 end;
 
-function jobs_destroyed_all(c : camera_t) : 0..FRAMES*KEYPOINTS;
-var n : 0..FRAMES*KEYPOINTS;
-begin
-  n := 0;
-  for f : frame_t do n := n + jobs_destroyed[c][f]; end;
-  return n;
-end;
-
-function after_merger(c : camera_t; field : 0..4) : 0..16;
+function after_merger(c : camera_t; field : 0..7) : 0..16;
 var n : 0..16;
 begin
   n := 0;
@@ -229,6 +266,41 @@ begin
     if i < output_count then n := n + share(output_fifo[i], c, field); end;
   end;
   return n;
+end;
+
+-- frames lost with a start number from first up to before last
+function lost_between(c : camera_t; first : 0..FRAMES; last : 0..FRAMES) : 0..FRAMES;
+var n : 0..FRAMES;
+begin
+  n := 0;
+  for f : frame_t do
+    if frame_lost[c][f] & f >= first & f < last then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- jobs destroyed that no frame-end record written has reported yet
+function unwritten_jobs(c : camera_t) : -8..8;
+begin
+  return issued_count[c] - passed_count[c] - expired_count[c] - before_merger(c, 0)
+         - written_balance[c];
+end;
+
+-- WRAP stands for 65,536 and exceeds every count that the model reaches,
+-- so only a wrong count wraps
+function difference(a : -8..8; b : -8..8) : wrapped_t;
+begin
+  return (a - b + 4*WRAP) % WRAP;
+end;
+
+-- Jobs in flight are those in the job queue, the dispatcher and the
+-- builders, keypoint records behind the merger, ring drops and expiries that
+-- no frame-end record has reported yet, and jobs destroyed that no frame-end
+-- record written or on its way has reported yet.
+function jobs_in_flight(c : camera_t) : -16..32;
+begin
+  return before_merger(c, 0) + after_merger(c, 7) + dropped_count[c]
+         + expired_count[c] - written_expired[c] + unwritten_jobs(c);
 end;
 
 -- slots allocated and not yet freed, counted from where the records are
@@ -260,7 +332,7 @@ function jobs_queued() : 0..2*FRAMES*KEYPOINTS;
 var n : 0..2*FRAMES*KEYPOINTS;
 begin
   n := 0;
-  for c : camera_t do n := n + produced_kp[c]; end;
+  for c : camera_t do n := n + issued_count[c]; end;
   return n;
 end;
 
@@ -275,9 +347,11 @@ ruleset c : camera_t do
     queue[queue_count].camera := c;
     queue[queue_count].frame  := next_frame[c];
     undefine queue[queue_count].kept;
+    undefine queue[queue_count].issued;
+    queue[queue_count].expires := false;
     queue_count := queue_count + 1;
     frame_keypoints[c] := frame_keypoints[c] + 1;
-    produced_kp[c] := produced_kp[c] + 1;
+    issued_count[c] := issued_count[c] + 1;
   end;
 
   rule "compactor queues a frame-end token"
@@ -288,7 +362,10 @@ ruleset c : camera_t do
     queue[queue_count].camera := c;
     queue[queue_count].frame  := next_frame[c];
     queue[queue_count].kept   := frame_keypoints[c];
+    queue[queue_count].issued := issued_count[c];
+    undefine queue[queue_count].expires;
     queue_count := queue_count + 1;
+    if next_frame[c] < FRAMES-1 then frame_jobs[c][next_frame[c]] := frame_keypoints[c]; end;
     next_frame[c] := next_frame[c] + 1;
     frame_keypoints[c] := 0;
   end;
@@ -320,7 +397,7 @@ ruleset b : builder_t do
   end;
 
   rule "builder receives a job"
-    !descriptor_reset & !isundefined(job_channel[b].camera)
+    !descriptor_reset & !isundefined(job_channel[b].camera) & !job_channel[b].expires
   ==>
   begin
     if builder_state[b] != B_IDLE then
@@ -328,6 +405,16 @@ ruleset b : builder_t do
     end;
     builder_state[b] := B_READY;
     builder_job[b] := job_channel[b];
+    undefine job_channel[b];
+  end;
+
+  -- the expiry reaches the dispatcher and the merger in the same step
+  rule "builder reports an expired job"
+    !descriptor_reset & !isundefined(job_channel[b].camera) & job_channel[b].expires
+  ==>
+  begin
+    expired_count[job_channel[b].camera] := expired_count[job_channel[b].camera] + 1;
+    done_channel[b] := true;
     undefine job_channel[b];
   end;
 
@@ -346,7 +433,7 @@ ruleset b : builder_t do
   -- the job completes only when the merger has taken the whole record,
   -- and the record FIFO keeps taking records while the stager is in reset
   rule "merger takes a keypoint record"
-    builder_state[b] = B_READY & !descriptor_reset & input_count < INPUT_DEPTH
+    builder_state[b] = B_READY & !descriptor_reset & !closing_valid & input_count < INPUT_DEPTH
   ==>
   var r : record_t;
   begin
@@ -365,6 +452,7 @@ end;
 
 rule "dispatcher passes a frame-end token"
   !descriptor_reset & queue_count > 0 & queue[0].token & outstanding = 0 & !token_valid
+  & !closing_valid
 ==>
 begin
   token := queue[0];
@@ -373,29 +461,48 @@ begin
 end;
 
 -- The frames lost since the last frame-end record written follow from the
--- frame numbers, which stand for start numbers here.
-rule "merger formats a frame-end record"
-  token_valid & !descriptor_reset & input_count < INPUT_DEPTH
+-- frame numbers, which stand for start numbers here. Builder records wait
+-- while the frame-end record does, but the dispatcher is free again.
+rule "merger completes a frame-end token"
+  token_valid & !descriptor_reset
 ==>
-var r : record_t;
+var c : camera_t;
 begin
-  r.kind        := FRAME_END;
-  r.camera      := token.camera;
-  r.frame       := token.frame;
-  r.dropped     := 0;
-  r.lost        := 0;
-  r.kept        := token.kept;
-  r.passed      := passed_count[token.camera];
-  r.frames_lost := token.frame - next_start[token.camera];
-  if r.frames_lost != frames_unreported[token.camera] then
+  c := token.camera;
+  closing.kind        := FRAME_END;
+  closing.camera      := c;
+  closing.frame       := token.frame;
+  closing.dropped     := 0;
+  closing.lost        := 0;
+  closing.kept        := token.kept;
+  closing.passed      := difference(passed_count[c], written_passed[c]);
+  closing.expired     := difference(expired_count[c], written_expired[c]);
+  closing.frames_lost := token.frame - next_start[c];
+  closing.destroyed   := difference(token.issued - passed_count[c] - expired_count[c],
+                                    written_balance[c]);
+  if closing.frames_lost != lost_between(c, next_start[c], token.frame) then
     error "frames lost do not match the tokens destroyed";
   end;
-  frames_unreported[token.camera] := 0;
-  next_start[token.camera]   := token.frame + 1;
-  passed_count[token.camera] := 0;
-  push_input(r);
+  closing_valid := true;
   token_valid := false;
   undefine token;
+end;
+
+-- The marks move only once the record is whole in the record FIFO, because
+-- a record cut by a reset leaves its frame and its jobs to the next record.
+rule "merger writes the frame-end record"
+  closing_valid & !descriptor_reset & input_count < INPUT_DEPTH
+==>
+var c : camera_t;
+begin
+  c := closing.camera;
+  written_passed[c]  := (written_passed[c] + closing.passed) % WRAP;
+  written_expired[c] := (written_expired[c] + closing.expired) % WRAP;
+  written_balance[c] := (written_balance[c] + closing.destroyed) % WRAP;
+  next_start[c] := closing.frame + 1;
+  push_input(closing);
+  closing_valid := false;
+  undefine closing;
 end;
 
 -- ============================================================================
@@ -541,7 +648,8 @@ end;
 rule "host takes a record"
   !in_reset & output_count > 0
 ==>
-var r : record_t;
+var r         : record_t;
+var lost_jobs : 0..FRAMES*KEYPOINTS;
 begin
   r := output_fifo[0];
   for i := 0 to OUTPUT_DEPTH-1 do
@@ -556,14 +664,27 @@ begin
   if r.kind = KEYPOINT then
     delivered_kp[r.camera] := delivered_kp[r.camera] + 1;
   else
-    if r.frames_lost = 0 & r.kept != r.passed + jobs_destroyed[r.camera][r.frame] then
+    if r.frames_lost = 0 & r.kept != r.passed + r.expired + r.destroyed then
       error "kept less passed is not the jobs destroyed";
     end;
+
+    lost_jobs := 0;
+    for f : frame_t do
+      if f >= r.frame - r.frames_lost & f < r.frame then
+        lost_jobs := lost_jobs + frame_jobs[r.camera][f];
+      end;
+    end;
+    if r.frames_lost > 0 & r.passed + r.expired + r.destroyed != r.kept + lost_jobs then
+      error "passed and jobs destroyed miss the jobs of the frames lost";
+    end;
+
     host_next_frame[r.camera]  := r.frame + 1;
     delivered_fe[r.camera]     := delivered_fe[r.camera] + 1;
     reported_dropped[r.camera] := reported_dropped[r.camera] + r.dropped;
     reported_lost[r.camera]    := reported_lost[r.camera] + r.lost;
     reported_frames[r.camera]  := reported_frames[r.camera] + r.frames_lost;
+    reported_jobs[r.camera]    := reported_jobs[r.camera] + r.destroyed;
+    reported_expired[r.camera] := reported_expired[r.camera] + r.expired;
   end;
 end;
 
@@ -622,10 +743,10 @@ end;
 -- Reset of the descriptor domain alone
 -- ============================================================================
 
--- The job queue, the dispatcher, the builders and the token in the merger
--- are lost. The merger's counts and next start number and the record FIFO
--- survive. A keypoint job lost here is charged to its frame, and a token to
--- the frames that the next frame-end record of its camera must report.
+-- The job queue, the dispatcher, the builders and the token or frame-end
+-- record in the merger are lost. The merger's counts, marks and next start
+-- number and the record FIFO survive. A token lost here is charged to the
+-- frames that the next frame-end record of its camera must report.
 rule "descriptor domain reset asserted"
   !in_reset & !descriptor_reset & resets_left > 0
 ==>
@@ -633,34 +754,24 @@ begin
   descriptor_reset := true;
   resets_left := resets_left - 1;
 
-  for i := 0 to QUEUE_DEPTH-1 do
-    if i < queue_count then
-      if queue[i].token then
-        frames_destroyed[queue[i].camera]  := frames_destroyed[queue[i].camera] + 1;
-        frames_unreported[queue[i].camera] := frames_unreported[queue[i].camera] + 1;
-      else
-        jobs_destroyed[queue[i].camera][queue[i].frame] :=
-          jobs_destroyed[queue[i].camera][queue[i].frame] + 1;
-      end;
-    end;
-  end;
+  flush_queue();
   for b : builder_t do
     if !isundefined(job_channel[b].camera) then
-      jobs_destroyed[job_channel[b].camera][job_channel[b].frame] :=
-        jobs_destroyed[job_channel[b].camera][job_channel[b].frame] + 1;
+      jobs_destroyed[job_channel[b].camera] := jobs_destroyed[job_channel[b].camera] + 1;
     end;
     if builder_state[b] = B_READY then
-      jobs_destroyed[builder_job[b].camera][builder_job[b].frame] :=
-        jobs_destroyed[builder_job[b].camera][builder_job[b].frame] + 1;
+      jobs_destroyed[builder_job[b].camera] := jobs_destroyed[builder_job[b].camera] + 1;
     end;
   end;
   if token_valid then
     frames_destroyed[token.camera]  := frames_destroyed[token.camera] + 1;
-    frames_unreported[token.camera] := frames_unreported[token.camera] + 1;
+    frame_lost[token.camera][token.frame] := true;
+  end;
+  if closing_valid then
+    frames_destroyed[closing.camera]  := frames_destroyed[closing.camera] + 1;
+    frame_lost[closing.camera][closing.frame] := true;
   end;
 
-  undefine queue;
-  queue_count := 0;
   for b : builder_t do
     builder_busy[b]  := false;
     done_channel[b]  := false;
@@ -671,6 +782,8 @@ begin
   outstanding := 0;
   token_valid := false;
   undefine token;
+  closing_valid := false;
+  undefine closing;
 end;
 
 rule "descriptor domain reset released"
@@ -678,6 +791,37 @@ rule "descriptor domain reset released"
 ==>
 begin
   descriptor_reset := false;
+end;
+
+-- ============================================================================
+-- Reset of the engine domain alone
+-- ============================================================================
+
+-- The job queue is flushed and a job still in a job channel expires, since
+-- its rows never arrive. A frame with jobs issued is taken to be in progress
+-- and ends without a token, and a camera with none between frames. The
+-- reset is one step, so the issued count cannot move during it.
+rule "engine domain reset"
+  !in_reset & !descriptor_reset & resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+
+  flush_queue();
+
+  for c : camera_t do
+    if frame_keypoints[c] > 0 then
+      frames_destroyed[c]  := frames_destroyed[c] + 1;
+      frame_lost[c][next_frame[c]] := true;
+      if next_frame[c] < FRAMES-1 then frame_jobs[c][next_frame[c]] := frame_keypoints[c]; end;
+      next_frame[c] := next_frame[c] + 1;
+      frame_keypoints[c] := 0;
+    end;
+  end;
+
+  for b : builder_t do
+    if !isundefined(job_channel[b].camera) then job_channel[b].expires := true; end;
+  end;
 end;
 
 -- ============================================================================
@@ -692,7 +836,7 @@ begin
     dropped_count[c]    := 0;
     lost_count[c]       := 0;
     host_next_frame[c]  := 0;
-    produced_kp[c]      := 0;
+    issued_count[c]     := 0;
     delivered_kp[c]     := 0;
     delivered_fe[c]     := 0;
     destroyed_kp[c]     := 0;
@@ -702,10 +846,18 @@ begin
     passed_count[c]     := 0;
     next_start[c]       := 0;
     frames_destroyed[c] := 0;
-    frames_unreported[c] := 0;
+    for f : frame_t do frame_lost[c][f] := false; end;
     reported_frames[c]  := 0;
     frames_carried[c]   := 0;
-    for f : frame_t do jobs_destroyed[c][f] := 0; end;
+    written_passed[c]   := 0;
+    written_balance[c]  := 0;
+    jobs_destroyed[c]   := 0;
+    reported_jobs[c]    := 0;
+    reported_expired[c] := 0;
+    expired_count[c]    := 0;
+    written_expired[c]  := 0;
+    jobs_not_carried[c] := 0;
+    undefine frame_jobs[c];
   end;
   undefine queue;
   queue_count := 0;
@@ -719,6 +871,8 @@ begin
   outstanding := 0;
   token_valid := false;
   undefine token;
+  closing_valid := false;
+  undefine closing;
   undefine input_fifo;
   input_count := 0;
   in_reset := false;
@@ -756,8 +910,8 @@ invariant "ring pointers match the slots held"
 
 invariant "no record vanishes"
   forall c : camera_t do
-    produced_kp[c] = before_merger(c, 0) + after_merger(c, 0) + delivered_kp[c] + destroyed_kp[c]
-                     + jobs_destroyed_all(c)
+    issued_count[c] = before_merger(c, 0) + after_merger(c, 0) + delivered_kp[c] + destroyed_kp[c]
+                      + jobs_destroyed[c] + expired_count[c]
     & next_frame[c] = before_merger(c, 1) + after_merger(c, 1) + delivered_fe[c] + destroyed_fe[c]
                       + frames_destroyed[c]
   end;
@@ -772,12 +926,24 @@ invariant "every destroyed record is counted"
 -- that it carries to the lost-frame count of its camera.
 invariant "every lost frame is counted"
   forall c : camera_t do
-    frames_destroyed[c] = frames_unreported[c] + after_merger(c, 4) + reported_frames[c] + frames_carried[c]
+    frames_destroyed[c] = lost_between(c, next_start[c], FRAMES) + after_merger(c, 4)
+                          + reported_frames[c] + frames_carried[c]
+  end;
+
+-- The jobs destroyed and expired fields of a frame-end record that the ring
+-- drops or destroys are not carried to a later record, so the host knows
+-- those jobs only as part of a frame without its record.
+invariant "every issued job is received, counted or in flight"
+  forall c : camera_t do
+    unwritten_jobs(c) >= 0
+    & issued_count[c] = delivered_kp[c] + reported_dropped[c] + reported_expired[c]
+                        + reported_jobs[c] + jobs_not_carried[c] + jobs_in_flight(c)
   end;
 
 liveness "every record is delivered or counted"
   forall c : camera_t do
-    next_frame[c] = FRAMES & produced_kp[c] = delivered_kp[c] + destroyed_kp[c] + jobs_destroyed_all(c)
+    next_frame[c] = FRAMES & issued_count[c] = delivered_kp[c] + destroyed_kp[c] + jobs_destroyed[c]
+                                               + expired_count[c]
                   & next_frame[c] = delivered_fe[c] + destroyed_fe[c] + frames_destroyed[c]
   end;
 
@@ -812,7 +978,14 @@ cover "record FIFO holds a record through a HyperRAM reset"
 cover "host receives a frames lost count"
   exists c : camera_t do reported_frames[c] > 0 end;
 
-cover "frame delivered with a job destroyed"
-  exists c : camera_t do exists f : frame_t do
-    jobs_destroyed[c][f] > 0 & host_next_frame[c] > f & frames_destroyed[c] = 0
-  end end;
+cover "host receives a jobs destroyed count"
+  exists c : camera_t do reported_jobs[c] > 0 end;
+
+cover "host receives a jobs destroyed count with a frame lost"
+  exists c : camera_t do reported_jobs[c] > 0 & reported_frames[c] > 0 end;
+
+cover "job dispatched while a frame-end record waits"
+  closing_valid & exists b : builder_t do builder_busy[b] end;
+
+cover "host receives an expired count"
+  exists c : camera_t do reported_expired[c] > 0 end;

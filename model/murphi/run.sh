@@ -83,8 +83,22 @@ fi
 # ============================================================================
 
 # Each row holds the fault, the model, a sed script and the text that the
-# failing run must print. The last row is a change that the one-burst
-# controller masks, so its run must pass.
+# failing run must print, or several texts separated by " ~ " when the
+# fault breaks more than one property and the verifier threads may meet
+# either first. The last row is a change that the one-burst controller
+# masks, so its run must pass.
+reported() {
+  rest=$2
+  while :; do
+    case $rest in
+      *' ~ '*) one=${rest%% ~ *}; rest=${rest#* ~ } ;;
+      *) one=$rest; rest= ;;
+    esac
+    grep -qF "$one" "$1" && return 0
+    [ -n "$rest" ] || return 1
+  done
+}
+
 if [ "$mode" != models ]; then
   printf '\n%-26s %-16s %-8s %s\n' fault model result "caught by"
   while IFS='|' read -r name model script expect; do
@@ -100,23 +114,26 @@ if [ "$mode" != models ]; then
     result=fail
     if [ "$expect" = "No error found" ]; then
       if [ "$rc" -eq 0 ] && grep -q 'No error found' "$log"; then result=masked; fi
-    elif [ "$rc" -ne 0 ] && [ "$rc" -ne 124 ] && grep -qF "$expect" "$log"; then
+    elif [ "$rc" -ne 0 ] && [ "$rc" -ne 124 ] && reported "$log" "$expect"; then
       result=caught
     fi
     printf '%-26s %-16s %-8s %s\n' "$name" "$model" "$result" "$expect"
     [ "$result" = fail ] && failures=$((failures + 1))
   done <<'EOF'
-done_at_ready|record_path|/^    done_channel\[b\] := true;$/d; s/^    builder_job\[b\] := job_channel\[b\];$/&\n    done_channel[b] := true;/|builder received a job while busy
-token_early|record_path|s/queue\[0\].token & outstanding = 0/queue[0].token \& outstanding <= 1/|kept less passed is not the jobs destroyed
+done_at_ready|record_path|/rule "merger takes a keypoint record"/,/^  end;$/{/^    done_channel\[b\] := true;$/d}; s/^    builder_job\[b\] := job_channel\[b\];$/&\n    done_channel[b] := true;/|builder received a job while busy ~ invariant "every issued job is received, counted or in flight" failed
+token_early|record_path|s/queue\[0\].token & outstanding = 0/queue[0].token \& outstanding <= 1/|invariant "every issued job is received, counted or in flight" failed
 reserve_open|record_path|s/(r.kind = KEYPOINT & free > RESERVE)/(r.kind = KEYPOINT \& free >= 1)/|invariant "no keypoint record in the reserve" failed
 read_during_write|record_path|s/^  !in_reset & burst = NO_BURST & readable > 0/  !in_reset \& readable > 0/|command while a burst is in flight
 reset_forgets_ring|record_path|/if slot_state\[s\] = FULL then count_destroyed(memory\[s\]); end;/d|invariant "no record vanishes" failed
 fifo_flushed_by_reset|record_path|s/^  if pending_valid then count_destroyed(pending); end;$/&\n  undefine input_fifo;\n  input_count := 0;/|invariant "no record vanishes" failed
 start_number_reset|record_path|s/^  descriptor_reset := true;$/&\n  for c : camera_t do next_start[c] := 0; end;/|frames lost do not match the tokens destroyed
 frames_not_carried|record_path|s/ + 1 + r.frames_lost;/ + 1;/|invariant "every destroyed record is counted" failed
-passed_cleared_by_reset|record_path|s/^  descriptor_reset := true;$/&\n  for c : camera_t do passed_count[c] := 0; end;/|kept less passed is not the jobs destroyed
+passed_cleared_by_reset|record_path|s/^  descriptor_reset := true;$/&\n  for c : camera_t do passed_count[c] := 0; end;/|invariant "every issued job is received, counted or in flight" failed
 patch_forgets_count|record_path|s/pending.dropped := dropped_count\[r.camera\];/pending.dropped := 0;/|invariant "every destroyed record is counted" failed
-done_never_sent|record_path|/^    done_channel\[b\] := true;$/d|liveness property "every record is delivered or counted" violated
+done_never_sent|record_path|/rule "merger takes a keypoint record"/,/^  end;$/{/^    done_channel\[b\] := true;$/d}|liveness property "every record is delivered or counted" violated
+passed_mark_at_token|record_path|/^  written_passed\[c\]  := (written_passed\[c\] + closing.passed) % WRAP;$/d; s/^  closing_valid := true;$/  written_passed[c]  := (written_passed[c] + closing.passed) % WRAP;\n&/|passed and jobs destroyed miss the jobs of the frames lost
+passed_mark_kept|record_path|/^  written_passed\[c\]  := (written_passed\[c\] + closing.passed) % WRAP;$/d|kept less passed is not the jobs destroyed
+balance_mark_at_token|record_path|/^  written_balance\[c\] := (written_balance\[c\] + closing.destroyed) % WRAP;$/d; s/^  closing_valid := true;$/  written_balance[c] := (written_balance[c] + closing.destroyed) % WRAP;\n&/|invariant "every issued job is received, counted or in flight" failed
 alloc_at_commit|stager_pipeline|/^      used := used + 1;$/d; s/^    readable := readable + 1;$/&\n    used := used + 1;/|invariant "ring pointers match the slots held" failed
 read_without_room|stager_pipeline|s/OUTPUT_WORDS - start_output >= WORDS/OUTPUT_WORDS - start_output >= 1/|output FIFO overflow
 write_before_record|stager_pipeline|s/start_input >= WORDS;/start_input >= 1;/|write burst ran out of data
