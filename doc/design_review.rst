@@ -309,3 +309,61 @@ The later findings are listed below.
      - ``unit-multiplier`` (both forms against a reference product), the
        netlist smoke test, the crossing check (fails on a multiplier clocked
        through another pin), and the locked runs of runs/release.
+   * - 26
+     - An engine or descriptor domain reset flushes the job FIFO and empties
+       the dispatchers and builders. The jobs destroyed there had no count in
+       the record stream, because the token of their frame was often
+       destroyed with them, so the host could tell which frames were lost but
+       not how many records.
+     - Medium
+     - Each token carries the issued count of its camera, the merger keeps
+       its passed and expired counts from configuration on, and body bytes
+       36-37 carry the jobs destroyed since the last frame-end record of the
+       camera written whole.
+     - Top-level scenario ``resets`` (job monitor, exact balance and job
+       conservation per camera), the merger testbench, the compactor
+       testbench (issued count in every token), the record path model (job
+       accounting property and three planted faults).
+   * - 27
+     - While the job FIFO was full, the holding table released keypoints of
+       the next frame ahead of the token of the closing frame of the same
+       camera (96 jobs ahead of two tokens in the compactor testbench), so
+       the passed count and the jobs destroyed of one record belonged partly
+       to the next frame.
+     - Medium
+     - A keypoint of the live frame is not released while the closing frame
+       of its camera has not written its token.
+     - Compactor testbench scenario ``end-stall`` (fails on any token behind
+       a job of a later frame).
+   * - 28
+     - A descriptor domain reset that cut a frame-end record after its token
+       had completed lost the passed and expired counts of that frame, since
+       the merger cleared them at the token, and the next record reported
+       frames lost 1 without the jobs of the lost frame.
+     - Medium
+     - The merger's counts run from configuration, and a record carries
+       their increase since the last frame-end record of its camera written
+       whole.
+     - Record path model (planted fault ``passed_mark_at_token``), the merger
+       testbench (counts of a record that never came go to the next).
+   * - 29
+     - In the release runs the compactor's selection walk was the worst
+       engine clock path of both variants. A kept keypoint that the holding
+       table did not take stopped the whole walk, and that stall fanned out
+       to every walk register and both memory read enables, nine LUT levels
+       spread over 40 columns (seeds 2 at 97.4 and 96.8 MHz).
+     - High
+     - The walk always advances and kept keypoints enter an eight-entry
+       queue. A registered credit allows an issue only while the queue has
+       room for every keypoint in flight, and the full test of the next
+       keypoint is made a stage earlier.
+     - Compactor unit tests (same jobs and lateness as before in every case,
+       queue overflow check), out-of-context runs (runs/ooc), the place and
+       route runs of runs/release.
+   * - 30
+     - The ring drops a frame-end record only when its reserve is full, and
+       it then hands on the frames lost of that record but not its expired
+       and jobs destroyed counts, which are lost.
+     - Low
+     - None yet. The case is listed in the known issues.
+     - Record path model (job accounting counts those jobs explicitly).

@@ -100,6 +100,16 @@ Before the change, 668 inputs of the engine 0 compactor were driven from the eng
 slice[1].compactor_unit.job_ready_LUT4_C.B <- slice[0].job_peer_in_reset_LUT4_Z (net slice[0].job_peer_in_reset)
 ```
 
+### 2.7 Selection walk stall
+
+In the release 1.0 runs the worst engine-clock path of both variants was the selection walk. A kept keypoint that the holding table did not take asserted `walk_hold` (`keep_valid && !keep_ready`, with `keep_ready` formed from the table's `insert_ready` and the aborted flag of the camera). That signal enabled every walk register, the read enables of the candidate store and the strength order, `walk_issue` and `keep_now`. In the flattened core it was 9 LUT levels, and tracking seed 2 reached 97.39 MHz.
+
+The walk pipeline now advances in every cycle. A kept keypoint is written at r5 into an output queue in LUT RAM, whose head drives the `keep_*` outputs and is popped by `keep_ready`. A registered room flag allows an issue only while the `outstanding` count leaves room in the queue for every keypoint in flight. The flag leaves out the pop of the same cycle, so `keep_ready` reaches only the read pointer, the counts and `keep_valid`. At one keypoint per cycle six are outstanding, and the walk still issues in every cycle. The walk ends only when the queue is empty, and a simulation check (`$error`) fails when a keypoint is pushed into a full queue.
+
+A first trial with only the queue made the full test of `keep_now` the longest walk path, and the mapping compactor reached 130.1 MHz against its 133 MHz target. The full flag of the r5 keypoint is now looked up at r4, and `r5_filled` adds a fill of the same bucket by the keypoint kept at r5 in that cycle, from new `bucket_almost` flags, so `keep_now` is one LUT from registers. The lookup selects from copies of the flags turned by the constants of `release_bucket` and needs no adder. It relies on a camera never being restarted during its own walk, as section 2.1 notes.
+
+In the tracking core netlist (`make synth-core-tracking`, then `flow/ooc.py depth`), the deepest path into the selection fell from 9 levels (`select.r4_valid`) to 7 (`select.r5_filled`), and no path of 8 or more levels starts or ends in a selection unit, against 159 before. `make unit-compactor` gave the same job counts, table occupancies and lateness as before in every case. The queue check was seen to fail on a copy without the room flag. A throughput bench that was not kept walked 250 candidates in 256 cycles, as before.
+
 ## 3. Results
 
 The results of tracking on seed 1 are listed below, in LUTs, levels and MHz.
@@ -188,7 +198,25 @@ The filter paths of section 3 are gone from the engine, which rose from
 150.9 to 178.7 MHz in tracking, and its deepest path is now the scheduler's
 abort input at seven levels.
 
-## 7. Open Items
+## 7. Jobs Destroyed and Selection Walk
+
+Every unit was run again on the RTL of commit 345a51e, which adds the selection walk queue of section 2.7, the issued count and release rule of the compactor and the jobs destroyed and count starting points of the merger, with `make -j3 ooc` and `make -j3 ooc OOC_VARIANT=mapping` (seed 1). Every unit met its target in both variants, as listed below in MHz and LUTs, with the figures of section 6 for the changed units.
+
+| Unit | Target | Tracking | Mapping | LUTs, tracking | LUTs, mapping |
+|---|---:|---:|---:|---:|---:|
+| scale_space_engine | 133 | 178.7 | 163.2 | 3,998 | 3,575 |
+| engine_scheduler | 133 | 153.1 | 177.6 | 1,375 | 971 |
+| keypoint_compactor | 133 | 143.8 (147.0) | 143.9 (146.3) | 5,620 (5,381) | 5,649 (5,386) |
+| compactor_select | 133 | 170.8 (163.1) | 173.6 (178.7) | 1,079 (896) | 1,098 (914) |
+| patch_band, engine clock | 133 | 163.7 | 171.1 | 1,437 | 1,294 |
+| patch_band, descriptor clock | 100 | 135.6 | 132.4 | | |
+| keypoint_dispatcher | 100 | 326.9 | 326.9 | 34 | 34 |
+| descriptor_builder | 100 | 116.1 | 113.5 | 5,382 | 5,357 |
+| record_merger | 100 | 120.6 (133.6) | 129.2 (135.5) | 2,129 (1,486) | 1,409 (1,117) |
+
+The compactor's worst paths are now in its frame and token logic, not in the walk. The merger grew by 643 LUTs in tracking for the issued, passed and expired starting points of four cameras and their differences at the record output, and its worst path runs from `source_last` to `first` (9 levels).
+
+## 8. Open Items
 
 The following items failed or were not checked:
 
