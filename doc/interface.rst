@@ -525,7 +525,7 @@ after CLKOUT, the outputs would miss set-up by 2.5 ns and the input flops
 would miss hold by 5.0 ns. The routed delay from the TXE_N input buffer to any
 register must stay at or below 5.8 ns in every build of the full design.
 nextpnr does not check it, so the routed SDF is checked for it. In the seven
-finished runs of release 1.0 it was 1.196 to 4.088 ns (runs/io-paths),
+finished runs of release 1.1 it was 1.196 to 4.399 ns (runs/io-paths),
 inside the 0.913 to 4.762 ns that the budget above uses.
 
 Host Packets

@@ -62,23 +62,25 @@ when the content of its inputs changes (`flow/cached.py`).
 ## Status
 
 The figures below come from the runs named with them. Each run record in
-runs/ gives its command and the tree it ran on. Release 1.0 is commit
-9c4a7af, and `make release` was run from a clean clone of it (runs/release).
+runs/ gives its command and the tree it ran on. Release 1.1 is commit
+f22f5b4, and `make release` was run from a clean clone of it (runs/release).
+Release 1.0 was commit 9c4a7af.
 
 | Item | Status | Figure | From |
 |---|---|---|---|
-| Bit-exact model, both variants | Done | 261 model tests pass | `make model-test`, release 1.0 |
+| Bit-exact model, both variants | Done | 261 model tests pass | `make model-test`, release 1.1 |
 | Pyramid kernels | Fitted to the untruncated DoG, with a tie rule in the 26-neighbour test | peak gains 0.167 to 0.170, levels 1 and 2 hold 41 % and 59 % of the candidates, 159 of 176 isolated blobs at the octave and level of an untruncated pyramid | runs/pyramid-scales |
-| Relocation (target 90 %) | Met | 92.8 % (640x400), 92.5 % (1280x800) after the cap | runs/relocation, release 1.0 |
-| Murphi models | Done | record path 1.06 M states, stager pipeline 4.30 M states, no error; 16 of 17 planted faults caught, one masked | `make model`, release 1.0 |
-| Main path, camera pins to bridge pins | Built | every keypoint record bit-exact to the model in twelve short-frame and ten full-size scenarios, 0 expired | `make sim`, `make full-sim` (runs/top-sim), release 1.0 |
-| Rates on consecutive full-size frames | Met | every dense frame at its cap (32 tracking frames at 120 Hz, 10 mapping frames at 60 Hz), 184,320 kept per second, 184,350 and 184,493 per second at the pins over the steady windows; worst latency 166 and 196 us; engines 80.6 % busy; HyperRAM 53.2 MB/s | runs/rates, release 1.0 |
-| 250 ms host stall | Met | 576 frames bit-exact, 0 records dropped, 6.65 MB in the ring at the stall end, ring empty 0.792 s after it (0.79 s in the specification) | runs/rates, release 1.0 |
-| Line coverage | Met | 97.7 % of RTL lines (97.4 % from the top-level scenarios alone) | runs/coverage, release 1.0 |
-| Netlist smoke test, four-state run | Met | smoke scenario bit-exact on the synthesized netlist; no unknown control output after reset | runs/top-sim, release 1.0 |
-| Out-of-context unit timing | Met | every core unit a third above its clock in both variants (engine 178.7 and 163.2 MHz against 133) | runs/ooc, commit 9c4a7af |
-| Shell lock | Met | 20,367 of 20,367 shell cells on their locked sites and the eight DQ capture routes locked in every release run | runs/release, release 1.0 |
-| Place and route around the locked shell | Release condition met in both variants | tracking seeds 1, 3 and 4 and mapping seeds 1 and 4 meet every clock, hold and check (engine 100.81 to 111.69 MHz); seeds 2 miss the engine clock by 2.6 and 3.2 %; mapping seed 3 ended at 2 h in the router | runs/release, release 1.0 |
+| Relocation (target 90 %) | Met | 92.8 % (640x400), 92.5 % (1280x800) after the cap | runs/relocation, releases 1.0 and 1.1 |
+| Murphi models | Done | record path 1.46 M states (with the engine reset and the jobs destroyed count), stager pipeline 4.30 M states, no error; 19 of 20 planted faults caught, one masked | `make model`, release 1.1 |
+| Main path, camera pins to bridge pins | Built | every keypoint record bit-exact to the model in twelve short-frame and ten full-size scenarios, 0 expired | `make sim`, `make full-sim` (runs/top-sim), release 1.1 |
+| Jobs destroyed by core resets | Counted | in `resets` the engine reset destroyed 3 + 3 queued jobs and the descriptor reset 3 + 6 + 3 jobs in flight, each counted in the next frame-end record of its camera; jobs written equal the host's counts on every camera | `make sim` (runs/top-sim), release 1.1 |
+| Rates on consecutive full-size frames | Met | every dense frame at its cap (32 tracking frames at 120 Hz, 10 mapping frames at 60 Hz), 184,320 kept per second, 184,350 and 184,493 per second at the pins over the steady windows; worst latency 166 and 196 us; engines 80.6 % busy; HyperRAM 53.2 MB/s | runs/rates, release 1.1 |
+| 250 ms host stall | Met | 576 frames bit-exact, 0 records dropped, 6.65 MB in the ring at the stall end, ring empty 0.791 s after it (0.79 s in the specification) | runs/rates, release 1.1 |
+| Line coverage | Met | 97.5 % of RTL lines (97.3 % from the top-level scenarios alone) | runs/coverage, release 1.1 |
+| Netlist smoke test, four-state run | Met | smoke scenario bit-exact on the synthesized netlist; no unknown control output after reset | runs/top-sim, release 1.1 |
+| Out-of-context unit timing | Met | every core unit a third above its clock in both variants (compactor 143.8 and 143.9 MHz against 133, merger 120.6 and 129.2 MHz against 100) | runs/ooc, RTL of commit 345a51e |
+| Shell lock | Met | 20,367 of 20,367 shell cells on their locked sites and the eight DQ capture routes locked in every finished release run | runs/release, release 1.1 |
+| Place and route around the locked shell | Release condition met in both variants | tracking seeds 1, 2 and 4 and mapping seeds 1 to 4 meet every clock, hold and check (engine 101.19 to 115.07 MHz, 108.86 and 112.76 MHz on seed 1); tracking seed 3 never left the placer and was ended at 2 h | runs/release, release 1.1 |
 | Synthesis and packing in CI | Done | both variants pack with the real LPF, 65 of 205 pins | `make test` |
 | Planted faults in CI | Done | 3 of 3 caught (one in the LPF, two in the RTL) | `make mutants` |
 | `.ci/run` on a clean clone, empty HOME | Passes | 552 s | commit 9e1d887 |
@@ -86,56 +88,61 @@ runs/ gives its command and the tree it ran on. Release 1.0 is commit
 ## Targets of the requirements
 
 The table below lists every target of the requirements with its figure,
-the run that gave it and its state. Every figure marked release 1.0 comes
-from `make release` on a clean clone of commit 9c4a7af. Its sign-off summary
+the run that gave it and its state. Every figure marked release 1.1 comes
+from `make release` on a clean clone of commit f22f5b4. Its sign-off summary
 judged the release condition met in both variants (runs/release), while
-`make release` itself exited with status 2, because seeds 2 of both variants
-missed the engine clock and mapping seed 3 was ended at 2 h.
+`make release` itself exited with status 2, because tracking seed 3 never
+left the placer and was ended at 2 h.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
 | Device LFE5U-85F-8BG381, one SystemVerilog source, two variants | `VARIANT` parameter of `kpa_top` | `make test` (lint, synthesis, packing of both) | Met |
-| About 45,600 LUTs per variant | 56,297 (tracking) and 54,344 (mapping) LUTs after synthesis | `flow/check_synth.py`, release 1.0 | Not met |
-| 151 EBR, 98 multipliers | 180 DP16KD, 90 MULT18X18D | synthesis statistics, release 1.0 | Multipliers met; EBR above the estimate (42-row band, derived in the specification) |
-| 184,320 described keypoints per second | 184,320 per second at the bridge pins in both variants, every dense frame at its cap | runs/rates, release 1.0 | Met |
-| Engines at 61.4 Mpixel/s, 81 % busy at 100 MHz | 80.6 % of engine cycles carry a sample in both variants | runs/rates, release 1.0 | Met |
-| Three octaves, five scales, 9-tap largest kernel, separable symmetric integer filters, bit-exact, decimated octaves | every record bit-exact to the model in every scenario, short and full size | `make sim`, `make full-sim`, release 1.0 | Met |
-| Relocation of 90 % within one pixel, same octave | 92.8 % (640x400), 92.5 % (1280x800) | runs/relocation, release 1.0 | Met |
-| 26.5 MB/s of records, 35 MB/s bridge, caps 384 and 1,536 | 26.6 MB/s written to HyperRAM at the cap, 35.0 MB/s at the bridge while the ring drains | runs/rates, release 1.0 | Met |
-| 250 ms host stall loses nothing in 8 MB | 0 records lost, 6.65 MB at the stall end, recovery 0.792 s | runs/rates, release 1.0 | Met |
-| Camera 96 MHz, engine 100, descriptor 75, HyperRAM 100, bridge 60 MHz, hold too, on the committed seed and one of three others | seed 1 and seeds 3, 4 (tracking), seed 1 and seed 4 (mapping) meet every clock and hold; engine 100.81 and 110.42 MHz on seed 1, descriptor 98.96 and 97.90 MHz, worst hold slack +0.017 ns with an assumed 300 ps margin | runs/release (`signoff.txt`), release 1.0 | Met; seed 1 of tracking by 0.8 %, seeds 2 missed (known issues) |
+| About 45,600 LUTs per variant | 57,429 (tracking) and 55,111 (mapping) LUTs after synthesis | `flow/check_synth.py`, release 1.1 | Not met |
+| 151 EBR, 98 multipliers | 180 DP16KD, 90 MULT18X18D | synthesis statistics, release 1.1 | Multipliers met; EBR above the estimate (42-row band, derived in the specification) |
+| 184,320 described keypoints per second | 184,320 per second at the bridge pins in both variants, every dense frame at its cap | runs/rates, release 1.1 | Met |
+| Engines at 61.4 Mpixel/s, 81 % busy at 100 MHz | 80.6 % of engine cycles carry a sample in both variants | runs/rates, release 1.1 | Met |
+| Three octaves, five scales, 9-tap largest kernel, separable symmetric integer filters, bit-exact, decimated octaves | every record bit-exact to the model in every scenario, short and full size | `make sim`, `make full-sim`, release 1.1 | Met |
+| Relocation of 90 % within one pixel, same octave | 92.8 % (640x400), 92.5 % (1280x800) | runs/relocation, releases 1.0 and 1.1 | Met |
+| 26.5 MB/s of records, 35 MB/s bridge, caps 384 and 1,536 | 26.6 MB/s written to HyperRAM at the cap, 35.0 MB/s at the bridge while the ring drains | runs/rates, release 1.1 | Met |
+| 250 ms host stall loses nothing in 8 MB | 0 records lost, 6.65 MB at the stall end, recovery 0.791 s | runs/rates, release 1.1 | Met |
+| Camera 96 MHz, engine 100, descriptor 75, HyperRAM 100, bridge 60 MHz, hold too, on the committed seed and one of three others | seed 1 and seeds 2, 4 (tracking), seed 1 and seeds 2, 3, 4 (mapping) meet every clock and hold; engine 108.86 and 112.76 MHz on seed 1, descriptor 94.56 and 102.49 MHz, worst hold slack +0.017 ns with an assumed 300 ps margin | runs/release (`signoff.txt`), release 1.1 | Met; tracking seed 3 has no result (known issues) |
 | About 65 of 205 I/O, banks at 2.5, 1.8 and 3.3 V | 65 pins, every port with its pin and I/O standard | `flow/pins.py` in `make test` | Met |
-| Last record within 1.5 ms of the last pixel | 196 us worst over consecutive full-size frames | runs/rates, release 1.0 | Met |
+| Last record within 1.5 ms of the last pixel | 196 us worst over consecutive full-size frames | runs/rates, release 1.1 | Met |
 | Lost camera flagged, dropped without stalling the others, rejoins at a frame start | flags, counts and rejoin checked | `camera_loss`, `link_late` scenarios, short and full size | Met |
-| Shell placed once and locked, identical cell for cell | 20,367 of 20,367 shell cells on their sites and the DQ capture routes locked in every release run | runs/release, release 1.0 | Met; the other shell nets are routed again per run |
-| Each clock domain reset alone, access in the first cycle after | every domain, lost frames counted | `resets` scenario | Met, with the uncounted losses of the known issues |
-| Every crossing listed, synchronized and bounded | 57 groups, none failing, in every release run | runs/crossings, release 1.0 | Met |
-| Timing budgets of the external interfaces | camera, HyperRAM and bridge budgets with assumed figures marked; HyperRAM capture spread 0.138 ns against 0.60 ns in every release run | doc/interface.rst, runs/io-paths, release 1.0 | Met |
-| 90 % line coverage, netlist smoke test, four-state run | 97.7 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, release 1.0 | Met |
-| Bitstream packs | packed for every seed that met its checks | `make release` (`ecppack`), release 1.0 | Met |
-| Murphi models of the record path and stager | no error | `make model`, release 1.0 | Met |
+| Shell placed once and locked, identical cell for cell | 20,367 of 20,367 shell cells on their sites and the DQ capture routes locked in every finished release run | runs/release, release 1.1 | Met; the other shell nets are routed again per run |
+| Each clock domain reset alone, access in the first cycle after | every domain, lost frames and destroyed jobs counted | `resets` scenario | Met, with the uncounted losses of the known issues |
+| Every crossing listed, synchronized and bounded | 57 groups, none failing, in every finished release run | runs/crossings, release 1.1 | Met |
+| Timing budgets of the external interfaces | camera, HyperRAM and bridge budgets with assumed figures marked; HyperRAM capture spread 0.138 ns against 0.60 ns and TXE_N at most 4.399 ns against 5.8 ns in every finished release run | doc/interface.rst, runs/io-paths, release 1.1 | Met |
+| 90 % line coverage, netlist smoke test, four-state run | 97.5 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, release 1.1 | Met |
+| Bitstream packs | packed for every seed that met its checks | `make release` (`ecppack`), release 1.1 | Met |
+| Murphi models of the record path and stager | no error | `make model`, release 1.1 | Met |
 | CI of about twenty minutes with three planted faults | 552 s on a clean clone with an empty HOME, 3 of 3 faults caught | `.ci/run`, commit 9e1d887 | Met |
 | Tile masks of 16x16 pixels | not built (a later addition in the requirements) | | Open |
 
 ## Known issues
 
-- **Engine clock missed on seed 2.** Tracking and mapping seed 2 of the
-  release reach 97.39 and 96.83 MHz on the engine clock, and their `pnr`
-  targets fail, so their bitstreams were not packed. The worst path in both
-  is the compactor's selection walk in engine 0 (`compactor_unit.select`,
-  from the stage 4 valid flag through the walk hold and the keep decision),
-  about nine LUT levels whose cells the placer spread over 40 columns, with
-  8.4 to 8.7 ns of routing. The same path leaves tracking seed 1 only 0.8 %
-  of margin (100.81 MHz), and the other seeds reach 107.7 to 111.7 MHz
-  (runs/release). Registering the walk hold and keep decision at their
-  cause was not tried.
-- **Router1 spends up to 1.7 hours on the last arcs.** Since every
-  multiplier keeps its registers in its DSP block, the default router spends
-  most of its time on its last few hundred arcs (6,126 s on tracking seed 1
-  of the release, 2,440 s on seed 3), and mapping seed 3 was ended by
-  `PNR_TIMEOUT` (2 h) with 52 arcs left, so it has no result. The cause of
-  the congestion was not found. `--router router2` converged but missed the
-  engine and HyperRAM clocks (runs/engine-clock, runs/release).
+- **Tracking seed 3 never left the placer.** In release 1.1 the static
+  placer of tracking seed 3 held its RAM overlap at 15.1 % from about
+  iteration 580 on and never met its end condition, so `PNR_TIMEOUT` ended
+  the run at 2 h without a result, and `make release` exited with status 2.
+  The other seven runs left the placer after 577 to 587 iterations. The RAM
+  group is 86.5 % full before spacers against the placer's target of 70 %
+  in every seed. The same seed placed in release 1.0. No fix was tried
+  (runs/release).
+- **Engine clock margin.** The engine clock ranges from 101.19 to 115.07 MHz
+  over the seven finished runs of release 1.1 (108.86 and 112.76 MHz on
+  seed 1), after the selection walk was freed of its stall. The worst
+  paths are now spread over the holding table, the intake, the selection
+  histogram, the scheduler and three shell paths, each with 6.7 to 8.5 ns
+  of routing, so tracking seed 4 and mapping seed 4 keep only 1.2 and
+  1.9 % of margin.
+- **Router time varies from run to run.** In release 1.0 the default router
+  spent 6,126 s on tracking seed 1, most of it on its last arcs, and
+  mapping seed 3 was ended at 2 h in the router. The release 1.0 placement
+  of tracking seed 1, bound cell for cell in a run with a changed pre-place
+  script, routed in 620 s to the same timing, and the seven finished runs
+  of release 1.1 routed in 383 to 1,324 s. The tail is therefore not forced
+  by the placement, but its cause was not found (runs/release).
 - **Locked runs once stopped in nextpnr.** Every locked run on an earlier
   shell placement stopped with `Assertion failure: slot == nullptr` at the
   start of the annealing refinement. No run on the later placements did,
@@ -158,18 +165,30 @@ missed the engine clock and mapping seed 3 was ended at 2 h.
   move between runs. The shell outputs `pixel_data`, `pixel_valid` and four
   bits of `camera_events` leave the shell through one LUT after their
   flip-flops.
-- **LUTs above the estimate.** Synthesis gives 56,297 LUTs for the tracking
-  design and 54,344 for mapping (release 1.0) against the requirements'
+- **LUTs above the estimate.** Synthesis gives 57,429 LUTs for the tracking
+  design and 55,111 for mapping (release 1.1) against the requirements'
   estimate of about 45,600. The descriptor builders measure about 5,380
-  LUTs each out of context (estimate 3,500), the compactors 5,381 (2,500)
-  and the bands 1,437 (300) (runs/ooc). EBR use is 180 of 208 against the
+  LUTs each out of context (estimate 3,500), the compactors 5,620 (2,500)
+  and the bands 1,437 (300) (runs/ooc). The walk queue and the jobs
+  destroyed count added 1,132 LUTs in tracking, 643 of them in the merger. EBR use is 180 of 208 against the
   estimate of 151, because the rotated patch and the deadline margin need a
   42-row band (derived in the specification).
 - **Losses without a count.** A record cut by a reset of the bridge domain
   has no count in the record stream (a cut frame-end record shows as a
-  missing start number), and the keypoint jobs of a frame lost to an engine
-  or descriptor reset are not counted, because that frame has no frame-end
-  record.
+  missing start number). Keypoints that the compactor kept for a frame lost
+  to an engine domain reset, but had not yet written into the job FIFO, are
+  not counted, because that frame's kept count is never sent. A frame-end
+  record that the ring drops hands on its frames lost but not its expired
+  and jobs destroyed counts, which the record path model showed (review row
+  30). The ring drops a frame-end record only when its reserve of 1,024
+  slots is full.
+- **Job conservation checked exactly only in some scenarios.** The top-level
+  check that the keypoint jobs written into the job FIFOs equal what the
+  host counts is exact where no frame-end record of the camera was dropped
+  by the ring or cut by a reset. Elsewhere (`ring_full`) it checks only that
+  the host counts no more jobs than were written. No short scenario has an
+  expired job, so the expired term is not exercised at the top level, and a
+  per-reset count can be wrong when two core resets come close together.
 - **Concurrent requests not built at the top level.** The merger's
   round-robin order, HyperRAM read and write arbitration, a training period
   meeting records, a reset inside a window handshake and a frame start in
@@ -180,13 +199,14 @@ missed the engine clock and mapping seed 3 was ended at 2 h.
   (`tb/top/table_entries.sv`) counts the table entries that were selected,
   and 41 such lines are listed as unmeasured (96.8 % if counted as missed).
   Lines of `patch_band.sv` for rows 128 and above are reached only by its
-  unit testbench, whose coverage is merged. The rate and coverage monitors
-  read internal signal names, so a rename breaks their builds.
+  unit testbench, whose coverage is merged. The rate, coverage and job
+  monitors read internal signal names, so a rename breaks their builds.
 - **Multiplier model not checked against silicon.** The netlist run and
   `unit-multiplier` use the project's own behavioural MULT18X18D, and the
   mapped form is checked in two-state Verilator only.
-- **Model check scope.** The record path model leaves out the engine reset,
-  refused frame starts and records withdrawn part-way (model/murphi).
+- **Model check scope.** The record path model leaves out refused frame
+  starts and the frame counter restart, records withdrawn part-way and a
+  second reset in one run, and takes its counts modulo 4 (model/murphi).
 - **Rotated-patch bound holds only for textures with a dominant orientation.**
   On random blob textures 17 to 20 % of rotated pairs exceed 0.35 of the
   descriptor norm, because only the highest orientation peak is kept.

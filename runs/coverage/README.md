@@ -2,7 +2,7 @@
 
 The `coverage` target measures Verilator line coverage of the RTL over every top-level scenario of `make sim`, run on the short-frame models (FRAME_HEIGHT 104, and the small ring for `ring_full`) built with `--coverage-line`. The RTL is copied once when the target starts, and every coverage model and the band and builder unit testbenches are built from that copy, so that all counts refer to the same lines. `tb/top/coverage.py` merges the counts, classifies the lines that Verilator cannot count, and fails below 90 % in total or in any of `patch_band.sv`, `builder_scan.sv` and `builder_cordic.sv`.
 
-The figures below come from `make release`, run in a clean clone of commit 9c4a7af, which runs the `coverage` target beside the other release sets. The target took 11 min 41 s there, the builds of the three models included, and passed. The figures of the earlier record were made with `make -j2 BUILD=build/cov coverage` on the working tree of commit 3a532d4.
+The figures below come from release 1.1, `make release` run in a clean clone of commit f22f5b4, which runs the `coverage` target beside the other release sets, and it passed. Release 1.0 (commit 9c4a7af) gave 97.7 % (4,535 of 4,644 lines), with the files that changed since listed in section 3. The figures of the earlier record were made with `make -j2 BUILD=build/cov coverage` on the working tree of commit 3a532d4.
 
 ## 1 Cause
 
@@ -32,15 +32,15 @@ The three files and the total are compared below with the first record and with 
 | `builder_scan.sv` | 76.7 % | 100.0 % | 100.0 % (179 of 179) | 100.0 % | 100.0 % |
 | `builder_cordic.sv` | 73.3 % | 100.0 % | 100.0 % (45 of 45) | 100.0 % | 100.0 % |
 | `builder_tables.sv` | 3.6 % | 100.0 % | 100.0 % (81 of 81) | 100.0 % | 97.6 % |
-| Total | 92.1 % (4,119 of 4,472) | 97.8 % (4,499 of 4,601) | 97.7 % (4,535 of 4,644) | 97.4 % | 96.8 % |
+| Total | 92.1 % (4,119 of 4,472) | 97.8 % (4,499 of 4,601) | 97.5 % (4,585 of 4,702) | 97.3 % | 96.6 % |
 
 The line counts differ between the records because the RTL changed in between and because the unreachable lines are left out. The report lines of the release run were:
 
-    total                                      4644   4535     11      41        5   97.7 %
-    coverage: top-level scenarios alone 97.4 %, with the unit testbenches 97.7 %
-    coverage: 41 lines unmeasured, each a case item or branch inside a function that ends in return, which Verilator line coverage never counts
-    coverage: counted as missed they would give 96.8 %
-    coverage: 97.7 % meets the target of 90 %
+    total                                      4702   4585     11      42        5   97.5 %
+    coverage: top-level scenarios alone 97.3 %, with the unit testbenches 97.5 %
+    coverage: 42 lines unmeasured, each a case item or branch inside a function that ends in return, which Verilator line coverage never counts
+    coverage: counted as missed they would give 96.6 %
+    coverage: 97.5 % meets the target of 90 %
 
 Every file of the release run is listed below. Unit counts the lines that only a unit testbench reached, and engine_package.sv, descriptor_cluster.sv and kpa_top.sv hold no instrumented line.
 
@@ -72,20 +72,20 @@ Every file of the release run is listed below. Unit counts the lines that only a
 | `rtl/core/builder_orientation.sv` | 137 | 136 | 0 | 0 | 0 | 99.3 % |
 | `rtl/core/builder_scan.sv` | 179 | 179 | 0 | 0 | 3 | 100.0 % |
 | `rtl/core/builder_tables.sv` | 81 | 81 | 0 | 2 | 0 | 100.0 % |
-| `rtl/core/compactor_holding.sv` | 94 | 94 | 0 | 0 | 0 | 100.0 % |
-| `rtl/core/compactor_select.sv` | 244 | 241 | 0 | 11 | 0 | 98.8 % |
+| `rtl/core/compactor_holding.sv` | 97 | 97 | 0 | 0 | 0 | 100.0 % |
+| `rtl/core/compactor_select.sv` | 282 | 271 | 0 | 12 | 0 | 96.1 % |
 | `rtl/core/descriptor_builder.sv` | 85 | 75 | 0 | 0 | 0 | 88.2 % |
 | `rtl/core/engine_filter.sv` | 8 | 8 | 0 | 0 | 0 | 100.0 % |
 | `rtl/core/engine_scheduler.sv` | 378 | 364 | 0 | 0 | 0 | 96.3 % |
 | `rtl/core/extremum_test.sv` | 249 | 249 | 0 | 0 | 0 | 100.0 % |
-| `rtl/core/keypoint_compactor.sv` | 314 | 304 | 0 | 8 | 0 | 96.8 % |
+| `rtl/core/keypoint_compactor.sv` | 318 | 308 | 0 | 8 | 0 | 96.9 % |
 | `rtl/core/keypoint_dispatcher.sv` | 37 | 35 | 0 | 0 | 0 | 94.6 % |
 | `rtl/core/patch_band.sv` | 236 | 236 | 11 | 4 | 2 | 100.0 % |
-| `rtl/core/record_merger.sv` | 201 | 200 | 0 | 0 | 0 | 99.5 % |
+| `rtl/core/record_merger.sv` | 214 | 213 | 0 | 0 | 0 | 99.5 % |
 | `rtl/core/scale_space_engine.sv` | 102 | 101 | 0 | 0 | 0 | 99.0 % |
 | `rtl/top/kpa_core.sv` | 35 | 34 | 0 | 0 | 0 | 97.1 % |
 | `rtl/top/kpa_shell.sv` | 36 | 36 | 0 | 0 | 0 | 100.0 % |
-| Total | 4644 | 4535 | 11 | 41 | 5 | 97.7 % |
+| Total | 4702 | 4585 | 11 | 42 | 5 | 97.5 % |
 
 One file remains below 90 % and was not worked on: `descriptor_builder.sv` (88.2 %, 10 lines missed). `record_stager.sv` is at 91.2 % with 29 lines missed, and `engine_scheduler.sv` at 96.3 % with 14.
 

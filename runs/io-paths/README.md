@@ -86,22 +86,22 @@ All 16 flops are clocked from spine UL13 of the upper-left quadrant, through the
 
 ## 6. Release runs
 
-`make release` was run in a clean clone of commit 9c4a7af, whose committed placement is the third reference. The tables of its runs are the `VARIANT-SEED.txt` files of this folder. The finished runs are listed below.
+Release 1.1 was `make release` in a clean clone of commit f22f5b4, whose committed placement is the third reference, as in release 1.0 (commit 9c4a7af). The tables of its runs are the `VARIANT-SEED.txt` files of this folder. The finished runs are listed below, with the routed TXE_N delay, whose budget is 5.8 ns.
 
-| Run | Capture spread (ns) | Earliest and latest capture path (ns) | Pad budgets met | Locked routes the same |
-|---|---:|---|---:|---:|
-| tracking seed 1 | 0.138 | 0.628 to 0.766 | 7 of 7 | 8 of 8 |
-| tracking seed 2 | 0.138 | 0.628 to 0.766 | 7 of 7 | 8 of 8 |
-| tracking seed 3 | 0.138 | 0.628 to 0.766 | 7 of 7 | 8 of 8 |
-| tracking seed 4 | 0.138 | 0.628 to 0.766 | 7 of 7 | 8 of 8 |
-| mapping seed 1 | 0.138 | 0.628 to 0.766 | 7 of 7 | 8 of 8 |
-| mapping seed 2 | 0.138 | 0.628 to 0.766 | 7 of 7 | 8 of 8 |
-| mapping seed 4 | 0.138 | 0.628 to 0.766 | 7 of 7 | 8 of 8 |
+| Run | Capture spread (ns) | Earliest and latest capture path (ns) | TXE_N latest (ns) | Pad budgets met | Locked routes the same |
+|---|---:|---|---:|---:|---:|
+| tracking seed 1 | 0.138 | 0.628 to 0.766 | 4.065 | 7 of 7 | 8 of 8 |
+| tracking seed 2 | 0.138 | 0.628 to 0.766 | 4.026 | 7 of 7 | 8 of 8 |
+| tracking seed 4 | 0.138 | 0.628 to 0.766 | 4.399 | 7 of 7 | 8 of 8 |
+| mapping seed 1 | 0.138 | 0.628 to 0.766 | 4.027 | 7 of 7 | 8 of 8 |
+| mapping seed 2 | 0.138 | 0.628 to 0.766 | 3.975 | 7 of 7 | 8 of 8 |
+| mapping seed 3 | 0.138 | 0.628 to 0.766 | 4.106 | 7 of 7 | 8 of 8 |
+| mapping seed 4 | 0.138 | 0.628 to 0.766 | 4.009 | 7 of 7 | 8 of 8 |
 
-Every finished run kept the eight capture routes and all 20,367 shell cells of the reference, so the capture spread is that of the reference in each. The camera clock group has no routed figure and is listed, not judged. Seeds 2 of both variants missed the engine clock, which does not affect these tables.
+Every finished run kept the eight capture routes and all 20,367 shell cells of the reference, so the capture spread is that of the reference in each. The camera clock group has no routed figure and is listed, not judged. The TXE_N path is routed again in every run and moves between 3.975 and 4.399 ns.
 
-Mapping seed 3 was ended at 2 h in the router and has no tables.
+Tracking seed 3 never left the placer and was ended at 2 h, so it has no tables. In release 1.0, mapping seed 3 was ended in the router and the seven other runs gave the same capture spread, with TXE_N at 1.196 to 4.088 ns.
 
 ## 7. Not run
 
-The third reference used the Makefile from before commit c703cb1, so it was placed without `flow/multiplier_sites.py`, which the current `make shell-reference` adds. The nextpnr delay model has no variation between pads of one bank, so the routed spread shows only the route differences. `tracking-1.txt` is now that of the release run.
+The third reference used the Makefile from before commit c703cb1, so it was placed without `flow/multiplier_sites.py`, which the current `make shell-reference` adds. The nextpnr delay model has no variation between pads of one bank, so the routed spread shows only the route differences. `tracking-1.txt` is now that of the release 1.1 run.

@@ -8,19 +8,19 @@ The three runs are listed below. `make rates` builds the two full-size models wi
 
 | Scenario | Variant | Frames | Host | Simulated | Wall time |
 |---|---|---|---|---|---|
-| `rates_tracking.toml` | tracking | 8 per camera, 120 Hz | random TXE_N gaps, no stall | 68.3 ms | 6 min 14 s |
-| `rates_mapping.toml` | mapping | 5 per camera, 60 Hz | random TXE_N gaps, no stall | 85.0 ms | 6 min 43 s |
-| `stall_tracking.toml` | tracking | 144 per camera, 120 Hz | 35 MB/s on average, 250 ms stall from 30 ms | 1.20 s | 81 min 24 s |
+| `rates_tracking.toml` | tracking | 8 per camera, 120 Hz | random TXE_N gaps, no stall | 68.3 ms | 6.4 min |
+| `rates_mapping.toml` | mapping | 5 per camera, 60 Hz | random TXE_N gaps, no stall | 85.0 ms | 7.0 min |
+| `stall_tracking.toml` | tracking | 144 per camera, 120 Hz | 35 MB/s on average, 250 ms stall from 30 ms | 1.20 s | 75.1 min |
 
-The command is shown below. The stall run takes most of the time, and its simulator time-out is 4 h. The wall times above are those of a whole run (streams, simulation and scoreboard) in the release, beside the place and route runs.
+The command is shown below. The stall run takes most of the time, and its simulator time-out is 4 h. The wall times above are the simulator times of release 1.1, beside the place and route runs.
 
     make BUILD=build/rates rates
 
-The figures below come from the release run, `make release` in a clean clone of commit 9c4a7af, which ran `make rates` beside the other release sets. The stall run had not ended when this record was written, so `tables.md` of the release did not exist yet. The tables of section 4 were made from the two finished run folders with `tb/top/rates.py --out build/relrec/tables.md build/topsim/rates/tracking build/topsim/rates/mapping`, which reported "2 runs, 0 faults".
+The figures below come from release 1.1, `make release` in a clean clone of commit f22f5b4, which ran `make rates` beside the other release sets and reported "rates: 3 runs, 0 faults". The tables are those of its `tables.md`. Release 1.0 (commit 9c4a7af) gave the same figures except where section 8 says otherwise.
 
 ## 2. Tree state
 
-The runs used the committed sources of 9c4a7af with no change, in the build folder of the clone. The rate files, the scenarios and the RTL are those of the commit.
+The runs used the committed sources of f22f5b4 with no change, in the build folder of the clone. The rate files, the scenarios and the RTL are those of the commit.
 
 ## 3. Busy and bandwidth
 
@@ -42,10 +42,10 @@ The results of the runs without a stall are listed below. Every frame of both ru
 
 | Run | Frames exact | Keypoint records | Checks | At the pins (1/s) | Share of 184,320 | Worst latency |
 |---|---|---|---|---|---|---|
-| tracking | 32 of 32 | 12,288 | 479 passed, 0 failed | 184,350 | 100.0 % | 166 us |
-| mapping | 10 of 10 | 15,360 | 167 passed, 0 failed | 184,493 | 100.1 % | 196 us |
+| tracking | 32 of 32 | 12,288 | 516 passed, 0 failed | 184,350 | 100.0 % | 166 us |
+| mapping | 10 of 10 | 15,360 | 180 passed, 0 failed | 184,493 | 100.1 % | 196 us |
 
-The passed and kept fields of the frame-end records give exactly 184,320 per second in both runs. The pin figure is counted between the window ends and the other two per frame period, so the pin share can exceed 100 %. The simulator ran at 243 us/s (tracking) and 281 us/s (mapping).
+The passed and kept fields of the frame-end records give exactly 184,320 per second in both runs. The pin figure is counted between the window ends and the other two per frame period, so the pin share can exceed 100 %. The simulator ran at 231 us/s (tracking) and 267 us/s (mapping).
 
 The busy shares and the HyperRAM use over the same windows are listed below. Engine figures are given for engines 0 and 1, builder figures for builders 0 to 3.
 
@@ -87,7 +87,7 @@ Every latency is below 0.2 ms, against the 1.5 ms limit and the 0.88 ms budget o
 
 The stall run sends 144 dense frames per camera at 120 Hz, so the cameras run at the cap rate for 1.2 s. The host holds TXE_N high from 30 ms to 280 ms. Outside the stall it takes bytes with random gaps of 1 to 64 CLKOUT cycles (21,612 ppm chance per open cycle), which averages 35 MB/s, the bridge rate of the specification's budget. The scoreboard checks every record and reports the latency of every frame without judging it. `rates.py` judges it by the specification's rule instead: every frame that ends after the ring has emptied must meet 1.5 ms.
 
-The release stall run passed: 576 of 576 frames bit-exact, 221,184 keypoint records, 0 mismatches and 0 expired, 7,531 checks passed, 1.2017 s simulated in 81.4 minutes. The figures from `tables.md` of the release are listed below, with those of the specification beside them.
+The release stall run passed: 576 of 576 frames bit-exact, 221,184 keypoint records, 0 mismatches and 0 expired, 8,112 checks passed, 1.2017 s simulated in 75.1 minutes. The figures from `tables.md` of the release are listed below, with those of the specification beside them.
 
 | Quantity | Measured | Specification |
 |---|---|---|
@@ -96,14 +96,14 @@ The release stall run passed: 576 of 576 frames bit-exact, 221,184 keypoint reco
 | Ring used at the stall end | 46,184 slots (6.65 MB) | 46,200 slots (6.65 MB) |
 | Ring high-water mark | 46,184 slots | at most 57,230 |
 | Records dropped by the ring | 0 | 0 |
-| Bridge rate during the drain | 35.01 MB/s | 35 MB/s |
-| Net drain rate | 8.39 MB/s | 8.4 MB/s |
+| Bridge rate during the drain | 35.02 MB/s | 35 MB/s |
+| Net drain rate | 8.41 MB/s | 8.4 MB/s |
 | HyperRAM before the stall, write + read | 52.2 MB/s, 34.8 % in bursts | 53 MB/s, 35 % |
 | HyperRAM during the drain, write + read | 61.6 MB/s, 41.2 % in bursts | 41 % |
-| Ring empty after the stall end | 0.792 s (window 0.1 ms) | 0.79 s |
+| Ring empty after the stall end | 0.791 s (window 0.1 ms) | 0.79 s |
 | Latency within the limit from the frame ending at | 0.795 s after the stall end | 0.79 s |
 
-No record was lost, and the ring emptied 0.792 s after the stall ended, which is 6.65 MB drained at 8.39 MB/s. The specification's 0.79 s is the same quotient rounded.
+No record was lost, and the ring emptied 0.791 s after the stall ended, which is 6.65 MB drained at 8.41 MB/s. The specification's 0.79 s is the same quotient rounded.
 
 ## 6. Checks of the script
 
@@ -114,5 +114,7 @@ The failure of `rates.py` was shown on copies of a tracking run folder, each wit
 No scene other than the dense one was run for rates. The cameras run free in these runs and ignore the triggers. The host model takes bytes at random times with a fixed mean, and no real FT232H or host driver is modelled. The busy figures depend on internal names (`u_scheduler.head_state`, `front_state`, `occupancy`, `stager.used`), so a renamed signal stops the rate build, which then fails.
 
 ## 8. Previous runs
+
+Release 1.0 (commit 9c4a7af) gave the same records and rates. Its stall run passed 7,531 checks (the job checks came later), drained at 8.39 MB/s and emptied the ring 0.792 s after the stall, and it took 81.4 minutes.
 
 The earlier rate records were made on older trees (commit 3a532d4 and working-tree copies), where the dense scene kept 379 to 384 of 384 records per tracking frame and 1,524 to 1,536 of 1,536 per mapping frame. They gave 183,897 (tracking) and 183,812 (mapping) keypoint records per second at the pins, and their stall runs recovered within 0.79 s with no ring drop.

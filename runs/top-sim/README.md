@@ -1,6 +1,6 @@
 # Top-Level Simulation Runs
 
-The top-level testbench drives the camera lanes at the IDDR outputs from the link encoder, with drifting camera clocks, and puts a HyperRAM device model and a stalling FT232H host model on the pads. The scoreboard runs the bit-exact model on every frame sent and compares every keypoint record bit for bit, every predicted frame-end field exactly and the masked fields for consistency. The runs below were made by `make release` in a clean clone of commit 9c4a7af, which runs `full-sim`, `netlist-sim`, `four-state` and the `sim` scenarios of `make test` beside the place and route runs.
+The top-level testbench drives the camera lanes at the IDDR outputs from the link encoder, with drifting camera clocks, and puts a HyperRAM device model and a stalling FT232H host model on the pads. The scoreboard runs the bit-exact model on every frame sent and compares every keypoint record bit for bit, every predicted frame-end field exactly and the masked fields for consistency. The runs below were made by release 1.1, `make release` in a clean clone of commit f22f5b4, which runs `full-sim`, `netlist-sim`, `four-state` and the `sim` scenarios of `make test` beside the place and route runs.
 
 ## 1 Full-size frames
 
@@ -12,47 +12,49 @@ The results are listed below. The latency is the time from the end of a frame's 
 
 | Run | Frames | Exact | Keypoint records | Mismatches | Expired | Delivered share | Worst latency | Checks | Wall time |
 |---|---|---|---|---|---|---|---|---|---|
-| tracking | 4 | 4 | 1,536 | 0 | 0 | 100.0 % | 139 us | 83 passed, 0 failed | 34 s |
-| mapping | 2 | 2 | 3,072 | 0 | 0 | 100.0 % | 126 us | 53 passed, 0 failed | 53 s |
-| dense | 4 | 4 | 1,536 | 0 | 0 | 100.0 % | 169 us | 84 passed, 0 failed | 31 s |
-| blank | 4 | 4 | 940 | 0 | 0 | 61.2 % | 169 us | 80 passed, 0 failed | 28 s |
-| boundary | 4 | 4 | 1,084 | 0 | 0 | 70.6 % | 209 us | 88 passed, 0 failed | 29 s |
-| boundary_mapping | 2 | 2 | 2,376 | 0 | 0 | 77.3 % | 167 us | 54 passed, 0 failed | 49 s |
-| frame_sync | 8 | 8 | 3,072 | 0 | 0 | 100.0 % | 137 us | 233 passed, 0 failed | 1 min 33 s |
-| frame_sync_mapping | 4 | 4 | 6,144 | 0 | 0 | 100.0 % | 133 us | 150 passed, 0 failed | 3 min 0 s |
-| camera_loss | 12 | 8 | 3,811 | 0 | 0 | 90.2 % | 142 us | 200 passed, 0 failed | 1 min 27 s |
-| link | 12 | 4 | 3,239 | 0 | 0 | 84.3 % | 104 us | 274 passed, 0 failed | 1 min 47 s |
+| tracking | 4 | 4 | 1,536 | 0 | 0 | 100.0 % | 139 us | 92 passed, 0 failed | 34 s |
+| mapping | 2 | 2 | 3,072 | 0 | 0 | 100.0 % | 126 us | 58 passed, 0 failed | 58 s |
+| dense | 4 | 4 | 1,536 | 0 | 0 | 100.0 % | 169 us | 93 passed, 0 failed | 38 s |
+| blank | 4 | 4 | 940 | 0 | 0 | 61.2 % | 169 us | 89 passed, 0 failed | 38 s |
+| boundary | 4 | 4 | 1,084 | 0 | 0 | 70.6 % | 209 us | 97 passed, 0 failed | 33 s |
+| boundary_mapping | 2 | 2 | 2,376 | 0 | 0 | 77.3 % | 167 us | 59 passed, 0 failed | 58 s |
+| frame_sync | 8 | 8 | 3,072 | 0 | 0 | 100.0 % | 137 us | 246 passed, 0 failed | 1 min 42 s |
+| frame_sync_mapping | 4 | 4 | 6,144 | 0 | 0 | 100.0 % | 133 us | 157 passed, 0 failed | 3 min 4 s |
+| camera_loss | 12 | 8 | 3,811 | 0 | 0 | 90.2 % | 142 us | 216 passed, 0 failed | 1 min 42 s |
+| link | 12 | 4 | 3,239 | 0 | 0 | 84.3 % | 104 us | 289 passed, 0 failed | 1 min 45 s |
 
 The frames counted as not exact in `camera_loss` and `link` are the frames that the scenarios cut on purpose, whose flagged frame-end records and counts the scoreboard checks instead. Every other frame is bit-exact. The tracking, mapping, dense and frame-sync scenes now fill the cap in every frame. The blank-top and boundary scenes deliver less because the bit-exact model keeps exactly the same keypoints, so the share is set by the selection rules and not by the hardware. Every latency is well inside the 1.5 ms limit.
 
 ## 2 Short frames and other targets
 
-The twelve `sim` scenarios ran within `make test` of the release, which reported "make test: all stages passed". Their results are listed below, with the wall time of each simulation and scoreboard.
+The twelve `sim` scenarios ran within `make test` of the release, which reported "make test: all stages passed". Their results are listed below, from the last line of each scoreboard log. The wall times of the single scenarios were not recorded in this release.
 
-| Scenario | Checks | Wall time |
-|---|---|---|
-| tracking | 162 passed, 0 failed | 28 s |
-| mapping | 285 passed, 0 failed | 26 s |
-| resets | 475 passed, 0 failed | 64 s |
-| camera_loss | 200 passed, 0 failed | 36 s |
-| link_alignment | 238 passed, 0 failed | 26 s |
-| link_late | 268 passed, 0 failed | 37 s |
-| boundary | 148 passed, 0 failed | 27 s |
-| boundary_mapping | 84 passed, 0 failed | 18 s |
-| frame_sync | 523 passed, 0 failed | 30 s |
-| collisions | 502 passed, 0 failed | 29 s |
-| ring_full | 187 passed, 0 failed | 27 s |
-| frame_sync_mapping | 126 passed, 0 failed | 12 s |
+| Scenario | Checks |
+|---|---|
+| tracking | 175 passed, 0 failed |
+| mapping | 292 passed, 0 failed |
+| resets | 497 passed, 0 failed |
+| camera_loss | 216 passed, 0 failed |
+| link_alignment | 251 passed, 0 failed |
+| link_late | 283 passed, 0 failed |
+| boundary | 161 passed, 0 failed |
+| boundary_mapping | 91 passed, 0 failed |
+| frame_sync | 536 passed, 0 failed |
+| collisions | 507 passed, 0 failed |
+| ring_full | 194 passed, 0 failed |
+| frame_sync_mapping | 131 passed, 0 failed |
+
+In `resets` the job monitor saw the engine reset destroy 3 queued jobs each of cameras 0 and 3 and the descriptor reset 3, 6 and 3 jobs of cameras 1 to 3, and the jobs destroyed fields of the next records matched them. The jobs written equal the host's counts on every camera.
 
 The other targets ran outside `make test`. Their results are listed below.
 
 | Target | Run | Result | Wall time |
 |---|---|---|---|
-| `coverage` | line coverage of the RTL over the twelve `sim` scenarios and the band and builder unit testbenches | 97.7 % (4,535 of 4,644 lines), every scenario passed | 11 min 41 s |
-| `netlist-sim` | smoke scenario on the Yosys netlist (FRAME_HEIGHT 104) | 53 passed, 0 failed | 28 min after synthesis |
-| `four-state` | Icarus run of the RTL, 400 us | no unknown control output after reset | 3 min of simulation |
+| `coverage` | line coverage of the RTL over the twelve `sim` scenarios and the band and builder unit testbenches | 97.5 % (4,585 of 4,702 lines), every scenario passed | not recorded |
+| `netlist-sim` | smoke scenario on the Yosys netlist (FRAME_HEIGHT 104) | 55 passed, 0 failed | not recorded |
+| `four-state` | Icarus run of the RTL, 400 us | no unknown control output after reset | not recorded |
 
-The netlist run took 23 min to build (66 MB of netlist, 27,283 LUT4, 34,477 flops, 180 DP16KD, 90 MULT18X18D) and 4 min 43 s to simulate. The timebase start comes from the data there, because the flattened netlist has no reset nets to probe ("no reset probes, timebase start estimated at 18.0 us"). The synthesis time was not recorded separately. The coverage figures by file are in the coverage record.
+In release 1.0 the netlist run took 23 min to build (66 MB of netlist, 27,283 LUT4, 34,477 flops, 180 DP16KD, 90 MULT18X18D) and 4 min 43 s to simulate. The timebase start comes from the data there, because the flattened netlist has no reset nets to probe ("no reset probes, timebase start estimated at 18.0 us"). The synthesis time was not recorded separately. The coverage figures by file are in the coverage record.
 
 ## 3 Faults found
 
