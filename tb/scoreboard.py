@@ -6,6 +6,7 @@ import argparse
 import collections
 import dataclasses
 import hashlib
+import itertools
 import json
 import os
 import struct
@@ -63,6 +64,15 @@ LATENCY_LIMIT_US = 1500.0
 RESPONSE_QUEUE_CYCLES = 8
 
 PIPELINE_DOMAINS = ("engine", "descriptor", "hyperram", "bridge")
+
+# A reset that finds the window request high ends the access at once. The
+# bound leaves room for two records ahead of the response and stays well
+# below the 1,024-cycle time-out (17 us).
+HANDSHAKE_WINDOW = {"frame_sync": 0, "sensor": 1, "ring": 2}
+HANDSHAKE_ANSWER_US = 8.0
+
+# Longest time from a camera frame start to its start event at the engine
+BUNDLE_FRAME_US = 50.0
 
 
 @dataclasses.dataclass
@@ -269,6 +279,8 @@ class Scoreboard:
         self.engine_starts = []
         self.timeline = []
         self.resets = []
+        self.handshakes = []
+        self.bundles = []
         open_resets = {}
         for fields in self.events:
             try:
@@ -286,6 +298,14 @@ class Scoreboard:
                                                 bytes_at_start=start_count))
                 elif fields[0] == "probes":
                     self.probes = fields[1] == "on"
+                elif fields[0] == "bundle" and fields[2] in ("landed", "missed"):
+                    landed = fields[2] == "landed"
+                    self.bundles.append(dict(planned=int(fields[1]), landed=landed,
+                                             offset=int(fields[3]) if landed else None,
+                                             start_us=int(fields[4]) / 1e6 if landed else None))
+                elif fields[0] == "handshake" and fields[3] in ("hit", "missed"):
+                    self.handshakes.append(dict(window=int(fields[1]), phase=int(fields[2]), hit=fields[3] == "hit",
+                                                time_us=int(fields[4]) / 1e6))
                 else:
                     report.check(False, f"simulation event parsed: {' '.join(fields)}")
             except (IndexError, ValueError):
@@ -1305,9 +1325,66 @@ class Scoreboard:
             report.check(shown[domain] > 0, f"jobs destroyed add up to {shown[domain]} in the frame-end records "
                                             f"after the {domain} resets, at least 1")
 
+    def check_handshake_resets(self):
+        """Window accesses whose slave domain was reset in one phase of the handshake."""
+        report = self.report
+        planned = self.expected.get("handshakes", [])
+        results = {r["command"]["tag"]: r for r in self.command_results()}
+        domain = {0: "engine", 1: "engine", 2: "hyperram"}
+        for entry, seen in itertools.zip_longest(planned, self.handshakes):
+            if entry is None:
+                report.check(False, f"handshake reset of window {seen['window']} phase {seen['phase']} was planned")
+                continue
+            label = f"{entry['window']} window, reset in handshake phase {entry['phase']}"
+            window = HANDSHAKE_WINDOW[entry["window"]]
+            if not report.check(seen is not None and seen["hit"] and seen["window"] == window and
+                                seen["phase"] == entry["phase"], f"{label}: phase met within 100 us"):
+                continue
+            reset = [r for r in self.resets if r["domain"] == domain[window] and
+                     abs(r["start_us"] - seen["time_us"]) < 0.05]
+            report.check(bool(reset), f"{label}: {domain[window]} reset asserted at {seen['time_us']:.3f} us")
+
+            # The status itself is checked with every response
+            access, follow = results.get(entry["access"]), results.get(entry["follow_up"])
+            if entry["phase"] <= 2 and access is not None and access["arrival_us"] is not None:
+                delay = access["arrival_us"] - seen["time_us"]
+                report.check(delay <= HANDSHAKE_ANSWER_US, f"{label}: answered {delay:.2f} us after the reset, "
+                                                           f"at most {HANDSHAKE_ANSWER_US}")
+            elif entry["phase"] <= 2:
+                report.check(False, f"{label}: response time of the access is known")
+            report.check(follow is not None and follow["status"] == STATUS_OK,
+                         f"{label}: next access completes with status 0")
+
+    def check_arbitration(self):
+        """Merger grant order and HyperRAM burst order, from the monitor bound into the RTL model."""
+        report = self.report
+        counts = read_arbitration_log(self.directory, report)
+        if counts is None:
+            if self.probes:
+                report.check(False, "arbitration monitor log exists")
+            else:
+                report.note("merger and burst order are not checked, the netlist model has no monitor")
+            return
+        rules = {"merger": "merger grants in round-robin order", "stager": "HyperRAM bursts alternate when both wait"}
+        for unit, rule in rules.items():
+            if unit not in counts:
+                continue
+            seen = counts[unit]
+            report.check(seen["violations"] == 0, f"{rule} ({seen['violations']} violations in "
+                                                  f"{seen['decisions']} decisions)")
+            least = self.expected.get("require_contested", {}).get(unit, 0)
+            report.check(seen["contested"] >= least, f"{unit} decisions with both or more sources waiting: "
+                                                     f"{seen['contested']}, at least {least}")
+        if "merger" in counts:
+            report.note(f"merger: {counts['merger']['held']} decisions with a builder held behind its engine's "
+                        f"frame-end record")
+        self.summary["arbitration"] = counts
+
     def check_extras(self):
         report = self.report
         self.check_counter_steps()
+        self.check_handshake_resets()
+        self.check_arbitration()
         self.check_lost_frames()
         self.check_job_balance()
         self.check_job_conservation()
@@ -1343,6 +1420,7 @@ class Scoreboard:
                     if entry.sof_us is not None and entry.sof_us < last:
                         self._tolerate(entry, "ring may be full")
 
+        timed = self.timed_bundles()
         writes = self.done_writes(ADDRESS_CONTRAST_THRESHOLD) + self.done_writes(ADDRESS_CARRY_LIMIT)
         if not writes:
             return
@@ -1353,6 +1431,12 @@ class Scoreboard:
                     continue
                 contrast = self.config_values(ADDRESS_CONTRAST_THRESHOLD, default.contrast_threshold, entry.sof_us)
                 carry = self.config_values(ADDRESS_CARRY_LIMIT, default.carry_limit, entry.sof_us)
+                if (camera, entry.number) in timed:
+                    address, value = timed[camera, entry.number]
+                    if address == ADDRESS_CONTRAST_THRESHOLD:
+                        contrast = {value}
+                    else:
+                        carry = {value}
                 if len(contrast) != 1 or len(carry) != 1:
                     self.report.check(False, f"camera {camera} frame {entry.number}: starts at {entry.sof_us:.1f} us "
                                              f"while a threshold or carry limit write is on its way")
@@ -1362,6 +1446,43 @@ class Scoreboard:
                     self.model.overrides[entry.image] = config
                     self.report.note(f"camera {camera} frame {entry.number}: threshold {config.contrast_threshold}, "
                                      f"carry limit {config.carry_limit}")
+
+    def timed_bundles(self):
+        """Frames of camera 0 whose start met a bundle, with the value that the frame must take.
+
+        A bundle that lands in the cycle of the frame start or later leaves
+        the frame with the old value, and one that lands earlier gives it the
+        new value.
+        """
+        report = self.report
+        planned = self.expected.get("bundles", [])
+        results = {r["command"]["tag"]: r for r in self.command_results()}
+        default = self.model.config
+        timed = {}
+        for entry, seen in itertools.zip_longest(planned, self.bundles):
+            if entry is None:
+                report.check(False, f"bundle at a frame start with offset {seen['planned']} was planned")
+                continue
+            label = f"bundle at {entry['at_us']:.1f} us, offset {entry['offset']}"
+            if not report.check(seen is not None and seen["landed"], f"{label}: camera 0 frame start met"):
+                continue
+            report.check(seen["offset"] == entry["offset"], f"{label}: landed {seen['offset']} cycles from the "
+                                                            f"frame start")
+            write = results.get(entry["write"])
+            if not report.check(write is not None and write["status"] == STATUS_OK and write["taken_us"],
+                                f"{label}: write answered with status 0"):
+                continue
+            address = write["command"]["address"]
+            reset_value = default.contrast_threshold if address == ADDRESS_CONTRAST_THRESHOLD else default.carry_limit
+            before = self.config_values(address, reset_value, write["taken_us"] - 0.01)
+            frames = [f for f in self.frames.get(0, []) if f.sof_us is not None and
+                      0.0 <= seen["start_us"] - f.sof_us <= BUNDLE_FRAME_US]
+            if not report.check(len(before) == 1 and len(frames) == 1,
+                                f"{label}: one frame and one old value ({len(frames)} frames, {sorted(before)})"):
+                continue
+            value = before.pop() if seen["offset"] >= 0 else write["command"]["data"]
+            timed[0, frames[0].number] = (address, value)
+        return timed
 
     def check_sync(self):
         self.check_frame_sync()
@@ -2070,6 +2191,29 @@ def read_job_log(directory, report):
                 report.check(False, f"job monitor log line parsed: {line.strip()}")
     report.check(ended and len(totals) == 4, f"job monitor log is complete ({len(totals)} cameras)")
     return totals, resets
+
+
+def read_arbitration_log(directory, report):
+    """Decisions of the merger and the stager, and the order violations that the monitor found."""
+    path = os.path.join(directory, "arbitration.log")
+    if not os.path.exists(path):
+        return None
+    counts, ended = {}, False
+    with open(path, encoding="ascii") as handle:
+        for line in handle:
+            fields = line.split()
+            if fields == ["monitor", "arbitration"]:
+                continue
+            if len(fields) == 8 and fields[0] in ("merger", "stager") and \
+                    fields[2::2] == ["contested", "violations", "held"] and all(f.isdigit() for f in fields[1::2]):
+                counts[fields[0]] = dict(decisions=int(fields[1]), contested=int(fields[3]),
+                                         violations=int(fields[5]), held=int(fields[7]))
+            elif len(fields) == 2 and fields[0] == "end":
+                ended = True
+            else:
+                report.check(False, f"arbitration monitor log line parsed: {line.strip()}")
+    report.check(ended and len(counts) == 2, "arbitration monitor log is complete")
+    return counts
 
 
 def read_ring_size(path):

@@ -18,13 +18,19 @@ TOP_TIMEOUT    := 1500
 # Every RTL model carries it, and the netlist model cannot.
 TOP_JOB_MONITOR := tb/top/job_monitor.sv
 
+# Merger grant order and HyperRAM burst order, bound into every RTL model as well
+TOP_ARBITRATION_MONITOR := tb/top/arbitration_monitor.sv
+
 # Reset nets of kpa_top that the testbench logs and forces
 TOP_PROBES     := +define+KPA_RESET_ENGINE=dut.shell.resets.engine_reset_n \
                   +define+KPA_RESET_DESCRIPTOR=dut.shell.resets.descriptor_reset_n \
                   +define+KPA_RESET_HYPERRAM=dut.shell.resets.hyperram_reset_n \
                   +define+KPA_RESET_BRIDGE=dut.shell.resets.bridge_reset_n \
                   +define+KPA_RESET_CAMERA=dut.shell.resets.camera_reset_n \
-                  +define+KPA_FORCE_BRIDGE=dut.shell.resets.bridge_pll_locked
+                  +define+KPA_FORCE_BRIDGE=dut.shell.resets.bridge_pll_locked \
+                  +define+KPA_REQUEST_ENGINE=dut.shell.resets.engine_reset_request \
+                  +define+KPA_REQUEST_HYPERRAM=dut.shell.resets.hyperram_reset_request \
+                  +define+KPA_CROSSINGS=dut.shell.bridge
 
 TOP_VERILATOR  := verilator --binary --timing --timescale 1ns/1ps --no-sched-zero-delay \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -O3 --top-module tb_top \
@@ -39,13 +45,13 @@ top_model = $(TOPSIM)/$(1)/Vtb_top
 
 # name, VARIANT, FRAME_HEIGHT, extra Verilator options, cores, RTL when not SIM_RTL
 define top_build
-$(call top_model,$(1)): $(SIM_RTL) $(TOP_TB) $(TOP_JOB_MONITOR) $(TOP_MODELS) tb/top.mk \
+$(call top_model,$(1)): $(SIM_RTL) $(TOP_TB) $(TOP_JOB_MONITOR) $(TOP_ARBITRATION_MONITOR) $(TOP_MODELS) tb/top.mk \
                         $(foreach f,$(TOP_WRAPPERS),rtl/shell/$(f).sv)
 	@mkdir -p $$(dir $$@)
 	@$(PYTHON) tb/top/check_ports.py $(TOP_PORT_PAIRS)
 	@echo "top: building $(1)"
 	@$(TOP_VERILATOR) -j $(5) -GVARIANT=$(2) -GFRAME_HEIGHT=$(3) $(4) $(TOP_PROBES) -Mdir $$(dir $$@) \
-	    $(TOP_MODELS) $(or $(6),$(SIM_RTL)) $(TOP_TB) $(TOP_JOB_MONITOR) > $$(dir $$@)build.log 2>&1 || \
+	    $(TOP_MODELS) $(or $(6),$(SIM_RTL)) $(TOP_TB) $(TOP_JOB_MONITOR) $(TOP_ARBITRATION_MONITOR) > $$(dir $$@)build.log 2>&1 || \
 	    { grep -m 20 -A 3 "%Error" $$(dir $$@)build.log; echo "top: build of $(1) failed"; exit 1; }
 endef
 $(eval $(call top_build,tracking104,0,104,,2))
@@ -103,6 +109,7 @@ $(eval $(call top_run,run/mapping,mapping,$(call top_model,mapping104)))
 $(eval $(call top_run,run/resets,resets,$(call top_model,tracking104)))
 $(eval $(call top_run,run/frame_sync,frame_sync,$(call top_model,tracking104)))
 $(eval $(call top_run,run/collisions,collisions,$(call top_model,tracking104)))
+$(eval $(call top_run,run/bundle_start,bundle_start,$(call top_model,tracking104)))
 $(eval $(call top_run,run/ring_full,ring_full,$(call top_model,tracking104-ring)))
 $(eval $(call top_run,run/frame_sync_mapping,frame_sync_mapping,$(call top_model,mapping104)))
 $(eval $(call top_run,run/camera_loss,camera_loss,$(call top_model,tracking104)))
@@ -142,6 +149,12 @@ sim: top-selftest $(TOPSIM)/run/tracking/passed $(TOPSIM)/run/mapping/passed $(T
      $(TOPSIM)/run/frame_sync/passed $(TOPSIM)/run/collisions/passed $(TOPSIM)/run/ring_full/passed \
      $(TOPSIM)/run/frame_sync_mapping/passed
 	@echo "sim: every top-level scenario passed"
+
+# Scenarios that fail on the current RTL, run apart from sim so that the
+# other checks still gate a change. Each is a known issue of the README.
+.PHONY: sim-known-failing
+sim-known-failing: $(TOPSIM)/run/bundle_start/passed
+	@echo "sim-known-failing: every scenario passed, so it belongs in sim again"
 
 # -----------------------------------------------------------------------------
 # Full-size frames (outside continuous integration)

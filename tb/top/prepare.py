@@ -38,6 +38,9 @@ FORCED_DOMAIN = {"engine": 0, "descriptor": 1, "hyperram": 2, "bridge": 3,
 FOLLOW_UP = {"engine": 0x100, "hyperram": 0x300, "descriptor": 0x0C,
              "camera0": 0x0C, "camera1": 0x0C, "camera2": 0x0C, "camera3": 0x0C}
 
+# Register windows and the crossings that carry them
+WINDOW = {"frame_sync": 0, "sensor": 1, "ring": 2}
+
 # The last record of a frame leaves within 1.5 ms of its last pixel
 DRAIN_US = 1500.0
 IDLE_US = 400.0
@@ -190,6 +193,40 @@ def host_schedule(scenario, out):
             raise ScenarioError(f"unknown reset method {method}")
         resets.append(dict(domain=domain, start_us=start, end_us=end, method=method))
 
+    # Resets timed by the testbench against a phase of a window handshake.
+    # The access ends with status 3 when the reset finds request high, and
+    # has already ended normally in the later phases.
+    handshakes = []
+    for entry in sorted(scenario.get("handshake_reset", []), key=lambda r: r["at_us"]):
+        window = entry["window"]
+        phase = int(entry["phase"])
+        if window not in WINDOW or phase not in (1, 2, 3, 4):
+            raise ScenarioError(f"handshake reset of window {window} in phase {phase}")
+        start = float(entry["at_us"])
+        length = float(entry.get("length_us", 5.0))
+        address = int(entry["address"])
+        if address >> 8 != WINDOW[window] + 1:
+            raise ScenarioError(f"address 0x{address:04X} is not in the {window} window")
+        status = 3 if phase <= 2 else 0
+        access = command(start, entry["op"], address, entry.get("data", 0), note=f"{window} access, phase {phase}",
+                         status=status)
+        follow = command(start + length + float(entry.get("follow_up_us", 20.0)), "read",
+                         entry.get("follow_up", address), expect=entry.get("follow_up_expect"),
+                         note=f"{window} access after the phase {phase} reset")
+        handshakes.append(dict(window=window, phase=phase, at_us=start, length_us=length,
+                               access=access["tag"], follow_up=follow["tag"]))
+
+    # Configuration writes whose bundle the testbench lands a given number
+    # of engine cycles from a camera 0 frame start
+    bundles = []
+    for entry in sorted(scenario.get("bundle_start", []), key=lambda r: r["at_us"]):
+        offset = int(entry["offset"])
+        if offset not in (-1, 0, 1):
+            raise ScenarioError(f"bundle offset {offset} is not -1, 0 or 1")
+        write = command(float(entry["at_us"]) + 0.5, "write", int(entry["address"]), int(entry["data"]),
+                        note=f"bundle at a frame start, offset {offset}")
+        bundles.append(dict(at_us=float(entry["at_us"]), offset=offset, write=write["tag"]))
+
     commands.sort(key=lambda c: c["at_us"])
     stalls = [(float(a), float(b)) for a, b in host.get("stalls", [])]
     with open(os.path.join(out, "host.txt"), "w", encoding="ascii") as handle:
@@ -209,7 +246,16 @@ def host_schedule(scenario, out):
         handle.write(f"{len(forced)}\n")
         for at_us, domain, level in sorted(forced):
             handle.write(f"{int(round(at_us * 1000))} {domain} {level}\n")
-    return commands, resets, stalls
+    with open(os.path.join(out, "handshakes.txt"), "w", encoding="ascii") as handle:
+        handle.write(f"{len(handshakes)}\n")
+        for entry in handshakes:
+            handle.write(f"{int(round(entry['at_us'] * 1000))} {WINDOW[entry['window']]} {entry['phase']} "
+                         f"{int(round(entry['length_us'] * 1000))}\n")
+    with open(os.path.join(out, "bundles.txt"), "w", encoding="ascii") as handle:
+        handle.write(f"{len(bundles)}\n")
+        for entry in bundles:
+            handle.write(f"{int(round(entry['at_us'] * 1000))} {entry['offset']}\n")
+    return commands, resets, stalls, handshakes, bundles
 
 
 # =============================================================================
@@ -261,7 +307,7 @@ def prepare(scenario_path, out, build):
 
     timing, cameras = camera_streams(scenario, root, out, build)
     frame_sync = trigger_files(scenario, out, cameras)
-    commands, resets, stalls = host_schedule(scenario, out)
+    commands, resets, stalls, handshakes, bundles = host_schedule(scenario, out)
 
     frame_us = timing.frame_period_us
     warmup_us = (scenario.get("warmup_lines", 8) + link.BLANK_LINES) * timing.line_period_us
@@ -283,12 +329,14 @@ def prepare(scenario_path, out, build):
         require_zero_expired=scenario.get("require_zero_expired", False),
         require_boundary_keypoints=scenario.get("require_boundary_keypoints", 0),
         require_jobs_destroyed=scenario.get("require_jobs_destroyed", []),
+        require_contested=scenario.get("require_contested", {}),
         recovery_us=float(scenario.get("recovery_us", 0.0)), frame_sync=frame_sync,
-        ring=scenario.get("ring", {}))
+        ring=scenario.get("ring", {}), handshakes=handshakes, bundles=bundles)
     with open(os.path.join(out, "expected.json"), "w", encoding="ascii") as handle:
         json.dump(expected, handle, indent=1)
     with open(os.path.join(out, "plusargs"), "w", encoding="ascii") as handle:
         handle.write(f"+camera_dir={out} +host_dir={out} +forced={out}/forced.txt "
+                     f"+handshakes={out}/handshakes.txt +bundles={out}/bundles.txt "
                      f"+minimum_us={int(minimum_us)} +limit_us={int(limit_us)} +idle_us={int(IDLE_US)}\n")
     return expected
 

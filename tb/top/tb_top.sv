@@ -211,6 +211,164 @@ module tb_top #(
     end
 
     // ========================================================================
+    // Resets timed against a window handshake
+    // ========================================================================
+
+    // From at_ns on, the testbench waits for the given phase of the window's
+    // four-phase handshake and then forces the reset request of the slave
+    // domain for length_ns. Phases: 1 request only, 2 request and
+    // acknowledge, 3 acknowledge only, 4 acknowledge dropped at the slave
+    // while the master still sees it.
+`ifdef KPA_CROSSINGS
+    wire [2:0] window_request = {`KPA_CROSSINGS.ring_crossing.request,
+                                 `KPA_CROSSINGS.sensor_crossing.request,
+                                 `KPA_CROSSINGS.frame_sync_crossing.request};
+    wire [2:0] window_acknowledge = {`KPA_CROSSINGS.ring_crossing.acknowledge,
+                                     `KPA_CROSSINGS.sensor_crossing.acknowledge,
+                                     `KPA_CROSSINGS.frame_sync_crossing.acknowledge};
+    wire [2:0] window_acknowledge_seen = {`KPA_CROSSINGS.ring_crossing.acknowledge_synced,
+                                          `KPA_CROSSINGS.sensor_crossing.acknowledge_synced,
+                                          `KPA_CROSSINGS.frame_sync_crossing.acknowledge_synced};
+
+    function automatic bit in_phase(int window, int phase);
+        unique case (phase)
+            1:       return window_request[window] && !window_acknowledge[window];
+            2:       return window_request[window] && window_acknowledge[window];
+            3:       return !window_request[window] && window_acknowledge[window];
+            default: return !window_request[window] && !window_acknowledge[window] &&
+                            window_acknowledge_seen[window];
+        endcase
+    endfunction
+`endif
+
+    initial begin
+        int     schedule;
+        int     count;
+        longint at_ns;
+        longint length_ns;
+        longint deadline_ps;
+        int     window;
+        int     phase;
+        bit     found;
+        string  name;
+
+        if (!$value$plusargs("handshakes=%s", name)) $fatal(1, "tb_top: +handshakes is not given");
+        schedule = $fopen(name, "r");
+        if (schedule == 0) $fatal(1, "tb_top: cannot open %s", name);
+        if ($fscanf(schedule, "%d\n", count) != 1) $fatal(1, "tb_top: %s has a bad first line", name);
+        for (int i = 0; i < count; i++) begin
+            if ($fscanf(schedule, "%d %d %d %d\n", at_ns, window, phase, length_ns) != 4) begin
+                $fatal(1, "tb_top: %s has a bad line", name);
+            end
+`ifdef KPA_CROSSINGS
+            if (at_ns * 1000 > now_ps()) #((at_ns * 1000 - now_ps()) * 1ps);
+
+            // The oscillator edges bound the wait
+            deadline_ps = now_ps() + 100_000_000;
+            found       = in_phase(window, phase);
+            while (!found && now_ps() < deadline_ps) begin
+                @(window_request or window_acknowledge or window_acknowledge_seen or osc_clock);
+                found = in_phase(window, phase);
+            end
+            if (!found) begin
+                $display("event handshake %0d %0d missed %0d", window, phase, now_ps());
+                continue;
+            end
+
+            $display("event handshake %0d %0d hit %0d", window, phase, now_ps());
+            if (window == 2) force `KPA_REQUEST_HYPERRAM = 1'b1;
+            else             force `KPA_REQUEST_ENGINE = 1'b1;
+            #(length_ns * 1ns);
+            if (window == 2) release `KPA_REQUEST_HYPERRAM;
+            else             release `KPA_REQUEST_ENGINE;
+`else
+            $fatal(1, "tb_top: no window handshake probes in this build");
+`endif
+        end
+        $fclose(schedule);
+    end
+
+    // ========================================================================
+    // Bundles timed against a frame start
+    // ========================================================================
+
+    // From hold_ns on, the slave side of the configuration crossing is kept
+    // from seeing request until the engine 0 pipeline holds a start event of
+    // camera 0 one cycle ahead of the frame event. The release then lands the
+    // bundle offset cycles from the edge at which the extremum test takes the
+    // frame start. The hold must stay below the 1,024-cycle time-out.
+`ifdef KPA_CROSSINGS
+    localparam int EVENT_TYPE_BIT = 5;
+
+    wire       engine_0_clock  = dut.core.engine_clock;
+    wire [2:0] stage_kind      = dut.core.slice[0].engine_unit.kind[21];
+    wire       stage_camera    = dut.core.slice[0].engine_unit.camera[21];
+    wire [1:0] stage_type      = dut.core.slice[0].engine_unit.token[21][EVENT_TYPE_BIT +: 2];
+    wire [$bits(`KPA_CROSSINGS.config_crossing.slave_write_data)-1:0] bundle_levels =
+        `KPA_CROSSINGS.config_crossing.slave_write_data;
+`endif
+
+    initial begin
+        int     schedule;
+        int     count;
+        longint hold_ns;
+        longint deadline_ps;
+        longint start_ps;
+        int     offset;
+        int     cycles;
+        bit     found;
+        string  name;
+`ifdef KPA_CROSSINGS
+        logic [$bits(bundle_levels)-1:0] levels;
+`endif
+
+        if (!$value$plusargs("bundles=%s", name)) $fatal(1, "tb_top: +bundles is not given");
+        schedule = $fopen(name, "r");
+        if (schedule == 0) $fatal(1, "tb_top: cannot open %s", name);
+        if ($fscanf(schedule, "%d\n", count) != 1) $fatal(1, "tb_top: %s has a bad first line", name);
+        for (int i = 0; i < count; i++) begin
+            if ($fscanf(schedule, "%d %d\n", hold_ns, offset) != 2) $fatal(1, "tb_top: %s has a bad line", name);
+`ifdef KPA_CROSSINGS
+            if (hold_ns * 1000 > now_ps()) #((hold_ns * 1000 - now_ps()) * 1ps);
+            force `KPA_CROSSINGS.config_crossing.request_synced = 1'b0;
+
+            // Start event one stage before the frame event register
+            deadline_ps = now_ps() + 15_000_000;
+            found       = 1'b0;
+            while (!found && now_ps() < deadline_ps) begin
+                @(negedge engine_0_clock);
+                found = stage_kind == engine_package::KIND_EVENT && stage_camera == 1'b0 &&
+                        stage_type == engine_package::EVENT_START;
+            end
+            if (!found) begin
+                release `KPA_CROSSINGS.config_crossing.request_synced;
+                $display("event bundle %0d missed %0d", offset, now_ps());
+                continue;
+            end
+
+            // Edge 2 from here is the frame start at the extremum test. The
+            // request is forced high rather than released, because a released
+            // flop output would keep its forced value until its next edge.
+            start_ps = now_ps();
+            for (int k = 0; k <= offset; k++) @(negedge engine_0_clock);
+            levels = bundle_levels;
+            force `KPA_CROSSINGS.config_crossing.request_synced = 1'b1;
+            cycles = offset + 1;
+            do begin
+                @(posedge engine_0_clock);
+                cycles++;
+                @(negedge engine_0_clock);
+            end while (bundle_levels == levels && cycles < 64);
+            release `KPA_CROSSINGS.config_crossing.request_synced;
+            $display("event bundle %0d landed %0d %0d %0d", offset, cycles - 2, start_ps, now_ps());
+`else
+            $fatal(1, "tb_top: no configuration crossing probe in this build");
+`endif
+        end
+        $fclose(schedule);
+    end
+
+    // ========================================================================
     // Camera control pins
     // ========================================================================
 

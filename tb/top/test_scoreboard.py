@@ -204,6 +204,17 @@ def write_run(directory, items, log_lines=None, finish="idle", delay_us=0):
         if finish:
             handle.write(f"tb_top: finished 6000000000 {finish}\n")
     write_job_log(directory, items)
+    write_arbitration_log(directory)
+
+
+def write_arbitration_log(directory, contested=12, violations=0, burst_violations=0, units=("merger", "stager")):
+    with open(os.path.join(directory, "arbitration.log"), "w", encoding="ascii") as handle:
+        handle.write("monitor arbitration\n")
+        if "merger" in units:
+            handle.write(f"merger 40 contested {contested} violations {violations} held 2\n")
+        if "stager" in units:
+            handle.write(f"stager 30 contested 5 violations {burst_violations} held 0\n")
+        handle.write("end 6000000000\n")
 
 
 def write_job_log(directory, items, extra=0, resets=()):
@@ -1083,3 +1094,115 @@ def test_bus_recovery_after_a_cut_passes(tmp_path):
                          ids=["ten recovery clocks", "cut without an engine reset", "cut transfer differs"])
 def test_planted_bus_recovery_fault_fails(tmp_path, plant):
     assert recovery_report(tmp_path, **plant).failed > 0
+
+
+# =============================================================================
+# Merger grant order and resets in a window handshake
+# =============================================================================
+
+def merger_board(tmp_path, run_directory, log=True, probes=True, required=0, **counts):
+    shutil.copy(os.path.join(run_directory, "expected.json"), tmp_path)
+    board = scoreboard.Scoreboard(str(tmp_path))
+    board.expected["require_contested"] = {"merger": required}
+    board.probes = probes
+    if log:
+        write_arbitration_log(str(tmp_path), **counts)
+    board.check_arbitration()
+    return board.report
+
+
+def test_merger_order_passes(tmp_path, run_directory):
+    report = merger_board(tmp_path, run_directory, required=1)
+    assert report.failed == 0 and report.passed == 5, "\n".join(report.lines)
+
+
+MERGER_PLANTS = {
+    "order violated": (dict(violations=1), "round-robin order (1 violations"),
+    "burst order violated": (dict(burst_violations=2), "alternate when both wait (2 violations"),
+    "log missing": (dict(log=False), "arbitration monitor log exists"),
+    "log cut short": (dict(units=("merger",)), "arbitration monitor log is complete"),
+    "no contest": (dict(contested=0, required=1), "merger decisions with both or more sources waiting: 0, at least 1"),
+}
+
+
+@pytest.mark.parametrize("plant, message", MERGER_PLANTS.values(), ids=MERGER_PLANTS.keys())
+def test_planted_merger_fault_fails(tmp_path, run_directory, plant, message):
+    report = merger_board(tmp_path, run_directory, **plant)
+    assert any(line.startswith("  FAIL") and message in line for line in report.lines), "\n".join(report.lines)
+
+
+def test_merger_order_skipped_with_a_note_on_the_netlist(tmp_path, run_directory):
+    report = merger_board(tmp_path, run_directory, log=False, probes=False)
+    assert report.failed == 0 and any("no monitor" in line for line in report.lines), "\n".join(report.lines)
+
+
+def handshake_board(tmp_path, run_directory, phase=1, hit="hit", answer_us=0.5, follow_status=0, reset=True):
+    """One frame sync read whose engine domain is reset in a handshake phase at 500 us."""
+    shutil.copy(os.path.join(run_directory, "expected.json"), tmp_path)
+    board = scoreboard.Scoreboard(str(tmp_path))
+    board.expected["handshakes"] = [dict(window="frame_sync", phase=phase, at_us=499.0, length_us=5.0,
+                                         access=1, follow_up=2)]
+    board.handshakes = [dict(window=0, phase=phase, hit=hit == "hit", time_us=500.0)]
+    board.resets = [dict(domain="engine", start_us=500.0, end_us=505.0, bytes_at_start=0)] if reset else []
+    board.results = [
+        dict(command=dict(tag=1), status=3 if phase <= 2 else 0, arrival_us=500.0 + answer_us),
+        dict(command=dict(tag=2), status=follow_status, arrival_us=526.0),
+    ]
+    board.check_handshake_resets()
+    return board.report
+
+
+@pytest.mark.parametrize("phase", [1, 2, 3, 4])
+def test_handshake_reset_passes(tmp_path, run_directory, phase):
+    report = handshake_board(tmp_path, run_directory, phase=phase)
+    assert report.failed == 0 and report.passed >= 3, "\n".join(report.lines)
+
+
+HANDSHAKE_PLANTS = {
+    "phase never met": (dict(hit="missed"), "phase met within 100 us"),
+    "answered at the time-out": (dict(answer_us=17.1), "answered 17.10 us after the reset"),
+    "next access refused": (dict(follow_status=3), "next access completes with status 0"),
+    "reset not seen": (dict(reset=False), "engine reset asserted"),
+}
+
+
+@pytest.mark.parametrize("plant, message", HANDSHAKE_PLANTS.values(), ids=HANDSHAKE_PLANTS.keys())
+def test_planted_handshake_fault_fails(tmp_path, run_directory, plant, message):
+    report = handshake_board(tmp_path, run_directory, **plant)
+    assert any(line.startswith("  FAIL") and message in line for line in report.lines), "\n".join(report.lines)
+
+
+def bundle_board(tmp_path, run_directory, offset=0, landed=0, met=True, start_us=None):
+    """A carry limit write of 40 landed near the start of camera 0 frame 0."""
+    shutil.copy(os.path.join(run_directory, "expected.json"), tmp_path)
+    board = scoreboard.Scoreboard(str(tmp_path))
+    board.expected["bundles"] = [dict(at_us=100.0, offset=offset, write=1)]
+    board.frames = {0: [scoreboard.CameraFrame(0, 0, "", sof_us=120.0)]}
+    start = 121.0 if start_us is None else start_us
+    board.bundles = [dict(planned=offset, landed=met, offset=landed if met else None, start_us=start if met else None)]
+    board.engine_starts = []
+    board.resets = []
+    board.results = [dict(command=dict(tag=1, op="write", address=scoreboard.ADDRESS_CARRY_LIMIT, data=40),
+                          status=0, taken_us=101.0, arrival_us=121.5)]
+    timed = board.timed_bundles()
+    return board.report, timed
+
+
+@pytest.mark.parametrize("offset, value", [(-1, 40), (0, 48), (1, 48)])
+def test_bundle_at_a_frame_start_takes_the_interface_value(tmp_path, run_directory, offset, value):
+    report, timed = bundle_board(tmp_path, run_directory, offset=offset, landed=offset)
+    assert report.failed == 0, "\n".join(report.lines)
+    assert timed == {(0, 0): (scoreboard.ADDRESS_CARRY_LIMIT, value)}
+
+
+BUNDLE_PLANTS = {
+    "frame start never met": (dict(met=False), "camera 0 frame start met"),
+    "landed a cycle late": (dict(offset=0, landed=1), "landed 1 cycles from the frame start"),
+    "no frame near the start": (dict(start_us=400.0), "one frame and one old value (0 frames"),
+}
+
+
+@pytest.mark.parametrize("plant, message", BUNDLE_PLANTS.values(), ids=BUNDLE_PLANTS.keys())
+def test_planted_bundle_fault_fails(tmp_path, run_directory, plant, message):
+    report, _ = bundle_board(tmp_path, run_directory, **plant)
+    assert any(line.startswith("  FAIL") and message in line for line in report.lines), "\n".join(report.lines)

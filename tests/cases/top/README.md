@@ -26,7 +26,8 @@ The scenarios are listed below.
 | `link_full.toml` | `full-sim` | tracking | 400 | bit offsets 1, 3, 5 and 7, every fault kind, faults on lines 397 to 399, three frames per camera, link counters |
 | `frame_sync.toml` | `sim` | tracking | 104 | triggered cameras, two frames each, a camera left out of one trigger and one held in reset for another, trigger command, RUN cleared and set, a period below the minimum, sensor transfers that are acknowledged, refused and stretched, writes to a busy mailbox |
 | `frame_sync_mapping.toml` | `sim` | mapping | 104 | triggered cameras, one frame each, every camera enabled while only 0 and 1 may be triggered |
-| `collisions.toml` | `sim` | tracking | 104 | two triggered cameras, three frames each, with the register collisions of section 7, and a sensor read cut by an engine reset |
+| `collisions.toml` | `sim` | tracking | 104 | two triggered cameras, three frames each, with the register collisions of section 7, a sensor read cut by an engine reset, and resets timed into each phase of a window handshake |
+| `bundle_start.toml` | `sim-known-failing` | tracking | 104 | camera 0 triggered, four frames, each with a threshold or carry limit bundle landed one cycle before, in, or one cycle after the engine cycle of its start |
 | `ring_full.toml` | `sim` | tracking | 104 | two triggered cameras, three frames each, on a ring of 200 slots with a reserve of 2, and a 5.1 ms host stall that fills it |
 | `frame_sync_full.toml` | `full-sim` | tracking | 400 | triggered cameras, two frames each at the default 120 Hz |
 | `frame_sync_mapping_full.toml` | `full-sim` | mapping | 800 | triggered cameras, two frames each at the default 60 Hz, every camera enabled |
@@ -66,6 +67,10 @@ The top-level keys and tables are listed below. Times are in microseconds from t
 | `[frame_sync] minimum_us` | least simulated time, for runs whose last frame follows a late trigger |
 | `[ring] slots`, `reserve` | ring size of the model that runs the scenario, checked against the build |
 | `[ring] require_drops`, `require_frame_drops` | the run must drop keypoint records, or frame-end records, in the ring |
+| `[[handshake_reset]] window`, `phase`, `at_us`, `op`, `address`, `data` | a window access (`frame_sync`, `sensor` or `ring`) sent at `at_us`, whose domain the testbench resets in the given handshake phase (section 7) |
+| `length_us`, `follow_up_us`, `follow_up`, `follow_up_expect` | length of that reset (5), and the read of the window that follows the release (20 us later, same address unless given) with its expected value |
+| `[[bundle_start]] at_us`, `offset`, `address`, `data` | a configuration write sent 0.5 us after `at_us`, whose bundle the testbench lands `offset` engine cycles (-1, 0 or 1) from the next camera 0 frame start |
+| `require_contested` | least number of merger (`merger`) or HyperRAM (`stager`) decisions taken while more than one source waited |
 
 A reset of a domain with a CONTROL bit is written by the host (set, then cleared, followed at once by a read that reaches the domain). The bridge domain has no reset bit, so the testbench forces the bridge reset of the reset controller and reads ID right after the release.
 
@@ -131,6 +136,7 @@ The cases of the Concurrent Requests section of the interface document are liste
 |---|---|---|
 | Two host accesses to one register | `collisions` | six commands to `SCRATCH` sent at once, answered in order with each read giving the write before it |
 | Configuration write while a frame is in progress | `collisions` | threshold and carry limit written in frames 0 and 1, each frame compared with the model at the values in force at its start |
+| Frame start in the engine cycle in which a bundle arrives | `bundle_start` | the frame compared with the model at the old value when the bundle lands in that cycle or one later, and at the new value when it lands one cycle earlier (fails, see below) |
 | Configuration write while a bundle is in flight | `collisions` | two writes in a row, the next frame compared with the model at both new values |
 | Configuration write followed by a frame sync window access | `collisions` | a trigger command right after a `CAMERA_ENABLE` write may reach the old or the new cameras, and after `CONFIG_STATUS` reads 0 only the new ones |
 | Read of a counter while it increments | `collisions`, `frame_sync` | `RECORDS_SENT` during traffic and `FRAME_STARTS` at a frame start |
@@ -141,11 +147,42 @@ The cases of the Concurrent Requests section of the interface document are liste
 | Write to a busy sensor mailbox | `frame_sync` | writes of `ADDRESS`, `DATA` and `START` answered with status 0 and without effect on the transfer or the registers |
 | `CONTROL` write asserting a reset in traffic | `resets` | the reset checks of that scenario |
 | Window access while its domain is in reset | `collisions` | frame sync window read and write in an engine reset, ring window read in a HyperRAM reset, each with status 3 |
+| Reset during a window access | `collisions` | resets timed into the handshake, answered as in the table below |
 | `CONTROL` release followed at once by a window access | `collisions`, `resets` | the access in the first cycles after the release completes with status 0 |
 | Record and response ready at once | every scenario | the response wait above |
 | Response queue full | `collisions` | eight commands during a 100 us stall, all answered in order |
+| Two builders finishing together, or a builder and a frame-end record | every RTL scenario | the arbitration monitor below |
+| Frame-end records of both engines ready at once | every RTL scenario | the arbitration monitor below |
+| HyperRAM read and write due together | every RTL scenario | the arbitration monitor below |
 
-The remaining cases of that section are not built at the top level. The merger's round-robin order and the HyperRAM read and write arbitration cannot be told apart at the pins from other orders that keep the record order rules. A HyperRAM training falls only every 10^8 cycles (1 s). A reset that falls into the handshake of a window access cannot be timed from the host, because commands run one at a time, and a frame start in the engine cycle in which a bundle arrives cannot be timed either.
+A reset that falls into the handshake of a window access cannot be timed from the host, because commands run one at a time. The testbench therefore watches the request and acknowledge flops of the window's register crossing and, from `at_us` on, forces the reset request of the window's domain (engine for the frame sync and sensor windows, HyperRAM for the ring window) at the first moment the handshake is in the chosen phase. The phases and the outcomes that the scoreboard requires are listed below. The access after the release must complete with status 0 in every case.
+
+| Phase | Request | Acknowledge | Access in `collisions` | Outcome |
+|---|---|---|---|---|
+| 1 | high | low | frame sync read, ring read | status 3 within 8 us of the reset |
+| 2 | high | high | frame sync read, sensor write, ring read | status 3 within 8 us of the reset |
+| 3 | low | high | frame sync read, sensor write, ring read | status 0, because the access had ended |
+| 4 | low | low at the slave, still high at the master | frame sync read, ring read | status 0 |
+
+The 8 us bound leaves room for two records ahead of the response and lies well below the 1,024-cycle time-out (17 us), which is what a reset that left the access waiting would give. A sensor write cut in phase 2 may or may not have been performed, and `ADDRESS` reads 0 afterwards in either case because the engine reset clears the mailbox.
+
+A frame start in the engine cycle in which a bundle arrives cannot be timed from the host either. In `bundle_start` the testbench holds the slave side of the configuration crossing from seeing the request, watches stage 21 of the engine 0 pipeline for the start event of camera 0, and then lets the bundle land a set number of cycles from the edge at which the extremum test takes the frame start. It logs the cycle in which the bundle changed, and the scoreboard checks that offset and then compares the frame with the model at the value that the interface document gives. The hold stays below 15 us, inside the 1,024-cycle time-out of the bundle handshake. The scenario fails on the current RTL, as listed below, so it runs in `make sim-known-failing` rather than in `sim`, and the README lists it as a known issue.
+
+| Frame | Write | Lands | Interface value | Value the RTL takes | Result |
+|---|---|---|---|---|---|
+| 0 | threshold 16 to 24 | 1 cycle before | 24 | 16 | 19 of 165 records differ |
+| 1 | carry limit 48 to 8 | in the cycle | 48 | 8 | 80 keypoints kept, 148 in the model |
+| 2 | threshold 24 to 12 | in the cycle | 24 | 24 | exact |
+| 3 | carry limit 8 to 40 | 1 cycle after | 8 | 40 | 149 keypoints kept, 80 in the model |
+
+The threshold passes through one more register in the shell before the extremum test takes it at the frame start, so a bundle one cycle early still gives the old threshold. The carry limit is taken by the compactor when the start event leaves the 12-stage event delay of the extremum test, 13 cycles after the threshold. A bundle that lands from one cycle before to about 11 cycles after the frame start therefore gives the frame the old threshold with the new carry limit, which is a mix of two bundles. With the values of the last column in place of those of the interface document, every record of the run matches the model bit for bit.
+
+A monitor bound into every RTL model (`tb/top/arbitration_monitor.sv`) checks two arbitration rules cycle by cycle and writes its counts to `arbitration.log` in the run directory:
+
+- Merger. In every cycle in which the merger is idle and a source requests, the requests are the valid builders whose engine has no frame-end record waiting, and the waiting frame-end records. The source granted next must be the first of them after the one granted last, counting round the six sources. While a grant is held, only that builder may be ready, no builder may be ready during a frame-end record, and a grant ends only with a record's last word. No builder of an engine may pass a word while that engine's frame-end record waits. The first grant after a descriptor reset is taken as the starting point, because the order gives none.
+- Stager. When the stager is idle and both a write and a read wait, it must choose the kind that it did not serve last, and no burst may be accepted while another runs.
+
+The scoreboard fails a run with any violation, and a run whose model has the monitor but left no complete log. `collisions` must have at least 100 merger decisions with more than one source waiting (it has 239). `resets` must also have at least one stager decision with a write and a read waiting (it has 5, and no other scenario has more than 2). Note that no scenario has a builder held behind its engine's frame-end record, which the monitor counts and the scoreboard prints as a note, so that part of the rule is checked but never exercised. A HyperRAM training falls only every 10^8 cycles (1 s), and its interval (`RETRAIN_CYCLES` of the HyperRAM controller) is not a parameter of `kpa_top`, so the top-level testbench cannot shorten it. Training that meets record traffic needs that parameter passed through `kpa_top` and `kpa_shell`, a build of the top-level model with a short interval, and a check that the records wait for the training and are not dropped unless the ring fills.
 
 ## 8 Ring full
 
