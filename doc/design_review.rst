@@ -367,3 +367,15 @@ The later findings are listed below.
      - Low
      - None yet. The case is listed in the known issues.
      - Record path model (job accounting counts those jobs explicitly).
+   * - 31
+     - A configuration bundle that lands from one engine cycle before to
+       about 11 cycles after a frame start gives that frame the old contrast
+       threshold and the new carry limit, because the extremum test takes the
+       threshold at the frame event and the compactor takes the carry limit
+       13 cycles later, after the event delay. The interface document gives
+       the frame one bundle.
+     - Medium
+     - Open. Both values must be taken in one cycle and the carry limit
+       carried down the event delay, which changes the released RTL.
+     - Top-level scenario ``bundle_start`` (``make sim-known-failing``),
+       which fails on the current RTL.

@@ -55,6 +55,7 @@ The targets are listed below.
 | `make coverage`, `make netlist-sim`, `make four-state` | Line coverage, smoke test on the synthesized netlist, Icarus run with unknowns after reset |
 | `make release` | All of the above, four seeds per variant, the relocation run and `make model`, judged together |
 | `make model` | Murphi model check of the record path and the stager pipeline |
+| `make sim-known-failing` | Top-level scenarios that fail on the current RTL (`bundle_start`), kept out of `make test` and listed in the known issues |
 
 `build/` is a scratch folder and is never committed. Every stage is redone
 when the content of its inputs changes (`flow/cached.py`).
@@ -189,11 +190,26 @@ left the placer and was ended at 2 h.
   the host counts no more jobs than were written. No short scenario has an
   expired job, so the expired term is not exercised at the top level, and a
   per-reset count can be wrong when two core resets come close together.
-- **Concurrent requests not built at the top level.** The merger's
-  round-robin order, HyperRAM read and write arbitration, a training period
-  meeting records, a reset inside a window handshake and a frame start in
-  the cycle a configuration bundle arrives are covered by unit tests or by
-  the specification only (tests/cases/top/README.md).
+- **A frame start can take two configuration bundles at once.** The
+  `bundle_start` scenario lands a bundle one cycle before, in and one cycle
+  after the engine cycle of a frame start, and fails on the released RTL
+  (`make sim-known-failing`, 7 failures), so it is kept out of `sim`. The
+  extremum test takes the contrast threshold at the frame event, one shell
+  register later than the carry limit arrives, and the compactor takes the
+  carry limit when the start leaves the 12-stage event delay, 13 cycles
+  later. A bundle that lands from one cycle before to about 11 cycles after
+  a frame start therefore gives that frame the old threshold with the new
+  carry limit, against the interface document, which gives the frame one
+  bundle. Every record still matches the model at the values that the RTL
+  took. The fix is to take both values in one cycle and carry the carry
+  limit down the event delay, which needs another release (review row 31).
+- **Concurrent requests partly built at the top level.** Resets in each
+  phase of a window handshake, a frame start meeting a bundle, and the
+  merger's and stager's arbitration order (a bound monitor) are checked at
+  the top level (tests/cases/top/README.md). No scenario holds a builder
+  behind its engine's frame-end record, the stager check would not see
+  writes put first, and a HyperRAM training meeting records is not built,
+  because its interval is not a parameter of `kpa_top`.
 - **Coverage rests on two measures.** Verilator 5.046 counts no case item of
   a function that ends in `return`, so a bound monitor
   (`tb/top/table_entries.sv`) counts the table entries that were selected,
