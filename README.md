@@ -84,7 +84,7 @@ Release 1.0 was commit 9c4a7af.
 | Place and route around the locked shell | Release condition met in both variants | tracking seeds 1, 2 and 4 and mapping seeds 1 to 4 meet every clock, hold and check (engine 101.19 to 115.07 MHz, 108.86 and 112.76 MHz on seed 1); tracking seed 3 never left the placer and was ended at 2 h | runs/release, release 1.1 |
 | Synthesis and packing in CI | Done | both variants pack with the real LPF, 65 of 205 pins | `make test` |
 | Planted faults in CI | Done | 3 of 3 caught (one in the LPF, two in the RTL) | `make mutants` |
-| `.ci/run` on a clean clone, empty HOME | Passes | 552 s | commit 9e1d887 |
+| `.ci/run` on a clean clone, empty HOME | Passes | 742 s | commit c5a9ae0 |
 
 ## Targets of the requirements
 
@@ -117,7 +117,7 @@ left the placer and was ended at 2 h.
 | 90 % line coverage, netlist smoke test, four-state run | 97.5 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, release 1.1 | Met |
 | Bitstream packs | packed for every seed that met its checks | `make release` (`ecppack`), release 1.1 | Met |
 | Murphi models of the record path and stager | no error | `make model`, release 1.1 | Met |
-| CI of about twenty minutes with three planted faults | 552 s on a clean clone with an empty HOME, 3 of 3 faults caught | `.ci/run`, commit 9e1d887 | Met |
+| CI of about twenty minutes with three planted faults | 742 s on a clean clone with an empty HOME, 3 of 3 faults caught | `.ci/run`, commit c5a9ae0 | Met |
 | Tile masks of 16x16 pixels | not built (a later addition in the requirements) | | Open |
 
 ## Known issues
