@@ -75,6 +75,7 @@ Release 1.0 was commit 9c4a7af.
 | Murphi models | Done | record path 1.46 M states (with the engine reset and the jobs destroyed count), stager pipeline 4.30 M states, no error; 19 of 20 planted faults caught, one masked | `make model`, release 1.1 |
 | Main path, camera pins to bridge pins | Built | every keypoint record bit-exact to the model in twelve short-frame and ten full-size scenarios, 0 expired | `make sim`, `make full-sim` (runs/top-sim), release 1.1 |
 | Jobs destroyed by core resets | Counted | in `resets` the engine reset destroyed 3 + 3 queued jobs and the descriptor reset 3 + 6 + 3 jobs in flight, each counted in the next frame-end record of its camera; jobs written equal the host's counts on every camera | `make sim` (runs/top-sim), release 1.1 |
+| Concurrent requests at the top level | Partly built | resets in every phase of a window handshake answered as specified; merger and stager arbitration checked by a bound monitor (239 and 833 contested merger decisions in `collisions` and `resets`); a frame start meeting a configuration bundle fails (`bundle_start`, 7 failures, known issues) | `make sim`, `make sim-known-failing`, commit c5a9ae0 |
 | Rates on consecutive full-size frames | Met | every dense frame at its cap (32 tracking frames at 120 Hz, 10 mapping frames at 60 Hz), 184,320 kept per second, 184,350 and 184,493 per second at the pins over the steady windows; worst latency 166 and 196 us; engines 80.6 % busy; HyperRAM 53.2 MB/s | runs/rates, release 1.1 |
 | 250 ms host stall | Met | 576 frames bit-exact, 0 records dropped, 6.65 MB in the ring at the stall end, ring empty 0.791 s after it (0.79 s in the specification) | runs/rates, release 1.1 |
 | Line coverage | Met | 97.5 % of RTL lines (97.3 % from the top-level scenarios alone) | runs/coverage, release 1.1 |
