@@ -21,6 +21,7 @@ module extremum_test #(
     input  logic        frame_event_camera,
 
     input  logic [7:0]  contrast_threshold,
+    input  logic [7:0]  carry_limit,
     input  logic [1:0]  camera_open,
 
     output logic        candidate_valid,
@@ -40,7 +41,8 @@ module extremum_test #(
     output logic        event_valid,
     output logic [1:0]  event_type,
     output logic        event_camera,
-    output logic        event_accepted
+    output logic        event_accepted,
+    output logic [7:0]  event_carry_limit
 );
 
     // ========================================================================
@@ -161,8 +163,12 @@ module extremum_test #(
         a_event_accepted <= (frame_event_type == EVENT_START) ? start_accepted
                                                                : active[frame_event_camera];
 
-        if (frame_event && frame_event_type == EVENT_START && start_accepted)
-            threshold[frame_event_camera] <= contrast_threshold;
+        // The threshold is taken at the edge after the start event, because
+        // the shell registers the bundle once on its way in. The carry limit
+        // enters the event delay at the same edge and reaches the compactor
+        // with the start, so a frame never mixes two bundles.
+        if (a_event && a_event_type == EVENT_START && a_event_accepted)
+            threshold[a_event_camera] <= contrast_threshold;
     end
 
     // ========================================================================
@@ -708,6 +714,7 @@ module extremum_test #(
     logic [EVENT_DELAY-1:0][1:0]  delay_event_type;
     logic [EVENT_DELAY-1:0]       delay_event_camera;
     logic [EVENT_DELAY-1:0]       delay_event_accepted;
+    logic [EVENT_DELAY-1:0][7:0]  delay_event_carry_limit;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -720,21 +727,23 @@ module extremum_test #(
     end
 
     always_ff @(posedge clock) begin
-        delay_row_camera     <= {delay_row_camera[EVENT_DELAY-2:0], a_row_camera};
-        delay_row_octave     <= {delay_row_octave[EVENT_DELAY-2:0], a_row_octave};
-        delay_row_count      <= {delay_row_count[EVENT_DELAY-2:0], a_row_count};
-        delay_event_type     <= {delay_event_type[EVENT_DELAY-2:0], a_event_type};
-        delay_event_camera   <= {delay_event_camera[EVENT_DELAY-2:0], a_event_camera};
-        delay_event_accepted <= {delay_event_accepted[EVENT_DELAY-2:0], a_event_accepted};
+        delay_row_camera        <= {delay_row_camera[EVENT_DELAY-2:0], a_row_camera};
+        delay_row_octave        <= {delay_row_octave[EVENT_DELAY-2:0], a_row_octave};
+        delay_row_count         <= {delay_row_count[EVENT_DELAY-2:0], a_row_count};
+        delay_event_type        <= {delay_event_type[EVENT_DELAY-2:0], a_event_type};
+        delay_event_camera      <= {delay_event_camera[EVENT_DELAY-2:0], a_event_camera};
+        delay_event_accepted    <= {delay_event_accepted[EVENT_DELAY-2:0], a_event_accepted};
+        delay_event_carry_limit <= {delay_event_carry_limit[EVENT_DELAY-2:0], carry_limit};
     end
 
-    assign rows_valid     = delay_row[EVENT_DELAY-1];
-    assign rows_camera    = delay_row_camera[EVENT_DELAY-1];
-    assign rows_octave    = delay_row_octave[EVENT_DELAY-1];
-    assign rows_count     = delay_row_count[EVENT_DELAY-1];
-    assign event_valid    = delay_event[EVENT_DELAY-1];
-    assign event_type     = delay_event_type[EVENT_DELAY-1];
-    assign event_camera   = delay_event_camera[EVENT_DELAY-1];
-    assign event_accepted = delay_event_accepted[EVENT_DELAY-1];
+    assign rows_valid        = delay_row[EVENT_DELAY-1];
+    assign rows_camera       = delay_row_camera[EVENT_DELAY-1];
+    assign rows_octave       = delay_row_octave[EVENT_DELAY-1];
+    assign rows_count        = delay_row_count[EVENT_DELAY-1];
+    assign event_valid       = delay_event[EVENT_DELAY-1];
+    assign event_type        = delay_event_type[EVENT_DELAY-1];
+    assign event_camera      = delay_event_camera[EVENT_DELAY-1];
+    assign event_accepted    = delay_event_accepted[EVENT_DELAY-1];
+    assign event_carry_limit = delay_event_carry_limit[EVENT_DELAY-1];
 
 endmodule

@@ -159,6 +159,7 @@ module keypoint_compactor #(
     logic [1:0]  event_type;
     logic        event_camera;
     logic        event_accepted;
+    logic [7:0]  event_carry_limit;
 
     extremum_test #(
         .VARIANT      (VARIANT),
@@ -177,6 +178,7 @@ module keypoint_compactor #(
         .frame_event_type   (frame_event_type),
         .frame_event_camera (frame_event_camera),
         .contrast_threshold (contrast_threshold),
+        .carry_limit        (carry_limit),
         .camera_open        (camera_open),
         .candidate_valid    (found_valid),
         .candidate_camera   (found_camera),
@@ -193,7 +195,8 @@ module keypoint_compactor #(
         .event_valid        (event_valid),
         .event_type         (event_type),
         .event_camera       (event_camera),
-        .event_accepted     (event_accepted)
+        .event_accepted     (event_accepted),
+        .event_carry_limit  (event_carry_limit)
     );
 
     assign candidate_valid = found_valid;
@@ -797,7 +800,7 @@ module keypoint_compactor #(
                             live_overrun[c]        <= overrun_pending[c];
                             overrun_pending[c]     <= 1'b0;
                             live_frame[c]          <= frame_count[c];
-                            live_carry_limit[c]    <= carry_limit;
+                            live_carry_limit[c]    <= event_carry_limit;
                             live_start_time[c]     <= frame_start_time[32*c +: 32];
                             rows_done[30 * c +: 30]     <= '0;
                             release_limit[30 * c +: 30] <= '0;

@@ -147,6 +147,13 @@ struct Scenario {
     int peer_reset_length = 3000;
     bool check_occupancy = true;
     unsigned seed = 1;
+    // Bundle swaps around frame starts. Frame i (camera-major) sees its own
+    // bundle and the other one swapped bundle_offsets[i] cycles from the
+    // cycle of its start event, and must take its own, which follows the swap
+    // when the offset is at most 1.
+    std::vector<int> bundle_offsets;
+    int other_contrast = 24;
+    int other_carry_limit = 8;
 };
 
 // ============================================================================
@@ -161,6 +168,7 @@ static const int LINE_PERIOD = VARIANT == 0 ? 2003 : 2042;
 static const int FRAME_LINES = HEIGHT + 16;
 static const int OCCUPANCY_BOUND = TB_OCCUPANCY_BOUND;
 static const long LATENESS_BOUND = 1024;
+static const long BUNDLE_LEAD = 3;           // idle cycles ahead of a start with a bundle swap
 
 static long failures = 0;
 static long checks = 0;
@@ -250,6 +258,10 @@ private:
     uint32_t start_time[2] = {0, 0}, end_time[2] = {0, 0};
     bool in_reset = false;
     bool peer_reset = false;
+    long bundle_announced = -1;    // cycle at which the next start was held back
+    long bundle_swap = -1;
+    long bundle_quiet_until = 0;
+    bool bundle_own_before = true;
     long max_queue = 0;
     long max_occupancy = 0;
     long max_lateness = 0;
@@ -357,8 +369,11 @@ void Bench::drive() {
     dut->row_done = 0;
     dut->frame_event = 0;
     dut->sample_scale2 = 0;
-    dut->contrast_threshold = scenario.contrast;
-    dut->carry_limit = scenario.carry_limit;
+    auto drive_bundle = [&](bool own) {
+        dut->contrast_threshold = own ? scenario.contrast : scenario.other_contrast;
+        dut->carry_limit = own ? scenario.carry_limit : scenario.other_carry_limit;
+    };
+    drive_bundle(bundle_swap < 0 || (cycle < bundle_swap ? bundle_own_before : !bundle_own_before));
     dut->frame_start_time = (uint64_t(start_time[1]) << 32) | start_time[0];
     dut->frame_end_time = (uint64_t(end_time[1]) << 32) | end_time[0];
     dut->job_peer_in_reset = peer_reset;
@@ -374,9 +389,32 @@ void Bench::drive() {
         return;
     }
 
+    // A start is held at the head of the queue for BUNDLE_LEAD idle cycles,
+    // so that the swap of its bundle can fall before it. The next swap waits
+    // until the carry limit of this start has left the event delay.
+    bool bundle_start_due = false;
+    if (!scenario.bundle_offsets.empty() && !streaming && !queue.empty() && queue.front().event &&
+        queue.front().type == 0) {
+        if (bundle_announced < 0) {
+            if (cycle < bundle_quiet_until) return;
+            const FrameRun *run = queue.front().frame;
+            int offset = scenario.bundle_offsets[size_t(run->camera * scenario.frames + run->number) %
+                                                 scenario.bundle_offsets.size()];
+            bundle_announced = cycle;
+            bundle_swap = cycle + BUNDLE_LEAD + offset;
+            bundle_own_before = offset > 1;
+            bundle_quiet_until = cycle + BUNDLE_LEAD + 16;
+            drive_bundle(bundle_own_before);
+            return;
+        }
+        if (cycle < bundle_announced + BUNDLE_LEAD) return;
+        bundle_announced = -1;
+        bundle_start_due = true;
+    }
+
     bool first_after_reset = scenario.reset_at >= 0 &&
                              cycle == scenario.reset_at + scenario.reset_length;
-    if (!first_after_reset && chance(random) < scenario.bubble) return;
+    if (!first_after_reset && !bundle_start_due && chance(random) < scenario.bubble) return;
 
     if (!streaming) {
         if (queue.empty()) return;
@@ -391,6 +429,9 @@ void Bench::drive() {
                 item.frame->counter = counter_since_reset[item.camera]++;
                 by_counter[{item.camera, item.frame->counter & 0xFFFF}] = item.frame;
                 live[item.camera] = item.frame;
+                if (bundle_start_due)
+                    printf("%s: camera %d frame %d starts in cycle %ld, bundles swapped at %+ld\n",
+                           scenario.name.c_str(), item.camera, item.frame->number, cycle, bundle_swap - cycle);
             } else {
                 item.frame->ended = true;
             }
@@ -780,6 +821,10 @@ int main(int argc, char **argv) {
         base.frames = 3;
         long frame_cycles = long(FRAME_LINES) * LINE_PERIOD;
         base.reset_at = 500 + frame_cycles / 2 + 33;
+        list.push_back(base);
+    } else if (name == "bundle") {
+        base.frames = 3;
+        base.bundle_offsets = {1, -1, 13, 0, 2, 14};
         list.push_back(base);
     } else if (name == "peer-reset") {
         base.frames = 2;

@@ -101,6 +101,7 @@ unit-compactor: $(call compactor_model,0,0,104) $(call compactor_model,0,1,104) 
 	run t_plain        v0e0h104/Vkeypoint_compactor plain        vectors tracking_640x104 dense_640x104_s1_f000; \
 	run t_directed     v0e0h104/Vkeypoint_compactor plain        vectors directed directed_b; \
 	run t_carry12      v0e0h104/Vkeypoint_compactor carry12      vectors directed_c12 directed_b_c12; \
+	run t_bundle       v0e0h104/Vkeypoint_compactor bundle       vectors dense_640x104_s1_f000 tracking_640x104; \
 	run t_tokens       v0e0h104/Vkeypoint_compactor carry8       vectors tokens_a tokens_b; \
 	run t_ties         v0e0h104/Vkeypoint_compactor plain        vectors ties_a ties_b; \
 	run t_blank        v0e0h104/Vkeypoint_compactor plain        vectors blank-top_640x104_s1_f000 tracking_640x104; \
