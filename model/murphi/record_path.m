@@ -118,6 +118,9 @@ var
   burst            : burst_t;
   dropped_count    : array [camera_t] of count_t;
   lost_count       : array [camera_t] of count_t;
+  carried_passed   : array [camera_t] of wrapped_t;
+  carried_expired  : array [camera_t] of wrapped_t;
+  carried_jobs     : array [camera_t] of wrapped_t;
 
   -- HyperRAM controller
   response         : response_t;
@@ -142,7 +145,6 @@ var
   jobs_destroyed   : array [camera_t] of 0..JOB_BUDGET;
   reported_jobs    : array [camera_t] of 0..16;
   reported_expired : array [camera_t] of 0..16;
-  jobs_not_carried : array [camera_t] of 0..16;
   frame_jobs       : array [camera_t] of array [0..FRAMES-2] of 0..KEYPOINTS;
   frames_destroyed : array [camera_t] of 0..FRAMES;
   frame_lost       : array [camera_t] of array [frame_t] of boolean;
@@ -186,7 +188,9 @@ begin
     lost_count[r.camera]       := lost_count[r.camera] + r.lost + 1 + r.frames_lost;
     destroyed_fe[r.camera]     := destroyed_fe[r.camera] + 1;
     frames_carried[r.camera]   := frames_carried[r.camera] + r.frames_lost;
-    jobs_not_carried[r.camera] := jobs_not_carried[r.camera] + r.destroyed + r.expired;
+    carried_passed[r.camera]   := (carried_passed[r.camera] + r.passed) % WRAP;
+    carried_expired[r.camera]  := (carried_expired[r.camera] + r.expired) % WRAP;
+    carried_jobs[r.camera]     := (carried_jobs[r.camera] + r.destroyed) % WRAP;
   end;
 end;
 
@@ -295,12 +299,15 @@ end;
 
 -- Jobs in flight are those in the job queue, the dispatcher and the
 -- builders, keypoint records behind the merger, ring drops and expiries that
--- no frame-end record has reported yet, and jobs destroyed that no frame-end
--- record written or on its way has reported yet.
+-- no frame-end record has reported yet, jobs destroyed that no frame-end
+-- record written or on its way has reported yet, and the expired and jobs
+-- destroyed counts that the stager carries from dropped or destroyed
+-- frame-end records.
 function jobs_in_flight(c : camera_t) : -16..32;
 begin
   return before_merger(c, 0) + after_merger(c, 7) + dropped_count[c]
-         + expired_count[c] - written_expired[c] + unwritten_jobs(c);
+         + expired_count[c] - written_expired[c] + unwritten_jobs(c)
+         + carried_expired[c] + carried_jobs[c];
 end;
 
 -- slots allocated and not yet freed, counted from where the records are
@@ -555,8 +562,14 @@ begin
     pending := r;
     pending.dropped := dropped_count[r.camera];
     pending.lost    := lost_count[r.camera];
+    pending.passed    := (r.passed + carried_passed[r.camera]) % WRAP;
+    pending.expired   := (r.expired + carried_expired[r.camera]) % WRAP;
+    pending.destroyed := (r.destroyed + carried_jobs[r.camera]) % WRAP;
     dropped_count[r.camera] := 0;
     lost_count[r.camera]    := 0;
+    carried_passed[r.camera]  := 0;
+    carried_expired[r.camera] := 0;
+    carried_jobs[r.camera]    := 0;
   else
     if r.kind = KEYPOINT then
       assert ring_held(false) >= SLOTS - RESERVE "keypoint record dropped with space outside the reserve";
@@ -664,17 +677,20 @@ begin
   if r.kind = KEYPOINT then
     delivered_kp[r.camera] := delivered_kp[r.camera] + 1;
   else
-    if r.frames_lost = 0 & r.kept != r.passed + r.expired + r.destroyed then
+    -- A frame is missing at the host if the merger lost its record or
+    -- the ring dropped or destroyed it, and the counts of the record carry
+    -- the jobs of every missing frame since the last record delivered.
+    if r.frames_lost = 0 & r.lost = 0 & r.kept != r.passed + r.expired + r.destroyed then
       error "kept less passed is not the jobs destroyed";
     end;
 
     lost_jobs := 0;
     for f : frame_t do
-      if f >= r.frame - r.frames_lost & f < r.frame then
+      if f >= host_next_frame[r.camera] & f < r.frame then
         lost_jobs := lost_jobs + frame_jobs[r.camera][f];
       end;
     end;
-    if r.frames_lost > 0 & r.passed + r.expired + r.destroyed != r.kept + lost_jobs then
+    if (r.frames_lost > 0 | r.lost > 0) & r.passed + r.expired + r.destroyed != r.kept + lost_jobs then
       error "passed and jobs destroyed miss the jobs of the frames lost";
     end;
 
@@ -856,7 +872,9 @@ begin
     reported_expired[c] := 0;
     expired_count[c]    := 0;
     written_expired[c]  := 0;
-    jobs_not_carried[c] := 0;
+    carried_passed[c]   := 0;
+    carried_expired[c]  := 0;
+    carried_jobs[c]     := 0;
     undefine frame_jobs[c];
   end;
   undefine queue;
@@ -930,14 +948,11 @@ invariant "every lost frame is counted"
                           + reported_frames[c] + frames_carried[c]
   end;
 
--- The jobs destroyed and expired fields of a frame-end record that the ring
--- drops or destroys are not carried to a later record, so the host knows
--- those jobs only as part of a frame without its record.
 invariant "every issued job is received, counted or in flight"
   forall c : camera_t do
     unwritten_jobs(c) >= 0
     & issued_count[c] = delivered_kp[c] + reported_dropped[c] + reported_expired[c]
-                        + reported_jobs[c] + jobs_not_carried[c] + jobs_in_flight(c)
+                        + reported_jobs[c] + jobs_in_flight(c)
   end;
 
 liveness "every record is delivered or counted"
@@ -989,3 +1004,6 @@ cover "job dispatched while a frame-end record waits"
 
 cover "host receives an expired count"
   exists c : camera_t do reported_expired[c] > 0 end;
+
+cover "stager carries the job counts of a lost frame-end record"
+  exists c : camera_t do carried_expired[c] + carried_jobs[c] > 0 end;

@@ -132,8 +132,9 @@ passed_cleared_by_reset|record_path|s/^  descriptor_reset := true;$/&\n  for c :
 patch_forgets_count|record_path|s/pending.dropped := dropped_count\[r.camera\];/pending.dropped := 0;/|invariant "every destroyed record is counted" failed
 done_never_sent|record_path|/rule "merger takes a keypoint record"/,/^  end;$/{/^    done_channel\[b\] := true;$/d}|liveness property "every record is delivered or counted" violated
 passed_mark_at_token|record_path|/^  written_passed\[c\]  := (written_passed\[c\] + closing.passed) % WRAP;$/d; s/^  closing_valid := true;$/  written_passed[c]  := (written_passed[c] + closing.passed) % WRAP;\n&/|passed and jobs destroyed miss the jobs of the frames lost
-passed_mark_kept|record_path|/^  written_passed\[c\]  := (written_passed\[c\] + closing.passed) % WRAP;$/d|kept less passed is not the jobs destroyed
+passed_mark_kept|record_path|/^  written_passed\[c\]  := (written_passed\[c\] + closing.passed) % WRAP;$/d|kept less passed is not the jobs destroyed ~ passed and jobs destroyed miss the jobs of the frames lost
 balance_mark_at_token|record_path|/^  written_balance\[c\] := (written_balance\[c\] + closing.destroyed) % WRAP;$/d; s/^  closing_valid := true;$/  written_balance[c] := (written_balance[c] + closing.destroyed) % WRAP;\n&/|invariant "every issued job is received, counted or in flight" failed
+jobs_not_carried|record_path|/^    carried_jobs\[r.camera\]     := (carried_jobs\[r.camera\] + r.destroyed) % WRAP;$/d|invariant "every issued job is received, counted or in flight" failed ~ passed and jobs destroyed miss the jobs of the frames lost
 alloc_at_commit|stager_pipeline|/^      used := used + 1;$/d; s/^    readable := readable + 1;$/&\n    used := used + 1;/|invariant "ring pointers match the slots held" failed
 read_without_room|stager_pipeline|s/OUTPUT_WORDS - start_output >= WORDS/OUTPUT_WORDS - start_output >= 1/|output FIFO overflow
 write_before_record|stager_pipeline|s/start_input >= WORDS;/start_input >= 1;/|write burst ran out of data

@@ -56,11 +56,15 @@ module record_stager #(
     localparam logic [16:0] RING_ROOM     = 17'(SLOTS);
 
     // Frame-end record: type in word 0, carried counts in word 10, error
-    // flags in word 11, frames lost upstream in word 12
+    // flags in word 11, frames lost upstream in word 12, and the job counts
+    // in word 9 (expired, bits 15:0), word 11 (passed, bits 31:16) and word
+    // 13 (jobs destroyed, bits 15:0)
     localparam logic [7:0] TYPE_FRAME_END = 8'h46;
+    localparam int         EXPIRED_WORD   = 9;
     localparam int         COUNT_WORD     = 10;
     localparam int         FLAG_WORD      = 11;
     localparam int         FRAMES_WORD    = 12;
+    localparam int         DESTROYED_WORD = 13;
     localparam int         RING_RESET_BIT = 6;
 
     function automatic logic [15:0] saturating_sum(logic [15:0] first, logic [15:0] second);
@@ -134,6 +138,13 @@ module record_stager #(
         else                           change = 2'd2;
     end
 
+    // Job counts are three 16-bit fields taken modulo 65,536
+    function automatic logic [47:0] job_sum(logic [47:0] first, logic [47:0] second);
+        for (int field = 0; field < 3; field++) begin
+            job_sum[16*field +: 16] = first[16*field +: 16] + second[16*field +: 16];
+        end
+    endfunction
+
     function automatic logic [15:0] next_slot(logic [15:0] slot);
         return slot == LAST_SLOT ? 16'd0 : slot + 16'd1;
     endfunction
@@ -198,6 +209,17 @@ module record_stager #(
     logic        patch_flag;
     logic        frames_copied;
     logic        frames_dropped;
+    logic [47:0] patch_jobs;
+    logic        job_word;
+    logic [1:0]  job_field;
+    logic [15:0] job_own;
+    logic [15:0] job_patched;
+    logic        fill_done;
+    logic        jobs_tallied;
+    logic        jobs_dropped;
+    logic        jobs_held;
+    logic [1:0]  held_camera;
+    logic        walk_held;
     logic        cut;
     logic [31:0] buffer_data;
     logic [5:0]  fetch_index;
@@ -212,6 +234,7 @@ module record_stager #(
     logic [15:0] lost_count [4];
     logic [15:0] head_dropped;
     logic [15:0] head_lost;
+    logic [47:0] job_count [4];
     logic        count_pending;
     logic        leaving;
     logic [3:0]  ring_was_reset;
@@ -229,7 +252,8 @@ module record_stager #(
     // The record FIFO passes whole records only. A first word before the
     // last word of a record is still taken as a cut upstream, and that record
     // is destroyed and counted, and its slot is handed back.
-    assign cut     = (stage == STAGE_COPY || stage == STAGE_DROP) && head_first;
+    assign cut     = (stage == STAGE_COPY || stage == STAGE_DROP) && head_first &&
+                     !(stage == STAGE_COPY && count_pending);
     assign abandon = stage == STAGE_COPY && cut;
 
     // The frames lost that a frame-end record carries join the lost-frame
@@ -237,6 +261,21 @@ module record_stager #(
     // They arrive in word 12, after the decision.
     assign frames_copied  = stage == STAGE_COPY && pop && current_end && word_index == 6'(FRAMES_WORD);
     assign frames_dropped = stage == STAGE_DROP && pop && current_end && word_index == 6'(FRAMES_WORD);
+
+    // The job counts of a frame-end record take those carried from dropped
+    // and destroyed records, field by field as their words pass. patch_jobs
+    // starts from zero, and for an accepted record it takes the carried
+    // counts in the cycle after the decision, as the counts are cleared. A
+    // cut waits for that cycle. The sum joins the ring tally with the last
+    // word, and until then it is held across a reset, which hands it back
+    // to the counts.
+    assign job_word     = current_end && (word_index == 6'(EXPIRED_WORD) || word_index == 6'(FLAG_WORD) ||
+                                          word_index == 6'(DESTROYED_WORD));
+    assign job_field    = word_index == 6'(EXPIRED_WORD) ? 2'd0 : word_index == 6'(FLAG_WORD) ? 2'd1 : 2'd2;
+    assign job_own      = job_field == 2'd1 ? in_data[31:16] : in_data[15:0];
+    assign job_patched  = patch_jobs[16*job_field +: 16] + job_own;
+    assign jobs_tallied = fill_done && current_end;
+    assign jobs_dropped = stage == STAGE_DROP && pop && current_end && word_index == 6'(DESTROYED_WORD);
 
     always_comb begin
         pop = 1'b0;
@@ -254,6 +293,10 @@ module record_stager #(
         if (current_end && word_index == 6'(COUNT_WORD)) buffer_data = {patch_lost, patch_dropped};
         if (current_end && word_index == 6'(FLAG_WORD) && patch_flag) begin
             buffer_data[RING_RESET_BIT] = 1'b1;
+        end
+        if (job_word) begin
+            if (job_field == 2'd1) buffer_data[31:16] = job_patched;
+            else                   buffer_data[15:0]  = job_patched;
         end
     end
 
@@ -314,7 +357,6 @@ module record_stager #(
     // Word 0 is fetched as the buffer fills, and each write_next fetches the
     // next word, which the RAM presents one cycle later.
     logic buffer_write;
-    logic fill_done;
 
     assign buffer_write   = (decide && accept) || (stage == STAGE_COPY && pop);
     assign fill_done      = stage == STAGE_COPY && pop && word_index == 6'(RECORD_WORDS - 1);
@@ -403,6 +445,7 @@ module record_stager #(
     logic [1:0]  read_camera;
     logic [15:0] read_dropped;
     logic [15:0] read_lost;
+    logic [47:0] read_jobs;
 
     assign out_valid = read_valid && burst_busy && !burst_write;
     assign out_data  = {pushed == '0, read_data};
@@ -414,6 +457,7 @@ module record_stager #(
             read_camera  <= '0;
             read_dropped <= '0;
             read_lost    <= '0;
+            read_jobs    <= '0;
         end else begin
             if (read_done) pushed <= '0;
             if (out_valid) begin
@@ -429,6 +473,9 @@ module record_stager #(
                 if (pushed == 6'(FRAMES_WORD) && read_end) begin
                     read_lost <= saturating_sum(read_lost, read_data[15:0]);
                 end
+                if (pushed == 6'(EXPIRED_WORD))   read_jobs[15:0]  <= read_data[15:0];
+                if (pushed == 6'(FLAG_WORD))      read_jobs[31:16] <= read_data[31:16];
+                if (pushed == 6'(DESTROYED_WORD)) read_jobs[47:32] <= read_data[15:0];
             end
         end
     end
@@ -447,6 +494,7 @@ module record_stager #(
     // frame-end record taking them, a cut record, or a step of the walk
     // after a reset, which adds what the reset destroyed. Each event adds a
     // 16-bit value and a carry to each count, and a wider value saturates.
+    // The job counts ride on the same events and wrap instead.
     logic        count_event;
     logic [1:0]  count_camera;
     logic        count_clear;
@@ -456,6 +504,7 @@ module record_stager #(
     logic        carry_lost;
     logic        force_dropped;
     logic        force_lost;
+    logic [47:0] add_jobs;
     logic [16:0] sum_dropped;
     logic [16:0] sum_lost;
 
@@ -464,8 +513,8 @@ module record_stager #(
     logic        walk_high;
     logic        walk_shadow;
     logic [1:0]  walk_camera;
-    logic [95:0] tally_read;
-    logic [34:0] shadow_read;
+    logic [143:0] tally_read;
+    logic [82:0]  shadow_read;
 
     always_comb begin
         count_event   = 1'b0;
@@ -477,6 +526,7 @@ module record_stager #(
         carry_lost    = 1'b0;
         force_dropped = 1'b0;
         force_lost    = 1'b0;
+        add_jobs      = '0;
 
         if (decide) begin
             count_event   = head_end || drop;
@@ -488,12 +538,17 @@ module record_stager #(
             count_camera  = current_camera;
             add_dropped   = current_end ? patch_dropped : 16'd0;
             add_lost      = current_end ? saturating_sum(patch_lost, patch_frames) : 16'd0;
+            add_jobs      = current_end ? patch_jobs : '0;
             carry_dropped = !current_end;
             carry_lost    = current_end;
         end else if (frames_dropped) begin
             count_event   = 1'b1;
             count_camera  = current_camera;
             add_lost      = in_data[15:0];
+        end else if (jobs_dropped) begin
+            count_event   = 1'b1;
+            count_camera  = current_camera;
+            add_jobs      = {job_patched, patch_jobs[31:0]};
         end else if (walk_tally) begin
             count_event   = 1'b1;
             count_camera  = walk_camera;
@@ -501,11 +556,17 @@ module record_stager #(
             add_lost      = walk_high ? tally_read[79:64] : tally_read[31:16];
             force_dropped = walk_high && tally_read[63:48] != '0;
             force_lost    = walk_high && tally_read[95:80] != '0;
+            add_jobs      = walk_high ? tally_read[143:96] : '0;
+        end else if (walk_held) begin
+            count_event   = 1'b1;
+            count_camera  = held_camera;
+            add_jobs      = patch_jobs;
         end else if (walk_shadow) begin
             count_event   = 1'b1;
             count_camera  = shadow_read[1:0];
             add_dropped   = shadow_read[2] ? shadow_read[18:3] : 16'd0;
             add_lost      = shadow_read[2] ? shadow_read[34:19] : 16'd0;
+            add_jobs      = shadow_read[2] ? shadow_read[82:35] : '0;
             carry_dropped = !shadow_read[2];
             carry_lost    = shadow_read[2];
         end
@@ -521,12 +582,14 @@ module record_stager #(
     logic        applied_carry_lost;
     logic        applied_force_dropped;
     logic        applied_force_lost;
+    logic [47:0] applied_jobs;
 
     initial begin
         count_pending = 1'b0;
         for (int c = 0; c < 4; c++) begin
             dropped_count[c] = '0;
             lost_count[c]    = '0;
+            job_count[c]     = '0;
         end
     end
 
@@ -541,6 +604,7 @@ module record_stager #(
             applied_carry_lost    <= carry_lost;
             applied_force_dropped <= force_dropped;
             applied_force_lost    <= force_lost;
+            applied_jobs          <= add_jobs;
         end
     end
 
@@ -549,12 +613,34 @@ module record_stager #(
     assign sum_lost    = {1'b0, lost_count[applied_camera]} + {1'b0, applied_lost} +
                          17'(applied_carry_lost);
 
+    initial begin
+        patch_jobs  = '0;
+        jobs_held   = 1'b0;
+        held_camera = '0;
+    end
+
+    always_ff @(posedge clock) begin
+        if (count_pending && applied_clear) begin
+            patch_jobs  <= job_count[applied_camera];
+            jobs_held   <= 1'b1;
+            held_camera <= applied_camera;
+        end else if (running) begin
+            if (decide) patch_jobs <= '0;
+            else if ((stage == STAGE_COPY || stage == STAGE_DROP) && pop && job_word) begin
+                patch_jobs[16*job_field +: 16] <= job_patched;
+            end
+            if (jobs_tallied || (abandon && current_end) || walk_held) jobs_held <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clock) begin
         if (count_pending) begin
             if (applied_clear) begin
                 dropped_count[applied_camera] <= '0;
                 lost_count[applied_camera]    <= '0;
+                job_count[applied_camera]     <= '0;
             end else begin
+                job_count[applied_camera]     <= job_sum(job_count[applied_camera], applied_jobs);
                 dropped_count[applied_camera] <= sum_dropped[16] || applied_force_dropped ? 16'hFFFF
                                                                                           : sum_dropped[15:0];
                 lost_count[applied_camera]    <= sum_lost[16] || applied_force_lost ? 16'hFFFF
@@ -568,15 +654,17 @@ module record_stager #(
     // ========================================================================
 
     // What the ring holds per camera: keypoint records in bits 15:0,
-    // frame-end records in 31:16, and the dropped and lost counts that the
-    // frame-end records carry in 63:32 and 95:64. A record joins when it is
-    // accepted and leaves when its read completes. A read completion that
-    // meets an accept or a cut waits in its own register. Like the counts,
-    // an event is applied in the cycle after it, from flops that survive the
-    // reset, and the walk starts only once nothing is waiting.
-    logic [95:0] tally [4];
-    logic [95:0] tally_old;
-    logic [95:0] tally_new;
+    // frame-end records in 31:16, the dropped and lost counts that the
+    // frame-end records carry in 63:32 and 95:64, and their job counts in
+    // 143:96, modulo 65,536. A record joins when it is accepted, its job
+    // counts with its last word, and it leaves when its read completes. A
+    // read completion that meets an accept or a cut waits in its own
+    // register. Like the counts, an event is applied in the cycle after it,
+    // from flops that survive the reset, and the walk starts only once
+    // nothing is waiting.
+    logic [143:0] tally [4];
+    logic [143:0] tally_old;
+    logic [143:0] tally_new;
     logic        tally_event;
     logic [1:0]  tally_camera;
     logic        tally_subtract;
@@ -584,19 +672,21 @@ module record_stager #(
     logic        tally_end;
     logic [15:0] tally_dropped;
     logic [15:0] tally_lost;
+    logic [47:0] tally_jobs;
     logic        tally_pending;
     logic [1:0]  tally_applied_camera;
     logic        tally_applied_subtract;
-    logic [95:0] tally_delta;
+    logic [143:0] tally_delta;
     logic        leave_pending;
     logic        leave_end;
     logic [1:0]  leave_camera;
     logic [15:0] leave_dropped;
     logic [15:0] leave_lost;
+    logic [47:0] leave_jobs;
     logic        leave_now;
 
     assign leaving   = read_done || leave_pending;
-    assign leave_now = running && leaving && !abandon && !frames_copied && !walk_tally;
+    assign leave_now = running && leaving && !abandon && !frames_copied && !jobs_tallied && !walk_tally;
 
     always_comb begin
         tally_event    = accept;
@@ -606,6 +696,7 @@ module record_stager #(
         tally_end      = head_end;
         tally_dropped  = head_dropped;
         tally_lost     = head_lost;
+        tally_jobs     = '0;
 
         if (abandon) begin
             tally_event    = 1'b1;
@@ -621,6 +712,15 @@ module record_stager #(
             tally_end      = 1'b1;
             tally_dropped  = '0;
             tally_lost     = in_data[15:0];
+            tally_jobs     = '0;
+        end else if (jobs_tallied) begin
+            tally_event    = 1'b1;
+            tally_camera   = current_camera;
+            tally_record   = 1'b0;
+            tally_end      = 1'b1;
+            tally_dropped  = '0;
+            tally_lost     = '0;
+            tally_jobs     = patch_jobs;
         end else if (leave_now) begin
             tally_event    = 1'b1;
             tally_subtract = 1'b1;
@@ -628,6 +728,7 @@ module record_stager #(
             tally_end      = leave_pending ? leave_end : read_end;
             tally_dropped  = leave_pending ? leave_dropped : read_dropped;
             tally_lost     = leave_pending ? leave_lost : read_lost;
+            tally_jobs     = leave_pending ? leave_jobs : read_jobs;
         end
     end
 
@@ -639,6 +740,7 @@ module record_stager #(
         leave_camera  = '0;
         leave_dropped = '0;
         leave_lost    = '0;
+        leave_jobs    = '0;
     end
 
     always_ff @(posedge clock) begin
@@ -646,8 +748,9 @@ module record_stager #(
         if (tally_event) begin
             tally_applied_camera   <= tally_camera;
             tally_applied_subtract <= tally_subtract;
-            if (tally_end) tally_delta <= {16'd0, tally_lost, 16'd0, tally_dropped, 15'd0, tally_record, 16'd0};
-            else           tally_delta <= {80'd0, 16'd1};
+            if (tally_end) tally_delta <= {tally_jobs, 16'd0, tally_lost, 16'd0, tally_dropped, 15'd0, tally_record,
+                                           16'd0};
+            else           tally_delta <= {128'd0, 16'd1};
         end
     end
 
@@ -667,6 +770,11 @@ module record_stager #(
                                         (tally_delta[32*field +: 32] ^ {32{tally_applied_subtract}}) +
                                         32'(tally_applied_subtract);
         end
+        for (int field = 6; field < 9; field++) begin
+            tally_new[16*field +: 16] = tally_old[16*field +: 16] +
+                                        (tally_delta[16*field +: 16] ^ {16{tally_applied_subtract}}) +
+                                        16'(tally_applied_subtract);
+        end
     end
 
     always_ff @(posedge clock) begin
@@ -681,6 +789,7 @@ module record_stager #(
             leave_camera  <= read_camera;
             leave_dropped <= read_dropped;
             leave_lost    <= read_lost;
+            leave_jobs    <= read_jobs;
         end else if (leave_now) begin
             leave_pending <= 1'b0;
         end
@@ -699,7 +808,7 @@ module record_stager #(
     // so a record counts as begun only once more words than that have left
     // the memory. A reset of either side of the output FIFO destroys the
     // records not begun, and the walk counts them.
-    logic [34:0]                shadow [SHADOW_ENTRIES];
+    logic [82:0]                shadow [SHADOW_ENTRIES];
     logic [SHADOW_BITS-1:0]     shadow_tail;
     logic [SHADOW_BITS-1:0]     shadow_begun;
     logic [SHADOW_BITS-1:0]     shadow_listed;
@@ -725,7 +834,7 @@ module record_stager #(
 
     always_ff @(posedge clock) begin
         if (running && read_done) begin
-            shadow[shadow_tail] <= {read_lost, read_dropped, read_end, read_camera};
+            shadow[shadow_tail] <= {read_jobs, read_lost, read_dropped, read_end, read_camera};
             shadow_tail         <= shadow_tail + SHADOW_BITS'(1);
         end
         if (shadow_advance || walk_shadow) shadow_begun <= shadow_begun + SHADOW_BITS'(1);
@@ -741,6 +850,7 @@ module record_stager #(
     // while decisions wait.
 
     assign walk_tally  = running && walk == WALK_TALLIES;
+    assign walk_held   = running && walk == WALK_FLAGS && jobs_held;
     assign walk_shadow = running && (walk == WALK_SHADOW || bridge_walk) && shadow_listed != '0 &&
                          !abandon;
     assign output_lost = out_peer_in_reset;

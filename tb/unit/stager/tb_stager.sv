@@ -19,6 +19,7 @@ module tb_stager #(
     localparam int FREE_BITS    = $clog2(OUTPUT_WORDS + 1);
     localparam int INPUT_LOG2   = 7;
     localparam real STEP_NS     = 10.0 / 48.0;
+    localparam logic [47:0] RESET_JOBS = {16'd3, 16'd2, 16'd1};
 
     typedef logic [RECORD_WORDS-1:0][31:0] record_t;
 
@@ -373,6 +374,7 @@ module tb_stager #(
         logic [31:0] sequence_number;
         logic        frame_end;
         logic [31:0] counts;
+        logic [47:0] jobs;
         logic        flag;
     } accepted_t;
 
@@ -384,11 +386,14 @@ module tb_stager #(
     int        next_sequence;
     int      model_dropped [4];
     int      model_lost [4];
+    logic [47:0] model_jobs [4];
     logic    model_flag [4];
     logic    model_configured;
     int      model_used;
     int      withdrawn [4];
+    int      withdrawn_frame_ends [4];
     logic    push_withdrawn;
+    logic    push_end;
     int      decisions;
     int      keypoint_drops;
     int      frame_end_drops;
@@ -400,6 +405,27 @@ module tb_stager #(
 
     function automatic int camera_of(record_t r);
         return int'(r[0][9:8]);
+    endfunction
+
+    // Expired (word 9), passed (word 11, upper half) and jobs destroyed
+    // (word 13) of a frame-end record, modulo 65,536
+    function automatic logic [47:0] jobs_of(record_t r);
+        return {r[13][15:0], r[11][31:16], r[9][15:0]};
+    endfunction
+
+    function automatic logic [47:0] add_jobs(logic [47:0] first, logic [47:0] second);
+        logic [47:0] sum;
+        for (int field = 0; field < 3; field++) sum[16*field +: 16] = first[16*field +: 16] + second[16*field +: 16];
+        return sum;
+    endfunction
+
+    function automatic record_t with_jobs(record_t r, logic [47:0] jobs);
+        record_t patched;
+        patched = r;
+        patched[9][15:0]   = jobs[15:0];
+        patched[11][31:16] = jobs[31:16];
+        patched[13][15:0]  = jobs[47:32];
+        return patched;
     endfunction
 
     // Words written into the record FIFO, in the descriptor domain
@@ -429,6 +455,7 @@ module tb_stager #(
             written[$] == assembling) begin
             void'(written.pop_back());
             withdrawn[int'(store[assembling][0][9:8])]++;
+            if (push_end) withdrawn_frame_ends[int'(store[assembling][0][9:8])]++;
             push_withdrawn = 1'b1;
         end
         assembling = -1;
@@ -454,6 +481,7 @@ module tb_stager #(
                 camera = camera_of(r);
                 entry.frame_end = is_frame_end(r);
                 entry.counts    = '0;
+                entry.jobs      = '0;
                 entry.flag      = 1'b0;
                 if (dut.used !== 17'(model_used)) fail($sformatf("used count %0d, model %0d", dut.used, model_used));
                 if (dut.accept) begin
@@ -461,9 +489,11 @@ module tb_stager #(
                     if (model_used >= SLOTS) fail("record accepted into a full ring");
                     if (is_frame_end(r)) begin
                         entry.counts = {16'(model_lost[camera]), 16'(model_dropped[camera])};
+                        entry.jobs   = model_jobs[camera];
                         entry.flag   = model_flag[camera];
                         model_dropped[camera] = 0;
                         model_lost[camera]    = 0;
+                        model_jobs[camera]    = '0;
                         model_flag[camera]    = 1'b0;
                     end
                     expected.push_back(entry);
@@ -473,6 +503,7 @@ module tb_stager #(
                     if (is_frame_end(r) && model_used < SLOTS) fail("frame-end record dropped with room");
                     if (is_frame_end(r)) begin
                         model_lost[camera] = saturate(model_lost[camera] + 1 + int'(r[12][15:0]));
+                        model_jobs[camera] = add_jobs(model_jobs[camera], jobs_of(r));
                         frame_end_drops++;
                     end else begin
                         model_dropped[camera] = saturate(model_dropped[camera] + 1);
@@ -509,6 +540,9 @@ module tb_stager #(
     int         reported_lost [4];
     int         records_cut;
     int         cut [4];
+    logic [47:0] delivered_jobs [4];
+    logic [47:0] cut_jobs [4];
+    int         cut_unread [4];
     logic       host_force;
     bit         seen [int];
     int         last_frame_end [4];
@@ -525,18 +559,27 @@ module tb_stager #(
         host_word  <= host_data;
     end
 
+    // The job counts of a frame-end record cut at the host are known only
+    // once word 13 has arrived
+    function automatic void cut_record();
+        int camera;
+        camera = camera_of(host_record);
+        records_cut++;
+        cut[camera]++;
+        if (is_frame_end(host_record)) begin
+            if (host_words > 13) cut_jobs[camera] = add_jobs(cut_jobs[camera], jobs_of(host_record));
+            else                 cut_unread[camera]++;
+        end
+    endfunction
+
     always @(negedge bridge_clock) begin
         if (!bridge_reset_n || host_peer_in_reset) begin
-            if (host_words != 0) begin
-                records_cut++;
-                cut[camera_of(host_record)]++;
-            end
+            if (host_words != 0) cut_record();
             host_words = 0;
             host_force = !bridge_reset_n;
         end else if (host_taken) begin
             if (host_word[32] && host_words != 0) begin
-                records_cut++;
-                cut[camera_of(host_record)]++;
+                cut_record();
                 host_words = 0;
             end
             if (!host_word[32] && host_words == 0) fail("record word without its first word");
@@ -569,14 +612,15 @@ module tb_stager #(
         int id;
         camera = camera_of(r);
         // Frame-end records from the merger carry no number, only camera and frame
-        id = is_frame_end(r) ? int'(r[13]) : int'(r[3]);
-        if (is_frame_end(r) && r[13] == '0) id = -1 - int'({r[0][9:8], r[0][31:16]});
+        id = is_frame_end(r) ? int'(r[14]) : int'(r[3]);
+        if (is_frame_end(r) && r[14] == '0) id = -1 - int'({r[0][9:8], r[0][31:16]});
         if (seen.exists(id)) fail($sformatf("record %0d delivered twice", id));
         seen[id] = 1'b1;
         last_delivery = $realtime;
         delivered.push_back(r);
         if (is_frame_end(r)) begin
             delivered_frame_ends[camera]++;
+            delivered_jobs[camera] = add_jobs(delivered_jobs[camera], jobs_of(r));
             reported_dropped[camera] += int'(r[10][15:0]);
             reported_lost[camera]    += int'(r[10][31:16]);
             last_frame_end[camera] = int'(r[0][31:16]);
@@ -597,6 +641,7 @@ module tb_stager #(
                 want  = store[entry.sequence_number];
                 if (entry.frame_end) begin
                     want[10] = entry.counts;
+                    want     = with_jobs(want, add_jobs(jobs_of(want), entry.jobs));
                     if (entry.flag) want[11][6] = 1'b1;
                 end
                 if (want !== r) begin
@@ -614,8 +659,32 @@ module tb_stager #(
     // ========================================================================
 
     int record_id;
+    logic [47:0] pushed_jobs [4];
 
-    function automatic record_t make_record(int camera, logic frame_end, int frame, int frames_lost);
+    // Random job counts, also recorded for the end-to-end job balance
+    function automatic logic [47:0] draw_jobs(int camera);
+        logic [47:0] jobs;
+        jobs = {16'($urandom), 16'($urandom), 16'($urandom)};
+        pushed_jobs[camera] = add_jobs(pushed_jobs[camera], jobs);
+        return jobs;
+    endfunction
+
+    // Every job count of a frame-end record written whole must reach the
+    // host or wait in the stager, modulo 65,536
+    task automatic check_job_balance(string test);
+        for (int c = 0; c < 4; c++) begin
+            logic [47:0] held;
+            held = add_jobs(delivered_jobs[c], dut.job_count[c]);
+            $display("%s: camera %0d job counts pushed %0d/%0d/%0d, delivered %0d/%0d/%0d, held %0d/%0d/%0d",
+                     test, c, pushed_jobs[c][15:0], pushed_jobs[c][31:16], pushed_jobs[c][47:32],
+                     delivered_jobs[c][15:0], delivered_jobs[c][31:16], delivered_jobs[c][47:32],
+                     dut.job_count[c][15:0], dut.job_count[c][31:16], dut.job_count[c][47:32]);
+            if (held != pushed_jobs[c]) fail($sformatf("%s: camera %0d job counts do not balance", test, c));
+        end
+    endtask
+
+    function automatic record_t make_record(int camera, logic frame_end, int frame, int frames_lost,
+                                            logic [47:0] jobs = '0);
         record_t r;
         for (int i = 0; i < RECORD_WORDS; i++) r[i] = frame_end ? 32'd0 : $urandom;
         record_id++;
@@ -623,7 +692,8 @@ module tb_stager #(
             r[0]  = {16'(frame), 6'd0, 2'(camera), 8'h46};
             r[4]  = 32'(frame);
             r[12] = {16'(frame), 16'(frames_lost)};
-            r[13] = 32'(record_id);
+            r[14] = 32'(record_id);
+            r     = with_jobs(r, jobs);
         end else begin
             r[0] = {16'(frame), 6'd0, 2'(camera), 8'h4B};
             r[3] = 32'(record_id);
@@ -632,10 +702,12 @@ module tb_stager #(
     endfunction
 
     // One record straight into the record FIFO, gap idle cycles between words
-    task automatic push(int camera, logic frame_end, int frame, int gap, int frames_lost = 0);
+    task automatic push(int camera, logic frame_end, int frame, int gap, int frames_lost = 0,
+                        logic [47:0] jobs = '0);
         record_t r;
-        r = make_record(camera, frame_end, frame, frames_lost);
+        r = make_record(camera, frame_end, frame, frames_lost, jobs);
         push_withdrawn = 1'b0;
+        push_end       = frame_end;
         for (int i = 0; i < RECORD_WORDS && !push_withdrawn; i++) begin
             @(negedge descriptor_clock);
             push_valid = 1'b1;
@@ -836,6 +908,8 @@ module tb_stager #(
             entry  = expected.pop_front();
             camera = int'(store[entry.sequence_number][0][9:8]);
             if (entry.frame_end) begin
+                model_jobs[camera]    = add_jobs(model_jobs[camera],
+                                                 add_jobs(entry.jobs, jobs_of(store[entry.sequence_number])));
                 model_dropped[camera] = saturate(model_dropped[camera] + int'(entry.counts[15:0]));
                 model_lost[camera]    = saturate(model_lost[camera] + int'(entry.counts[31:16]) + 1 +
                                                  int'(store[entry.sequence_number][12][15:0]));
@@ -896,6 +970,9 @@ module tb_stager #(
         int   frame;
         int   dropped;
         int   lost;
+        int   expired;
+        int   passed;
+        int   destroyed;
     } delivery_t;
 
     delivery_t deliveries [$];
@@ -938,7 +1015,9 @@ module tb_stager #(
             end else if (command == "push") begin
                 use_merger = 1'b0;
                 push(field(line, "camera", 0), has_word(line, "frame-end"), field(line, "frame", 0),
-                     field(line, "gap", 0), field(line, "frames", 0));
+                     field(line, "gap", 0), field(line, "frames", 0),
+                     {16'(field(line, "destroyed", 0)), 16'(field(line, "passed", 0)),
+                      16'(field(line, "expired", 0))});
             end else if (command == "queue") begin
                 job_t job;
                 use_merger    = 1'b1;
@@ -969,6 +1048,9 @@ module tb_stager #(
                     d.frame     = field(line, "frame", 0);
                     d.dropped   = field(line, "dropped", 0);
                     d.lost      = field(line, "lost", 0);
+                    d.expired   = field(line, "expired", -1);
+                    d.passed    = field(line, "passed", -1);
+                    d.destroyed = field(line, "destroyed", -1);
                     deliveries.push_back(d);
                 end else if (has_word(line, "end")) begin
                     settle();
@@ -988,6 +1070,19 @@ module tb_stager #(
                                            r[0][31:16], r[10][15:0], r[10][31:16], deliveries[i].camera,
                                            deliveries[i].frame_end ? "frame-end" : "keypoint",
                                            deliveries[i].frame, deliveries[i].dropped, deliveries[i].lost));
+                        end
+
+                        // Job counts only where the line gives them
+                        if (is_frame_end(r)) begin
+                            logic [47:0] jobs;
+                            jobs = jobs_of(r);
+                            if ((deliveries[i].expired >= 0 && int'(jobs[15:0]) != deliveries[i].expired) ||
+                                (deliveries[i].passed >= 0 && int'(jobs[31:16]) != deliveries[i].passed) ||
+                                (deliveries[i].destroyed >= 0 && int'(jobs[47:32]) != deliveries[i].destroyed)) begin
+                                fail($sformatf("delivery %0d: expired %0d passed %0d destroyed %0d, case gives %0d %0d %0d",
+                                               i, jobs[15:0], jobs[31:16], jobs[47:32], deliveries[i].expired,
+                                               deliveries[i].passed, deliveries[i].destroyed));
+                            end
                         end
                     end
                 end else begin
@@ -1030,7 +1125,7 @@ module tb_stager #(
         // reserve fills with frame-end records in reasonable time
         while (after < 400) begin
             if (index[camera] >= frame_length) begin
-                push(camera, 1'b1, frame[camera], 0);
+                push(camera, 1'b1, frame[camera], 0, 0, draw_jobs(camera));
                 frame[camera]++;
                 index[camera] = 0;
             end else begin
@@ -1071,10 +1166,11 @@ module tb_stager #(
             if (value[31:16] != 16'd0) fail("high-water mark not restarted");
         end
         for (int c = 0; c < 4; c++) begin
-            push(c, 1'b1, frame[c], 0);
+            push(c, 1'b1, frame[c], 0, 0, draw_jobs(c));
         end
         settle(20_000_000);
         for (int c = 0; c < 4; c++) check_counts(c, 0, 0);
+        check_job_balance("fill");
     endtask
 
     // ========================================================================
@@ -1184,7 +1280,7 @@ module tb_stager #(
                     for (int n = 0; n < 400; n++) begin
                         camera = n % 4;
                         if (n % 20 >= 16) begin
-                            push(camera, 1'b1, frame[camera], 0);
+                            push(camera, 1'b1, frame[camera], 0, 0, RESET_JOBS);
                             pushed_frame_ends[camera]++;
                             frame[camera]++;
                         end else begin
@@ -1220,7 +1316,7 @@ module tb_stager #(
         // One last frame-end record per camera takes the counts out
         settle(20_000_000);
         for (int c = 0; c < 4; c++) begin
-            push(c, 1'b1, frame[c], 0);
+            push(c, 1'b1, frame[c], 0, 0, RESET_JOBS);
             pushed_frame_ends[c]++;
         end
         host_mode = HOST_GO;
@@ -1247,6 +1343,27 @@ module tb_stager #(
             register_read(6'd3, value);
             if (value[15:0] != 16'd2) fail($sformatf("%0d ring resets counted, 2 made", value[15:0]));
         end
+
+        // Each frame-end record carries 1, 2 and 3 jobs, so what is missing
+        // or counted twice must be the same number of records in all three
+        // fields. It is zero unless a frame-end record was cut at the host,
+        // and it can only be negative for a cut record whose counts the host
+        // never saw.
+        for (int c = 0; c < 4; c++) begin
+            int excess [3];
+            for (int f = 0; f < 3; f++) begin
+                excess[f] = int'(delivered_jobs[c][16*f +: 16]) + int'(dut.job_count[c][16*f +: 16]) +
+                            (f + 1) * withdrawn_frame_ends[c] - (f + 1) * pushed_frame_ends[c];
+            end
+            $display("resets: camera %0d job counts %0d/%0d/%0d from the expected, %0d frame-end records cut (%0d unread), %0d/%0d/%0d in those read",
+                     c, excess[0], excess[1], excess[2], cut_unread[c] + int'(cut_jobs[c] != '0),
+                     cut_unread[c], cut_jobs[c][15:0], cut_jobs[c][31:16], cut_jobs[c][47:32]);
+            if (excess[1] != 2 * excess[0] || excess[2] != 3 * excess[0] ||
+                excess[0] > int'(cut_jobs[c][15:0]) || (cut_unread[c] == 0 && excess[0] < 0)) begin
+                fail($sformatf("camera %0d job counts do not balance", c));
+            end
+        end
+
         if (withdrawn.sum() > 1) fail($sformatf("%0d records withdrawn by one descriptor reset", withdrawn.sum()));
         $display("resets: %0d record withdrawn by the descriptor reset, %0d records cut at the host",
                  withdrawn.sum(), records_cut);
@@ -1268,6 +1385,7 @@ module tb_stager #(
         model_used = 0;
         model_configured = 1'b0;
         push_withdrawn = 1'b0;
+        push_end = 1'b0;
         push_last = 1'b0;
         records_cut = 0;
         assembled = RECORD_WORDS;
@@ -1291,6 +1409,7 @@ module tb_stager #(
         for (int c = 0; c < 4; c++) begin
             model_dropped[c] = 0;
             model_lost[c] = 0;
+            model_jobs[c] = '0;
             model_flag[c] = 1'b0;
             delivered_keypoints[c] = 0;
             delivered_frame_ends[c] = 0;
@@ -1298,7 +1417,12 @@ module tb_stager #(
             reported_lost[c] = 0;
             last_frame_end[c] = -1;
             withdrawn[c] = 0;
+            withdrawn_frame_ends[c] = 0;
             cut[c] = 0;
+            cut_unread[c] = 0;
+            cut_jobs[c] = '0;
+            delivered_jobs[c] = '0;
+            pushed_jobs[c] = '0;
             issued[c] = 0;
         end
         for (int b = 0; b < 4; b++) begin
