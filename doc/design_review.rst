@@ -365,8 +365,14 @@ The later findings are listed below.
        it then hands on the frames lost of that record but not its expired
        and jobs destroyed counts, which are lost.
      - Low
-     - None yet. The case is listed in the known issues.
-     - Record path model (job accounting counts those jobs explicitly).
+     - The stager adds the expired, passed and jobs destroyed counts of a
+       frame-end record that the ring drops, or that a HyperRAM or bridge
+       domain reset destroys, to the next frame-end record of the camera that
+       it accepts, as it does with the frames lost.
+     - Record path model (job accounting exact, planted fault
+       ``jobs_not_carried``), ring case ``job_counts_carried.txt``, stager
+       ``fill`` and ``resets`` tests, top-level ``ring_full`` (exact job
+       conservation).
    * - 31
      - A configuration bundle that lands from one engine cycle before to
        about 11 cycles after a frame start gives that frame the old contrast
@@ -375,7 +381,21 @@ The later findings are listed below.
        13 cycles later, after the event delay. The interface document gives
        the frame one bundle.
      - Medium
-     - Open. Both values must be taken in one cycle and the carry limit
-       carried down the event delay, which changes the released RTL.
-     - Top-level scenario ``bundle_start`` (``make sim-known-failing``),
-       which fails on the current RTL.
+     - Both values are taken at the edge after the extremum test takes the
+       start, and the carry limit goes down the event delay with the start.
+     - Top-level scenario ``bundle_start`` (failed with 7 checks before the
+       fix), compactor unit case ``bundle`` (bundles swapped from one cycle
+       before to 14 cycles after a start).
+   * - 32
+     - A reset of the bridge domain cut the record that the bridge was
+       writing at the byte count the chip had taken, and nothing counted it.
+       A cut frame-end record showed only as a missing start number, and its
+       counts were lost to the host.
+     - Medium
+     - The packetizer keeps the position of the unit at the pins in flops
+       that the reset does not clear, and after the reset it completes the
+       cut record or response with zero bytes. A completed record is counted
+       in ``RECORDS_CUT``.
+     - Bridge unit test ``unit-bridge-cut`` (records and responses cut after
+       bytes 1 to 143, twice in one record, with the behavioural and the
+       real bridge pads), top-level ``resets`` scenario.

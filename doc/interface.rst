@@ -293,10 +293,14 @@ record bursts are refused until the last one has passed.
 7. The pattern is read once more at the chosen phase. The half-cycle in which
    its first byte arrives becomes the read delay of every later read.
 
-The start-up takes about 207 us and a training about 57 us. Training is
-repeated every 10^8 cycles (1 s) between bursts, to follow the drift of the
-device output delay with temperature, and no record burst starts while it
-runs. Its result is readable in ``MEMORY_STATUS``.
+The start-up takes about 207 us and a training about 57 us, 0.4 us longer
+for every phase step from the start of the sweep to the centre of the window.
+Training is repeated to follow the drift of the device output delay with
+temperature. It comes due 10^8 + 1 cycles (1 s) after the previous training
+ended. A burst in progress then finishes first, and no record burst starts
+until the training has ended. Its result is readable in ``MEMORY_STATUS``.
+The interval is the ``RETRAIN_CYCLES`` parameter of ``kpa_top``, which only
+the top-level testbench sets to another value.
 
 Bursts
 ------
@@ -632,9 +636,14 @@ rules below.
   keeps its framing, and is counted in ``RECORDS_CUT``. The flush is seen as a
   first-word mark inside a record, or as the FIFO reporting its peer in reset
   with no word left.
-- A reset of the bridge domain cuts the record or response being written. The
-  bytes already in the chip reach the host, and the stream resumes with a
-  whole record or response.
+- A reset of the bridge domain cuts the record or response being written.
+  The bytes that the chip has taken reach the host. After the reset the
+  device first completes the cut record or response with zero bytes, so that
+  the host keeps its framing, and then resumes with a whole record or
+  response. A record completed this way is counted in ``RECORDS_CUT``. A
+  completed response cannot be told from a whole one by its bytes, so the
+  host must treat the response in flight when the bridge chip stopped its
+  clock as lost, as it treats the queued responses (see Commands).
 
 Registers
 =========

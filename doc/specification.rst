@@ -484,6 +484,16 @@ the last sample before it. Row-done and frame events pass through a 12-stage
 delay, so they reach the compactor after the candidates of the samples before
 them.
 
+The contrast threshold and the carry limit of a frame are taken together, at
+the engine clock edge after the edge at which the extremum test takes the
+accepted frame start. The threshold is held per camera in the extremum test,
+and the carry limit goes down the event delay with the start, so the
+compactor uses the value of the start rather than the one on its port when
+the start leaves the delay. The shell registers both values once on their way
+from the configuration crossing, so a frame takes the bundle that the engine
+side of the crossing held in the cycle of its start, as the interface
+document states. A refused frame start takes neither value.
+
 Each stream keeps rows y - 1 and y of its four DoG levels. Column x of a stream
 is address a = base + x of a 2,240-column space, which holds camera 0 octaves
 0, 1 and 2 at bases 0, 640 and 960 and camera 1 at 1,120 more in tracking,
@@ -982,7 +992,8 @@ Bytes   Field
 16-17   Dropped, candidates less kept (saturating)
 18-19   Overflow
 20-21   Expired jobs of this camera reported since the last frame-end record
-        of this camera that the merger wrote
+        of this camera that the merger wrote, with those carried from lost
+        frame-end records (see Accept and drop)
 22-23   Lost (kept but never written to the job FIFO)
 24-25   Keypoint records dropped by the ring since the last frame-end record
         of this camera that was written
@@ -990,7 +1001,8 @@ Bytes   Field
         the frames lost (bytes 32-33) that those records carried
 28-29   Error flags
 30-31   Keypoint records of this camera passed to the stager since the last
-        frame-end record of this camera that the merger wrote
+        frame-end record of this camera that the merger wrote, with those
+        carried from lost frame-end records
 32-33   Frames lost: frame starts of this camera that end without a frame-end
         record of the merger, since the last frame-end record of this camera
         that the merger wrote (see Frames without a frame-end record)
@@ -998,7 +1010,8 @@ Bytes   Field
         first start being 0, bits 15:0
 36-37   Jobs destroyed: keypoint jobs of this camera that were written into the
         job FIFO and destroyed by a reset of the engine or descriptor domain,
-        since the last frame-end record of this camera that the merger wrote
+        since the last frame-end record of this camera that the merger wrote,
+        with those carried from lost frame-end records
 ======  =============================================================================
 
 Every 16-bit count saturates at 65,535, except the expired, passed, frames
@@ -1044,16 +1057,18 @@ when its start is refused (flag 7 in the record that counts it), when a core
 reset destroys its frame-end token, or when a descriptor domain reset cuts
 the frame-end record that the merger is writing. Frame-end records that the
 ring drops or destroys are not in this field, because the merger wrote them.
-They are counted in bytes 26-27, together with the frames lost that they
-carried.
+They are counted in bytes 26-27 of the next frame-end record of the camera
+that the stager accepts, together with the frames lost that they carried, and
+their expired, passed and jobs destroyed counts are added to the same fields
+of that record.
 
 The host can therefore tell the following from the records alone:
 
 - The start numbers missing between two frame-end records of a camera that
   reach the host name exactly the frames of that camera without a record.
   Their number is the frames lost field plus bytes 26-27 of the later record,
-  unless the bridge cut a frame-end record in between (see Records after a
-  reset).
+  unless a frame-end record in between was completed with zero bytes and
+  counted in ``RECORDS_CUT`` (see Records after a reset).
 - If flag 8 is clear, the frame counters of the frames lost are the frame
   counter of the record less 1 to less the frames lost. If flag 8 is set, the
   frame counter has restarted in between, and the frames lost are identified
@@ -1061,6 +1076,7 @@ The host can therefore tell the following from the records alone:
 - Keypoint records of a frame without a frame-end record that reach the host
   carry that frame's counter. The passed, expired and jobs destroyed counts of
   the next frame-end record of the camera include the jobs of those frames,
+  whether the merger lost their record or the ring dropped or destroyed it,
   so the number of jobs that the compactor wrote for the frames lost follows
   from the balance below.
 - Keypoints that the compactor kept for a frame lost to an engine domain reset
@@ -1077,11 +1093,18 @@ Records after a reset subsection lists.
 ==========================  ==================================================
 Condition                   Balance
 ==========================  ==================================================
-frames lost 0               kept = lost + expired + passed + jobs destroyed
-frames lost above 0         passed + expired + jobs destroyed - (kept - lost)
-                            is the number of keypoint jobs that the
-                            compactor wrote for the frames lost
+frames lost 0 and           kept = lost + expired + passed + jobs destroyed
+bytes 26-27 0
+frames lost or bytes        passed + expired + jobs destroyed - (kept - lost)
+26-27 above 0               is the number of keypoint jobs that the
+                            compactor wrote for the frames without a record
+                            since the last frame-end record of the camera
+                            that reached the host
 ==========================  ==================================================
+
+The balance does not close where a frame-end record of the camera in between
+was completed with zero bytes (counted in ``RECORDS_CUT``), because the counts
+of a cut record are not carried.
 
 Flag 5 is set on every frame whose frame-end token is still in the compactor
 while the descriptor domain is in reset. A frame whose token had already left
@@ -1183,7 +1206,8 @@ Frame-end       1 or more                   accepted, counts of its camera writt
                                             into it and then cleared
 Frame-end       0                           dropped, lost-frame count of its camera
                                             raised by one and by the frames lost
-                                            that the record carries
+                                            that the record carries, and its job
+                                            counts added to those of its camera
 ==============  ==========================  ==========================================
 
 A dropped record is removed from the input FIFO word by word and none of its
@@ -1191,12 +1215,19 @@ words is written, so records are dropped whole. An accepted record is given
 the slot at the allocation pointer, which then advances and wraps from 58,253
 to 0.
 
-Each camera has two 16-bit counts, which saturate at 65,535. The counts are
+Each camera has two 16-bit counts, which saturate at 65,535, and three job
+counts (expired, passed and jobs destroyed), which are taken modulo 65,536.
+The counts are
 taken and cleared in the cycle in which a frame-end record of that camera is
 accepted, not when its write completes. During the write the stager replaces
 word 10 of the record (bytes 40 to 43) with the ring-dropped count in bits
 15:0 and the lost-frame count in bits 31:16. The merger leaves these bytes
-zero. After a reset of the ring the stager also sets bit 6 of the error flags
+zero. The stager also adds the job counts of the camera to the fields of the
+record as their words are copied (word 9 bits 15:0 expired, word 11 bits
+31:16 passed, word 13 bits 15:0 jobs destroyed), modulo 65,536. It takes them
+in the cycle after the decision, when the counts are cleared, and a cut found
+in that cycle waits one cycle. The job counts of a dropped frame-end record
+are added to those of its camera when its word 13 passes. After a reset of the ring the stager also sets bit 6 of the error flags
 (word 11, bit 6) in the first frame-end record of each camera that it writes.
 
 Bursts and commits
@@ -1322,15 +1353,21 @@ records are destroyed and counted:
 
 A destroyed keypoint record raises the ring-dropped count of its camera by
 one. A destroyed frame-end record raises the lost-frame count of its camera by
-one and by the frames lost that it carries, and adds the two counts it carries
-to the counts of its camera. The frames lost are in word 12, which follows
-the decision, so the stager adds them to the lost-frame count when word 12 of
-a dropped record passes, and to the ring tallies when word 12 of an accepted
-record is copied. The
-record FIFO keeps its content (see Record FIFO), and the merger goes on
+one and by the frames lost that it carries, and adds the two counts and the
+three job counts that it carries to the counts of its camera. The frames
+lost are in word 12, which follows the decision, so the stager adds them to
+the lost-frame count when word 12 of a dropped record passes, and to the ring
+tallies when word 12 of an accepted record is copied. The job counts of an
+accepted record join the ring tallies with its last word. Until then the
+stager holds them, with those that the record took at its decision, in flops
+that only configuration clears, and the walk after a reset adds them to the
+counts of the camera. The fields of a record that a reset cuts before its
+word 9, 11 or 13 is copied are lost, like its frames lost before word 12,
+because the rest of the record is removed from the record FIFO as words
+outside a record. The record FIFO keeps its content (see Record FIFO), and the merger goes on
 writing into it during the reset, so no record that waits there is lost. A
 record that the bridge has begun is completed with zero bytes and counted by
-the bridge, as the Record stream subsection of the Interface defines.
+the bridge, as the Record stream section of the interface document defines.
 
 The counts, the per-camera tallies of the records held in the ring (keypoint
 records, frame-end records and the counts these carry) and the list of
@@ -1405,7 +1442,8 @@ conditions (ring full, both kinds of drop, counts delivered, a decision during
 an uncommitted write, a token waiting for both builders, a reset
 with records destroyed, a record held in the record FIFO through a HyperRAM
 reset, a frames lost count delivered, a jobs destroyed count delivered, also
-with frames lost, an expired count delivered, a job dispatched while a
+with frames lost, an expired count delivered, the stager carrying the job
+counts of a dropped or destroyed frame-end record, a job dispatched while a
 frame-end record waits in the merger) and fails if one is never reached.
 
 =========================================  ===================================================
@@ -1419,19 +1457,20 @@ Frames lost counted                        record path: tokens destroyed = frame
                                            lost written equal the tokens destroyed since the
                                            last frame-end record
 Keypoint balance                           record path: a delivered frame-end record with no
-                                           frames lost has kept = passed + expired + jobs
-                                           destroyed, and one with frames lost has passed +
-                                           expired + jobs destroyed - kept equal to the jobs
-                                           issued for the frames lost
+                                           frames lost and lost-frame count 0 has kept =
+                                           passed + expired + jobs destroyed, and any other
+                                           has passed + expired + jobs destroyed - kept equal
+                                           to the jobs issued for the frames that have no
+                                           record at the host since its last one
 Job accounting                             record path: per camera, jobs issued = keypoint
                                            records delivered + the dropped, expired and
-                                           jobs destroyed counts delivered + the counts of
-                                           frame-end records that the ring dropped or
-                                           destroyed + jobs in flight (in the queue,
-                                           dispatcher and builders, keypoint records behind
-                                           the merger, counts not yet reported, and the
-                                           merger's balance above that of its last written
-                                           record, which is never negative)
+                                           jobs destroyed counts delivered + jobs in flight
+                                           (in the queue, dispatcher and builders, keypoint
+                                           records behind the merger, counts not yet
+                                           reported, the job counts that the stager carries
+                                           from dropped or destroyed frame-end records, and
+                                           the merger's balance above that of its last
+                                           written record, which is never negative)
 No loss without a count                    record path: produced = held + delivered +
                                            destroyed, and destroyed = counts pending +
                                            carried + delivered in frame-end records;
@@ -1459,8 +1498,8 @@ by default. The results of ``THREADS=2 make model`` are shown below.
 =================  ============  ==============  ==========
 Model              States        Rules fired     Time (s)
 =================  ============  ==============  ==========
-Record path        1,455,573     4,751,787       137
-Stager pipeline    4,300,847     15,124,194      158
+Record path        1,455,573     4,751,787       143
+Stager pipeline    4,300,847     15,124,194      149
 =================  ============  ==============  ==========
 
 The same script plants the faults below, one at a time, in a copy of a model,
@@ -1495,13 +1534,18 @@ Passed counts cleared by a   record path       every issued job is received, cou
 descriptor reset
 Passed count taken when the  record path       passed and jobs destroyed miss the jobs of the
 token completes                                frames lost
-Passed starting point never  record path       kept less passed is not the jobs destroyed
-moved
+Passed starting point never  record path       kept less passed is not the jobs destroyed, or
+moved                                          passed and jobs destroyed miss the jobs of the
+                                               frames lost (the verifier threads may meet
+                                               either first)
 Jobs destroyed starting      record path       every issued job is received, counted or in flight
 point moved when the token
 completes
 Dropped frame-end record     record path       every destroyed record is counted
 forgets its frames lost
+Dropped frame-end record     record path       every issued job is received, counted or in
+forgets its jobs destroyed                     flight, or passed and jobs destroyed miss the
+                                               jobs of the frames lost
 Used count raised at write   stager pipeline   ring pointers match the slots held (without that
 completion                                     check, no keypoint record in the reserve)
 Read starts with room for    stager pipeline   output FIFO overflow
@@ -1534,9 +1578,10 @@ frame, so the next record reported frames lost 1 without the jobs of the lost
 frame. The merger now moves the starting points of its counts only when a
 record is written whole, and the merger testbench replays the case. In the
 second, the ring dropped a frame-end record that carried jobs destroyed and
-expired counts, and the stager hands on only its frames lost. That case is
-left open and listed in the known issues, and the job accounting property
-counts those jobs explicitly.
+expired counts, and the stager handed on only its frames lost. The stager now
+adds the expired, passed and jobs destroyed counts of a dropped or destroyed
+frame-end record to those of the next frame-end record of the camera that it
+accepts, and the ring case ``job_counts_carried.txt`` replays the case.
 
 The models leave out the following:
 
@@ -1550,6 +1595,8 @@ The models leave out the following:
 - a record cut part way by a reset, because the merger writes a record in
   one step, so the withdrawal of its words by the record FIFO is not checked.
   A reset can cut a frame-end record between its token and its writing
+- the copy of a record into the staging buffer word by word, so a reset that
+  cuts the copy of a frame-end record before its job fields is not checked
 - the second job slot of each builder, because a builder of the model holds
   one job at a time and takes the next only when idle
 - expiry other than of a job in a job channel at an engine domain reset,
@@ -1574,7 +1621,8 @@ million states in 311 s on 2 threads before the liveness proof had started,
 so the total was cut to 2 and the reserve raised to 2. The jobs destroyed
 field, the separate token step of the merger and the engine domain reset
 raised the record path model from 1,055,896 to 1,455,573 states (63 s to
-137 s on 2 threads).
+137 s on 2 threads). Carrying the job counts of lost frame-end records in the
+stager left it at 1,455,573 states (143 s on 2 threads).
 
 Ring test cases
 ---------------
@@ -1594,10 +1642,10 @@ Line                                                 Meaning
 ``host go``                                          The bridge takes a word whenever one is there
 ``host take=K``                                      The bridge takes K whole records and stops
 ``push camera=C type=T frame=F [gap=G] [frames=N]``  One record (T is ``keypoint`` or ``frame-end``)
-                                                     is written into the input FIFO with G idle
+``[expired=E] [passed=P] [destroyed=J]``             is written into the input FIFO with G idle
                                                      cycles between words (default 0). A
                                                      frame-end record carries N frames lost
-                                                     (default 0)
+                                                     and the job counts E, P and J (default 0)
 ``queue camera=C type=T frame=F``                    A keypoint job or a frame-end token enters the
                                                      job queue of the camera's engine
 ``finish builder=B``                                 Builder B completes its current job
@@ -1609,7 +1657,8 @@ Line                                                 Meaning
 ``expect counts camera=C dropped=D lost=L``          The counts of camera C are D and L
 ``expect deliver camera=C type=T frame=F``           These lines, in file order, give every record
 ``[dropped=D lost=L]``                               that the bridge must deliver, in delivery order,
-                                                     with the counts of a frame-end record
+``[expired=E passed=P destroyed=J]``                 with the counts of a frame-end record. The job
+                                                     counts are checked only where given
 ``expect end``                                       Every listed record was delivered, and no other
 ===================================================  ==================================================
 
@@ -1633,6 +1682,8 @@ count_survives_keypoint.txt         accepted keypoint leaves the counts    count
 single_record.txt                   one record alone is read out           reader_waits_for_two
 frames_lost_carried.txt             dropped and destroyed frame-end        frames_not_carried
                                     records hand on their frames lost
+job_counts_carried.txt              dropped and destroyed frame-end        jobs_not_carried
+                                    records hand on their job counts
 ==================================  =====================================  =====================
 
 Clocks and Resets
@@ -1942,7 +1993,9 @@ left without a frame-end record, and the start numbers name them.
        frame-end records of that camera that the reset destroyed (the record
        being copied or written, the ring, and the output FIFO records not
        begun), with the counts and frames lost that the destroyed frame-end
-       records carried. Frames lost is 0 unless a start was refused. The
+       records carried, and their expired, passed and jobs destroyed counts are
+       added to bytes 20-21, 30-31 and 36-37 of that record. Frames lost is 0
+       unless a start was refused. The
        record that the bridge had begun is completed with zero bytes and
        counted in ``RECORDS_CUT``, not in the record stream.
    * - Bridge
@@ -1950,9 +2003,12 @@ left without a frame-end record, and the start numbers name them.
        instead.
      - The records in the output FIFO that the bridge had not begun are
        counted in bytes 24-25 and 26-27 of the next frame-end record of their
-       camera accepted by the stager, without flag 6. The record that the
-       bridge was writing is cut and is not counted anywhere. A cut
-       frame-end record still shows as a missing start number. The bridge
+       camera accepted by the stager, without flag 6, and the job counts of
+       the frame-end records among them are added to bytes 20-21, 30-31 and
+       36-37 of that record. The record that the
+       bridge was writing is cut, and after the reset the bridge completes
+       it with zero bytes and counts it in ``RECORDS_CUT``, not in the
+       record stream. The bridge
        domain is reset alone only when PLL 2 loses lock, that is when the
        bridge chip stops its clock.
    * - Camera c
@@ -1963,10 +2019,10 @@ left without a frame-end record, and the start numbers name them.
        started and have no start number.
 
 Records are lost without a count in the record stream only where the table
-says so. The record that the bridge was writing at a reset of the bridge
-domain is not counted, and the record that it was writing at a reset of the
-HyperRAM domain is completed with zero bytes and counted in ``RECORDS_CUT``
-only. Keypoints of a frame lost to an engine domain reset that the compactor
+says so. The record that the bridge was writing at a reset of the bridge or
+the HyperRAM domain is completed with zero bytes and counted in
+``RECORDS_CUT`` only, and the job counts of a frame-end record cut there are
+lost with it. Keypoints of a frame lost to an engine domain reset that the compactor
 had not yet written into the job FIFO are not counted, because that frame's
 kept count was never sent.
 
@@ -2139,7 +2195,8 @@ camera_abort          4      in   level, camera lost or its camera domain in res
 frame_start_time,     128    in   frame sync timestamps (us) of cameras 0 to 3
 frame_end_time
 contrast_threshold    8      in   from the configuration bundle, held at 255
-                                  above 255
+                                  above 255, taken for a frame in the same
+                                  cycle as the carry limit (Extremum Test)
 carry_limit           8      in   from the configuration bundle, held at 255
                                   above 255
 merged_valid,         1      out  record FIFO write side (record words above)
@@ -2330,8 +2387,9 @@ tracking (the out-of-context runs of the run records). An engine measures
 3,957 LUTs, a compactor 5,325, a band 1,437 and a builder 5,367. The builder,
 the compactor and the band exceed their estimates (3,500, 2,500 and 300 LUTs
 each), and so do the merger (1,208), HyperRAM controller (784) and stager
-(2,026) together. The
-builder's share goes to the 12-stage CORDIC, the trilinear shares and their
+(2,026) together. Carrying the job counts of lost frame-end records raised
+the stager, synthesized and placed alone on seed 1, from 2,013 to 3,042 LUTs,
+which the table does not include yet. The builder's share goes to the 12-stage CORDIC, the trilinear shares and their
 banks, the orientation histogram and peak, the sweep and the normalization,
 all of which the bit-exact steps and the 900-cycle interval set. The band's
 goes to the 7-to-1 block select of every bank, the rotation into row order and

@@ -11,7 +11,7 @@ design -copy-from core kpa_core
 # The mapped modules no longer take parameters, so the overrides in kpa_top
 # are dropped here. They must equal the values that each netlist was mapped
 # with: the core's VARIANT and its default FRAME_HEIGHT, and the shell's
-# default RING_SLOTS and RING_RESERVE. The ports are still checked against
+# default RING_SLOTS, RING_RESERVE and RETRAIN_CYCLES. The ports are still checked against
 # the netlists.
 read_slang -top kpa_top -G VARIANT=$::env(VARIANT) -Wno-undefined-param-override rtl/top/kpa_top.sv
 hierarchy -top kpa_top

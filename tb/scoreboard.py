@@ -63,6 +63,8 @@ LATENCY_LIMIT_US = 1500.0
 # response is queued (interface, Concurrent Requests)
 RESPONSE_QUEUE_CYCLES = 8
 
+RECORDS_CUT_ADDRESS = 0x034
+
 PIPELINE_DOMAINS = ("engine", "descriptor", "hyperram", "bridge")
 
 # A reset that finds the window request high ends the access at once. The
@@ -74,12 +76,22 @@ HANDSHAKE_ANSWER_US = 8.0
 # Longest time from a camera frame start to its start event at the engine
 BUNDLE_FRAME_US = 50.0
 
+# HyperRAM training (interface, Start-up and training). A training comes due
+# RETRAIN_CYCLES + 1 cycles after the last one ended and starts when the burst
+# in progress has finished, so the start may lag by one read burst and its gap.
+HYPERRAM_CYCLE_US = 0.01
+TRAINING_US = 57.0
+TRAINING_TOLERANCE = 0.15
+TRAINING_LAG_US = 2.0
+MEMORY_STATUS_ADDRESS = 0x0310
+
 
 @dataclasses.dataclass
 class Item:
     kind: str
     offset: int
     data: bytes
+    cut: int = None
 
 
 @dataclasses.dataclass
@@ -185,32 +197,36 @@ def read_marks(directory, camera, report):
     return marks
 
 
-def parse_stream(data, cuts, report, partial=None):
-    """Split the byte stream into records and responses, restarting at every cut."""
+def parse_stream(data, cuts, report):
+    """Split the byte stream into records and responses.
+
+    A bridge reset at byte c of the stream keeps the framing. The unit that
+    it cut is completed with zero bytes after the release, so its bytes from
+    c on must be zero, and its cut field holds the bytes taken before.
+    """
     items = []
-    partial = [] if partial is None else partial
-    boundaries = sorted(set([0] + [c for c in cuts if 0 < c < len(data)] + [len(data)]))
-    for first, last in zip(boundaries, boundaries[1:]):
-        position = first
-        while position < last:
-            kind = data[position]
-            size = {RESPONSE_TYPE: RESPONSE_BYTES, records.KEYPOINT_TYPE: records.RECORD_BYTES,
-                    records.FRAME_END_TYPE: records.RECORD_BYTES}.get(kind)
-            if size is None:
-                report.check(False, f"byte {position}: unknown item type 0x{kind:02X}, stream not parsed further "
-                                    f"in this segment ({last - position} bytes left)")
-                break
-            if position + size > last:
-                if last != len(data):
-                    report.note(f"byte {position}: item cut by a bridge reset at byte {last}")
-                    partial.append(Item("partial", position, bytes(data[position:last])))
-                else:
-                    report.check(False, f"byte {position}: stream ends inside an item")
-                break
-            items.append(Item({RESPONSE_TYPE: "response", records.KEYPOINT_TYPE: "keypoint",
-                               records.FRAME_END_TYPE: "frame_end"}[kind], position,
-                              bytes(data[position:position + size])))
-            position += size
+    position = 0
+    while position < len(data):
+        kind = data[position]
+        size = {RESPONSE_TYPE: RESPONSE_BYTES, records.KEYPOINT_TYPE: records.RECORD_BYTES,
+                records.FRAME_END_TYPE: records.RECORD_BYTES}.get(kind)
+        if size is None:
+            report.check(False, f"byte {position}: unknown item type 0x{kind:02X}, stream not parsed further "
+                                f"({len(data) - position} bytes left)")
+            break
+        if position + size > len(data):
+            report.check(False, f"byte {position}: stream ends inside an item")
+            break
+        item = Item({RESPONSE_TYPE: "response", records.KEYPOINT_TYPE: "keypoint",
+                     records.FRAME_END_TYPE: "frame_end"}[kind], position, bytes(data[position:position + size]))
+        inside = [c for c in cuts if position < c < position + size]
+        if inside:
+            item.cut = inside[0] - position
+            report.check(len(inside) == 1 and not any(item.data[item.cut:]),
+                         f"byte {position}: {item.kind} cut by a bridge reset after {item.cut} bytes is "
+                         f"completed with zero bytes")
+        items.append(item)
+        position += size
     return items
 
 
@@ -267,6 +283,7 @@ class Scoreboard:
                                                   self.expected["carry_limit"]))
         self.summary = dict(scenario=self.expected["scenario"], variant=variant.name,
                             height=variant.height, cameras={})
+        self.bridge_cuts = {}
 
     # -------------------------------------------------------------------------
     # Events
@@ -281,6 +298,7 @@ class Scoreboard:
         self.resets = []
         self.handshakes = []
         self.bundles = []
+        self.cuts = []
         open_resets = {}
         for fields in self.events:
             try:
@@ -303,6 +321,10 @@ class Scoreboard:
                     self.bundles.append(dict(planned=int(fields[1]), landed=landed,
                                              offset=int(fields[3]) if landed else None,
                                              start_us=int(fields[4]) / 1e6 if landed else None))
+                elif fields[0] == "cut" and fields[3] in ("hit", "missed"):
+                    self.cuts.append(dict(kind=int(fields[1]), position=int(fields[2]), hit=fields[3] == "hit",
+                                          time_us=int(fields[4]) / 1e6, count=int(fields[5]),
+                                          pin_count=int(fields[6])))
                 elif fields[0] == "handshake" and fields[3] in ("hit", "missed"):
                     self.handshakes.append(dict(window=int(fields[1]), phase=int(fields[2]), hit=fields[3] == "hit",
                                                 time_us=int(fields[4]) / 1e6))
@@ -316,7 +338,8 @@ class Scoreboard:
         # Resets requested through CONTROL must show up as reset events
         for planned in self.expected["resets"]:
             seen = [r for r in self.resets if r["domain"] == planned["domain"]
-                    and abs(r["start_us"] - planned["start_us"]) < 50.0]
+                    and (abs(r["start_us"] - planned["start_us"]) < 50.0 or planned.get("unit") and
+                         planned["start_us"] <= r["start_us"] <= planned["end_us"])]
             report.check(bool(seen), f"reset of {planned['domain']} at {planned['start_us']:.0f} us "
                                      f"was seen in the design")
 
@@ -432,21 +455,29 @@ class Scoreboard:
                 report.check(False, "received byte stream parsed")
         self.data = bytes(data)
         cuts = [r["bytes_at_start"] for r in self.resets if r["domain"] == "bridge"]
-        self.partial = []
-        self.items = parse_stream(self.data, cuts, report, self.partial)
+        self.items = parse_stream(self.data, cuts, report)
+        self.bridge_cuts = {item.offset: item for item in self.items if item.cut is not None}
         self.summary["bytes"] = len(self.data)
         self.summary["cut_records"] = 0
 
     def is_cut(self, item):
         """A record completed with zero bytes because a reset cut it."""
+        if item.offset in self.bridge_cuts:
+            return True
         if not item.data.endswith(bytes(8)):
             return False
         for reset in self.resets:
-            if reset["domain"] in ("hyperram", "bridge") and \
+            if reset["domain"] == "hyperram" and \
                     reset["bytes_at_start"] - records.RECORD_BYTES <= item.offset <= \
                     reset["bytes_at_start"] + 2 * records.RECORD_BYTES:
                 return True
         return False
+
+    def cameras_of(self, item):
+        """Cameras that a cut record may belong to, all when its camera byte was not taken."""
+        if item.cut is not None and item.cut < 2:
+            return [c["index"] for c in self.expected["cameras"]]
+        return [item.data[1] & 3]
 
     def time_of(self, count):
         """Earliest logged time by which count bytes had arrived."""
@@ -507,6 +538,9 @@ class Scoreboard:
         self.responses = []
         late = 0
         for item in self.items:
+            if item.cut is not None:
+                self.cut_records += int(item.kind != "response")
+                continue
             if item.kind == "response":
                 self.responses.append(item)
                 continue
@@ -544,6 +578,60 @@ class Scoreboard:
                 self.received[fields["camera"]].append(received)
         self.orphans = {key: group for key, group in open_groups.items() if group}
         self.summary["cut_records"] = self.cut_records
+
+    def check_cut_unit(self, item):
+        """Bytes taken before a bridge reset, which must begin a unit that the design sends."""
+        taken = item.data[:item.cut]
+        label = f"byte {item.offset}: {item.kind} cut by a bridge reset after {item.cut} bytes"
+        if item.kind == "response":
+            known = []
+            for command in self.expected["commands"]:
+                value = command["data"] if command["op"] == "write" else command.get("expect")
+                known.append(bytes([RESPONSE_TYPE, command["tag"]]) + struct.pack("<H", command["address"])
+                             + (b"" if value is None else struct.pack("<I", value)))
+            self.report.note(f"{label}, taken as lost with its command")
+            self.report.check(any(taken[:len(want)] == want[:len(taken)] for want in known),
+                              f"{label} begins the response of a command sent")
+            return
+
+        if item.kind == "keypoint":
+            counter = struct.unpack_from("<H", taken, 2)[0] if len(taken) >= 4 else None
+            found = False
+            for camera in self.cameras_of(item):
+                for entry in self.frames.get(camera, []):
+                    for want in self.model.frame(entry.image, camera)[0].values():
+                        want = want if counter is None else with_counter(want, counter)
+                        found = found or all(a == b for k, (a, b) in enumerate(zip(taken, want))
+                                             if counter is not None or k not in (2, 3))
+            self.report.check(found, f"{label} begins a model keypoint record of its camera")
+            return
+
+        # A frame-end record is placed by its start timestamp, and its counts
+        # up to overflow come from the engine alone
+        padded = taken + bytes(records.RECORD_BYTES - len(taken))
+        header = struct.unpack_from("<H", padded, 2)[0]
+        counter, sof = struct.unpack_from("<II", padded, records.HEADER_BYTES)
+        agree = not any(taken[4:records.HEADER_BYTES]) and (len(taken) < records.HEADER_BYTES + 4 or
+                                                           counter & 0xFFFF == header)
+        self.report.check(agree, f"{label} has zero reserved bytes and one frame counter")
+        if len(taken) < records.HEADER_BYTES + 8:
+            return
+        camera = padded[1] & 3
+        planned = self.frames.get(camera, [])
+        placed = self.epoch_of(ReceivedFrame(camera, counter, item.offset, dict(sof_timestamp=sof), padded, {}, 0),
+                               planned)
+        entry = None
+        if placed is not None:
+            entry = min((e for e in planned if e.sof_us is not None), key=lambda e: abs(e.sof_us - placed[1]))
+        if not self.report.check(entry is not None, f"{label} starts at {sof} us, the start of a frame of "
+                                                    f"camera {camera}"):
+            return
+        end = with_counter(self.model.frame(entry.image, camera)[1], counter)
+        first, last = records.HEADER_BYTES + 12, records.HEADER_BYTES + 20
+        if entry.status != "aborted" and len(taken) >= last:
+            self.report.check(taken[first:last] == end[first:last],
+                              f"{label}: candidates, kept, dropped and overflow are those of camera {camera} "
+                              f"frame {entry.number} in the model")
 
     # -------------------------------------------------------------------------
     # Matching received frames to camera frames
@@ -797,9 +885,9 @@ class Scoreboard:
             dropped = end["ring_keypoints_dropped"] + (following[0].end["ring_keypoints_dropped"]
                                                        if following else 0)
 
-            # A keypoint record cut by a bridge reset is lost without a count
-            dropped += sum(1 for item in self.partial if len(item.data) > 1 and
-                           item.data[0] == records.KEYPOINT_TYPE and item.data[1] & 3 == entry.camera)
+            # A keypoint record cut by a bridge reset is counted in RECORDS_CUT only
+            dropped += sum(1 for item in self.bridge_cuts.values()
+                           if item.kind == "keypoint" and entry.camera in self.cameras_of(item))
             report.check(bool(flags & (FLAG_ABORTED | FLAG_CORE_RESET | FLAG_RING_RESET | FLAG_OVERRUN))
                          or dropped >= len(missing),
                          f"{name}: incomplete frame ({len(missing)} keypoints missing) carries an abort, "
@@ -1039,14 +1127,16 @@ class Scoreboard:
         # Records that a reset cut, which leave a start number or a keypoint uncounted
         cut_ends = collections.defaultdict(list)
         cut_keypoints = collections.defaultdict(list)
-        for item in self.partial:
-            if len(item.data) > 1:
-                kind = cut_ends if item.data[0] == records.FRAME_END_TYPE else cut_keypoints
-                kind[item.data[1] & 3].append(item.offset)
         arrived = collections.defaultdict(list)
         for item in self.items:
-            if item.kind == "keypoint":
-                (cut_keypoints if self.is_cut(item) else arrived)[item.data[1] & 3].append(item.offset)
+            if item.kind == "frame_end" and item.cut is not None:
+                for camera in self.cameras_of(item):
+                    cut_ends[camera].append(item.offset)
+            elif item.kind == "keypoint" and self.is_cut(item):
+                for camera in self.cameras_of(item):
+                    cut_keypoints[camera].append(item.offset)
+            elif item.kind == "keypoint":
+                arrived[item.data[1] & 3].append(item.offset)
 
         for camera, everything in sorted(self.received.items()):
             received_frames = [r for r in everything if not self.is_cut(Item("frame_end", r.offset, r.raw))]
@@ -1165,7 +1255,9 @@ class Scoreboard:
                 name = f"camera {camera} counter {received.counter}"
                 lost_frames = body(received, FRAMES_LOST_BYTE)
                 destroyed = body(received, JOBS_DESTROYED_BYTE)
-                if lost_frames == 0:
+                # The counts of a frame-end record that the ring dropped or
+                # destroyed ride in the next record that the stager accepts
+                if lost_frames == 0 and end["ring_frames_dropped"] == 0:
                     balance = end["kept"] - end["lost"] - end["expired"] - end["passed"] - destroyed
                     report.check(balance == 0,
                                  f"{name}: kept {end['kept']} is lost {end['lost']} + expired {end['expired']} "
@@ -1223,20 +1315,16 @@ class Scoreboard:
         ends = collections.Counter()
         unknown = 0
         for item in self.items:
-            if item.kind == "keypoint":
+            if item.kind == "response":
+                continue
+            if item.cut is not None and item.cut < 2:
+                unknown += 1
+            elif item.kind == "keypoint":
                 (cut if self.is_cut(item) else whole)[item.data[1] & 3] += 1
-            elif item.kind == "frame_end":
-                if self.is_cut(item):
-                    cut_ends[item.data[1] & 3].append(item.offset)
-                else:
-                    ends[item.data[1] & 3] += 1
-        for item in self.partial:
-            if len(item.data) < 2:
-                unknown += int(item.data[0] in (records.KEYPOINT_TYPE, records.FRAME_END_TYPE))
-            elif item.data[0] == records.KEYPOINT_TYPE:
-                cut[item.data[1] & 3] += 1
-            elif item.data[0] == records.FRAME_END_TYPE:
+            elif self.is_cut(item):
                 cut_ends[item.data[1] & 3].append(item.offset)
+            else:
+                ends[item.data[1] & 3] += 1
 
         # Jobs written equal the host's counts summed over the camera's records
         for camera, total in sorted(totals.items()):
@@ -1256,8 +1344,8 @@ class Scoreboard:
             reasons = []
             dropped_ends = sum(r.end["ring_frames_dropped"] for r in frames)
             if dropped_ends:
-                reasons.append(f"the ring dropped {dropped_ends} of its frame-end records, and their counts "
-                               f"never reach the host")
+                report.note(f"{name}: the ring dropped {dropped_ends} of its frame-end records, and later "
+                            f"records carry their counts")
             if cut_ends[camera]:
                 reasons.append(f"a reset cut {len(cut_ends[camera])} of its frame-end records")
             if ends[camera] != len(frames):
@@ -1325,6 +1413,51 @@ class Scoreboard:
             report.check(shown[domain] > 0, f"jobs destroyed add up to {shown[domain]} in the frame-end records "
                                             f"after the {domain} resets, at least 1")
 
+    def check_bridge_cuts(self):
+        """Bridge resets timed inside a unit, and RECORDS_CUT against the records completed with zeros."""
+        report = self.report
+        for item in self.bridge_cuts.values():
+            self.check_cut_unit(item)
+
+        codes = {"keypoint": records.KEYPOINT_TYPE, "frame_end": records.FRAME_END_TYPE, "response": RESPONSE_TYPE}
+        for planned in self.expected["resets"]:
+            if not planned.get("unit"):
+                continue
+            label = (f"bridge reset from {planned['start_us']:.0f} us inside a {planned['unit']} after "
+                     f"{planned['position']} bytes")
+            hits = [c for c in self.cuts if c["hit"] and planned["start_us"] <= c["time_us"] <= planned["end_us"]]
+            if not report.check(len(hits) == 1, f"{label}: the testbench found the unit ({len(hits)} times)"):
+                continue
+            report.check(hits[0]["count"] == hits[0]["pin_count"],
+                         f"{label}: the testbench counted {hits[0]['pin_count']} bytes at the pins, the host "
+                         f"{hits[0]['count']}")
+            starts = [r["bytes_at_start"] for r in self.resets
+                      if r["domain"] == "bridge" and abs(r["start_us"] - hits[0]["time_us"]) < 0.01]
+            cut = [item for item in self.bridge_cuts.values() if item.offset + item.cut in starts]
+            report.check(len(cut) == 1 and cut[0].data[0] == codes[planned["unit"]] and
+                         cut[0].cut == planned["position"],
+                         f"{label}: the stream holds that unit cut there and completed with zeros")
+
+        # A record counts once its last byte has left the packetizer, which is
+        # before the response of a read that finds it counted
+        bridge_starts = [r["bytes_at_start"] for r in self.resets if r["domain"] == "bridge"]
+        completed = [item.offset + len(item.data) for item in self.items
+                     if item.kind != "response" and self.is_cut(item)]
+        for result in self.command_results():
+            command = result["command"]
+            if command["op"] != "read" or command["address"] != RECORDS_CUT_ADDRESS or command.get("length", 8) != 8:
+                continue
+            label = f"RECORDS_CUT read at {command['at_us']:.1f} us ({command['note']})"
+            if not report.check(result["status"] == STATUS_OK and result["count_at_taken"] is not None,
+                                f"{label} was taken and answered with status 0"):
+                continue
+            since = max([start for start in bridge_starts if start <= result["offset"]], default=0)
+            low = sum(1 for end in completed if since < end <= result["count_at_taken"])
+            high = sum(1 for end in completed if since < end <= result["offset"])
+            report.check(low <= result["data"] <= high,
+                         f"{label}: {result['data']}, with {low} records completed with zeros since the last bridge "
+                         f"reset before the command was taken and {high} before its response")
+
     def check_handshake_resets(self):
         """Window accesses whose slave domain was reset in one phase of the handshake."""
         report = self.report
@@ -1388,6 +1521,7 @@ class Scoreboard:
         self.check_lost_frames()
         self.check_job_balance()
         self.check_job_conservation()
+        self.check_bridge_cuts()
 
         # The first frame-end of every camera after a ring reset carries its flag
         for reset in self.resets:
@@ -1395,10 +1529,19 @@ class Scoreboard:
                 continue
             for camera, received_frames in sorted(self.received.items()):
                 later = [r for r in received_frames if r.offset >= reset["bytes_at_start"]]
-                if later:
-                    report.check(bool(later[0].end["errors"] & FLAG_RING_RESET),
-                                 f"camera {camera}: first frame-end after the ring reset at "
-                                 f"{reset['start_us']:.0f} us has the ring reset flag")
+                if not later:
+                    continue
+                label = f"camera {camera}: first frame-end after the ring reset at {reset['start_us']:.0f} us"
+
+                # The flagged record may be dropped or cut by the bridge since
+                cut = any(item.kind == "frame_end" and camera in self.cameras_of(item) and
+                          reset["bytes_at_start"] <= item.offset < later[0].offset
+                          for item in self.bridge_cuts.values())
+                if later[0].end["ring_frames_dropped"] or cut:
+                    report.note(f"{label} not checked for the ring reset flag, because a frame-end record of "
+                                f"the camera before it was " + ("cut by a bridge reset" if cut else "dropped"))
+                    continue
+                report.check(bool(later[0].end["errors"] & FLAG_RING_RESET), f"{label} has the ring reset flag")
         self.check_boundary()
         if self.expected.get("require_zero_expired"):
             for camera, stats in self.summary["cameras"].items():
@@ -1490,6 +1633,7 @@ class Scoreboard:
         self.check_core_status()
         self.check_sensor_buses()
         self.check_ring_drops()
+        self.check_training()
 
     def check_core_status(self):
         """Core status words read around a frame-end token, against the records."""
@@ -1996,6 +2140,78 @@ class Scoreboard:
                                                             f"at {result['taken_us']:.1f} us holds the bytes read "
                                                             f"0x{want:0{2 * len(data_bytes)}X}")
 
+    def check_training(self):
+        """HyperRAM training periods that meet record traffic, from the monitor bound into the model."""
+        training = self.expected.get("training") or {}
+        if not training:
+            return
+        report = self.report
+        interval = read_retrain_cycles(os.path.join(self.directory, "sim.log"))
+        report.check(interval == training["interval_cycles"],
+                     f"the build retrains every {interval} cycles, as the scenario ({training['interval_cycles']})")
+        log = read_training_log(self.directory, report)
+        if log is None:
+            report.check(False, "training monitor log exists")
+            return
+        report.check(log["violations"] == 0, f"no burst started or cut by a training ({log['violations']} violations)")
+        report.check(bool(log["ready"]), "HyperRAM start-up ended")
+        report.check(not log["resets"], f"no HyperRAM reset in the run ({len(log['resets'])} seen)")
+        if not log["ready"] or log["end"] is None:
+            return
+
+        # Every training in its place, from the start-up to the end of the run
+        period_us = (training["interval_cycles"] + 1) * HYPERRAM_CYCLE_US
+        early_us = period_us - HYPERRAM_CYCLE_US / 2
+        low_us, high_us = TRAINING_US * (1 - TRAINING_TOLERANCE), TRAINING_US * (1 + TRAINING_TOLERANCE)
+        previous_us = log["ready"][0]
+        delayed = 0
+        for item in log["trainings"]:
+            label = f"training at {item['start_us']:.1f} us"
+            gap_us = item["start_us"] - previous_us
+            delayed += gap_us > period_us + HYPERRAM_CYCLE_US / 2
+            report.check(early_us <= gap_us <= period_us + TRAINING_LAG_US,
+                         f"{label}: starts {gap_us:.2f} us after the previous one ended, due after {period_us:.2f} us")
+            length_us = item["end_us"] - item["start_us"]
+            report.check(low_us <= length_us <= high_us,
+                         f"{label}: lasts {length_us:.2f} us, from {low_us:.1f} to {high_us:.1f} us")
+            report.check(item["failures"] == 0, f"{label}: {item['failures']} training failures")
+            report.check(item["accepted"] == 0 and item["running"] == 0,
+                         f"{label}: no burst runs in it ({item['accepted']} accepted, {item['running']} running)")
+            previous_us = item["end_us"]
+        if log["open"] is not None:
+            report.check(early_us <= log["open"] - previous_us <= period_us + TRAINING_LAG_US,
+                         f"training open at the end started {log['open'] - previous_us:.2f} us after the previous one")
+        else:
+            report.check(log["end"] - previous_us < period_us + TRAINING_LAG_US,
+                         f"no training missed at the end of the run ({log['end'] - previous_us:.1f} us after "
+                         f"the last one)")
+
+        report.check(delayed > 0, f"trainings that came due during a burst and waited for its end: {delayed}")
+
+        # Memory ready and no training failure in every status read
+        for result in self.command_results():
+            command = result["command"]
+            if command["op"] != "read" or command["address"] != MEMORY_STATUS_ADDRESS:
+                continue
+            data = result["data"]
+            report.check(result["status"] == STATUS_OK and data is not None and (data >> 27) & 1 == 1 and
+                         (data >> 19) & 0xFF == 0,
+                         f"{command.get('note', 'MEMORY_STATUS')}: memory ready with no training failure "
+                         f"(status {result['status']}, data {data if data is None else hex(data)})")
+
+        # Records that waited for a training while the bridge drained
+        met = [t for t in log["trainings"] if t["waiting"] > 0 and t["bytes"] > 0]
+        report.check(len(met) >= training.get("require_met", 1),
+                     f"trainings with a burst waiting and the bridge draining: {len(met)} of "
+                     f"{len(log['trainings'])}, at least {training.get('require_met', 1)}")
+        report.check(any(t["writes"] > 0 for t in met), "a ring write waited for a training")
+        report.check(any(t["reads"] > 0 for t in met), "a ring read waited for a training")
+        for item in log["trainings"]:
+            report.note(f"training {item['start_us']:.1f} to {item['end_us']:.1f} us: burst waiting "
+                        f"{item['waiting']} cycles ({item['writes']} write, {item['reads']} read), "
+                        f"{item['taken']} words into the stager, {item['bytes']} bytes to the host")
+        self.summary["training"] = dict(trainings=len(log["trainings"]), met=len(met))
+
     def check_ring_drops(self):
         """Every record that a full ring drops is counted in a later frame-end record."""
         ring = self.expected.get("ring") or {}
@@ -2225,6 +2441,52 @@ def read_ring_size(path):
             if fields[:2] == ["tb_top:", "ring"] and len(fields) >= 6:
                 return int(fields[2]), int(fields[5])
     return None
+
+
+def read_retrain_cycles(path):
+    if not os.path.exists(path):
+        return None
+    with open(path, encoding="ascii", errors="replace") as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:3] == ["tb_top:", "retrain", "every"] and len(fields) >= 4 and fields[3].isdigit():
+                return int(fields[3])
+    return None
+
+
+def read_training_log(directory, report):
+    """Start-up ends, HyperRAM resets and training periods with the traffic that met them."""
+    path = os.path.join(directory, "training.log")
+    if not os.path.exists(path):
+        return None
+    log = dict(ready=[], resets=[], trainings=[], open=None, violations=None, end=None)
+    names = ["waiting", "writes", "reads", "taken", "bytes", "accepted", "running", "failures"]
+    with open(path, encoding="ascii") as handle:
+        for line in handle:
+            fields = line.split()
+            try:
+                if fields == ["monitor", "training"]:
+                    continue
+                if len(fields) == 2 and fields[0] == "ready":
+                    log["ready"].append(int(fields[1]) / 1e6)
+                elif len(fields) == 2 and fields[0] == "reset":
+                    log["resets"].append(int(fields[1]) / 1e6)
+                elif len(fields) == 2 and fields[0] in ("open", "end"):
+                    log[fields[0]] = int(fields[1]) / 1e6
+                elif len(fields) == 2 and fields[0] == "violations":
+                    log["violations"] = int(fields[1])
+                elif len(fields) == 19 and fields[0] == "training" and fields[3::2] == names:
+                    item = dict(start_us=int(fields[1]) / 1e6, end_us=int(fields[2]) / 1e6)
+                    item.update({name: int(value) for name, value in zip(names, fields[4::2])})
+                    log["trainings"].append(item)
+                else:
+                    raise ValueError(line)
+            except ValueError:
+                report.check(False, f"training monitor log line parsed: {line.strip()}")
+    report.check(log["end"] is not None and log["violations"] is not None, "training monitor log is complete")
+    if log["violations"] is None:
+        log["violations"] = -1
+    return log
 
 
 def read_i2c_log(directory, side, report):

@@ -22,6 +22,9 @@ module packetizer (
     input  logic        byte_ready,
     output logic [7:0]  byte_data,
 
+    input  logic        pin_taken,
+    input  logic [7:0]  pin_data,
+
     output logic [31:0] records_sent,
     output logic [31:0] records_cut,
     output logic [31:0] words_dropped
@@ -32,7 +35,8 @@ module packetizer (
 
     localparam logic [7:0] RESPONSE_CODE = 8'h52;
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
+        RESUME,
         BOUNDARY,
         RECORD,
         PAD,
@@ -41,6 +45,7 @@ module packetizer (
 
     state_t      state;
     logic [7:0]  position;
+    logic        pad_response;
     logic        last_byte;
     logic        load;
     logic        word_start;
@@ -67,12 +72,42 @@ module packetizer (
     end
 
     always_comb begin
-        if (state == RESPONSE) begin
+        if (state == RESPONSE || pad_response) begin
             last_byte = position == 8'(RESPONSE_BYTES - 1);
         end else begin
             last_byte = position == 8'(RECORD_BYTES - 1);
         end
     end
+
+    // ========================================================================
+    // Unit at the pins
+    // ========================================================================
+
+    // These flops have no reset, so the unit that the chip was taking
+    // outlives a reset of this domain. They move only when the chip takes a
+    // byte, which never happens in reset because WR_N is held high. A unit
+    // is framed by its first byte, as the host frames it.
+    /* verilator lint_off PROCASSINIT */
+    logic [7:0] taken_position = '0;
+    logic       taken_response = 1'b0;
+    logic       taken_last;
+
+    assign taken_last = taken_position == (taken_response ? 8'(RESPONSE_BYTES - 1) :
+                                                            8'(RECORD_BYTES - 1));
+
+    always_ff @(posedge clock) begin
+        if (pin_taken) begin
+            if (taken_position == 8'd0) begin
+                taken_position <= 8'd1;
+                taken_response <= pin_data == RESPONSE_CODE;
+            end else if (taken_last) begin
+                taken_position <= 8'd0;
+            end else begin
+                taken_position <= taken_position + 8'd1;
+            end
+        end
+    end
+    /* verilator lint_on PROCASSINIT */
 
     // ========================================================================
     // Stream control
@@ -108,8 +143,9 @@ module packetizer (
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            state         <= BOUNDARY;
+            state         <= RESUME;
             position      <= '0;
+            pad_response  <= 1'b0;
             byte_valid    <= 1'b0;
             byte_data     <= '0;
             response_word <= '0;
@@ -121,6 +157,17 @@ module packetizer (
             byte_valid <= 1'b0;
 
             unique case (state)
+                // Finish the unit cut by the last reset
+                RESUME: begin
+                    if (taken_position != 8'd0) begin
+                        position     <= taken_position;
+                        pad_response <= taken_response;
+                        state        <= PAD;
+                    end else begin
+                        state <= BOUNDARY;
+                    end
+                end
+
                 BOUNDARY: begin
                     position <= '0;
                     if (response_valid) begin
@@ -158,8 +205,9 @@ module packetizer (
                     byte_data  <= 8'h00;
                     position   <= position + 8'd1;
                     if (last_byte) begin
-                        records_cut <= records_cut + 32'd1;
-                        state       <= BOUNDARY;
+                        if (!pad_response) records_cut <= records_cut + 32'd1;
+                        pad_response <= 1'b0;
+                        state        <= BOUNDARY;
                     end
                 end
 

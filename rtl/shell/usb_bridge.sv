@@ -425,6 +425,8 @@ module usb_bridge #(
         .byte_valid           (byte_valid),
         .byte_ready           (byte_ready),
         .byte_data            (byte_data),
+        .pin_taken            (accept),
+        .pin_data             (presented_data),
         .records_sent         (records_sent),
         .records_cut          (records_cut),
         .words_dropped        (words_dropped)

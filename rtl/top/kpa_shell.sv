@@ -3,8 +3,9 @@
 // ============================================================================
 (* keep_hierarchy *)
 module kpa_shell #(
-    parameter int RING_SLOTS   = 58_254,
-    parameter int RING_RESERVE = 1_024
+    parameter int RING_SLOTS     = 58_254,
+    parameter int RING_RESERVE   = 1_024,
+    parameter int RETRAIN_CYCLES = 100_000_000
 ) (
     // Board pins. The complement pins of the LVDS pairs are taken with their
     // true pins, so only the true pins are ports.
@@ -488,7 +489,9 @@ module kpa_shell #(
     logic [15:0] dq_out, dq_in;
     logic [1:0]  rwds_out;
 
-    hyperram_controller memory (
+    hyperram_controller #(
+        .RETRAIN_CYCLES (RETRAIN_CYCLES)
+    ) memory (
         .clock             (hyperram_clock),
         .reset_n           (hyperram_reset_n_internal),
         .request_valid     (request_valid),

@@ -2,10 +2,11 @@
 // kpa_top.sv : headset tracking processor, both variants
 // ============================================================================
 module kpa_top #(
-    parameter int VARIANT      = 0,
-    parameter int FRAME_HEIGHT = 0,
-    parameter int RING_SLOTS   = 58_254,
-    parameter int RING_RESERVE = 1_024
+    parameter int VARIANT        = 0,
+    parameter int FRAME_HEIGHT   = 0,
+    parameter int RING_SLOTS     = 58_254,
+    parameter int RING_RESERVE   = 1_024,
+    parameter int RETRAIN_CYCLES = 100_000_000
 ) (
     input  logic       osc_clock,
 
@@ -61,8 +62,9 @@ module kpa_top #(
     logic [33:0]  merged_data;
 
     kpa_shell #(
-        .RING_SLOTS   (RING_SLOTS),
-        .RING_RESERVE (RING_RESERVE)
+        .RING_SLOTS     (RING_SLOTS),
+        .RING_RESERVE   (RING_RESERVE),
+        .RETRAIN_CYCLES (RETRAIN_CYCLES)
     ) shell (
         .osc_clock          (osc_clock),
         .camera_clock_p     (camera_clock_p),

@@ -24,8 +24,15 @@ REGISTER = {
     "CONTROL": 0x08,
     "STATUS": 0x0C,
     "SCRATCH": 0x28,
+    "RECORDS_CUT": 0x34,
 }
 ID_VALUE = 0x4B504131
+
+# Units in which the testbench can time a bridge reset, by first byte and size
+UNIT = {"keypoint": (0x4B, 144), "frame_end": (0x46, 144), "response": (0x52, 16)}
+
+# RECORDS_CUT is read again once the cut unit has surely been completed
+RECORDS_CUT_AGAIN_US = 30.0
 
 # CONTROL bits of the software resets. The bridge domain has none and is
 # reset by the testbench forcing the reset controller.
@@ -168,6 +175,7 @@ def host_schedule(scenario, out):
             added.update(increase=list(entry["increase"]), since=entry["since"])
 
     forced = []
+    cuts = []
     resets = []
     control = 0
     for entry in sorted(scenario.get("reset", []), key=lambda r: r["at_us"]):
@@ -184,14 +192,30 @@ def host_schedule(scenario, out):
             control &= ~bit
             command(end, "write", REGISTER["CONTROL"], control, note=f"release {domain}")
             command(end, "read", FOLLOW_UP[domain], note=f"first access after {domain}")
-        elif method == "force":
+        elif method == "force" and "unit" not in entry:
             forced.append((start, FORCED_DOMAIN[domain], 1))
             forced.append((end, FORCED_DOMAIN[domain], 0))
+        elif method == "force" and domain == "bridge" and entry["unit"] in UNIT:
+            # The testbench forces the reset once the chip has taken position
+            # bytes of a unit of this kind, and releases it at the planned end.
+            position = int(entry["position"])
+            if not 1 <= position < UNIT[entry["unit"]][1]:
+                raise ScenarioError(f"position {position} is not inside a {entry['unit']}")
+            cuts.append((start, end, UNIT[entry["unit"]][0], position))
+            if entry["unit"] == "response":
+                command(start, "read", REGISTER["ID"], expect=ID_VALUE, note=f"response cut at {start:.0f} us")
+        else:
+            raise ScenarioError(f"unknown reset method {method} for {domain}")
+        if method == "force" and domain == "bridge":
+            command(end + entry.get("follow_up_us", 0.2), "read", REGISTER["RECORDS_CUT"],
+                    note=f"first access after bridge at {start:.0f} us")
+            command(end + RECORDS_CUT_AGAIN_US, "read", REGISTER["RECORDS_CUT"],
+                    note=f"RECORDS_CUT after bridge at {start:.0f} us")
+        elif method == "force":
             command(end + entry.get("follow_up_us", 0.2), "read", REGISTER["ID"], expect=ID_VALUE,
                     note=f"first access after {domain}")
-        else:
-            raise ScenarioError(f"unknown reset method {method}")
-        resets.append(dict(domain=domain, start_us=start, end_us=end, method=method))
+        resets.append(dict(domain=domain, start_us=start, end_us=end, method=method,
+                           unit=entry.get("unit"), position=entry.get("position")))
 
     # Resets timed by the testbench against a phase of a window handshake.
     # The access ends with status 3 when the reset finds request high, and
@@ -246,6 +270,10 @@ def host_schedule(scenario, out):
         handle.write(f"{len(forced)}\n")
         for at_us, domain, level in sorted(forced):
             handle.write(f"{int(round(at_us * 1000))} {domain} {level}\n")
+    with open(os.path.join(out, "cuts.txt"), "w", encoding="ascii") as handle:
+        handle.write(f"{len(cuts)}\n")
+        for start, end, code, position in cuts:
+            handle.write(f"{int(round(start * 1000))} {int(round(end * 1000))} {code} {position}\n")
     with open(os.path.join(out, "handshakes.txt"), "w", encoding="ascii") as handle:
         handle.write(f"{len(handshakes)}\n")
         for entry in handshakes:
@@ -331,11 +359,12 @@ def prepare(scenario_path, out, build):
         require_jobs_destroyed=scenario.get("require_jobs_destroyed", []),
         require_contested=scenario.get("require_contested", {}),
         recovery_us=float(scenario.get("recovery_us", 0.0)), frame_sync=frame_sync,
-        ring=scenario.get("ring", {}), handshakes=handshakes, bundles=bundles)
+        ring=scenario.get("ring", {}), training=scenario.get("training", {}), handshakes=handshakes,
+        bundles=bundles)
     with open(os.path.join(out, "expected.json"), "w", encoding="ascii") as handle:
         json.dump(expected, handle, indent=1)
     with open(os.path.join(out, "plusargs"), "w", encoding="ascii") as handle:
-        handle.write(f"+camera_dir={out} +host_dir={out} +forced={out}/forced.txt "
+        handle.write(f"+camera_dir={out} +host_dir={out} +forced={out}/forced.txt +cuts={out}/cuts.txt "
                      f"+handshakes={out}/handshakes.txt +bundles={out}/bundles.txt "
                      f"+minimum_us={int(minimum_us)} +limit_us={int(limit_us)} +idle_us={int(IDLE_US)}\n")
     return expected

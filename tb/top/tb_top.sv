@@ -5,10 +5,11 @@
 `timescale 1ns / 1ps
 
 module tb_top #(
-    parameter int VARIANT      = 0,
-    parameter int FRAME_HEIGHT = 0,
-    parameter int RING_SLOTS   = 58_254,
-    parameter int RING_RESERVE = 1_024
+    parameter int VARIANT        = 0,
+    parameter int FRAME_HEIGHT   = 0,
+    parameter int RING_SLOTS     = 58_254,
+    parameter int RING_RESERVE   = 1_024,
+    parameter int RETRAIN_CYCLES = 100_000_000
 );
 
     // ========================================================================
@@ -104,10 +105,11 @@ module tb_top #(
     kpa_top dut (.*);
 `else
     kpa_top #(
-        .VARIANT      (VARIANT),
-        .FRAME_HEIGHT (FRAME_HEIGHT),
-        .RING_SLOTS   (RING_SLOTS),
-        .RING_RESERVE (RING_RESERVE)
+        .VARIANT        (VARIANT),
+        .FRAME_HEIGHT   (FRAME_HEIGHT),
+        .RING_SLOTS     (RING_SLOTS),
+        .RING_RESERVE   (RING_RESERVE),
+        .RETRAIN_CYCLES (RETRAIN_CYCLES)
     ) dut (.*);
 `endif
 
@@ -206,6 +208,85 @@ module tb_top #(
 `endif
                 default: $fatal(1, "tb_top: no forced reset for domain %0d in this build", domain);
             endcase
+        end
+        $fclose(schedule);
+    end
+
+    // ========================================================================
+    // Bridge resets timed inside a unit of the stream
+    // ========================================================================
+
+    // The units are framed at the pins by their first byte, as the host
+    // frames them. The pins are read at the falling edge, where they hold
+    // what the chip takes at the next rising edge.
+    longint pin_count  = 0;
+    int     unit_taken = 0;
+    int     unit_bytes = 0;
+    byte    unit_kind  = 0;
+    bit     cut_armed  = 1'b0;
+    bit     cut_hit    = 1'b0;
+    byte    cut_kind;
+    int     cut_position;
+
+    always @(negedge bridge_clock) begin
+        if (!bridge_wr_n && !bridge_txe_n) begin
+            pin_count++;
+            if (unit_taken == unit_bytes) begin
+                unit_kind  = bridge_data;
+                unit_bytes = bridge_data == 8'h52 ? 16 : 144;
+                unit_taken = 1;
+            end else begin
+                unit_taken++;
+            end
+            if (cut_armed && unit_kind == cut_kind && unit_taken == cut_position) cut_hit = 1'b1;
+        end
+    end
+
+    // From at_ns on, the reset is forced 1 ns after the edge at which the
+    // chip takes byte position of a unit of the given kind. Its release stays
+    // at end_ns, so that the first access after it keeps its planned time.
+    initial begin
+        int     schedule;
+        int     count;
+        longint at_ns;
+        longint end_ns;
+        int     kind;
+        int     position;
+        string  name;
+
+        if (!$value$plusargs("cuts=%s", name)) $fatal(1, "tb_top: +cuts is not given");
+        schedule = $fopen(name, "r");
+        if (schedule == 0) $fatal(1, "tb_top: cannot open %s", name);
+        if ($fscanf(schedule, "%d\n", count) != 1) $fatal(1, "tb_top: %s has a bad first line", name);
+        for (int i = 0; i < count; i++) begin
+            if ($fscanf(schedule, "%d %d %d %d\n", at_ns, end_ns, kind, position) != 4) begin
+                $fatal(1, "tb_top: %s has a bad line", name);
+            end
+`ifdef KPA_FORCE_BRIDGE
+            if (at_ns * 1000 > now_ps()) #((at_ns * 1000 - now_ps()) * 1ps);
+            cut_kind     = byte'(kind);
+            cut_position = position;
+            cut_hit      = 1'b0;
+            cut_armed    = 1'b1;
+
+            // A reset shorter than 2 us is not made
+            while (!cut_hit && now_ps() < (end_ns - 2_000) * 1000) @(posedge bridge_clock);
+            cut_armed = 1'b0;
+            if (!cut_hit) begin
+                $display("event cut %0d %0d missed %0d %0d %0d", kind, position, now_ps(), host.received_count,
+                         pin_count);
+                continue;
+            end
+
+            #1ns;
+            $display("event cut %0d %0d hit %0d %0d %0d", kind, position, now_ps(), host.received_count,
+                     pin_count);
+            force `KPA_FORCE_BRIDGE = 1'b0;
+            #((end_ns * 1000 - now_ps()) * 1ps);
+            release `KPA_FORCE_BRIDGE;
+`else
+            $fatal(1, "tb_top: no forced bridge reset in this build");
+`endif
         end
         $fclose(schedule);
     end
@@ -415,6 +496,7 @@ module tb_top #(
         $display("tb_top: VARIANT %0d FRAME_HEIGHT %0d, run %0d to %0d us", VARIANT, FRAME_HEIGHT,
                  minimum_us, limit_us);
         $display("tb_top: ring %0d slots, reserve %0d", RING_SLOTS, RING_RESERVE);
+        $display("tb_top: retrain every %0d cycles", RETRAIN_CYCLES);
         last_count     = 0;
         last_change_ps = 0;
         if ($value$plusargs("stop_us=%d", stop_us)) begin

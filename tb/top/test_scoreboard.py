@@ -554,7 +554,6 @@ def lost_frame_board(directory, changes, orphans=2):
     board.resets = [dict(domain="camera0", start_us=400.0, end_us=415.0, bytes_at_start=0),
                     dict(domain="engine", start_us=3000.0, end_us=3020.0, bytes_at_start=288),
                     dict(domain="descriptor", start_us=8000.0, end_us=8020.0, bytes_at_start=432)]
-    board.partial = []
     board.timeline = [(2600.0, 144), (5000.0, 288), (9800.0, 432)]
 
     # Frame 1 is cut by the engine reset, frame 3 gets its record after the descriptor reset
@@ -632,7 +631,6 @@ def job_board(tmp_path, run_directory, destroyed=2, extra=0, ring_frames=0, moni
     board.expected["require_jobs_destroyed"] = list(required)
     board.probes = probes
     board.resets = [dict(domain="descriptor", start_us=3000.0, end_us=3020.0, bytes_at_start=4 * 144)]
-    board.partial = []
 
     # Frame 0 passes three records, frame 1 one of its three kept and loses two to the reset
     stream = []
@@ -685,23 +683,98 @@ def test_planted_job_count_fault_fails(tmp_path, run_directory, plant, message):
     assert any(line.startswith("  FAIL") and message in line for line in report.lines), "\n".join(report.lines)
 
 
-def test_jobs_written_skipped_with_a_note_after_a_ring_drop(tmp_path, run_directory):
-    report = job_board(tmp_path, run_directory, ring_frames=1, extra=5)
+def test_jobs_written_checked_exactly_after_a_ring_drop(tmp_path, run_directory):
+    report = job_board(tmp_path, run_directory, ring_frames=1)
     assert report.failed == 0, "\n".join(report.lines)
-    assert any("jobs written not checked for equality, because the ring dropped 1" in line
+    assert any("the ring dropped 1 of its frame-end records, and later records carry their counts" in line
                for line in report.lines)
 
 
-def test_jobs_counted_beyond_those_written_fail_after_a_ring_drop(tmp_path, run_directory):
-    report = job_board(tmp_path, run_directory, ring_frames=1, extra=-1)
-    assert any(line.startswith("  FAIL") and "at most the 5 written" in line for line in report.lines), \
-        "\n".join(report.lines)
+@pytest.mark.parametrize("extra", [5, -1])
+def test_jobs_miscounted_fail_after_a_ring_drop(tmp_path, run_directory, extra):
+    report = job_board(tmp_path, run_directory, ring_frames=1, extra=extra)
+    assert any(line.startswith("  FAIL") and "keypoint jobs written into the job FIFO equal" in line
+               for line in report.lines), "\n".join(report.lines)
 
 
 def test_jobs_written_skipped_with_a_note_on_the_netlist(tmp_path, run_directory):
     report = job_board(tmp_path, run_directory, monitor=False, probes=False)
     assert report.failed == 0, "\n".join(report.lines)
     assert any("the netlist model has no job monitor" in line for line in report.lines)
+
+
+# =============================================================================
+# Bridge reset inside a record
+# =============================================================================
+
+def bridge_cut_run(tmp_path, run_directory, unit="keypoint", taken=60, completion="zeros", counted=1):
+    """A bridge reset after taken bytes of a record or response, and RECORDS_CUT read after it."""
+    shutil.copy(os.path.join(run_directory, "expected.json"), tmp_path)
+    path = os.path.join(tmp_path, "expected.json")
+    with open(path, encoding="ascii") as handle:
+        expected = json.load(handle)
+    expected["commands"].append(dict(tag=2, at_us=5000.0, op="read", address=scoreboard.RECORDS_CUT_ADDRESS, data=0,
+                                     expect=None, note="RECORDS_CUT after bridge", status=0, length=8))
+    with open(path, "w", encoding="ascii") as handle:
+        json.dump(expected, handle)
+    items = clean_items(str(tmp_path))
+
+    # The reset comes while the frame of the cut record is being sent, or
+    # just after the command of the cut response
+    if unit == "response":
+        spot = find(items, unit, 1)
+        at_ps = int((expected["commands"][1]["at_us"] + 2.0) * 1e6)
+    else:
+        spot = find(items, unit, 12)
+        camera = next(c for c in expected["cameras"] if c["index"] == items[spot][1] & 3)
+        counter = struct.unpack_from("<H", items[spot], 2)[0]
+        at_ps = mark_ps(camera["index"], camera["eof_cycles"][counter]) + 15_000_000
+    record = items[spot]
+    start = sum(len(item) for item in items[:spot])
+    if completion == "zeros":
+        items[spot] = record[:taken] + bytes(len(record) - taken)
+    elif completion == "truncated":
+        items[spot] = record[:taken]
+    elif completion == "false prefix":
+        items[spot] = record[:taken - 1] + bytes([record[taken - 1] ^ 0x10]) + bytes(len(record) - taken)
+    response = bytearray(items[-1])
+    struct.pack_into("<I", response, 4, counted)
+    items[-1] = bytes(response)
+
+    write_run(str(tmp_path), items, [f"event reset bridge assert {at_ps} {start + taken}",
+                                     f"event reset bridge release {at_ps + 20_000_000} {start + taken}"])
+    with open(os.path.join(tmp_path, "host.log"), "w", encoding="ascii") as handle:
+        handle.write(f"taken {len(expected['commands']) - 1} 5000200000 {sum(len(item) for item in items[:-1])}\n")
+        handle.write("end\n")
+    return scoreboard.Scoreboard(str(tmp_path), verbose=True).run()
+
+
+def test_bridge_cut_completed_with_zeros_passes(tmp_path, run_directory):
+    report = bridge_cut_run(tmp_path, run_directory)
+    assert report.failed == 0, "\n".join(report.lines)
+    assert any("keypoint cut by a bridge reset after 60 bytes is completed" in line for line in report.lines)
+
+
+def test_bridge_cut_response_passes_uncounted(tmp_path, run_directory):
+    report = bridge_cut_run(tmp_path, run_directory, unit="response", taken=6, counted=0)
+    assert report.failed == 0, "\n".join(report.lines)
+    assert any("response cut by a bridge reset after 6 bytes, taken as lost" in line for line in report.lines)
+
+
+BRIDGE_CUT_PLANTS = {
+    "record truncated": (dict(completion="truncated"), "unknown item type"),
+    "record whole": (dict(completion="whole"), "is completed with zero bytes"),
+    "byte before the reset changed": (dict(completion="false prefix"), "begins a model keypoint record"),
+    "record not counted": (dict(counted=0), "RECORDS_CUT read at 5000.0 us"),
+    "record counted twice": (dict(counted=2), "RECORDS_CUT read at 5000.0 us"),
+    "response counted": (dict(unit="response", taken=6, counted=1), "RECORDS_CUT read at 5000.0 us"),
+}
+
+
+@pytest.mark.parametrize("plant, message", BRIDGE_CUT_PLANTS.values(), ids=BRIDGE_CUT_PLANTS.keys())
+def test_planted_bridge_cut_fault_fails(tmp_path, run_directory, plant, message):
+    report = bridge_cut_run(tmp_path, run_directory, **plant)
+    assert any(line.startswith("  FAIL") and message in line for line in report.lines), "\n".join(report.lines)
 
 
 # =============================================================================
@@ -1205,4 +1278,67 @@ BUNDLE_PLANTS = {
 @pytest.mark.parametrize("plant, message", BUNDLE_PLANTS.values(), ids=BUNDLE_PLANTS.keys())
 def test_planted_bundle_fault_fails(tmp_path, run_directory, plant, message):
     report, _ = bundle_board(tmp_path, run_directory, **plant)
+    assert any(line.startswith("  FAIL") and message in line for line in report.lines), "\n".join(report.lines)
+
+
+# =============================================================================
+# HyperRAM training in record traffic
+# =============================================================================
+
+def write_training_log(directory, count=6, interval=40_000, length_us=55.0, lag_us=0.3, skip=None,
+                       accepted=0, waiting=4000, ended=True):
+    """Start-up at 216 us, then trainings at their due times with a burst waiting and the bridge draining."""
+    start_ps = 216_000_000
+    with open(os.path.join(directory, "training.log"), "w", encoding="ascii") as handle:
+        handle.write("monitor training\n")
+        handle.write(f"ready {start_ps}\n")
+        previous_ps = start_ps
+        for index in range(count):
+            start_ps = previous_ps + (interval + 1) * 10_000 + (int(lag_us * 1e6) if index % 2 else 0)
+            end_ps = start_ps + int(length_us * 1e6)
+            previous_ps = end_ps
+            if index == skip:
+                continue
+            kind = "writes %d reads 0" % waiting if index % 2 else "writes 0 reads %d" % waiting
+            handle.write(f"training {start_ps} {end_ps} waiting {waiting} {kind} taken 36 bytes 2000 "
+                         f"accepted {accepted} running 0 failures 0\n")
+        if ended:
+            handle.write("violations 0\n")
+            handle.write(f"end {previous_ps + 100_000_000}\n")
+
+
+def training_board(tmp_path, run_directory, build_interval=40_000, log=True, **log_options):
+    shutil.copy(os.path.join(run_directory, "expected.json"), tmp_path)
+    board = scoreboard.Scoreboard(str(tmp_path))
+    board.expected["training"] = {"interval_cycles": 40_000, "require_met": 4}
+    board.results = []
+    with open(os.path.join(tmp_path, "sim.log"), "w", encoding="ascii") as handle:
+        handle.write(f"tb_top: retrain every {build_interval} cycles\n")
+    if log:
+        write_training_log(str(tmp_path), **log_options)
+    board.check_training()
+    return board.report
+
+
+def test_training_in_traffic_passes(tmp_path, run_directory):
+    report = training_board(tmp_path, run_directory)
+    assert report.failed == 0 and report.passed > 20, "\n".join(report.lines)
+
+
+TRAINING_PLANTS = {
+    "training dropped": (dict(skip=3), "starts 855.32 us after the previous one ended"),
+    "training missed at the end": (dict(skip=5), "no training missed at the end of the run"),
+    "burst during training": (dict(accepted=1), "no burst runs in it (1 accepted"),
+    "training too long": (dict(length_us=80.0), "lasts 80.00 us"),
+    "no records waiting": (dict(waiting=0), "trainings with a burst waiting and the bridge draining: 0 of 6"),
+    "no burst finished first": (dict(lag_us=0.0), "came due during a burst and waited for its end: 0"),
+    "other interval built": (dict(build_interval=100_000_000), "the build retrains every 100000000 cycles"),
+    "log missing": (dict(log=False), "training monitor log exists"),
+    "log cut short": (dict(ended=False), "training monitor log is complete"),
+}
+
+
+@pytest.mark.parametrize("plant, message", TRAINING_PLANTS.values(), ids=TRAINING_PLANTS.keys())
+def test_planted_training_fault_fails(tmp_path, run_directory, plant, message):
+    report = training_board(tmp_path, run_directory, **plant)
     assert any(line.startswith("  FAIL") and message in line for line in report.lines), "\n".join(report.lines)

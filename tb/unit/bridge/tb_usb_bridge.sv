@@ -511,8 +511,8 @@ module tb_usb_bridge;
     // Records must arrive in order with every byte intact. A record may be
     // missing, or cut and completed with zero bytes, only if a reset of the
     // record source or the bridge happened after it was started. A bridge
-    // reset truncates the item being sent at the byte count the chip had
-    // taken when the reset began.
+    // reset cuts the item being sent at the byte count the chip had taken
+    // when the reset began, and the rest of that item must be zeros.
     int boundary [64];
     int boundary_count = 0;
     int next_record = 0;
@@ -530,11 +530,19 @@ module tb_usb_bridge;
         return word[8 * (position % 4) +: 8];
     endfunction
 
-    task automatic check_record(input int start, input int length);
+    task automatic check_record(input int start, input int taken);
         int number;
         int cut_at;
-        // Too short to carry its number, cut by a bridge reset
-        if (length < 4) return;
+        int length;
+
+        // Cut by a bridge reset before its number was complete
+        length = 144;
+        if (taken < 4) begin
+            records_cut_seen++;
+            records_cut_since_reset++;
+            return;
+        end
+
         number = {chip.stream_byte(start + 3), chip.stream_byte(start + 2), chip.stream_byte(start + 1)};
         if (number >= records_written + 1 || number < next_record) begin
             fail($sformatf("record %0d out of order (next %0d, written %0d)",
@@ -546,6 +554,22 @@ module tb_usb_bridge;
         end
         next_record = number + 1;
         records_received++;
+
+        // Cut by a bridge reset after its number
+        if (taken < length) begin
+            for (int position = 0; position < taken; position++) begin
+                if (chip.stream_byte(start + position) != expected_record_byte(number, position)) begin
+                    fail($sformatf("cut record %0d byte %0d is %h, expected %h", number, position,
+                                   chip.stream_byte(start + position),
+                                   expected_record_byte(number, position)));
+                    break;
+                end
+            end
+            records_cut_seen++;
+            records_cut_since_reset++;
+            return;
+        end
+
         cut_at = -1;
         if (length == 144) records_whole_since_reset++;
         for (int position = 0; position < length; position++) begin
@@ -581,7 +605,6 @@ module tb_usb_bridge;
         data    = {chip.stream_byte(start + 7), chip.stream_byte(start + 6),
                    chip.stream_byte(start + 5), chip.stream_byte(start + 4)};
         status  = chip.stream_byte(start + 8);
-        if (length < 16) return;
         responses_received++;
         if (expect_head == expect_tail) begin
             fail($sformatf("unexpected response tag %h", tag));
@@ -628,17 +651,26 @@ module tb_usb_bridge;
                 parse_index++;
                 continue;
             end
-            forever begin
-                limit = start + length;
-                for (int index = 0; index < boundary_count; index++) begin
-                    if (boundary[index] > start && boundary[index] < limit) limit = boundary[index];
-                end
-                if (chip.stream_count >= limit) break;
-                @(posedge bridge_clock);
+            while (chip.stream_count < start + length) @(posedge bridge_clock);
+            limit = start + length;
+            for (int index = 0; index < boundary_count; index++) begin
+                if (boundary[index] > start && boundary[index] < limit) limit = boundary[index];
             end
-            if (length == 144) check_record(start, limit - start);
-            else check_response(start, limit - start);
-            parse_index = limit;
+            for (int position = limit; position < start + length; position++) begin
+                if (chip.stream_byte(position) != 8'h00) begin
+                    fail($sformatf("stream byte %0d is %h after a bridge reset cut its item at %0d",
+                                   position, chip.stream_byte(position), limit));
+                    break;
+                end
+            end
+            if (length == 144) begin
+                check_record(start, limit - start);
+            end else if (limit < start + length) begin
+                fail($sformatf("response at stream byte %0d cut by a bridge reset", start));
+            end else begin
+                check_response(start, length);
+            end
+            parse_index = start + length;
         end
     end
 

@@ -31,11 +31,11 @@ endef
 
 UNIT_TARGETS += unit-bridge
 
-.PHONY: unit-bridge lint-bridge unit-bridge-crossing unit-bridge-usb unit-bridge-frame-sync \
-        unit-bridge-sensor
+.PHONY: unit-bridge lint-bridge unit-bridge-crossing unit-bridge-usb unit-bridge-cut \
+        unit-bridge-frame-sync unit-bridge-sensor
 
-unit-bridge: lint-bridge unit-bridge-crossing unit-bridge-usb unit-bridge-frame-sync \
-             unit-bridge-sensor
+unit-bridge: lint-bridge unit-bridge-crossing unit-bridge-usb unit-bridge-cut \
+             unit-bridge-frame-sync unit-bridge-sensor
 
 # ============================================================================
 # Lint
@@ -88,6 +88,26 @@ unit-bridge-usb: $(BRIDGE_RUN_DIR)/tb_usb_bridge_tracking.vvp \
 	$(call bridge_run,usb_bridge_tracking,$(BRIDGE_RUN_DIR)/tb_usb_bridge_tracking.vvp,)
 	$(call bridge_run,usb_bridge_mapping,$(BRIDGE_RUN_DIR)/tb_usb_bridge_mapping.vvp,)
 	$(call bridge_run,usb_bridge_pads,$(BRIDGE_RUN_DIR)/tb_usb_bridge_pads.vvp,)
+
+# ============================================================================
+# Bridge domain reset in mid-record and mid-response
+# ============================================================================
+
+BRIDGE_CUT_SOURCES := $(BRIDGE_TB)/tb_bridge_cut.sv $(BRIDGE_TB)/ft232h_model.sv $(BRIDGE_COMMON) \
+                      $(BRIDGE_CORE_RTL)
+
+$(BRIDGE_RUN_DIR)/tb_bridge_cut.vvp: $(BRIDGE_CUT_SOURCES) $(BRIDGE_TB)/bridge_io_model.sv
+	@mkdir -p $(BRIDGE_RUN_DIR)
+	$(BRIDGE_IVERILOG) -o $@ -s tb_bridge_cut $^
+
+$(BRIDGE_RUN_DIR)/tb_bridge_cut_pads.vvp: $(BRIDGE_CUT_SOURCES) $(BRIDGE_TB)/ecp5_models.sv \
+        $(BRIDGE_SHELL)/bridge_io.sv
+	@mkdir -p $(BRIDGE_RUN_DIR)
+	$(BRIDGE_IVERILOG) -DREAL_BRIDGE_IO -o $@ -s tb_bridge_cut $^
+
+unit-bridge-cut: $(BRIDGE_RUN_DIR)/tb_bridge_cut.vvp $(BRIDGE_RUN_DIR)/tb_bridge_cut_pads.vvp
+	$(call bridge_run,bridge_cut,$(BRIDGE_RUN_DIR)/tb_bridge_cut.vvp,)
+	$(call bridge_run,bridge_cut_pads,$(BRIDGE_RUN_DIR)/tb_bridge_cut_pads.vvp,)
 
 # ============================================================================
 # Frame sync and sensor control

@@ -34,7 +34,7 @@ are built from one SystemVerilog source selected by the `VARIANT` parameter of
 
 The test command is `make test`. It runs lint of both variants, the model
 tests, every unit testbench, the top-level testbench on short frames
-(full width, 104 lines, twelve scenarios), and synthesis and packing with
+(full width, 104 lines, fourteen scenarios), and synthesis and packing with
 the real LPF for both variants. It then plants every fault of
 tests/cases/mutants/table.txt in a copy of the tree and fails unless the named
 check catches each (`flow/mutants.py`). `.ci/run` installs what it needs and
@@ -55,7 +55,6 @@ The targets are listed below.
 | `make coverage`, `make netlist-sim`, `make four-state` | Line coverage, smoke test on the synthesized netlist, Icarus run with unknowns after reset |
 | `make release` | All of the above, four seeds per variant, the relocation run and `make model`, judged together |
 | `make model` | Murphi model check of the record path and the stager pipeline |
-| `make sim-known-failing` | Top-level scenarios that fail on the current RTL (`bundle_start`), kept out of `make test` and listed in the known issues |
 
 `build/` is a scratch folder and is never committed. Every stage is redone
 when the content of its inputs changes (`flow/cached.py`).
@@ -175,42 +174,31 @@ left the placer and was ended at 2 h.
   destroyed count added 1,132 LUTs in tracking, 643 of them in the merger. EBR use is 180 of 208 against the
   estimate of 151, because the rotated patch and the deadline margin need a
   42-row band (derived in the specification).
-- **Losses without a count.** A record cut by a reset of the bridge domain
-  has no count in the record stream (a cut frame-end record shows as a
-  missing start number). Keypoints that the compactor kept for a frame lost
-  to an engine domain reset, but had not yet written into the job FIFO, are
-  not counted, because that frame's kept count is never sent. A frame-end
-  record that the ring drops hands on its frames lost but not its expired
-  and jobs destroyed counts, which the record path model showed (review row
-  30). The ring drops a frame-end record only when its reserve of 1,024
-  slots is full.
+- **Losses without a count in the record stream.** A record that a reset of
+  the bridge or HyperRAM domain cuts while the bridge writes it is completed
+  with zero bytes and counted in `RECORDS_CUT` only, and the job counts of a
+  frame-end record cut so are lost with it. A HyperRAM domain reset that cuts
+  the copy of a frame-end record into the ring before its words 9, 11 or 13
+  loses those job counts, and no test places a reset there. Keypoints that
+  the compactor kept for a frame lost to an engine domain reset, but had not
+  yet written into the job FIFO, are not counted, because that frame's kept
+  count is never sent.
 - **Job conservation checked exactly only in some scenarios.** The top-level
   check that the keypoint jobs written into the job FIFOs equal what the
-  host counts is exact where no frame-end record of the camera was dropped
-  by the ring or cut by a reset. Elsewhere (`ring_full`) it checks only that
-  the host counts no more jobs than were written. No short scenario has an
-  expired job, so the expired term is not exercised at the top level, and a
+  host counts is exact where no frame-end record of the camera was cut by a
+  reset, and `ring_full` is now checked exactly. No short scenario has an
+  expired job or a jobs destroyed count on a frame-end record that the ring
+  drops, so only the passed count is carried at the top level, and a
   per-reset count can be wrong when two core resets come close together.
-- **A frame start can take two configuration bundles at once.** The
-  `bundle_start` scenario lands a bundle one cycle before, in and one cycle
-  after the engine cycle of a frame start, and fails on the released RTL
-  (`make sim-known-failing`, 7 failures), so it is kept out of `sim`. The
-  extremum test takes the contrast threshold at the frame event, one shell
-  register later than the carry limit arrives, and the compactor takes the
-  carry limit when the start leaves the 12-stage event delay, 13 cycles
-  later. A bundle that lands from one cycle before to about 11 cycles after
-  a frame start therefore gives that frame the old threshold with the new
-  carry limit, against the interface document, which gives the frame one
-  bundle. Every record still matches the model at the values that the RTL
-  took. The fix is to take both values in one cycle and carry the carry
-  limit down the event delay, which needs another release (review row 31).
-- **Concurrent requests partly built at the top level.** Resets in each
-  phase of a window handshake, a frame start meeting a bundle, and the
-  merger's and stager's arbitration order (a bound monitor) are checked at
-  the top level (tests/cases/top/README.md). No scenario holds a builder
-  behind its engine's frame-end record, the stager check would not see
-  writes put first, and a HyperRAM training meeting records is not built,
-  because its interval is not a parameter of `kpa_top`.
+- **Concurrent requests not all built at the top level.** Resets in each
+  phase of a window handshake, a frame start meeting a bundle, the merger's
+  and stager's arbitration order (a bound monitor) and HyperRAM training
+  periods meeting record traffic (`retrain`, with a 400 us interval) are
+  checked at the top level (tests/cases/top/README.md). No scenario holds a
+  builder behind its engine's frame-end record, the stager check would not
+  see writes put first, and no training meets a full ring or a HyperRAM
+  reset. The training length is checked against 57 us within 15 %, a
+  tolerance that the interface document does not give.
 - **Coverage rests on two measures.** Verilator 5.046 counts no case item of
   a function that ends in `return`, so a bound monitor
   (`tb/top/table_entries.sv`) counts the table entries that were selected,
@@ -245,5 +233,9 @@ left the placer and was ended at 2 h.
 - **Assumed device figures.** The camera link budget, the clock-tree skew
   margins and parts of the HyperRAM and bridge budgets use figures marked as
   assumed in the documents, because the family data sheet was not at hand.
+- **Stager size.** Carrying the job counts of lost frame-end records raised
+  the stager, placed alone, from 2,013 to 3,042 LUTs and its seed 1 figure
+  from 127.1 to 119.9 MHz against its 100 MHz clock, less than a third above
+  it. The stager is not among the units of `make ooc`.
 - **Tile masks** of the compactor are not built. The requirements add them
   later, after which both variants must close again.

@@ -10,7 +10,7 @@ The scenarios are listed below.
 |---|---|---|---|---|
 | `tracking.toml` | `sim` | tracking | 104 | four cameras, two frames each, a CRC error on camera 0, a 30 us clock stop on camera 2, drifting clocks, host gaps and a 0.8 ms stall |
 | `mapping.toml` | `sim` | mapping | 104 | two cameras, two frames each, drifting clocks |
-| `resets.toml` | `sim` | tracking | 104 | the reset of each domain alone in mid-traffic, seven frames per camera, with keypoint jobs destroyed by the engine and descriptor resets |
+| `resets.toml` | `sim` | tracking | 104 | the reset of each domain alone in mid-traffic, seven frames per camera, with keypoint jobs destroyed by the engine and descriptor resets, and bridge resets inside a frame-end record, a keypoint record and a response |
 | `tracking_full.toml` | `full-sim` | tracking | 400 | one full frame per camera |
 | `mapping_full.toml` | `full-sim` | mapping | 800 | one full frame per camera |
 | `dense_full.toml` | `full-sim` | tracking | 400 | the dense scene on every camera, which must show zero expired keypoints |
@@ -27,8 +27,9 @@ The scenarios are listed below.
 | `frame_sync.toml` | `sim` | tracking | 104 | triggered cameras, two frames each, a camera left out of one trigger and one held in reset for another, trigger command, RUN cleared and set, a period below the minimum, sensor transfers that are acknowledged, refused and stretched, writes to a busy mailbox |
 | `frame_sync_mapping.toml` | `sim` | mapping | 104 | triggered cameras, one frame each, every camera enabled while only 0 and 1 may be triggered |
 | `collisions.toml` | `sim` | tracking | 104 | two triggered cameras, three frames each, with the register collisions of section 7, a sensor read cut by an engine reset, and resets timed into each phase of a window handshake |
-| `bundle_start.toml` | `sim-known-failing` | tracking | 104 | camera 0 triggered, four frames, each with a threshold or carry limit bundle landed one cycle before, in, or one cycle after the engine cycle of its start |
+| `bundle_start.toml` | `sim` | tracking | 104 | camera 0 triggered, four frames, each with a threshold or carry limit bundle landed one cycle before, in, or one cycle after the engine cycle of its start |
 | `ring_full.toml` | `sim` | tracking | 104 | two triggered cameras, three frames each, on a ring of 200 slots with a reserve of 2, and a 5.1 ms host stall that fills it |
+| `retrain.toml` | `sim` | tracking | 104 | four cameras, two dense frames each, on a model that retrains the HyperRAM every 40,000 cycles, with a 0.6 ms host stall |
 | `frame_sync_full.toml` | `full-sim` | tracking | 400 | triggered cameras, two frames each at the default 120 Hz |
 | `frame_sync_mapping_full.toml` | `full-sim` | mapping | 800 | triggered cameras, two frames each at the default 60 Hz, every camera enabled |
 | `smoke.toml` | `netlist-sim`, `four-state` | tracking | 104 | one frame on two cameras |
@@ -56,6 +57,7 @@ The top-level keys and tables are listed below. Times are in microseconds from t
 | `faults` | `kind` (`crc`, `length`, `missing_sol`, `bad_sync` or `slip`), `frame` and `line` |
 | `stops` | forwarded clock stops at `frame`, `line` for `duration_us` |
 | `[[reset]] domain`, `at_us`, `length_us` | one reset of `engine`, `descriptor`, `hyperram`, `bridge` or `camera0` to `camera3` |
+| `unit`, `position` of a bridge reset | the unit (`keypoint`, `frame_end` or `response`) inside which the testbench times the reset, and the bytes of it that the chip takes before (section 11) |
 | `require_zero_expired`, `report_delivery` | extra checks of the full-size scenes |
 | `require_boundary_keypoints` | least number of model keypoints kept on each side of an interval boundary in every clean frame |
 | `require_jobs_destroyed` | domains (`engine`, `descriptor`) of which some reset must destroy keypoint jobs and have them counted in the jobs destroyed field |
@@ -71,8 +73,9 @@ The top-level keys and tables are listed below. Times are in microseconds from t
 | `length_us`, `follow_up_us`, `follow_up`, `follow_up_expect` | length of that reset (5), and the read of the window that follows the release (20 us later, same address unless given) with its expected value |
 | `[[bundle_start]] at_us`, `offset`, `address`, `data` | a configuration write sent 0.5 us after `at_us`, whose bundle the testbench lands `offset` engine cycles (-1, 0 or 1) from the next camera 0 frame start |
 | `require_contested` | least number of merger (`merger`) or HyperRAM (`stager`) decisions taken while more than one source waited |
+| `[training] interval_cycles`, `require_met` | retraining interval of the model that runs the scenario, checked against the build, and the least number of trainings that meet a waiting burst while the host receives bytes |
 
-A reset of a domain with a CONTROL bit is written by the host (set, then cleared, followed at once by a read that reaches the domain). The bridge domain has no reset bit, so the testbench forces the bridge reset of the reset controller and reads ID right after the release.
+A reset of a domain with a CONTROL bit is written by the host (set, then cleared, followed at once by a read that reaches the domain). The bridge domain has no reset bit, so the testbench forces the bridge reset of the reset controller, and the host reads `RECORDS_CUT` right after the release and again 30 us later.
 
 ## 3 Link faults and lost clocks
 
@@ -136,7 +139,7 @@ The cases of the Concurrent Requests section of the interface document are liste
 |---|---|---|
 | Two host accesses to one register | `collisions` | six commands to `SCRATCH` sent at once, answered in order with each read giving the write before it |
 | Configuration write while a frame is in progress | `collisions` | threshold and carry limit written in frames 0 and 1, each frame compared with the model at the values in force at its start |
-| Frame start in the engine cycle in which a bundle arrives | `bundle_start` | the frame compared with the model at the old value when the bundle lands in that cycle or one later, and at the new value when it lands one cycle earlier (fails, see below) |
+| Frame start in the engine cycle in which a bundle arrives | `bundle_start` | the frame compared with the model at the old value when the bundle lands in that cycle or one later, and at the new value when it lands one cycle earlier |
 | Configuration write while a bundle is in flight | `collisions` | two writes in a row, the next frame compared with the model at both new values |
 | Configuration write followed by a frame sync window access | `collisions` | a trigger command right after a `CAMERA_ENABLE` write may reach the old or the new cameras, and after `CONFIG_STATUS` reads 0 only the new ones |
 | Read of a counter while it increments | `collisions`, `frame_sync` | `RECORDS_SENT` during traffic and `FRAME_STARTS` at a frame start |
@@ -154,6 +157,7 @@ The cases of the Concurrent Requests section of the interface document are liste
 | Two builders finishing together, or a builder and a frame-end record | every RTL scenario | the arbitration monitor below |
 | Frame-end records of both engines ready at once | every RTL scenario | the arbitration monitor below |
 | HyperRAM read and write due together | every RTL scenario | the arbitration monitor below |
+| HyperRAM training due while records wait | `retrain` | the training monitor below |
 
 A reset that falls into the handshake of a window access cannot be timed from the host, because commands run one at a time. The testbench therefore watches the request and acknowledge flops of the window's register crossing and, from `at_us` on, forces the reset request of the window's domain (engine for the frame sync and sensor windows, HyperRAM for the ring window) at the first moment the handshake is in the chosen phase. The phases and the outcomes that the scoreboard requires are listed below. The access after the release must complete with status 0 in every case.
 
@@ -166,23 +170,43 @@ A reset that falls into the handshake of a window access cannot be timed from th
 
 The 8 us bound leaves room for two records ahead of the response and lies well below the 1,024-cycle time-out (17 us), which is what a reset that left the access waiting would give. A sensor write cut in phase 2 may or may not have been performed, and `ADDRESS` reads 0 afterwards in either case because the engine reset clears the mailbox.
 
-A frame start in the engine cycle in which a bundle arrives cannot be timed from the host either. In `bundle_start` the testbench holds the slave side of the configuration crossing from seeing the request, watches stage 21 of the engine 0 pipeline for the start event of camera 0, and then lets the bundle land a set number of cycles from the edge at which the extremum test takes the frame start. It logs the cycle in which the bundle changed, and the scoreboard checks that offset and then compares the frame with the model at the value that the interface document gives. The hold stays below 15 us, inside the 1,024-cycle time-out of the bundle handshake. The scenario fails on the current RTL, as listed below, so it runs in `make sim-known-failing` rather than in `sim`, and the README lists it as a known issue.
+A frame start in the engine cycle in which a bundle arrives cannot be timed from the host either. In `bundle_start` the testbench holds the slave side of the configuration crossing from seeing the request, watches stage 21 of the engine 0 pipeline for the start event of camera 0, and then lets the bundle land a set number of cycles from the edge at which the extremum test takes the frame start. It logs the cycle in which the bundle changed, and the scoreboard checks that offset and then compares the frame with the model at the value that the interface document gives. The hold stays below 15 us, inside the 1,024-cycle time-out of the bundle handshake. The results are listed below.
 
-| Frame | Write | Lands | Interface value | Value the RTL takes | Result |
+| Frame | Write | Lands | Interface value | Before the fix | Now |
 |---|---|---|---|---|---|
-| 0 | threshold 16 to 24 | 1 cycle before | 24 | 16 | 19 of 165 records differ |
-| 1 | carry limit 48 to 8 | in the cycle | 48 | 8 | 80 keypoints kept, 148 in the model |
-| 2 | threshold 24 to 12 | in the cycle | 24 | 24 | exact |
-| 3 | carry limit 8 to 40 | 1 cycle after | 8 | 40 | 149 keypoints kept, 80 in the model |
+| 0 | threshold 16 to 24 | 1 cycle before | 24 | 16, 19 of 165 records differ | 24, exact |
+| 1 | carry limit 48 to 8 | in the cycle | 48 | 8, 80 keypoints kept against 148 | 48, exact |
+| 2 | threshold 24 to 12 | in the cycle | 24 | 24, exact | 24, exact |
+| 3 | carry limit 8 to 40 | 1 cycle after | 8 | 40, 149 keypoints kept against 80 | 8, exact |
 
-The threshold passes through one more register in the shell before the extremum test takes it at the frame start, so a bundle one cycle early still gives the old threshold. The carry limit is taken by the compactor when the start event leaves the 12-stage event delay of the extremum test, 13 cycles after the threshold. A bundle that lands from one cycle before to about 11 cycles after the frame start therefore gives the frame the old threshold with the new carry limit, which is a mix of two bundles. With the values of the last column in place of those of the interface document, every record of the run matches the model bit for bit.
+Before the fix the extremum test took the threshold at the edge that takes the frame start, one edge before the value of the bundle that the engine side held in that cycle reached the core port, and the compactor took the carry limit when the start left the 12-stage event delay, 13 cycles later. Both values are now taken at the edge after the start and the carry limit goes down the event delay with the start (Extremum Test in the specification).
 
 A monitor bound into every RTL model (`tb/top/arbitration_monitor.sv`) checks two arbitration rules cycle by cycle and writes its counts to `arbitration.log` in the run directory:
 
 - Merger. In every cycle in which the merger is idle and a source requests, the requests are the valid builders whose engine has no frame-end record waiting, and the waiting frame-end records. The source granted next must be the first of them after the one granted last, counting round the six sources. While a grant is held, only that builder may be ready, no builder may be ready during a frame-end record, and a grant ends only with a record's last word. No builder of an engine may pass a word while that engine's frame-end record waits. The first grant after a descriptor reset is taken as the starting point, because the order gives none.
 - Stager. When the stager is idle and both a write and a read wait, it must choose the kind that it did not serve last, and no burst may be accepted while another runs.
 
-The scoreboard fails a run with any violation, and a run whose model has the monitor but left no complete log. `collisions` must have at least 100 merger decisions with more than one source waiting (it has 239). `resets` must also have at least one stager decision with a write and a read waiting (it has 5, and no other scenario has more than 2). Note that no scenario has a builder held behind its engine's frame-end record, which the monitor counts and the scoreboard prints as a note, so that part of the rule is checked but never exercised. A HyperRAM training falls only every 10^8 cycles (1 s), and its interval (`RETRAIN_CYCLES` of the HyperRAM controller) is not a parameter of `kpa_top`, so the top-level testbench cannot shorten it. Training that meets record traffic needs that parameter passed through `kpa_top` and `kpa_shell`, a build of the top-level model with a short interval, and a check that the records wait for the training and are not dropped unless the ring fills.
+The scoreboard fails a run with any violation, and a run whose model has the monitor but left no complete log. `collisions` must have at least 100 merger decisions with more than one source waiting (it has 239). `resets` must also have at least one stager decision with a write and a read waiting (it has 9, and no other scenario has more than 2). Note that no scenario has a builder held behind its engine's frame-end record, which the monitor counts and the scoreboard prints as a note, so that part of the rule is checked but never exercised.
+
+A HyperRAM training comes due every 10^8 cycles (1 s) in the product. `kpa_top` and `kpa_shell` pass `RETRAIN_CYCLES` down to the HyperRAM controller with that default, and `retrain` runs on a model built with 40,000 cycles. A monitor bound into that model alone (`tb/top/training_monitor.sv`) writes the end of the start-up and every training period to `training.log` in the run directory. A period runs from the cycle in which the controller leaves its ready state to the cycle in which it returns. For each period the monitor counts the cycles in which the stager held a write or read request waiting, the words that the stager took from the merger and the bytes that the host received, and it reports an error when a burst is accepted during the period or is still running at its start. The scoreboard checks the following:
+
+- The build has the interval of the scenario.
+- Each training starts between 40,001 cycles and 40,001 cycles plus 2 us after the previous one ended (or after the start-up), and the run ends less than that after the last one, so none is dropped. At least one training came due during a burst and started after the burst had ended.
+- Each training lasts 57 us within 15 %, counts no training failure, and has no burst accepted or running in it.
+- Every `MEMORY_STATUS` read (ring window offset 4) after the start-up shows memory ready and no training failure.
+- At least `require_met` trainings had a burst waiting while the host received bytes, and a waiting write and a waiting read each occur in one of them at least.
+
+The records are compared with the model bit for bit as in every scenario, so a word read wrongly after a training fails the run, and the keypoint records dropped by the ring must read 0 at the end. The results of `retrain` are listed below.
+
+| Figure | Value |
+|---|---|
+| Trainings | 13 |
+| Trainings with a burst waiting while the host received bytes | 8 (4 with a write waiting, 4 with a read) |
+| Trainings started late behind a burst | 5, by 0.04 to 0.81 us |
+| Training length | 52.3 to 61.8 us |
+| Keypoint records received | 1,168, every frame exact, none dropped by the ring |
+
+The length varies with the number of centre steps of each training (0.4 us each). The 15 % bound on the 57 us of the interface document is the testbench's own, because the document gives no tolerance.
 
 ## 8 Ring full
 
@@ -210,3 +234,24 @@ A monitor bound into every RTL model (`tb/top/job_monitor.sv`) counts, per camer
 - The jobs destroyed fields of the camera's records that arrive after a core reset, and before the next one, add up to what the monitor saw that reset destroy.
 
 Equality cannot hold when a frame-end record of the camera was dropped by the ring (`ring_full`) or cut by a reset, when a record was cut before its camera byte, when jobs were still in flight at the end or when the camera's last frame has no record, because the counts of those records never reach the host. The run then says why in a note and checks only that the host counts no more jobs than were written. The per-reset comparison is left out, with a note, when one of the camera's records after the reset is cut or follows a ring drop. A scenario with `require_jobs_destroyed` fails unless a reset of each domain named destroys at least one job and the records after those resets count at least one. In `resets`, the engine reset at 3,700 us finds jobs queued in the job FIFOs, and the descriptor reset at 8,500 us jobs in flight.
+
+## 11 Bridge resets inside a unit
+
+A reset of the bridge domain keeps the framing of the stream. The unit that the chip was taking is completed with zero bytes after the release, a completed record is counted in `RECORDS_CUT`, and a completed response is taken as lost together with its command. The scoreboard parses the stream straight through and takes the host byte count logged at each bridge reset as the cut point. It checks the following:
+
+- The unit that holds the cut point is zero from that byte to its end.
+- The bytes before the cut point begin a unit that the design sends. A keypoint record must begin a model record of its camera, with its frame counter. A frame-end record must have zero reserved bytes, one frame counter, the start timestamp of a frame of its camera and, where they were taken, the candidates, kept, dropped and overflow of that frame in the model (unless the frame was aborted). A response must begin the response of a command sent.
+- The cut unit is not taken as a record or a response. Every other unit must be whole and pass the checks of the sections above.
+- A read of `RECORDS_CUT` gives at least the records completed with zeros since the last bridge reset whose last byte had reached the host when the device took the command, and at most those before its response. The counter rises when the last zero byte leaves the packetizer, so the read right after the release may still find 0, and the read 30 us later must count the record.
+
+A bridge reset with a `unit` is timed by the testbench, which frames the stream at the bridge pins as the host does. From `at_us` on, it forces the reset 1 ns after the rising edge at which the chip takes byte `position` of a unit of that kind, and it releases the reset at `at_us` + `length_us`, so that the first access after the release keeps its planned time. For a response, the host reads `ID` at `at_us`. A unit that is not found 2 us before the release gives no reset, and the run fails. The run also fails unless the testbench counted as many bytes at the pins as the host, and the stream holds a unit of that kind cut after exactly `position` bytes.
+
+The bridge resets of `resets` fall in frame 5, and the frame after them is clean. They are listed below with the `RECORDS_CUT` values that the scoreboard requires.
+
+| Reset from | Unit cut | Bytes taken | `RECORDS_CUT` after the release | 30 us later |
+|---|---|---|---|---|
+| 12,450 us | first frame-end record of frame 4 (camera 0) | 40 | 0 or 1 | 1 |
+| 13,300 us | keypoint record | 60 | 0 or 1 | 1 |
+| 14,000 us | response to the `ID` read | 6 | 0 | 0 |
+
+The host also reads `RECORDS_CUT` after the HyperRAM reset, which completes one record with zero bytes. The first reset also flushes the frame-end record of camera 2 from the output FIFO, and the next record of camera 2 counts it in bytes 26-27. The ring reset flag of the HyperRAM reset is therefore checked on cameras 1 and 3 only, and the keypoint jobs of camera 0, whose frame-end record was cut, are checked as a bound (section 10).
