@@ -1645,22 +1645,35 @@ Line                                                 Meaning
 ``[expired=E] [passed=P] [destroyed=J]``             is written into the input FIFO with G idle
                                                      cycles between words (default 0). A
                                                      frame-end record carries N frames lost
-                                                     and the job counts E, P and J (default 0)
+                                                     and the job counts E, P and J (default 0).
+                                                     A word refused for 100,000 descriptor
+                                                     cycles fails the case
 ``queue camera=C type=T frame=F``                    A keypoint job or a frame-end token enters the
                                                      job queue of the camera's engine
 ``finish builder=B``                                 Builder B completes its current job
 ``reset``                                            HyperRAM domain reset for 16 cycles. The next
                                                      line starts in the first cycle after release
+``reset at_word=N``                                  The same reset, asserted once the stager has
+                                                     taken words 0 to N-1 (N from 1 to 35) of the
+                                                     last record pushed from the record FIFO, so
+                                                     that words N to 35 are not copied
 ``settle``                                           Wait until nothing moves without a further line,
                                                      failing after 100,000 HyperRAM cycles
 ``expect ring used=N``                               The used count is N
-``expect counts camera=C dropped=D lost=L``          The counts of camera C are D and L
+``expect counts camera=C dropped=D lost=L``          The counts of camera C are D and L, and its
+``[expired=E passed=P destroyed=J]``                 job counts are E, P and J where given
 ``expect deliver camera=C type=T frame=F``           These lines, in file order, give every record
 ``[dropped=D lost=L]``                               that the bridge must deliver, in delivery order,
-``[expired=E passed=P destroyed=J]``                 with the counts of a frame-end record. The job
-                                                     counts are checked only where given
+``[expired=E passed=P destroyed=J] [flags=X]``       with the counts of a frame-end record. The job
+                                                     counts and the error flags (X, word 11 bits
+                                                     15:0) are checked only where given
 ``expect end``                                       Every listed record was delivered, and no other
 ===================================================  ==================================================
+
+When a reset cuts the copy of a record, the testbench checks that the words
+of it left in the record FIFO are removed before the next first word and
+that the record is never delivered. No random descriptor word of a cut
+keypoint record may reach the host.
 
 A case with ``queue`` or ``finish`` lines needs the dispatcher, builders and
 merger, and the others run on the stager alone. The cases are listed below.
@@ -1684,6 +1697,18 @@ frames_lost_carried.txt             dropped and destroyed frame-end        frame
                                     records hand on their frames lost
 job_counts_carried.txt              dropped and destroyed frame-end        jobs_not_carried
                                     records hand on their job counts
+cut_before_word_9.txt               frame-end copy cut after words 0 and   copy not modelled
+                                    0 to 8 keeps none of its fields
+cut_after_word_9.txt                frame-end copy cut after words 0 to 9  copy not modelled
+                                    and 0 to 10 keeps its expired count
+cut_after_word_11.txt               frame-end copy cut after words 0 to    copy not modelled
+                                    11 keeps expired and passed counts
+cut_after_word_12.txt               frame-end copy cut after words 0 to    copy not modelled
+                                    12 keeps its frames lost too
+cut_after_word_13.txt               frame-end copy cut after words 0 to    copy not modelled
+                                    13 and 0 to 34 keeps every field
+cut_keypoint.txt                    keypoint copy cut after words 0 and    copy not modelled
+                                    0 to 34 is counted as dropped
 ==================================  =====================================  =====================
 
 Clocks and Resets

@@ -399,6 +399,18 @@ module tb_stager #(
     int      frame_end_drops;
     logic    exact;
 
+    // The record being copied or removed from the record FIFO, by sequence
+    // number, with the words taken of it. A reset that cuts it leaves the
+    // rest in the FIFO as words outside a record.
+    int      take_sequence;
+    int      take_words;
+    int      completed_sequence;
+    logic    take_accepted;
+    int      outside_expected;
+    int      outside_taken;
+    bit      removed_words [logic [31:0]];
+    bit      cut_records [int];
+
     function automatic logic is_frame_end(record_t r);
         return r[0][7:0] == 8'h46;
     endfunction
@@ -472,10 +484,14 @@ module tb_stager #(
             int        camera;
             accepted_t entry;
             decisions++;
+            if (take_sequence >= 0) fail("decision before the previous record left the head");
             if (written.size() == 0) begin
                 fail("stager decided on a record that was never written");
             end else begin
                 entry.sequence_number = written.pop_front();
+                take_sequence = entry.sequence_number;
+                take_words    = 0;
+                take_accepted = dut.accept;
                 r = store[entry.sequence_number];
                 if (r[0] !== in_data[31:0]) fail($sformatf("head %08h, expected %08h", in_data[31:0], r[0]));
                 camera = camera_of(r);
@@ -502,8 +518,7 @@ module tb_stager #(
                     if (!is_frame_end(r) && model_used < SLOTS - RESERVE) fail("keypoint record dropped with room");
                     if (is_frame_end(r) && model_used < SLOTS) fail("frame-end record dropped with room");
                     if (is_frame_end(r)) begin
-                        model_lost[camera] = saturate(model_lost[camera] + 1 + int'(r[12][15:0]));
-                        model_jobs[camera] = add_jobs(model_jobs[camera], jobs_of(r));
+                        model_lost[camera] = saturate(model_lost[camera] + 1);
                         frame_end_drops++;
                     end else begin
                         model_dropped[camera] = saturate(model_dropped[camera] + 1);
@@ -512,6 +527,39 @@ module tb_stager #(
                 end
             end
         end
+
+        // Words taken from the record FIFO. A dropped frame-end record hands
+        // on its frames lost as word 12 passes and its job counts with word 13.
+        if (hyperram_reset_n && in_valid && in_ready) begin
+            if (in_data[33] && take_sequence < 0) fail("first word taken without its decision");
+            if (in_data[33] && take_sequence >= 0 && take_words != 0) fail("first word taken inside a record");
+            if (in_data[33] && outside_taken != outside_expected) begin
+                fail($sformatf("%0d words outside a record removed, %0d left by cuts", outside_taken,
+                               outside_expected));
+            end
+            if (take_sequence >= 0) begin
+                record_t r;
+                r = store[take_sequence];
+                if (in_data[31:0] !== r[take_words]) begin
+                    fail($sformatf("word %0d taken is %08h, expected %08h", take_words, in_data[31:0],
+                                   r[take_words]));
+                end
+                if (!take_accepted && is_frame_end(r) && take_words == 12) begin
+                    model_lost[camera_of(r)] = saturate(model_lost[camera_of(r)] + int'(r[12][15:0]));
+                end
+                if (!take_accepted && is_frame_end(r) && take_words == 13) begin
+                    model_jobs[camera_of(r)] = add_jobs(model_jobs[camera_of(r)], jobs_of(r));
+                end
+                take_words++;
+                if (take_words == RECORD_WORDS) begin
+                    completed_sequence = take_sequence;
+                    take_sequence      = -1;
+                end
+            end else begin
+                outside_taken++;
+            end
+        end
+
         if (hyperram_reset_n && dut.abandon) fail("record cut inside the stager");
         if (hyperram_reset_n && dut.read_done) model_used--;
     end
@@ -578,6 +626,9 @@ module tb_stager #(
             host_words = 0;
             host_force = !bridge_reset_n;
         end else if (host_taken) begin
+            if (removed_words.exists(host_word[31:0])) begin
+                fail($sformatf("word %08h of a cut record reached the host", host_word[31:0]));
+            end
             if (host_word[32] && host_words != 0) begin
                 cut_record();
                 host_words = 0;
@@ -607,14 +658,19 @@ module tb_stager #(
         if (bridge_reset_n && !host_peer_in_reset) host_force = 1'b0;
     end
 
+    // Frame-end records from the merger carry no number, only camera and frame
+    function automatic int record_key(record_t r);
+        if (is_frame_end(r) && r[14] == '0) return -1 - int'({r[0][9:8], r[0][31:16]});
+        return is_frame_end(r) ? int'(r[14]) : int'(r[3]);
+    endfunction
+
     task automatic deliver(record_t r);
         int camera;
         int id;
         camera = camera_of(r);
-        // Frame-end records from the merger carry no number, only camera and frame
-        id = is_frame_end(r) ? int'(r[14]) : int'(r[3]);
-        if (is_frame_end(r) && r[14] == '0) id = -1 - int'({r[0][9:8], r[0][31:16]});
+        id     = record_key(r);
         if (seen.exists(id)) fail($sformatf("record %0d delivered twice", id));
+        if (cut_records.exists(id)) fail($sformatf("record %0d delivered after its copy was cut", id));
         seen[id] = 1'b1;
         last_delivery = $realtime;
         delivered.push_back(r);
@@ -705,6 +761,7 @@ module tb_stager #(
     task automatic push(int camera, logic frame_end, int frame, int gap, int frames_lost = 0,
                         logic [47:0] jobs = '0);
         record_t r;
+        int      waited;
         r = make_record(camera, frame_end, frame, frames_lost, jobs);
         push_withdrawn = 1'b0;
         push_end       = frame_end;
@@ -713,7 +770,18 @@ module tb_stager #(
             push_valid = 1'b1;
             push_data  = {i == 0, frame_end, r[i]};
             push_last  = i == RECORD_WORDS - 1;
-            do @(posedge descriptor_clock); while (!record_write_ready && !push_withdrawn);
+            waited     = 0;
+            do begin
+                @(posedge descriptor_clock);
+                waited++;
+            end while (!record_write_ready && !push_withdrawn && waited < 100_000);
+
+            // A record FIFO that stays full would hang the run, so it ends here
+            if (!record_write_ready && !push_withdrawn) begin
+                fail("push: record FIFO refused a word for 100,000 cycles");
+                $display("FAIL tb_stager: %0d failures", failures);
+                $fatal(1);
+            end
             #0.1;
             push_valid = 1'b0;
             repeat (gap) @(posedge descriptor_clock);
@@ -893,6 +961,63 @@ module tb_stager #(
         end
     endtask
 
+    // The words of a cut record left in the record FIFO must be removed
+    // before the next first word, and the record must never be delivered.
+    // The random descriptor words of a cut keypoint record are also
+    // watched for at the host, where no other record carries them.
+    function automatic void cut_copy();
+        bit      elsewhere [logic [31:0]];
+        record_t r;
+        int      watched;
+        string   kind;
+        string   decision;
+        foreach (store[n]) begin
+            if (n != take_sequence) for (int i = 0; i < RECORD_WORDS; i++) elsewhere[store[n][i]] = 1'b1;
+        end
+        r = store[take_sequence];
+        cut_records[record_key(r)] = 1'b1;
+        watched = 0;
+        for (int i = take_words; i < RECORD_WORDS && !is_frame_end(r); i++) begin
+            if (i != 3 && !elsewhere.exists(r[i]) && !removed_words.exists(r[i])) begin
+                removed_words[r[i]] = 1'b1;
+                watched++;
+            end
+        end
+        outside_expected += RECORD_WORDS - take_words;
+        kind     = is_frame_end(r) ? "frame-end" : "keypoint";
+        decision = take_accepted ? "accepted" : "dropped";
+        $display("cut: %s record %0d of camera %0d %s at word %0d, %0d words left, %0d watched at the host",
+                 kind, take_sequence, camera_of(r), decision, take_words, RECORD_WORDS - take_words, watched);
+        take_sequence = -1;
+    endfunction
+
+    // Returns after the rising edge at which the stager took word N - 1 of
+    // the last record pushed, so that a reset at the next falling edge
+    // leaves words N to 35 in the record FIFO
+    task automatic wait_for_word(int words);
+        int target;
+        int waited;
+        target = next_sequence - 1;
+        waited = 0;
+        if (words < 1 || words >= RECORD_WORDS) begin
+            fail($sformatf("reset at word %0d, outside 1 to %0d", words, RECORD_WORDS - 1));
+            return;
+        end
+        forever begin
+            @(posedge hyperram_clock);
+            #1;
+            if (take_sequence == target && take_words == words) return;
+            if (completed_sequence >= target || (take_sequence == target && take_words > words)) begin
+                fail($sformatf("record %0d passed word %0d before the reset", target, words));
+                return;
+            end
+            if (++waited > 100_000) begin
+                fail($sformatf("record %0d never reached word %0d", target, words));
+                return;
+            end
+        end
+    endtask
+
     task automatic domain_reset();
         @(negedge hyperram_clock);
         hyperram_reset_n = 1'b0;
@@ -901,22 +1026,33 @@ module tb_stager #(
             for (int c = 0; c < 4; c++) model_flag[c] = 1'b1;
         end
 
-        // Every accepted record not delivered is destroyed and counted
+        // Every accepted record not delivered is destroyed and counted. Of
+        // a record cut part-way, only the fields of the words copied count.
         while (expected.size() > 0) begin
-            accepted_t entry;
-            int        camera;
-            entry  = expected.pop_front();
-            camera = int'(store[entry.sequence_number][0][9:8]);
+            accepted_t   entry;
+            int          camera;
+            logic [47:0] carried;
+            int          frames;
+            entry   = expected.pop_front();
+            camera  = int'(store[entry.sequence_number][0][9:8]);
+            carried = jobs_of(store[entry.sequence_number]);
+            frames  = int'(store[entry.sequence_number][12][15:0]);
+            if (entry.sequence_number == take_sequence) begin
+                if (take_words <= 9)  carried[15:0]  = '0;
+                if (take_words <= 11) carried[31:16] = '0;
+                if (take_words <= 13) carried[47:32] = '0;
+                if (take_words <= 12) frames = 0;
+            end
             if (entry.frame_end) begin
-                model_jobs[camera]    = add_jobs(model_jobs[camera],
-                                                 add_jobs(entry.jobs, jobs_of(store[entry.sequence_number])));
+                model_jobs[camera]    = add_jobs(model_jobs[camera], add_jobs(entry.jobs, carried));
                 model_dropped[camera] = saturate(model_dropped[camera] + int'(entry.counts[15:0]));
-                model_lost[camera]    = saturate(model_lost[camera] + int'(entry.counts[31:16]) + 1 +
-                                                 int'(store[entry.sequence_number][12][15:0]));
+                model_lost[camera]    = saturate(model_lost[camera] + int'(entry.counts[31:16]) + 1 + frames);
             end else begin
                 model_dropped[camera] = saturate(model_dropped[camera] + 1);
             end
         end
+
+        if (take_sequence >= 0) cut_copy();
         repeat (16) @(posedge hyperram_clock);
         @(negedge hyperram_clock);
         hyperram_reset_n = 1'b1;
@@ -932,6 +1068,21 @@ module tb_stager #(
         if (model_dropped[camera] != dropped || model_lost[camera] != lost) begin
             fail($sformatf("camera %0d model counts %0d and %0d differ from the case",
                            camera, model_dropped[camera], model_lost[camera]));
+        end
+    endtask
+
+    // The job counts that the next frame-end record of the camera takes
+    task automatic check_job_counts(int camera, logic [47:0] jobs);
+        @(posedge hyperram_clock);
+        #1;
+        if (dut.job_count[camera] !== jobs) begin
+            fail($sformatf("camera %0d job counts %0d/%0d/%0d, expected %0d/%0d/%0d", camera,
+                           dut.job_count[camera][15:0], dut.job_count[camera][31:16], dut.job_count[camera][47:32],
+                           jobs[15:0], jobs[31:16], jobs[47:32]));
+        end
+        if (model_jobs[camera] != jobs) begin
+            fail($sformatf("camera %0d model job counts %0d/%0d/%0d differ from the case", camera,
+                           model_jobs[camera][15:0], model_jobs[camera][31:16], model_jobs[camera][47:32]));
         end
     endtask
 
@@ -973,6 +1124,7 @@ module tb_stager #(
         int   expired;
         int   passed;
         int   destroyed;
+        int   flags;
     } delivery_t;
 
     delivery_t deliveries [$];
@@ -1033,6 +1185,7 @@ module tb_stager #(
                 if (!builder_busy[b]) fail($sformatf("builder %0d has no job to finish", b));
                 builder_go[b] = 1'b1;
             end else if (command == "reset") begin
+                if (field(line, "at_word", -1) >= 0) wait_for_word(field(line, "at_word", -1));
                 domain_reset();
             end else if (command == "settle") begin
                 settle();
@@ -1041,6 +1194,11 @@ module tb_stager #(
                     check_used(field(line, "used", 0));
                 end else if (has_word(line, "counts")) begin
                     check_counts(field(line, "camera", 0), field(line, "dropped", 0), field(line, "lost", 0));
+                    if (field(line, "expired", -1) >= 0 || field(line, "passed", -1) >= 0 ||
+                        field(line, "destroyed", -1) >= 0) begin
+                        check_job_counts(field(line, "camera", 0), {16'(field(line, "destroyed", 0)),
+                                         16'(field(line, "passed", 0)), 16'(field(line, "expired", 0))});
+                    end
                 end else if (has_word(line, "deliver")) begin
                     delivery_t d;
                     d.camera    = field(line, "camera", 0);
@@ -1051,6 +1209,7 @@ module tb_stager #(
                     d.expired   = field(line, "expired", -1);
                     d.passed    = field(line, "passed", -1);
                     d.destroyed = field(line, "destroyed", -1);
+                    d.flags     = field(line, "flags", -1);
                     deliveries.push_back(d);
                 end else if (has_word(line, "end")) begin
                     settle();
@@ -1082,6 +1241,10 @@ module tb_stager #(
                                 fail($sformatf("delivery %0d: expired %0d passed %0d destroyed %0d, case gives %0d %0d %0d",
                                                i, jobs[15:0], jobs[31:16], jobs[47:32], deliveries[i].expired,
                                                deliveries[i].passed, deliveries[i].destroyed));
+                            end
+                            if (deliveries[i].flags >= 0 && int'(r[11][15:0]) != deliveries[i].flags) begin
+                                fail($sformatf("delivery %0d: error flags %04h, case gives %04h", i, r[11][15:0],
+                                               deliveries[i].flags));
                             end
                         end
                     end
@@ -1392,6 +1555,12 @@ module tb_stager #(
         assembling = 0;
         next_sequence = 0;
         exact = 1'b1;
+        take_sequence = -1;
+        take_words = 0;
+        take_accepted = 1'b0;
+        completed_sequence = -1;
+        outside_expected = 0;
+        outside_taken = 0;
         use_merger = 1'b0;
         push_valid = 1'b0;
         push_data = '0;
@@ -1459,6 +1628,9 @@ module tb_stager #(
         end
 
         if (exact && expected.size() != 0) fail($sformatf("%0d accepted records never delivered", expected.size()));
+        if (outside_taken != outside_expected) begin
+            fail($sformatf("%0d words outside a record removed, %0d left by cuts", outside_taken, outside_expected));
+        end
         if (memory.errors != 0) fail($sformatf("device model reported %0d protocol errors", memory.errors));
         $display("decisions %0d, keypoint drops %0d, frame-end drops %0d, delivered %0d",
                  decisions, keypoint_drops, frame_end_drops, delivered.size());

@@ -179,7 +179,9 @@ left the placer and was ended at 2 h.
   with zero bytes and counted in `RECORDS_CUT` only, and the job counts of a
   frame-end record cut so are lost with it. A HyperRAM domain reset that cuts
   the copy of a frame-end record into the ring before its words 9, 11 or 13
-  loses those job counts, and no test places a reset there. Keypoints that
+  loses those job counts, as specified. The stager's ring cases place the
+  reset at each of these words (`cut_*` in tests/cases/ring), and no
+  top-level scenario does. Keypoints that
   the compactor kept for a frame lost to an engine domain reset, but had not
   yet written into the job FIFO, are not counted, because that frame's kept
   count is never sent.

@@ -216,7 +216,33 @@ Every unit was run again on the RTL of commit 345a51e, which adds the selection 
 
 The compactor's worst paths are now in its frame and token logic, not in the walk. The merger grew by 643 LUTs in tracking for the issued, passed and expired starting points of four cameras and their differences at the record output, and its worst path runs from `source_last` to `first` (9 levels).
 
-## 8. Open Items
+## 8. Frame Threshold and Stager Counts
+
+Every unit was run again on commit 3bb0255, which takes the contrast threshold and the carry limit of a frame in one engine cycle (extremum test and compactor) and adds the carried job counts to the stager, with `make -j2 ooc BUILD=build/ooc-3bb0255` and the same with `OOC_VARIANT=mapping` (seed 1). Every core unit met its target in both variants, as listed below in MHz and LUTs. Only the compactor changed from section 7.
+
+| Unit | Target | Tracking | Mapping | LUTs, tracking | LUTs, mapping |
+|---|---:|---:|---:|---:|---:|
+| scale_space_engine | 133 | 178.7 | 163.2 | 3,998 | 3,575 |
+| engine_scheduler | 133 | 153.1 | 177.6 | 1,375 | 971 |
+| keypoint_compactor | 133 | 142.9 | 142.8 | 5,613 | 5,639 |
+| compactor_select | 133 | 170.8 | 173.6 | 1,079 | 1,098 |
+| patch_band, engine clock | 133 | 163.7 | 171.1 | 1,437 | 1,294 |
+| patch_band, descriptor clock | 100 | 135.6 | 132.4 | | |
+| keypoint_dispatcher | 100 | 326.9 | 326.9 | 34 | 34 |
+| descriptor_builder | 100 | 116.1 | 113.5 | 5,382 | 5,357 |
+| record_merger | 100 | 120.6 | 129.2 | 2,129 | 1,409 |
+
+The stager of the shell is not among the units of `make ooc`. It was run once in the same way, with `OOC_UNITS=record_stager`, `OOC_RTL` set to `rtl/common/ram_dual_clock.sv rtl/shell/record_stager.sv` and a 133 MHz target on its HyperRAM clock. It reached 119.8 MHz with 2,904 LUTs, which meets its 100 MHz clock but misses the target. The worst path runs from `request_accepted` through the input handshake (`in_ready`) and the end-of-record logic into the reset of the tally delta registers, seven LUT levels and 6.22 ns of routing:
+
+```
+clk-to-q  0.40  0.40 Source request_accepted_TRELLIS_FF_CE.Q
+setup     0.29  8.34 Source tally_delta_TRELLIS_FF_Q_44.LSR
+2.12 ns logic, 6.22 ns routing
+```
+
+Registering the input handshake would change the shell netlist and so its committed placement, and it was not done for this release.
+
+## 9. Open Items
 
 The following items failed or were not checked:
 
@@ -224,4 +250,5 @@ The following items failed or were not checked:
 - `--best-effort-hierarchy` is not in `flow/synth.tcl`, so the kept hierarchy is not in the full design yet, and the job FIFOs in `kpa_core` still share logic between the slices.
 - No full-design place and route was run, so the effect on the engine clock of the full design is not known.
 - Each unit was run on one seed only.
+- The stager misses the third-faster target out of context (section 8).
 - The compactors (5,325 LUTs) and builders (5,367 LUTs) remain far above the figures of 2,500 and 3,500 in the requirements. In a compactor, the extremum test takes about 1,830 LUTs, the selection 890, the holding table 280 and the frame and token logic about 2,300.
