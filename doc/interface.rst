@@ -852,6 +852,9 @@ Offset  Content                                                       Cleared by
 
 The camera counts are the counts that the next frame-end record of the camera
 will carry, as defined in the Record Ring section of the Specification.
+Offsets 1 and 2 count the records that the ring drops for want of room. The
+records that a HyperRAM domain reset destroys are not in them and reach the
+host in the camera counts only.
 
 Concurrent Requests
 ===================

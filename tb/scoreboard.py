@@ -85,6 +85,9 @@ TRAINING_TOLERANCE = 0.15
 TRAINING_LAG_US = 2.0
 MEMORY_STATUS_ADDRESS = 0x0310
 
+# Whole records in the 512-word output FIFO
+OUTPUT_FIFO_RECORDS = 512 * 4 // records.RECORD_BYTES
+
 
 @dataclasses.dataclass
 class Item:
@@ -299,6 +302,7 @@ class Scoreboard:
         self.handshakes = []
         self.bundles = []
         self.cuts = []
+        self.training_resets = []
         open_resets = {}
         for fields in self.events:
             try:
@@ -325,6 +329,10 @@ class Scoreboard:
                     self.cuts.append(dict(kind=int(fields[1]), position=int(fields[2]), hit=fields[3] == "hit",
                                           time_us=int(fields[4]) / 1e6, count=int(fields[5]),
                                           pin_count=int(fields[6])))
+                elif fields[0] == "training_reset" and fields[1] in ("hit", "missed"):
+                    hit = fields[1] == "hit"
+                    self.training_resets.append(dict(hit=hit, time_us=int(fields[2]) / 1e6,
+                                                     start_us=int(fields[3]) / 1e6 if hit else None))
                 elif fields[0] == "handshake" and fields[3] in ("hit", "missed"):
                     self.handshakes.append(dict(window=int(fields[1]), phase=int(fields[2]), hit=fields[3] == "hit",
                                                 time_us=int(fields[4]) / 1e6))
@@ -338,7 +346,8 @@ class Scoreboard:
         # Resets requested through CONTROL must show up as reset events
         for planned in self.expected["resets"]:
             seen = [r for r in self.resets if r["domain"] == planned["domain"]
-                    and (abs(r["start_us"] - planned["start_us"]) < 50.0 or planned.get("unit") and
+                    and (abs(r["start_us"] - planned["start_us"]) < 50.0 or
+                         (planned.get("unit") or planned.get("during")) and
                          planned["start_us"] <= r["start_us"] <= planned["end_us"])]
             report.check(bool(seen), f"reset of {planned['domain']} at {planned['start_us']:.0f} us "
                                      f"was seen in the design")
@@ -1361,6 +1370,9 @@ class Scoreboard:
             if reasons:
                 report.note(f"{name}: keypoint jobs written not checked for equality, because "
                             + "; ".join(reasons))
+                if self.expected.get("require_exact_jobs"):
+                    report.check(False, f"{name}: keypoint jobs written checked for equality, as the scenario "
+                                        f"requires")
                 report.check(counted <= total["written"],
                              f"{name}: the host counts {counted} keypoint jobs, at most the {total['written']} "
                              f"written into the job FIFO")
@@ -1523,30 +1535,42 @@ class Scoreboard:
         self.check_job_conservation()
         self.check_bridge_cuts()
 
-        # The first frame-end of every camera after a ring reset carries its flag
-        for reset in self.resets:
-            if reset["domain"] != "hyperram":
-                continue
-            for camera, received_frames in sorted(self.received.items()):
-                later = [r for r in received_frames if r.offset >= reset["bytes_at_start"]]
-                if not later:
-                    continue
-                label = f"camera {camera}: first frame-end after the ring reset at {reset['start_us']:.0f} us"
-
-                # The flagged record may be dropped or cut by the bridge since
-                cut = any(item.kind == "frame_end" and camera in self.cameras_of(item) and
-                          reset["bytes_at_start"] <= item.offset < later[0].offset
-                          for item in self.bridge_cuts.values())
-                if later[0].end["ring_frames_dropped"] or cut:
-                    report.note(f"{label} not checked for the ring reset flag, because a frame-end record of "
-                                f"the camera before it was " + ("cut by a bridge reset" if cut else "dropped"))
-                    continue
-                report.check(bool(later[0].end["errors"] & FLAG_RING_RESET), f"{label} has the ring reset flag")
+        self.check_ring_reset_flags()
         self.check_boundary()
         if self.expected.get("require_zero_expired"):
             for camera, stats in self.summary["cameras"].items():
                 report.check(stats["expired"] == 0, f"camera {camera}: no keypoint expired "
                                                     f"({stats['expired']} expired)")
+
+    def check_ring_reset_flags(self):
+        """The first frame-end record of every camera after a HyperRAM reset carries bit 6."""
+        report = self.report
+        for reset in self.resets:
+            if reset["domain"] != "hyperram":
+                continue
+            for camera, planned in sorted(self.frames.items()):
+                label = f"camera {camera}: first frame-end after the ring reset at {reset['start_us']:.0f} us"
+                later = [r for r in self.received.get(camera, []) if r.offset >= reset["bytes_at_start"]]
+                if not later:
+                    report.check(not any(e.sof_us is not None and e.sof_us > reset["end_us"] for e in planned),
+                                 f"{label}: none arrived, and the camera started no frame after the reset")
+                    continue
+
+                # The flagged record may be cut by the bridge since, or dropped
+                # by a ring that a stall or a bridge flush filled again. The
+                # records that the reset destroyed count in bytes 26-27 as well.
+                cut = any(item.kind == "frame_end" and camera in self.cameras_of(item) and
+                          reset["bytes_at_start"] <= item.offset < later[0].offset
+                          for item in self.bridge_cuts.values())
+                arrival = self.time_of(later[0].offset + records.RECORD_BYTES) or float("inf")
+                refilled = any(start < arrival and end > reset["start_us"] for start, end in self.expected["stalls"])
+                flushed = any(r["domain"] == "bridge" and reset["start_us"] < r["start_us"] < arrival
+                              for r in self.resets)
+                if cut or later[0].end["ring_frames_dropped"] and (refilled or flushed):
+                    report.note(f"{label} not checked for the ring reset flag, because a frame-end record of "
+                                f"the camera before it was " + ("cut by a bridge reset" if cut else "dropped"))
+                    continue
+                report.check(bool(later[0].end["errors"] & FLAG_RING_RESET), f"{label} has the ring reset flag")
 
     def prepare_sync(self):
         """Trigger times of the triggered frames, and the configuration each frame took."""
@@ -2143,34 +2167,62 @@ class Scoreboard:
     def check_training(self):
         """HyperRAM training periods that meet record traffic, from the monitor bound into the model."""
         training = self.expected.get("training") or {}
+        timed = [r for r in self.expected["resets"] if r.get("during") == "training"]
         if not training:
+            self.report.check(not timed, "a reset timed inside a training runs on a model with the training monitor")
             return
         report = self.report
         interval = read_retrain_cycles(os.path.join(self.directory, "sim.log"))
         report.check(interval == training["interval_cycles"],
                      f"the build retrains every {interval} cycles, as the scenario ({training['interval_cycles']})")
-        log = read_training_log(self.directory, report)
+        log = self.training_log()
         if log is None:
             report.check(False, "training monitor log exists")
             return
         report.check(log["violations"] == 0, f"no burst started or cut by a training ({log['violations']} violations)")
         report.check(bool(log["ready"]), "HyperRAM start-up ended")
-        report.check(not log["resets"], f"no HyperRAM reset in the run ({len(log['resets'])} seen)")
+
+        # The monitor sees the HyperRAM resets of the run, and a start-up
+        # follows each of them
+        resets = sorted(r["start_us"] for r in self.resets if r["domain"] == "hyperram")
+        report.check(len(log["resets"]) == len(resets) and
+                     all(abs(a - b) < 0.1 for a, b in zip(sorted(log["resets"]), resets)),
+                     f"the training monitor saw the {len(resets)} HyperRAM resets of the run "
+                     f"({len(log['resets'])} logged)")
+        report.check(len(log["ready"]) == len(log["resets"]) + 1,
+                     f"HyperRAM start-up ended after power-on and after each reset ({len(log['ready'])} ends)")
         if not log["ready"] or log["end"] is None:
             return
 
-        # Every training in its place, from the start-up to the end of the run
+        # Every training in its place, counted from the end of the previous
+        # one or of the start-up. A training that a reset cuts has no length.
         period_us = (training["interval_cycles"] + 1) * HYPERRAM_CYCLE_US
         early_us = period_us - HYPERRAM_CYCLE_US / 2
         low_us, high_us = TRAINING_US * (1 - TRAINING_TOLERANCE), TRAINING_US * (1 + TRAINING_TOLERANCE)
-        previous_us = log["ready"][0]
+        events = [(t, 0, "ready", None) for t in log["ready"]]
+        events += [(item["start_us"], 1, "training", item) for item in log["trainings"]]
+        events += [(item["start_us"], 1, "cut", item) for item in log["cuts"]]
+        events += [(t, 2, "reset", None) for t in log["resets"]]
+        previous_us = None
         delayed = 0
-        for item in log["trainings"]:
+        for time_us, _, kind, item in sorted(events, key=lambda e: (e[0], e[1])):
+            if kind == "ready":
+                previous_us = time_us
+                continue
+            if kind == "reset":
+                previous_us = None
+                continue
             label = f"training at {item['start_us']:.1f} us"
+            if not report.check(previous_us is not None, f"{label}: follows a start-up"):
+                continue
             gap_us = item["start_us"] - previous_us
             delayed += gap_us > period_us + HYPERRAM_CYCLE_US / 2
             report.check(early_us <= gap_us <= period_us + TRAINING_LAG_US,
                          f"{label}: starts {gap_us:.2f} us after the previous one ended, due after {period_us:.2f} us")
+            if kind == "cut":
+                report.note(f"{label}: cut by the HyperRAM reset at {item['reset_us']:.1f} us")
+                previous_us = None
+                continue
             length_us = item["end_us"] - item["start_us"]
             report.check(low_us <= length_us <= high_us,
                          f"{label}: lasts {length_us:.2f} us, from {low_us:.1f} to {high_us:.1f} us")
@@ -2179,9 +2231,11 @@ class Scoreboard:
                          f"{label}: no burst runs in it ({item['accepted']} accepted, {item['running']} running)")
             previous_us = item["end_us"]
         if log["open"] is not None:
-            report.check(early_us <= log["open"] - previous_us <= period_us + TRAINING_LAG_US,
-                         f"training open at the end started {log['open'] - previous_us:.2f} us after the previous one")
-        else:
+            report.check(previous_us is not None and
+                         early_us <= log["open"] - previous_us <= period_us + TRAINING_LAG_US,
+                         f"training open at the end started {log['open'] - (previous_us or 0.0):.2f} us after the "
+                         f"previous one")
+        elif previous_us is not None:
             report.check(log["end"] - previous_us < period_us + TRAINING_LAG_US,
                          f"no training missed at the end of the run ({log['end'] - previous_us:.1f} us after "
                          f"the last one)")
@@ -2206,11 +2260,48 @@ class Scoreboard:
                      f"{len(log['trainings'])}, at least {training.get('require_met', 1)}")
         report.check(any(t["writes"] > 0 for t in met), "a ring write waited for a training")
         report.check(any(t["reads"] > 0 for t in met), "a ring read waited for a training")
+
+        # A full ring keeps its free slots at or below the reserve, so the
+        # stager drops records during the training instead of waiting for it
+        slots, reserve = log["ring"] or (None, None)
+        full = [t for t in log["trainings"] if slots is not None and t["least"] >= slots - reserve and t["dropped"]]
+        drain = [t for t in met if t["backlog"] and t["reads"] > 0]
+        if training.get("require_full"):
+            report.check(len(full) >= training["require_full"],
+                         f"trainings on a full ring that dropped records: {len(full)}, at least "
+                         f"{training['require_full']} (ring {slots} slots, reserve {reserve})")
+        if training.get("require_drain"):
+            report.check(len(drain) >= training["require_drain"],
+                         f"trainings with a read waiting while a full ring drained to the host: {len(drain)}, "
+                         f"at least {training['require_drain']}")
         for item in log["trainings"]:
             report.note(f"training {item['start_us']:.1f} to {item['end_us']:.1f} us: burst waiting "
                         f"{item['waiting']} cycles ({item['writes']} write, {item['reads']} read), "
-                        f"{item['taken']} words into the stager, {item['bytes']} bytes to the host")
-        self.summary["training"] = dict(trainings=len(log["trainings"]), met=len(met))
+                        f"{item['taken']} words into the stager, {item['bytes']} bytes to the host, "
+                        f"{item['used']} slots used, {item['dropped']} records dropped")
+
+        # Resets that the testbench timed inside a training
+        for planned in timed:
+            label = (f"HyperRAM reset from {planned['start_us']:.0f} us, {planned['delay_us']} us into the next "
+                     f"training")
+            hits = [h for h in self.training_resets if h["hit"] and
+                    planned["start_us"] <= h["time_us"] <= planned["end_us"]]
+            if not report.check(len(hits) == 1, f"{label}: the testbench found the training ({len(hits)} times)"):
+                continue
+            hit = hits[0]
+            report.check(abs(hit["time_us"] - hit["start_us"] - planned["delay_us"]) <= 0.05,
+                         f"{label}: asserted {hit['time_us'] - hit['start_us']:.2f} us after the training began")
+            cut = [c for c in log["cuts"] if abs(c["reset_us"] - hit["time_us"]) < 0.1]
+            report.check(len(cut) == 1 and abs(cut[0]["start_us"] - hit["start_us"]) < 0.01,
+                         f"{label}: the training monitor saw the reset at {hit['time_us']:.2f} us cut the training "
+                         f"that began at {hit['start_us']:.2f} us")
+        self.summary["training"] = dict(trainings=len(log["trainings"]), met=len(met), full=len(full),
+                                        drain=len(drain), cut=len(log["cuts"]))
+
+    def training_log(self):
+        if not hasattr(self, "_training_log"):
+            self._training_log = read_training_log(self.directory, self.report)
+        return self._training_log
 
     def check_ring_drops(self):
         """Every record that a full ring drops is counted in a later frame-end record."""
@@ -2222,6 +2313,7 @@ class Scoreboard:
         report.check(size == (ring["slots"], ring["reserve"]),
                      f"the build has the ring of the scenario ({size} against {ring['slots']}, {ring['reserve']})")
         dropped_total = [0, 0]
+        cut_keypoints = [item for item in self.items if item.kind == "keypoint" and self.is_cut(item)]
         for camera, planned in sorted(self.frames.items()):
             received_frames = sorted((e.received for e in planned if e.received is not None), key=lambda r: r.offset)
             previous = None
@@ -2231,6 +2323,18 @@ class Scoreboard:
                 report.check(end["expired"] == 0 and end["lost"] == 0 and not end["errors"] & ~FLAG_RING_RESET,
                              f"{name}: nothing expired, lost or flagged while the ring was full "
                              f"(expired {end['expired']}, lost {end['lost']}, flags 0x{end['errors']:02X})")
+
+                # The engine's counts are the model's, and passed and expired
+                # run since the camera's last frame-end record that the merger wrote
+                want = bytearray(with_counter(self.model.frame(received.matched.image, camera)[1], received.counter))
+                for field in (20, 30):
+                    want[records.HEADER_BYTES + field:records.HEADER_BYTES + field + 2] = \
+                        received.raw[records.HEADER_BYTES + field:records.HEADER_BYTES + field + 2]
+                exact = records.matches(bytes(want), received.raw)
+                if not exact:
+                    report.note(f"{name}: frame-end differs: {field_differences(bytes(want), end)}")
+                report.check(exact, f"{name}: frame-end record matches the model apart from the ring counts and "
+                                    f"the passed and expired counts carried")
                 first = previous.counter + 1 if previous is not None else received.counter - received.matched.number
                 missing_frames = received.counter - first
                 missing_keypoints = 0
@@ -2244,11 +2348,17 @@ class Scoreboard:
                     else:
                         delivered = len(self.orphans.get((received.epoch, camera, counter & 0xFFFF), {}))
                     missing_keypoints += len(expected_keypoints) - delivered
+
+                # A keypoint record that the bridge had begun at a reset is
+                # completed with zeros and counted in RECORDS_CUT only
+                since = previous.offset if previous is not None else -1
+                cut = sum(1 for item in cut_keypoints if camera in self.cameras_of(item)
+                          and since < item.offset < received.offset)
                 report.check(end["ring_frames_dropped"] == missing_frames and
-                             end["ring_keypoints_dropped"] == missing_keypoints,
+                             end["ring_keypoints_dropped"] + cut == missing_keypoints,
                              f"{name}: ring drops {end['ring_keypoints_dropped']} keypoint and "
-                             f"{end['ring_frames_dropped']} frame-end records, {missing_keypoints} and "
-                             f"{missing_frames} missing since the camera's previous frame-end record")
+                             f"{end['ring_frames_dropped']} frame-end records, with {cut} cut, {missing_keypoints} "
+                             f"and {missing_frames} missing since the camera's previous frame-end record")
                 dropped_total[0] += end["ring_keypoints_dropped"]
                 dropped_total[1] += end["ring_frames_dropped"]
                 previous = received
@@ -2267,6 +2377,8 @@ class Scoreboard:
         previous = None
         restarted = False
         totals = {camera: [0, 0] for camera in range(4)}
+        ring_resets = [r for r in self.resets if r["domain"] == "hyperram"]
+        destroyed = [None, None]
         for camera, received_frames in self.received.items():
             for received in received_frames:
                 totals[camera][0] += received.end["ring_keypoints_dropped"]
@@ -2281,8 +2393,13 @@ class Scoreboard:
                     result["offset"] is not None and result["offset"] > last_end:
                 kind = 0 if command["address"] == 0x304 else 1
                 total = sum(counts[kind] for counts in totals.values())
-                report.check(result["data"] == total, f"{label}: ring window drop total {result['data']} equals "
-                                                      f"the {total} that the frame-end records carry")
+                if not ring_resets:
+                    report.check(result["data"] == total, f"{label}: ring window drop total {result['data']} "
+                                                          f"equals the {total} that the frame-end records carry")
+                else:
+                    report.check(result["data"] <= total, f"{label}: ring window drop total {result['data']} "
+                                                          f"within the {total} that the frame-end records carry")
+                    destroyed[kind] = total - result["data"]
                 continue
             if command["address"] >= 0x320 and command["op"] == "read":
                 camera = (command["address"] - 0x320) // 4
@@ -2309,6 +2426,24 @@ class Scoreboard:
             report.check(max(marks) >= ring["slots"] - ring["reserve"],
                          f"keypoint records were dropped only after the ring reached its reserve (high-water "
                          f"mark {max(marks)})")
+
+        # The window totals count the records that the ring dropped, and the
+        # frame-end records also carry those that a HyperRAM reset destroyed:
+        # the ring content and the output FIFO records not begun. The used
+        # count is sampled one cycle before the reset, so it may be one off.
+        if ring_resets and None not in destroyed:
+            log = self.training_log()
+            used = log["used_at_reset"] if log is not None else []
+            if report.check(len(used) == len(ring_resets), f"the ring content at each of the {len(ring_resets)} "
+                                                            f"HyperRAM resets was logged ({len(used)} logged)"):
+                low, high = sum(used) - len(used), sum(used) + OUTPUT_FIFO_RECORDS * len(used)
+                report.check(low <= sum(destroyed) <= high,
+                             f"records destroyed by the HyperRAM resets: {destroyed[0]} keypoint and {destroyed[1]} "
+                             f"frame-end records, {sum(used)} in the ring and at most {OUTPUT_FIFO_RECORDS} per reset "
+                             f"in the output FIFO")
+        elif ring_resets:
+            report.check(False, "ring window drop totals read after the last frame-end record of a run with a "
+                                "HyperRAM reset")
 
 
 # =============================================================================
@@ -2459,8 +2594,10 @@ def read_training_log(directory, report):
     path = os.path.join(directory, "training.log")
     if not os.path.exists(path):
         return None
-    log = dict(ready=[], resets=[], trainings=[], open=None, violations=None, end=None)
-    names = ["waiting", "writes", "reads", "taken", "bytes", "accepted", "running", "failures"]
+    log = dict(ready=[], resets=[], used_at_reset=[], trainings=[], cuts=[], ring=None, open=None, violations=None,
+               end=None)
+    names = ["waiting", "writes", "reads", "taken", "bytes", "accepted", "running", "failures", "used", "least",
+             "dropped", "backlog"]
     with open(path, encoding="ascii") as handle:
         for line in handle:
             fields = line.split()
@@ -2469,13 +2606,18 @@ def read_training_log(directory, report):
                     continue
                 if len(fields) == 2 and fields[0] == "ready":
                     log["ready"].append(int(fields[1]) / 1e6)
-                elif len(fields) == 2 and fields[0] == "reset":
+                elif len(fields) == 4 and fields[0] == "reset" and fields[2] == "used":
                     log["resets"].append(int(fields[1]) / 1e6)
+                    log["used_at_reset"].append(int(fields[3]))
+                elif len(fields) == 3 and fields[0] == "cut":
+                    log["cuts"].append(dict(start_us=int(fields[1]) / 1e6, reset_us=int(fields[2]) / 1e6))
+                elif len(fields) == 3 and fields[0] == "ring":
+                    log["ring"] = (int(fields[1]), int(fields[2]))
                 elif len(fields) == 2 and fields[0] in ("open", "end"):
                     log[fields[0]] = int(fields[1]) / 1e6
                 elif len(fields) == 2 and fields[0] == "violations":
                     log["violations"] = int(fields[1])
-                elif len(fields) == 19 and fields[0] == "training" and fields[3::2] == names:
+                elif len(fields) == 3 + 2 * len(names) and fields[0] == "training" and fields[3::2] == names:
                     item = dict(start_us=int(fields[1]) / 1e6, end_us=int(fields[2]) / 1e6)
                     item.update({name: int(value) for name, value in zip(names, fields[4::2])})
                     log["trainings"].append(item)

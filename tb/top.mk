@@ -56,12 +56,17 @@ $(call top_model,$(1)): $(SIM_RTL) $(TOP_TB) $(TOP_JOB_MONITOR) $(TOP_ARBITRATIO
 endef
 $(eval $(call top_build,tracking104,0,104,,2))
 $(eval $(call top_build,mapping104,1,104,,2))
-$(eval $(call top_build,tracking104-ring,0,104,-GRING_SLOTS=200 -GRING_RESERVE=2,2))
+TOP_SMALL_RING := -GRING_SLOTS=200 -GRING_RESERVE=2
+$(eval $(call top_build,tracking104-ring,0,104,$(TOP_SMALL_RING),2))
 
-# HyperRAM training every 40,000 cycles (400 us) in place of every second
+# HyperRAM training every 40,000 cycles (400 us) in place of every second.
+# The probe lets the testbench time a HyperRAM reset inside a training.
 TOP_TRAINING_MONITOR := tb/top/training_monitor.sv
-$(eval $(call top_build,tracking104-retrain,0,104,-GRETRAIN_CYCLES=40000 $(TOP_TRAINING_MONITOR),2))
-$(call top_model,tracking104-retrain): $(TOP_TRAINING_MONITOR)
+TOP_TRAINING_PROBE   := +define+KPA_TRAINING_MONITOR
+TOP_RETRAIN          := -GRETRAIN_CYCLES=40000 $(TOP_TRAINING_MONITOR) $(TOP_TRAINING_PROBE)
+$(eval $(call top_build,tracking104-retrain,0,104,$(TOP_RETRAIN),2))
+$(eval $(call top_build,tracking104-retrain-ring,0,104,$(TOP_SMALL_RING) $(TOP_RETRAIN),2))
+$(call top_model,tracking104-retrain) $(call top_model,tracking104-retrain-ring): $(TOP_TRAINING_MONITOR)
 
 $(eval $(call top_build,tracking,0,0,,4))
 $(eval $(call top_build,mapping,1,0,,4))
@@ -81,13 +86,17 @@ COVERAGE_MONITOR := tb/top/table_entries.sv
 
 $(eval $(call top_build,coverage-tracking104,0,104,--coverage-line $(COVERAGE_MONITOR),1,$(COVERAGE_RTL)))
 $(eval $(call top_build,coverage-mapping104,1,104,--coverage-line $(COVERAGE_MONITOR),1,$(COVERAGE_RTL)))
-$(eval $(call top_build,coverage-tracking104-ring,0,104,-GRING_SLOTS=200 -GRING_RESERVE=2 \
+$(eval $(call top_build,coverage-tracking104-ring,0,104,$(TOP_SMALL_RING) \
                         --coverage-line $(COVERAGE_MONITOR),1,$(COVERAGE_RTL)))
-$(eval $(call top_build,coverage-tracking104-retrain,0,104,-GRETRAIN_CYCLES=40000 $(TOP_TRAINING_MONITOR) \
+$(eval $(call top_build,coverage-tracking104-retrain,0,104,$(TOP_RETRAIN) \
                         --coverage-line $(COVERAGE_MONITOR),1,$(COVERAGE_RTL)))
-$(foreach m,coverage-tracking104 coverage-mapping104 coverage-tracking104-ring coverage-tracking104-retrain, \
+$(eval $(call top_build,coverage-tracking104-retrain-ring,0,104,$(TOP_SMALL_RING) $(TOP_RETRAIN) \
+                        --coverage-line $(COVERAGE_MONITOR),1,$(COVERAGE_RTL)))
+$(foreach m,coverage-tracking104 coverage-mapping104 coverage-tracking104-ring coverage-tracking104-retrain \
+    coverage-tracking104-retrain-ring, \
     $(eval $(call top_model,$(m)): $(COVERAGE_SOURCE)/copied $(COVERAGE_MONITOR)))
-$(call top_model,coverage-tracking104-retrain): $(TOP_TRAINING_MONITOR)
+$(call top_model,coverage-tracking104-retrain) $(call top_model,coverage-tracking104-retrain-ring): \
+    $(TOP_TRAINING_MONITOR)
 
 # -----------------------------------------------------------------------------
 # Scenario runs
@@ -121,6 +130,7 @@ $(eval $(call top_run,run/collisions,collisions,$(call top_model,tracking104)))
 $(eval $(call top_run,run/bundle_start,bundle_start,$(call top_model,tracking104)))
 $(eval $(call top_run,run/ring_full,ring_full,$(call top_model,tracking104-ring)))
 $(eval $(call top_run,run/retrain,retrain,$(call top_model,tracking104-retrain)))
+$(eval $(call top_run,run/retrain_ring,retrain_ring,$(call top_model,tracking104-retrain-ring)))
 $(eval $(call top_run,run/frame_sync_mapping,frame_sync_mapping,$(call top_model,mapping104)))
 $(eval $(call top_run,run/camera_loss,camera_loss,$(call top_model,tracking104)))
 $(eval $(call top_run,run/link_alignment,link_alignment,$(call top_model,tracking104)))
@@ -139,15 +149,17 @@ $(eval $(call top_run,full/frame_sync,frame_sync_full,$(call top_model,tracking)
 $(eval $(call top_run,full/frame_sync_mapping,frame_sync_mapping_full,$(call top_model,mapping)))
 
 # Every sim scenario, by the model that it runs on
-COVERAGE_TRACKING := tracking resets camera_loss link_alignment link_late boundary frame_sync collisions \
-                     bundle_start
-COVERAGE_MAPPING  := mapping boundary_mapping frame_sync_mapping
-COVERAGE_RING     := ring_full
-COVERAGE_RETRAIN  := retrain
+COVERAGE_TRACKING     := tracking resets camera_loss link_alignment link_late boundary frame_sync collisions \
+                         bundle_start
+COVERAGE_MAPPING      := mapping boundary_mapping frame_sync_mapping
+COVERAGE_RING         := ring_full
+COVERAGE_RETRAIN      := retrain
+COVERAGE_RETRAIN_RING := retrain_ring
 $(foreach s,$(COVERAGE_TRACKING),$(eval $(call top_run,coverage/$(s),$(s),$(call top_model,coverage-tracking104))))
 $(foreach s,$(COVERAGE_MAPPING),$(eval $(call top_run,coverage/$(s),$(s),$(call top_model,coverage-mapping104))))
 $(foreach s,$(COVERAGE_RING),$(eval $(call top_run,coverage/$(s),$(s),$(call top_model,coverage-tracking104-ring))))
 $(foreach s,$(COVERAGE_RETRAIN),$(eval $(call top_run,coverage/$(s),$(s),$(call top_model,coverage-tracking104-retrain))))
+$(foreach s,$(COVERAGE_RETRAIN_RING),$(eval $(call top_run,coverage/$(s),$(s),$(call top_model,coverage-tracking104-retrain-ring))))
 
 # -----------------------------------------------------------------------------
 # Continuous integration set
@@ -161,7 +173,7 @@ sim: top-selftest $(TOPSIM)/run/tracking/passed $(TOPSIM)/run/mapping/passed $(T
      $(TOPSIM)/run/boundary/passed $(TOPSIM)/run/boundary_mapping/passed \
      $(TOPSIM)/run/frame_sync/passed $(TOPSIM)/run/collisions/passed $(TOPSIM)/run/bundle_start/passed \
      $(TOPSIM)/run/ring_full/passed \
-     $(TOPSIM)/run/frame_sync_mapping/passed $(TOPSIM)/run/retrain/passed
+     $(TOPSIM)/run/frame_sync_mapping/passed $(TOPSIM)/run/retrain/passed $(TOPSIM)/run/retrain_ring/passed
 	@echo "sim: every top-level scenario passed"
 
 # -----------------------------------------------------------------------------
@@ -176,7 +188,8 @@ full-sim: $(foreach s,$(TOP_FULL),$(TOPSIM)/full/$(s)/passed)
 # -----------------------------------------------------------------------------
 # Line coverage of the RTL
 # -----------------------------------------------------------------------------
-TOP_COVERAGE_RUNS := $(COVERAGE_TRACKING) $(COVERAGE_MAPPING) $(COVERAGE_RING) $(COVERAGE_RETRAIN)
+TOP_COVERAGE_RUNS := $(COVERAGE_TRACKING) $(COVERAGE_MAPPING) $(COVERAGE_RING) $(COVERAGE_RETRAIN) \
+                     $(COVERAGE_RETRAIN_RING)
 COVERAGE_EACH     := rtl/core/patch_band.sv rtl/core/builder_scan.sv rtl/core/builder_cordic.sv
 
 # Unit testbenches from the same copy, for the table entries that they reach

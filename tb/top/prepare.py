@@ -176,14 +176,26 @@ def host_schedule(scenario, out):
 
     forced = []
     cuts = []
+    trainings = []
     resets = []
     control = 0
     for entry in sorted(scenario.get("reset", []), key=lambda r: r["at_us"]):
         domain = entry["domain"]
         start = float(entry["at_us"])
         end = start + float(entry["length_us"])
-        method = entry.get("method", "register" if domain in CONTROL_BIT else "force")
-        if method == "register":
+        method = entry.get("method", "training" if "during" in entry else
+                           "register" if domain in CONTROL_BIT else "force")
+        if method == "training":
+            # The testbench asserts the reset delay_us after the start of the
+            # next training and releases it at the planned end
+            delay = float(entry.get("delay_us", 10.0))
+            if domain != "hyperram" or entry.get("during") != "training":
+                raise ScenarioError(f"a {domain} reset cannot be timed during {entry.get('during')}")
+            if not 0.0 < delay < end - start - 2.0:
+                raise ScenarioError(f"delay {delay} us does not fit a reset from {start} to {end} us")
+            trainings.append((start, end, delay))
+            command(end, "read", FOLLOW_UP[domain], note=f"first access after {domain}")
+        elif method == "register":
             if domain not in CONTROL_BIT:
                 raise ScenarioError(f"domain {domain} has no reset bit in CONTROL")
             bit = 1 << CONTROL_BIT[domain]
@@ -215,7 +227,8 @@ def host_schedule(scenario, out):
             command(end + entry.get("follow_up_us", 0.2), "read", REGISTER["ID"], expect=ID_VALUE,
                     note=f"first access after {domain}")
         resets.append(dict(domain=domain, start_us=start, end_us=end, method=method,
-                           unit=entry.get("unit"), position=entry.get("position")))
+                           unit=entry.get("unit"), position=entry.get("position"),
+                           during=entry.get("during"), delay_us=entry.get("delay_us", 10.0)))
 
     # Resets timed by the testbench against a phase of a window handshake.
     # The access ends with status 3 when the reset finds request high, and
@@ -274,6 +287,10 @@ def host_schedule(scenario, out):
         handle.write(f"{len(cuts)}\n")
         for start, end, code, position in cuts:
             handle.write(f"{int(round(start * 1000))} {int(round(end * 1000))} {code} {position}\n")
+    with open(os.path.join(out, "trainings.txt"), "w", encoding="ascii") as handle:
+        handle.write(f"{len(trainings)}\n")
+        for start, end, delay in trainings:
+            handle.write(f"{int(round(start * 1000))} {int(round(end * 1000))} {int(round(delay * 1000))}\n")
     with open(os.path.join(out, "handshakes.txt"), "w", encoding="ascii") as handle:
         handle.write(f"{len(handshakes)}\n")
         for entry in handshakes:
@@ -358,6 +375,7 @@ def prepare(scenario_path, out, build):
         require_boundary_keypoints=scenario.get("require_boundary_keypoints", 0),
         require_jobs_destroyed=scenario.get("require_jobs_destroyed", []),
         require_contested=scenario.get("require_contested", {}),
+        require_exact_jobs=scenario.get("require_exact_jobs", False),
         recovery_us=float(scenario.get("recovery_us", 0.0)), frame_sync=frame_sync,
         ring=scenario.get("ring", {}), training=scenario.get("training", {}), handshakes=handshakes,
         bundles=bundles)
@@ -365,7 +383,7 @@ def prepare(scenario_path, out, build):
         json.dump(expected, handle, indent=1)
     with open(os.path.join(out, "plusargs"), "w", encoding="ascii") as handle:
         handle.write(f"+camera_dir={out} +host_dir={out} +forced={out}/forced.txt +cuts={out}/cuts.txt "
-                     f"+handshakes={out}/handshakes.txt +bundles={out}/bundles.txt "
+                     f"+handshakes={out}/handshakes.txt +bundles={out}/bundles.txt +trainings={out}/trainings.txt "
                      f"+minimum_us={int(minimum_us)} +limit_us={int(limit_us)} +idle_us={int(IDLE_US)}\n")
     return expected
 

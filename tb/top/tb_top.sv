@@ -370,6 +370,54 @@ module tb_top #(
     end
 
     // ========================================================================
+    // HyperRAM resets timed inside a training
+    // ========================================================================
+
+    // From at_ns on, the testbench waits for the next training period that
+    // the training monitor sees begin, and forces the HyperRAM reset request
+    // delay_ns after its start. The release stays at end_ns, so that the
+    // first access after it keeps its planned time.
+    initial begin
+        int     schedule;
+        int     count;
+        longint at_ns;
+        longint end_ns;
+        longint delay_ns;
+        longint begun_ps;
+        string  name;
+
+        if (!$value$plusargs("trainings=%s", name)) $fatal(1, "tb_top: +trainings is not given");
+        schedule = $fopen(name, "r");
+        if (schedule == 0) $fatal(1, "tb_top: cannot open %s", name);
+        if ($fscanf(schedule, "%d\n", count) != 1) $fatal(1, "tb_top: %s has a bad first line", name);
+        for (int i = 0; i < count; i++) begin
+            if ($fscanf(schedule, "%d %d %d\n", at_ns, end_ns, delay_ns) != 3) begin
+                $fatal(1, "tb_top: %s has a bad line", name);
+            end
+`ifdef KPA_TRAINING_MONITOR
+            if (at_ns * 1000 > now_ps()) #((at_ns * 1000 - now_ps()) * 1ps);
+
+            // A training already running at at_ns is not the next one
+            while (training.training && now_ps() < (end_ns - 2_000) * 1000) @(posedge osc_clock);
+            while (!training.training && now_ps() < (end_ns - 2_000 - delay_ns) * 1000) @(posedge osc_clock);
+            if (!training.training) begin
+                $display("event training_reset missed %0d", now_ps());
+                continue;
+            end
+            begun_ps = training.start_ps;
+            if (begun_ps + delay_ns * 1000 > now_ps()) #((begun_ps + delay_ns * 1000 - now_ps()) * 1ps);
+            $display("event training_reset hit %0d %0d", now_ps(), begun_ps);
+            force `KPA_REQUEST_HYPERRAM = 1'b1;
+            #((end_ns * 1000 - now_ps()) * 1ps);
+            release `KPA_REQUEST_HYPERRAM;
+`else
+            $fatal(1, "tb_top: no training monitor in this build");
+`endif
+        end
+        $fclose(schedule);
+    end
+
+    // ========================================================================
     // Bundles timed against a frame start
     // ========================================================================
 

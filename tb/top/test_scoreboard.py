@@ -624,11 +624,12 @@ def test_planted_lost_frame_fault_fails(run_directory, changes):
 # =============================================================================
 
 def job_board(tmp_path, run_directory, destroyed=2, extra=0, ring_frames=0, monitor=True, required=(),
-              monitor_destroyed=2, probes=True):
+              monitor_destroyed=2, probes=True, exact=False, unfinished=False):
     """Camera 0 with four keypoint records and two frame-end records around a descriptor reset."""
     shutil.copy(os.path.join(run_directory, "expected.json"), tmp_path)
     board = scoreboard.Scoreboard(str(tmp_path))
     board.expected["require_jobs_destroyed"] = list(required)
+    board.expected["require_exact_jobs"] = exact
     board.probes = probes
     board.resets = [dict(domain="descriptor", start_us=3000.0, end_us=3020.0, bytes_at_start=4 * 144)]
 
@@ -653,6 +654,8 @@ def job_board(tmp_path, run_directory, destroyed=2, extra=0, ring_frames=0, moni
         received = scoreboard.ReceivedFrame(0, number, item.offset, end, item.data, {}, 0)
         board.received[0].append(received)
         board.frames[0].append(scoreboard.CameraFrame(0, number, "", received=received))
+    if unfinished:
+        board.frames[0].append(scoreboard.CameraFrame(0, 2, ""))
     board.orphans = {}
     if monitor:
         write_job_log(str(tmp_path), stream, extra=extra,
@@ -697,10 +700,64 @@ def test_jobs_miscounted_fail_after_a_ring_drop(tmp_path, run_directory, extra):
                for line in report.lines), "\n".join(report.lines)
 
 
+def test_jobs_required_exact_fail_when_only_bounded(tmp_path, run_directory):
+    report = job_board(tmp_path, run_directory, unfinished=True)
+    assert report.failed == 0 and any("not checked for equality" in line for line in report.lines)
+    report = job_board(tmp_path, run_directory, unfinished=True, exact=True)
+    assert any(line.startswith("  FAIL") and "checked for equality, as the scenario requires" in line
+               for line in report.lines), "\n".join(report.lines)
+
+
 def test_jobs_written_skipped_with_a_note_on_the_netlist(tmp_path, run_directory):
     report = job_board(tmp_path, run_directory, monitor=False, probes=False)
     assert report.failed == 0, "\n".join(report.lines)
     assert any("the netlist model has no job monitor" in line for line in report.lines)
+
+
+# =============================================================================
+# Ring reset flag after a HyperRAM reset
+# =============================================================================
+
+def ring_flag_report(tmp_path, flags=scoreboard.FLAG_RING_RESET, ring_frames=2, stall=None, sent_after=True,
+                     received=True):
+    """Camera 0 with one frame-end record before and one after a HyperRAM reset at 6000 us."""
+    board = sync_board(tmp_path, [], [(0.0, 0, 0xF)], resets=[("hyperram", 6000.0, 6030.0)])
+    board.resets[0]["bytes_at_start"] = 1000
+    board.expected["stalls"] = [stall] if stall else []
+    board.timeline = [(5000.0, 500), (7800.0, 2000)]
+    board.bridge_cuts = {}
+    planned = [scoreboard.CameraFrame(0, 0, "", sof_us=540.0, eof_us=2610.0),
+               scoreboard.CameraFrame(0, 1, "", sof_us=6540.0 if sent_after else 5540.0, eof_us=7610.0)]
+    board.frames = {0: planned}
+    board.received = {0: []}
+    for number, offset, errors, dropped in ((0, 0, 0, 0), (1, 1500, flags, ring_frames))[:1 + received]:
+        end = dict(frame_counter=number, errors=errors, ring_frames_dropped=dropped)
+        board.received[0].append(scoreboard.ReceivedFrame(0, number, offset, end, b"", {}, 0, matched=planned[number]))
+    board.check_ring_reset_flags()
+    return board.report
+
+
+def test_ring_reset_flag_after_destroyed_records_passes(tmp_path):
+    report = ring_flag_report(tmp_path)
+    assert report.failed == 0 and report.passed == 1, "\n".join(report.lines)
+
+
+def test_ring_reset_flag_left_unchecked_when_a_stall_refills_the_ring(tmp_path):
+    report = ring_flag_report(tmp_path, flags=0, stall=(6500.0, 7000.0))
+    assert report.failed == 0 and any("not checked for the ring reset flag" in line for line in report.lines)
+
+
+RING_FLAG_PLANTS = {
+    "flag missing after destroyed frame-end records": (dict(flags=0), "has the ring reset flag"),
+    "flag missing": (dict(flags=0, ring_frames=0), "has the ring reset flag"),
+    "no record after the reset": (dict(received=False), "none arrived, and the camera started no frame"),
+}
+
+
+@pytest.mark.parametrize("plant, message", RING_FLAG_PLANTS.values(), ids=RING_FLAG_PLANTS.keys())
+def test_planted_ring_reset_flag_fault_fails(tmp_path, plant, message):
+    report = ring_flag_report(tmp_path, **plant)
+    assert any(line.startswith("  FAIL") and message in line for line in report.lines), "\n".join(report.lines)
 
 
 # =============================================================================
@@ -1003,16 +1060,29 @@ class CountModel:
         self.counts = counts
 
     def frame(self, image, camera):
-        return {index: b"" for index in range(self.counts[image])}, None, None
+        end = records.pack_frame_end(camera, 0, candidates=self.counts.get(image, 0), kept=self.counts.get(image, 0))
+        return {index: b"" for index in range(self.counts[image])}, end, None
 
 
-def ring_report(tmp_path, dropped=(10, 40), frames=(0, 1), window_total=50):
-    """Camera 0 sends three frames of 30 keypoints, frame 1 loses everything."""
+def ring_report(tmp_path, dropped=(10, 40), frames=(0, 1), window_total=50, kept_error=0, reset_used=None,
+                frames_total=None):
+    """Camera 0 sends three frames of 30 keypoints, frame 1 loses everything.
+
+    With reset_used, a HyperRAM reset found that many records in the ring,
+    and the window totals leave out what it destroyed.
+    """
     commands = [(9000.0, "read", 0x304, window_total, 0)]
-    board = sync_board(tmp_path, commands, [(0.0, 0, 0xF)])
+    if frames_total is not None:
+        commands.append((9000.0, "read", 0x308, frames_total, 0))
+    resets = [("hyperram", 3000.0, 3020.0)] if reset_used is not None else []
+    board = sync_board(tmp_path, commands, [(0.0, 0, 0xF)], resets=resets)
     board.expected["ring"] = dict(slots=200, reserve=2, require_drops=True, require_frame_drops=True)
     with open(os.path.join(board.directory, "sim.log"), "w", encoding="ascii") as handle:
         handle.write("tb_top: ring 200 slots, reserve 2\n")
+    if reset_used is not None:
+        with open(os.path.join(board.directory, "training.log"), "w", encoding="ascii") as handle:
+            handle.write(f"monitor training\nring 200 2\nready 216000000\nreset 3000000000 used {reset_used}\n"
+                         f"ready 3230000000\nviolations 0\nend 9100000000\n")
     board.model = CountModel({"f0": 30, "f1": 30, "f2": 30})
     planned = [scoreboard.CameraFrame(0, number, f"f{number}") for number in range(3)]
     board.frames = {0: planned}
@@ -1022,13 +1092,18 @@ def ring_report(tmp_path, dropped=(10, 40), frames=(0, 1), window_total=50):
     for position, number in enumerate((0, 2)):
         end = dict(frame_counter=number, expired=0, lost=0, errors=0, ring_keypoints_dropped=dropped[position],
                    ring_frames_dropped=frames[position])
-        received = scoreboard.ReceivedFrame(0, number, 1000 * position, end, b"", {k: None for k in
+        raw = records.pack_frame_end(0, number, candidates=30, kept=30 + kept_error,
+                                     ring_keypoints_dropped=dropped[position], ring_frames_dropped=frames[position])
+        received = scoreboard.ReceivedFrame(0, number, 1000 * position, end, raw, {k: None for k in
                                             range(delivered[number])}, 0, matched=planned[number])
         planned[number].received = received
         board.received[0].append(received)
-    board.responses[0] = scoreboard.Item("response", 5000, board.responses[0].data)
+    host = []
+    for index, response in enumerate(board.responses):
+        board.responses[index] = scoreboard.Item("response", 5000 + 16 * index, response.data)
+        host += [f"taken {index} 9000200000 0", f"response 9000500000 {5000 + 16 * index}"]
     with open(os.path.join(board.directory, "host.log"), "w", encoding="ascii") as handle:
-        handle.write("taken 0 9000200000 0\nresponse 9000500000 5000\n")
+        handle.write("\n".join(host) + "\n")
     board.check_ring_drops()
     return board.report
 
@@ -1038,10 +1113,33 @@ def test_ring_drop_counts_pass(tmp_path):
     assert report.failed == 0 and report.passed > 6, "\n".join(report.lines)
 
 
-@pytest.mark.parametrize("plant", [dict(dropped=(10, 39)), dict(frames=(0, 0)), dict(window_total=49)],
-                         ids=["keypoint drop not counted", "frame-end drop not counted", "window total short"])
+@pytest.mark.parametrize("plant", [dict(dropped=(10, 39)), dict(frames=(0, 0)), dict(window_total=49),
+                                   dict(kept_error=1)],
+                         ids=["keypoint drop not counted", "frame-end drop not counted", "window total short",
+                              "engine count differs"])
 def test_planted_ring_count_fault_fails(tmp_path, plant):
     assert ring_report(tmp_path, **plant).failed > 0
+
+
+def test_ring_records_destroyed_by_a_reset_pass(tmp_path):
+    # 5 of the 51 records carried were destroyed, 4 of them in the ring
+    report = ring_report(tmp_path, window_total=46, frames_total=0, reset_used=4)
+    assert report.failed == 0 and any("destroyed by the HyperRAM resets: 4 keypoint and 1 frame-end" in line
+                                      for line in report.lines), "\n".join(report.lines)
+
+
+RESET_RING_PLANTS = {
+    "more destroyed than held": (dict(window_total=20, frames_total=0, reset_used=4), "records destroyed by"),
+    "fewer destroyed than held": (dict(window_total=50, frames_total=1, reset_used=4), "records destroyed by"),
+    "window above the records": (dict(window_total=51, frames_total=1, reset_used=4), "within the 50"),
+    "frame-end total not read": (dict(window_total=46, reset_used=4), "ring window drop totals read"),
+}
+
+
+@pytest.mark.parametrize("plant, message", RESET_RING_PLANTS.values(), ids=RESET_RING_PLANTS.keys())
+def test_planted_destroyed_count_fault_fails(tmp_path, plant, message):
+    report = ring_report(tmp_path, **plant)
+    assert any(line.startswith("  FAIL") and message in line for line in report.lines), "\n".join(report.lines)
 
 
 def core_status_report(tmp_path, kept_word=0x00A005F5):
@@ -1286,11 +1384,18 @@ def test_planted_bundle_fault_fails(tmp_path, run_directory, plant, message):
 # =============================================================================
 
 def write_training_log(directory, count=6, interval=40_000, length_us=55.0, lag_us=0.3, skip=None,
-                       accepted=0, waiting=4000, ended=True):
-    """Start-up at 216 us, then trainings at their due times with a burst waiting and the bridge draining."""
+                       accepted=0, waiting=4000, ended=True, full=(), drain=(), cut_at=None, reset_used=70):
+    """Start-up at 216 us, then trainings at their due times with a burst waiting and the bridge draining.
+
+    Trainings listed in full run on a full ring and drop records, those in
+    drain have a read waiting while a full ring drains. With cut_at, a reset
+    that many microseconds into the training after the last one cuts it, and
+    the start-up follows 230 us later.
+    """
     start_ps = 216_000_000
     with open(os.path.join(directory, "training.log"), "w", encoding="ascii") as handle:
         handle.write("monitor training\n")
+        handle.write("ring 200 2\n")
         handle.write(f"ready {start_ps}\n")
         previous_ps = start_ps
         for index in range(count):
@@ -1300,29 +1405,89 @@ def write_training_log(directory, count=6, interval=40_000, length_us=55.0, lag_
             if index == skip:
                 continue
             kind = "writes %d reads 0" % waiting if index % 2 else "writes 0 reads %d" % waiting
-            handle.write(f"training {start_ps} {end_ps} waiting {waiting} {kind} taken 36 bytes 2000 "
-                         f"accepted {accepted} running 0 failures 0\n")
+            if index in drain:
+                kind = "writes 0 reads %d" % waiting
+            used, dropped = (200, 9) if index in full else (120, 0) if index in drain else (3, 0)
+            backlog = int(index in full or index in drain)
+            handle.write(f"training {start_ps} {end_ps} waiting {waiting} {kind} taken 36 bytes "
+                         f"{0 if index in full else 2000} accepted {accepted} running 0 failures 0 used {used} "
+                         f"least {used} dropped {dropped} backlog {backlog}\n")
+        if cut_at is not None:
+            start_ps = previous_ps + (interval + 1) * 10_000
+            reset_ps = start_ps + int(cut_at * 1e6)
+            previous_ps = reset_ps + 230_000_000
+            handle.write(f"cut {start_ps} {reset_ps}\nreset {reset_ps} used {reset_used}\nready {previous_ps}\n")
         if ended:
             handle.write("violations 0\n")
             handle.write(f"end {previous_ps + 100_000_000}\n")
 
 
-def training_board(tmp_path, run_directory, build_interval=40_000, log=True, **log_options):
+def training_board(tmp_path, run_directory, build_interval=40_000, log=True, require=None, timed=None,
+                   hit=True, **log_options):
+    """A board with the training log, and optionally a HyperRAM reset timed 10 us into a training."""
     shutil.copy(os.path.join(run_directory, "expected.json"), tmp_path)
-    board = scoreboard.Scoreboard(str(tmp_path))
-    board.expected["training"] = {"interval_cycles": 40_000, "require_met": 4}
+    board = scoreboard.Scoreboard(str(tmp_path), verbose=True)
+    board.expected["training"] = {"interval_cycles": 40_000, "require_met": 4, **(require or {})}
+    board.expected["resets"] = []
+    board.resets = []
+    board.training_resets = []
     board.results = []
     with open(os.path.join(tmp_path, "sim.log"), "w", encoding="ascii") as handle:
         handle.write(f"tb_top: retrain every {build_interval} cycles\n")
     if log:
         write_training_log(str(tmp_path), **log_options)
+    if timed is not None:
+        # The testbench asserted the reset at timed us after the training began
+        start_us = 216.0 + 6 * 400.01 + 6 * 55.0 + 3 * 0.3 + 400.01
+        board.expected["resets"] = [dict(domain="hyperram", start_us=start_us - 50.0, end_us=start_us + 80.0,
+                                         method="training", during="training", delay_us=10.0)]
+        board.training_resets = [dict(hit=True, time_us=start_us + timed, start_us=start_us) if hit else
+                                 dict(hit=False, time_us=start_us + 78.0, start_us=None)]
+        if hit:
+            board.resets = [dict(domain="hyperram", start_us=start_us + timed, end_us=start_us + 80.0,
+                                 bytes_at_start=0)]
     board.check_training()
     return board.report
+
+
+TIMED_RESET = """
+[training]
+interval_cycles = 40000
+
+[[reset]]
+domain = "{domain}"
+during = "training"
+at_us = 1000.0
+length_us = 100.0
+delay_us = {delay}
+"""
+
+
+def test_reset_inside_a_training_is_planned():
+    out = prepared("timed", SCENARIO + TIMED_RESET.format(domain="hyperram", delay=10.0))
+    with open(os.path.join(out, "trainings.txt"), encoding="ascii") as handle:
+        assert handle.read().split() == ["1", "1000000", "1100000", "10000"]
+    with open(os.path.join(out, "expected.json"), encoding="ascii") as handle:
+        expected = json.load(handle)
+    assert [(c["at_us"], c["address"]) for c in expected["commands"] if "hyperram" in c["note"]] == [(1100.0, 0x300)]
+    assert "+trainings=" in open(os.path.join(out, "plusargs"), encoding="ascii").read()
+
+
+@pytest.mark.parametrize("domain, delay", [("engine", 10.0), ("hyperram", 99.0)], ids=["engine", "late"])
+def test_reset_inside_a_training_refused(domain, delay):
+    with pytest.raises(prepare.ScenarioError):
+        prepared("timed", SCENARIO + TIMED_RESET.format(domain=domain, delay=delay))
 
 
 def test_training_in_traffic_passes(tmp_path, run_directory):
     report = training_board(tmp_path, run_directory)
     assert report.failed == 0 and report.passed > 20, "\n".join(report.lines)
+
+
+def test_trainings_on_a_full_ring_and_a_reset_in_one_pass(tmp_path, run_directory):
+    report = training_board(tmp_path, run_directory, require=dict(require_full=2, require_drain=1),
+                            full=(1, 2), drain=(3,), timed=10.0, cut_at=10.0)
+    assert report.failed == 0 and any("cut the training" in line for line in report.lines), "\n".join(report.lines)
 
 
 TRAINING_PLANTS = {
@@ -1335,6 +1500,14 @@ TRAINING_PLANTS = {
     "other interval built": (dict(build_interval=100_000_000), "the build retrains every 100000000 cycles"),
     "log missing": (dict(log=False), "training monitor log exists"),
     "log cut short": (dict(ended=False), "training monitor log is complete"),
+    "no training on a full ring": (dict(require=dict(require_full=1), full=()), "trainings on a full ring that "
+                                                                                "dropped records: 0"),
+    "no training in the drain": (dict(require=dict(require_drain=1), full=(1,)), "while a full ring drained to "
+                                                                                 "the host: 0"),
+    "reset after the training": (dict(timed=10.0), "saw the reset at"),
+    "reset not made": (dict(timed=10.0, hit=False, cut_at=10.0), "the testbench found the training (0 times)"),
+    "reset late in the training": (dict(timed=12.0, cut_at=12.0), "asserted 12.00 us after the training began"),
+    "reset unseen by the monitor": (dict(cut_at=10.0), "saw the 0 HyperRAM resets of the run (1 logged)"),
 }
 
 

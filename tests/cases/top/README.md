@@ -30,6 +30,7 @@ The scenarios are listed below.
 | `bundle_start.toml` | `sim` | tracking | 104 | camera 0 triggered, four frames, each with a threshold or carry limit bundle landed one cycle before, in, or one cycle after the engine cycle of its start |
 | `ring_full.toml` | `sim` | tracking | 104 | two triggered cameras, three frames each, on a ring of 200 slots with a reserve of 2, and a 5.1 ms host stall that fills it |
 | `retrain.toml` | `sim` | tracking | 104 | four cameras, two dense frames each, on a model that retrains the HyperRAM every 40,000 cycles, with a 0.6 ms host stall |
+| `retrain_ring.toml` | `sim` | tracking | 104 | two triggered cameras, four frames each, on a model with both the 200-slot ring and the 40,000-cycle training interval, a 4.9 ms host stall that fills the ring while trainings run, and a HyperRAM reset timed 10 us into the training after the drain began (section 12) |
 | `frame_sync_full.toml` | `full-sim` | tracking | 400 | triggered cameras, two frames each at the default 120 Hz |
 | `frame_sync_mapping_full.toml` | `full-sim` | mapping | 800 | triggered cameras, two frames each at the default 60 Hz, every camera enabled |
 | `smoke.toml` | `netlist-sim`, `four-state` | tracking | 104 | one frame on two cameras |
@@ -58,9 +59,11 @@ The top-level keys and tables are listed below. Times are in microseconds from t
 | `stops` | forwarded clock stops at `frame`, `line` for `duration_us` |
 | `[[reset]] domain`, `at_us`, `length_us` | one reset of `engine`, `descriptor`, `hyperram`, `bridge` or `camera0` to `camera3` |
 | `unit`, `position` of a bridge reset | the unit (`keypoint`, `frame_end` or `response`) inside which the testbench times the reset, and the bytes of it that the chip takes before (section 11) |
+| `during`, `delay_us` of a HyperRAM reset | `training` makes the testbench assert the reset `delay_us` (10) after the start of the next training at or after `at_us`, and release it at `at_us` + `length_us` (section 12) |
 | `require_zero_expired`, `report_delivery` | extra checks of the full-size scenes |
 | `require_boundary_keypoints` | least number of model keypoints kept on each side of an interval boundary in every clean frame |
 | `require_jobs_destroyed` | domains (`engine`, `descriptor`) of which some reset must destroy keypoint jobs and have them counted in the jobs destroyed field |
+| `require_exact_jobs` | the keypoint jobs written must equal the host's counts on every camera, and a run in which only the bound can be checked fails (section 10) |
 | `since`, `increase` in a read command | note of an earlier read of the same counter, and the least and most step between the two |
 | `recovery_us` | time after the end of a stall within which a frame that starts has its latency reported and not checked |
 | `extra_us` | time after the expected end of the run before it counts as a time-out (4000) |
@@ -74,6 +77,7 @@ The top-level keys and tables are listed below. Times are in microseconds from t
 | `[[bundle_start]] at_us`, `offset`, `address`, `data` | a configuration write sent 0.5 us after `at_us`, whose bundle the testbench lands `offset` engine cycles (-1, 0 or 1) from the next camera 0 frame start |
 | `require_contested` | least number of merger (`merger`) or HyperRAM (`stager`) decisions taken while more than one source waited |
 | `[training] interval_cycles`, `require_met` | retraining interval of the model that runs the scenario, checked against the build, and the least number of trainings that meet a waiting burst while the host receives bytes |
+| `[training] require_full`, `require_drain` | least number of trainings on a full ring, and of trainings that meet a waiting read while a full ring drains (section 12) |
 
 A reset of a domain with a CONTROL bit is written by the host (set, then cleared, followed at once by a read that reaches the domain). The bridge domain has no reset bit, so the testbench forces the bridge reset of the reset controller, and the host reads `RECORDS_CUT` right after the release and again 30 us later.
 
@@ -210,7 +214,7 @@ The length varies with the number of centre steps of each training (0.4 us each)
 
 ## 8 Ring full
 
-The ring scenario runs on a model built with `RING_SLOTS` 200 and `RING_RESERVE` 2. For every frame-end record of a camera, its ring-dropped count must equal the model keypoints of that frame and of the frames since the camera's previous frame-end record that were not delivered, and its lost-frame count the frames in between that got no frame-end record. Nothing may expire or be lost while the ring is full, and the totals of ring window offsets 1 and 2 read at the end must equal the sums that the frame-end records carry.
+The ring scenarios run on a model built with `RING_SLOTS` 200 and `RING_RESERVE` 2. For every frame-end record of a camera, its ring-dropped count must equal the model keypoints of that frame and of the frames since the camera's previous frame-end record that were not delivered, less the keypoint records completed with zeros in between, which are counted in `RECORDS_CUT` only. Its lost-frame count must equal the frames in between that got no frame-end record. Every frame-end record must match the model apart from the ring counts, the ring reset flag and the passed and expired counts, which run since the camera's last record that the merger wrote. Nothing may expire or be lost while the ring is full, and the totals of ring window offsets 1 and 2 read at the end must equal the sums that the frame-end records carry. After a HyperRAM reset the totals may fall short of those sums by the records that the reset destroyed (section 12).
 
 ## 9 Frames and records lost to resets
 
@@ -221,6 +225,8 @@ In a run with resets the scoreboard counts the frames and keypoint records that 
 - Flag 8 is set exactly when an engine reset started between the two frame starts, which is exactly when the start number less the frame counter has moved.
 - Flag 9 is set when a descriptor reset started after the earlier record arrived and before the later frame ended. It is clear when no descriptor reset started between one line period before the earlier frame ended and the arrival of the later record.
 - The passed count of the later record equals the keypoint records of the camera received between the two, plus its ring-dropped keypoint count, plus at most the keypoint records cut in between. The check is left out when a frame-end record was dropped or cut in between, because its passed count is lost with it.
+
+The first frame-end record of each camera after a HyperRAM reset must have flag 6 set, and a camera that sends frames after the reset must have such a record. The check is left out when a bridge reset cut a frame-end record of the camera in between, or when the record counts a dropped frame-end record while a host stall or a bridge reset since the HyperRAM reset could have dropped the flagged one. A frame-end record that the reset destroyed does not excuse a missing flag.
 
 The first record of a frame that starts after an engine reset has flag 8 set, and its frames lost field counts at least the frames of its camera that were in progress at the reset. After a HyperRAM, bridge or camera reset the next record of the camera to arrive has a frames lost field of 0 unless flag 7 is set. That check is left out when an engine or descriptor reset started after the frame of the record before it. The totals of both counts for every camera are printed as notes.
 
@@ -233,7 +239,7 @@ A monitor bound into every RTL model (`tb/top/job_monitor.sv`) counts, per camer
 - The jobs written equal the keypoint records received, ring-dropped, expired, destroyed (the jobs destroyed field) and cut by a reset, each summed over the camera's frame-end records.
 - The jobs destroyed fields of the camera's records that arrive after a core reset, and before the next one, add up to what the monitor saw that reset destroy.
 
-Equality cannot hold when a frame-end record of the camera was dropped by the ring (`ring_full`) or cut by a reset, when a record was cut before its camera byte, when jobs were still in flight at the end or when the camera's last frame has no record, because the counts of those records never reach the host. The run then says why in a note and checks only that the host counts no more jobs than were written. The per-reset comparison is left out, with a note, when one of the camera's records after the reset is cut or follows a ring drop. A scenario with `require_jobs_destroyed` fails unless a reset of each domain named destroys at least one job and the records after those resets count at least one. In `resets`, the engine reset at 3,700 us finds jobs queued in the job FIFOs, and the descriptor reset at 8,500 us jobs in flight.
+Equality cannot hold when a frame-end record of the camera was cut by a reset, when a record was cut before its camera byte, when jobs were still in flight at the end or when the camera's last frame has no record, because the counts of those records never reach the host. The run then says why in a note and checks only that the host counts no more jobs than were written, and a scenario with `require_exact_jobs` fails. A frame-end record that the ring drops or a HyperRAM reset destroys hands its counts on to the next record of its camera that the stager accepts, so equality is still checked. The per-reset comparison is left out, with a note, when one of the camera's records after the reset is cut or follows a ring drop. A scenario with `require_jobs_destroyed` fails unless a reset of each domain named destroys at least one job and the records after those resets count at least one. In `resets`, the engine reset at 3,700 us finds jobs queued in the job FIFOs, and the descriptor reset at 8,500 us jobs in flight.
 
 ## 11 Bridge resets inside a unit
 
@@ -255,3 +261,32 @@ The bridge resets of `resets` fall in frame 5, and the frame after them is clean
 | 14,000 us | response to the `ID` read | 6 | 0 | 0 |
 
 The host also reads `RECORDS_CUT` after the HyperRAM reset, which completes one record with zero bytes. The first reset also flushes the frame-end record of camera 2 from the output FIFO, and the next record of camera 2 counts it in bytes 26-27. The ring reset flag of the HyperRAM reset is therefore checked on cameras 1 and 3 only, and the keypoint jobs of camera 0, whose frame-end record was cut, are checked as a bound (section 10).
+
+## 12 Trainings on a full ring and a HyperRAM reset
+
+`retrain_ring` runs on a model built with `RING_SLOTS` 200, `RING_RESERVE` 2 and `RETRAIN_CYCLES` 40,000, with the training monitor of section 7 bound in. For each training the monitor also logs the used count at its start, the least used count during it, the records that the stager dropped during it, and whether the ring held a backlog at its start, that is whether it had reached its reserve and had not been empty since. At a HyperRAM reset it logs the training that the reset cut, if any, and the used count of the cycle before the reset, because the count is cleared with the stager.
+
+A training runs on a full ring when the used count stays at or above the slots less the reserve throughout and the stager drops at least one record during it, which shows that records are decided while the bursts wait. A training meets the drain when the ring held a backlog at its start, a read waited during it and the host received bytes.
+
+A HyperRAM reset with `during = "training"` is timed by the testbench. From `at_us` on, it waits for the next training that the monitor sees begin, forces the HyperRAM reset request `delay_us` after the start of that training and releases it at `at_us` + `length_us`, when the host reads the ring window as the first access after the release. A training that has not begun `delay_us` plus 2 us before the release gives no reset, and the run fails. The scoreboard adds the following checks to those of sections 7 to 10:
+
+- The testbench found one training from `at_us` on and asserted the reset `delay_us` after its start, within 0.05 us.
+- The monitor saw that reset cut that training, so a reset that lands after the training has ended fails.
+- The monitor saw every HyperRAM reset of the run, with a start-up after each. The trainings after a reset are timed from the end of its start-up, and the training that it cut is checked for its start only.
+- The records that the reset destroyed are the difference between the drop counts that the frame-end records carry and the totals of ring window offsets 1 and 2, which count drops only. For each reset the difference must lie between the used count at the reset less one and that count plus 14, the whole records that the 512-word output FIFO holds.
+
+The scenario runs as follows. Frame k starts near 541 + 2,500 k us. The host takes nothing from 600 to 5,540 us, so frame 0 fills the ring and its reserve, and frame 1 loses every record, its frame-end records included. The training at 5,605 us meets the drain. The testbench asserts the reset 10 us into the next training, at 6,069 us, while the ring still holds the last keypoint records and the frame-end records of frame 0. Frame 2 then carries the counts of frames 0 and 1 and flag 6, and frame 3 is clean. The results are listed below.
+
+| Figure | Value |
+|---|---|
+| Trainings | 26 whole, one cut by the reset and one open at the end |
+| Trainings with the ring at its reserve | 7, from 2,429 to 5,151 us |
+| Trainings on a full ring (dropping records) | 3, at 4,242, 4,696 and 5,151 us, with 7, 10 and 18 records dropped |
+| Training meeting the drain | 5,605 us, 182 slots used, a read waiting for 5,158 cycles, 1,837 bytes to the host |
+| Reset | 6,068.7 us, 10.0 us into the training at 6,058.7 us, 73 slots used, start-up ended at 6,299.6 us |
+| Records destroyed | 82 keypoint and 2 frame-end records, one keypoint record completed with zeros (`RECORDS_CUT` 1) |
+| First frame-end records after the reset | frame 2, flag 6 set, 226 keypoint and 2 frame-end records counted on each camera |
+| Keypoint jobs | 582 written per camera, equal to the host's counts |
+| Wall time | 95 s in `make -j6 sim`, 99 s alone |
+
+The new checks were each seen to fail on a copy of the scenario with one change. With `delay_us` 70 and `length_us` 200 the reset landed 17 us after its training had ended, and the run failed on the cut of the training. With no host stall the run failed on `require_full`, `require_drain` and the ring drop requirements. Planted logs in `tb/top/test_scoreboard.py` fail each of the other checks.
