@@ -212,7 +212,7 @@ module record_stager #(
     logic [47:0] patch_jobs;
     logic        job_word;
     logic [1:0]  job_field;
-    logic [15:0] job_own;
+    logic [15:0] job_sums [3];
     logic [15:0] job_patched;
     logic        fill_done;
     logic        jobs_tallied;
@@ -272,8 +272,13 @@ module record_stager #(
     assign job_word     = current_end && (word_index == 6'(EXPIRED_WORD) || word_index == 6'(FLAG_WORD) ||
                                           word_index == 6'(DESTROYED_WORD));
     assign job_field    = word_index == 6'(EXPIRED_WORD) ? 2'd0 : word_index == 6'(FLAG_WORD) ? 2'd1 : 2'd2;
-    assign job_own      = job_field == 2'd1 ? in_data[31:16] : in_data[15:0];
-    assign job_patched  = patch_jobs[16*job_field +: 16] + job_own;
+
+    // The three sums are formed before the field is known, to keep the
+    // word decode out of the adders on the way to the buffer
+    assign job_sums[0]  = patch_jobs[15:0] + in_data[15:0];
+    assign job_sums[1]  = patch_jobs[31:16] + in_data[31:16];
+    assign job_sums[2]  = patch_jobs[47:32] + in_data[15:0];
+    assign job_patched  = job_sums[job_field];
     assign jobs_tallied = fill_done && current_end;
     assign jobs_dropped = stage == STAGE_DROP && pop && current_end && word_index == 6'(DESTROYED_WORD);
 
@@ -659,20 +664,14 @@ module record_stager #(
     // 143:96, modulo 65,536. A record joins when it is accepted, its job
     // counts with its last word, and it leaves when its read completes. A
     // read completion that meets an accept or a cut waits in its own
-    // register. Like the counts, an event is applied in the cycle after it,
-    // from flops that survive the reset, and the walk starts only once
-    // nothing is waiting.
+    // register. The events are exclusive. Each is registered with its data
+    // in the cycle after it, formed into a delta in the next and applied in
+    // the third, from flops that survive the reset, and the walk starts only
+    // once nothing is waiting. The extra stage keeps the decision logic away
+    // from the wide delta register.
     logic [143:0] tally [4];
     logic [143:0] tally_old;
     logic [143:0] tally_new;
-    logic        tally_event;
-    logic [1:0]  tally_camera;
-    logic        tally_subtract;
-    logic        tally_record;
-    logic        tally_end;
-    logic [15:0] tally_dropped;
-    logic [15:0] tally_lost;
-    logic [47:0] tally_jobs;
     logic        tally_pending;
     logic [1:0]  tally_applied_camera;
     logic        tally_applied_subtract;
@@ -685,52 +684,37 @@ module record_stager #(
     logic [47:0] leave_jobs;
     logic        leave_now;
 
+    // Registered events and their data
+    logic        event_accept;
+    logic        event_abandon;
+    logic        event_frames;
+    logic        event_jobs;
+    logic        event_leave;
+    logic        event_waiting;
+    logic [1:0]  event_head_camera;
+    logic        event_head_end;
+    logic [15:0] event_head_dropped;
+    logic [15:0] event_head_lost;
+    logic [1:0]  event_camera;
+    logic        event_end;
+    logic [15:0] event_patch_dropped;
+    logic [15:0] event_patch_lost;
+    logic [15:0] event_frames_lost;
+    logic [47:0] event_patch_jobs;
+    logic [1:0]  event_leave_camera;
+    logic        event_leave_end;
+    logic [15:0] event_leave_dropped;
+    logic [15:0] event_leave_lost;
+    logic [47:0] event_leave_jobs;
+
+    logic        delta_end;
+    logic        delta_record;
+    logic [15:0] delta_dropped;
+    logic [15:0] delta_lost;
+    logic [47:0] delta_jobs;
+
     assign leaving   = read_done || leave_pending;
     assign leave_now = running && leaving && !abandon && !frames_copied && !jobs_tallied && !walk_tally;
-
-    always_comb begin
-        tally_event    = accept;
-        tally_camera   = head_camera;
-        tally_subtract = 1'b0;
-        tally_record   = 1'b1;
-        tally_end      = head_end;
-        tally_dropped  = head_dropped;
-        tally_lost     = head_lost;
-        tally_jobs     = '0;
-
-        if (abandon) begin
-            tally_event    = 1'b1;
-            tally_camera   = current_camera;
-            tally_subtract = 1'b1;
-            tally_end      = current_end;
-            tally_dropped  = patch_dropped;
-            tally_lost     = saturating_sum(patch_lost, patch_frames);
-        end else if (frames_copied) begin
-            tally_event    = 1'b1;
-            tally_camera   = current_camera;
-            tally_record   = 1'b0;
-            tally_end      = 1'b1;
-            tally_dropped  = '0;
-            tally_lost     = in_data[15:0];
-            tally_jobs     = '0;
-        end else if (jobs_tallied) begin
-            tally_event    = 1'b1;
-            tally_camera   = current_camera;
-            tally_record   = 1'b0;
-            tally_end      = 1'b1;
-            tally_dropped  = '0;
-            tally_lost     = '0;
-            tally_jobs     = patch_jobs;
-        end else if (leave_now) begin
-            tally_event    = 1'b1;
-            tally_subtract = 1'b1;
-            tally_camera   = leave_pending ? leave_camera : read_camera;
-            tally_end      = leave_pending ? leave_end : read_end;
-            tally_dropped  = leave_pending ? leave_dropped : read_dropped;
-            tally_lost     = leave_pending ? leave_lost : read_lost;
-            tally_jobs     = leave_pending ? leave_jobs : read_jobs;
-        end
-    end
 
     initial begin
         for (int c = 0; c < 4; c++) tally[c] = '0;
@@ -741,14 +725,80 @@ module record_stager #(
         leave_dropped = '0;
         leave_lost    = '0;
         leave_jobs    = '0;
+        event_accept  = 1'b0;
+        event_abandon = 1'b0;
+        event_frames  = 1'b0;
+        event_jobs    = 1'b0;
+        event_leave   = 1'b0;
     end
 
     always_ff @(posedge clock) begin
-        tally_pending <= tally_event && running;
-        if (tally_event) begin
-            tally_applied_camera   <= tally_camera;
-            tally_applied_subtract <= tally_subtract;
-            if (tally_end) tally_delta <= {tally_jobs, 16'd0, tally_lost, 16'd0, tally_dropped, 15'd0, tally_record,
+        event_accept  <= accept && running;
+        event_abandon <= abandon && running;
+        event_frames  <= frames_copied && running;
+        event_jobs    <= jobs_tallied && running;
+        event_leave   <= leave_now;
+
+        event_head_camera   <= head_camera;
+        event_head_end      <= head_end;
+        event_head_dropped  <= head_dropped;
+        event_head_lost     <= head_lost;
+        event_camera        <= current_camera;
+        event_end           <= current_end;
+        event_patch_dropped <= patch_dropped;
+        event_patch_lost    <= saturating_sum(patch_lost, patch_frames);
+        event_frames_lost   <= in_data[15:0];
+        event_patch_jobs    <= patch_jobs;
+        event_leave_camera  <= leave_pending ? leave_camera : read_camera;
+        event_leave_end     <= leave_pending ? leave_end : read_end;
+        event_leave_dropped <= leave_pending ? leave_dropped : read_dropped;
+        event_leave_lost    <= leave_pending ? leave_lost : read_lost;
+        event_leave_jobs    <= leave_pending ? leave_jobs : read_jobs;
+    end
+
+    assign event_waiting = event_accept || event_abandon || event_frames || event_jobs || event_leave;
+
+    // Delta of the registered event
+    always_comb begin
+        delta_end     = 1'b1;
+        delta_record  = 1'b0;
+        delta_dropped = '0;
+        delta_lost    = '0;
+        delta_jobs    = '0;
+
+        unique case (1'b1)
+            event_accept: begin
+                delta_end     = event_head_end;
+                delta_record  = 1'b1;
+                delta_dropped = event_head_dropped;
+                delta_lost    = event_head_lost;
+            end
+            event_abandon: begin
+                delta_end     = event_end;
+                delta_record  = 1'b1;
+                delta_dropped = event_patch_dropped;
+                delta_lost    = event_patch_lost;
+            end
+            event_frames: delta_lost = event_frames_lost;
+            event_jobs:   delta_jobs = event_patch_jobs;
+            event_leave: begin
+                delta_end     = event_leave_end;
+                delta_record  = 1'b1;
+                delta_dropped = event_leave_dropped;
+                delta_lost    = event_leave_lost;
+                delta_jobs    = event_leave_jobs;
+            end
+            default: ;
+        endcase
+    end
+
+    always_ff @(posedge clock) begin
+        tally_pending <= event_waiting;
+        if (event_waiting) begin
+            tally_applied_camera   <= event_accept ? event_head_camera :
+                                      event_leave  ? event_leave_camera : event_camera;
+            tally_applied_subtract <= event_abandon || event_leave;
+            if (delta_end) tally_delta <= {delta_jobs, 16'd0, delta_lost, 16'd0, delta_dropped, 15'd0, delta_record,
                                            16'd0};
             else           tally_delta <= {128'd0, 16'd1};
         end
@@ -866,7 +916,9 @@ module record_stager #(
             unique case (walk)
                 // Events from before the reset are applied first
                 WALK_START: begin
-                    if (running && !leave_pending && !tally_pending && !leave_now) walk <= WALK_TALLIES;
+                    if (running && !leave_pending && !event_waiting && !tally_pending && !leave_now) begin
+                        walk <= WALK_TALLIES;
+                    end
                 end
 
                 WALK_TALLIES: begin
