@@ -399,3 +399,18 @@ The later findings are listed below.
      - Bridge unit test ``unit-bridge-cut`` (records and responses cut after
        bytes 1 to 143, twice in one record, with the behavioural and the
        real bridge pads), top-level ``resets`` scenario.
+   * - 33
+     - Carrying the job counts of lost frame-end records deepened the
+       stager's ring tally logic. In the unlocked shell reference of the
+       tracking variant (seed 1), the tally event selection ran through eight
+       LUT levels into the set and reset of the 144-bit tally delta and
+       missed the HyperRAM clock (90.32 MHz), so no shell placement could be
+       written.
+     - High
+     - The five exclusive tally events are registered with their data, the
+       delta is formed from these flops a cycle later, and the walk after a
+       reset waits for the new stage. The job count patch adds all three
+       fields before the word decode selects one.
+     - Stager in ``make ooc`` against a third above its clock (119.8 before,
+       138.5 MHz after), ``make unit-stager``, the shell reference and the
+       place and route runs of runs/release.

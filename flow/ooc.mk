@@ -6,19 +6,22 @@ OOC_VARIANT ?= tracking
 OOC_SEED    ?= 1
 OOC_DIR     := $(BUILD)/ooc/$(OOC_VARIANT)-$(OOC_SEED)
 OOC_RTL     := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/common/*.sv)) \
-                                                   $(sort $(wildcard rtl/core/*.sv)))
+                                                   $(sort $(wildcard rtl/core/*.sv))) \
+               rtl/shell/record_stager.sv
 
 # =============================================================================
 # Units, parameters and clock targets
 # =============================================================================
 
-# Targets are a third above the engine clock (100 MHz) and the descriptor
-# clock (75 MHz), so that routing in the full design has room.
+# Targets are a third above the engine clock (100 MHz), the descriptor
+# clock (75 MHz) and the HyperRAM clock (100 MHz), so that routing in the
+# full design has room. The stager is the one shell unit timed here.
 OOC_ENGINE_MHZ     := 133
 OOC_DESCRIPTOR_MHZ := 100
+OOC_HYPERRAM_MHZ   := 133
 
 OOC_UNITS := scale_space_engine engine_scheduler keypoint_compactor compactor_select \
-             patch_band keypoint_dispatcher descriptor_builder record_merger
+             patch_band keypoint_dispatcher descriptor_builder record_merger record_stager
 
 ooc_variant := VARIANT=$(call variant_number,$(OOC_VARIANT))
 
@@ -30,6 +33,7 @@ ooc_parameters_patch_band          := $(ooc_variant)
 ooc_parameters_keypoint_dispatcher :=
 ooc_parameters_descriptor_builder  := $(ooc_variant)
 ooc_parameters_record_merger       := $(ooc_variant)
+ooc_parameters_record_stager       :=
 
 ooc_clocks_scale_space_engine  := clock=$(OOC_ENGINE_MHZ)
 ooc_clocks_engine_scheduler    := clock=$(OOC_ENGINE_MHZ)
@@ -39,6 +43,7 @@ ooc_clocks_patch_band          := engine_clock=$(OOC_ENGINE_MHZ) descriptor_cloc
 ooc_clocks_keypoint_dispatcher := clock=$(OOC_DESCRIPTOR_MHZ)
 ooc_clocks_descriptor_builder  := clock=$(OOC_DESCRIPTOR_MHZ)
 ooc_clocks_record_merger       := clock=$(OOC_DESCRIPTOR_MHZ)
+ooc_clocks_record_stager       := clock=$(OOC_HYPERRAM_MHZ)
 
 # =============================================================================
 # Synthesis, place and route, summary

@@ -238,9 +238,5 @@ left the placer and was ended at 2 h.
 - **Assumed device figures.** The camera link budget, the clock-tree skew
   margins and parts of the HyperRAM and bridge budgets use figures marked as
   assumed in the documents, because the family data sheet was not at hand.
-- **Stager size.** Carrying the job counts of lost frame-end records raised
-  the stager, placed alone, from 2,013 to 3,042 LUTs and its seed 1 figure
-  from 127.1 to 119.9 MHz against its 100 MHz clock, less than a third above
-  it. The stager is not among the units of `make ooc`.
 - **Tile masks** of the compactor are not built. The requirements add them
   later, after which both variants must close again.

@@ -232,7 +232,7 @@ Every unit was run again on commit 3bb0255, which takes the contrast threshold a
 | descriptor_builder | 100 | 116.1 | 113.5 | 5,382 | 5,357 |
 | record_merger | 100 | 120.6 | 129.2 | 2,129 | 1,409 |
 
-The stager of the shell is not among the units of `make ooc`. It was run once in the same way, with `OOC_UNITS=record_stager`, `OOC_RTL` set to `rtl/common/ram_dual_clock.sv rtl/shell/record_stager.sv` and a 133 MHz target on its HyperRAM clock. It reached 119.8 MHz with 2,904 LUTs, which meets its 100 MHz clock but misses the target. The worst path runs from `request_accepted` through the input handshake (`in_ready`) and the end-of-record logic into the reset of the tally delta registers, seven LUT levels and 6.22 ns of routing:
+The stager of the shell is not among the units of `make ooc`. It was run in the same way, with `OOC_UNITS=record_stager`, `OOC_RTL` set to `rtl/common/ram_dual_clock.sv rtl/shell/record_stager.sv` and a 133 MHz target on its HyperRAM clock. On commit 3bb0255 it reached 119.8 MHz with 2,904 LUTs. Its worst path ran from `request_accepted` through the input handshake and the selection of the ring tally event into the set and reset of the 144-bit tally delta, seven LUT levels and 6.22 ns of routing:
 
 ```
 clk-to-q  0.40  0.40 Source request_accepted_TRELLIS_FF_CE.Q
@@ -240,7 +240,15 @@ setup     0.29  8.34 Source tally_delta_TRELLIS_FF_Q_44.LSR
 2.12 ns logic, 6.22 ns routing
 ```
 
-Registering the input handshake would change the shell netlist and so its committed placement, and it was not done for this release.
+In the unlocked shell reference of that commit (tracking, seed 1, `--router router2`), the same path missed the HyperRAM clock with 11.07 ns, 8.95 ns of it routing (90.32 MHz), so no shell placement was written. The five tally events (accept, cut, frames lost copied, job counts copied, read completed) are exclusive. Each is now registered with its data, the delta is formed from these flops in the next cycle and applied in the third, and the walk after a reset also waits for the new stage. The next worst path then ran from the word decode through the job count adder into the buffer memory (119.0 MHz), so the three job fields are now added before the decode picks one. The results are listed below.
+
+| Stager | LUTs | Flip-flops | Levels | MHz (target 133) |
+|---|---:|---:|---:|---:|
+| Commit 3bb0255 | 2,904 | 804 | 8 | 119.8 |
+| Tally events registered | 2,925 | 1,024 | 8 | 119.0 |
+| Job fields added ahead of the decode (commit 511a870) | 2,926 | 1,024 | 8 | 138.5 |
+
+`make unit-stager` passed every case after each change. The deepest path of the stager is now the walk's count event (`shadow_begun` to `applied_camera`, eight levels).
 
 ## 9. Open Items
 
@@ -250,5 +258,4 @@ The following items failed or were not checked:
 - `--best-effort-hierarchy` is not in `flow/synth.tcl`, so the kept hierarchy is not in the full design yet, and the job FIFOs in `kpa_core` still share logic between the slices.
 - No full-design place and route was run, so the effect on the engine clock of the full design is not known.
 - Each unit was run on one seed only.
-- The stager misses the third-faster target out of context (section 8).
 - The compactors (5,325 LUTs) and builders (5,367 LUTs) remain far above the figures of 2,500 and 3,500 in the requirements. In a compactor, the extremum test takes about 1,830 LUTs, the selection 890, the holding table 280 and the frame and token logic about 2,300.
