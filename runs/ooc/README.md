@@ -231,8 +231,9 @@ Every unit was run again on commit 3bb0255, which takes the contrast threshold a
 | keypoint_dispatcher | 100 | 326.9 | 326.9 | 34 | 34 |
 | descriptor_builder | 100 | 116.1 | 113.5 | 5,382 | 5,357 |
 | record_merger | 100 | 120.6 | 129.2 | 2,129 | 1,409 |
+| record_stager (commit de6dc4b) | 133 | 138.5 | 138.5 | 2,926 | 2,926 |
 
-The stager of the shell is not among the units of `make ooc`. It was run in the same way, with `OOC_UNITS=record_stager`, `OOC_RTL` set to `rtl/common/ram_dual_clock.sv rtl/shell/record_stager.sv` and a 133 MHz target on its HyperRAM clock. On commit 3bb0255 it reached 119.8 MHz with 2,904 LUTs. Its worst path ran from `request_accepted` through the input handshake and the selection of the ring tally event into the set and reset of the 144-bit tally delta, seven LUT levels and 6.22 ns of routing:
+On commit de6dc4b, `make -j3 ooc BUILD=build/ooc-511a870` and the same with `OOC_VARIANT=mapping` gave the figures above for every unit, with the stager added to the units (its last row). Before that commit the stager was not among the units of `make ooc` and was run alone, with `OOC_UNITS=record_stager`, `OOC_RTL` set to `rtl/common/ram_dual_clock.sv rtl/shell/record_stager.sv` and a 133 MHz target on its HyperRAM clock. On commit 3bb0255 it reached 119.8 MHz with 2,904 LUTs. Its worst path ran from `request_accepted` through the input handshake and the selection of the ring tally event into the set and reset of the 144-bit tally delta, seven LUT levels and 6.22 ns of routing:
 
 ```
 clk-to-q  0.40  0.40 Source request_accepted_TRELLIS_FF_CE.Q
