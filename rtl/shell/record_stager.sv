@@ -521,61 +521,49 @@ module record_stager #(
     logic [143:0] tally_read;
     logic [82:0]  shadow_read;
 
-    always_comb begin
-        count_event   = 1'b0;
-        count_camera  = head_camera;
-        count_clear   = 1'b0;
-        add_dropped   = '0;
-        add_lost      = '0;
-        carry_dropped = 1'b0;
-        carry_lost    = 1'b0;
-        force_dropped = 1'b0;
-        force_lost    = 1'b0;
-        add_jobs      = '0;
+    // The seven sources are exclusive, so the event is an AND-OR of them
+    // rather than a priority chain, which keeps the decision shallow
+    logic        count_from_decide;
+    logic        count_from_abandon;
+    logic        count_from_walk;
 
-        if (decide) begin
-            count_event   = head_end || drop;
-            count_clear   = accept;
-            carry_dropped = !head_end;
-            carry_lost    = head_end;
-        end else if (abandon) begin
-            count_event   = 1'b1;
-            count_camera  = current_camera;
-            add_dropped   = current_end ? patch_dropped : 16'd0;
-            add_lost      = current_end ? saturating_sum(patch_lost, patch_frames) : 16'd0;
-            add_jobs      = current_end ? patch_jobs : '0;
-            carry_dropped = !current_end;
-            carry_lost    = current_end;
-        end else if (frames_dropped) begin
-            count_event   = 1'b1;
-            count_camera  = current_camera;
-            add_lost      = in_data[15:0];
-        end else if (jobs_dropped) begin
-            count_event   = 1'b1;
-            count_camera  = current_camera;
-            add_jobs      = {job_patched, patch_jobs[31:0]};
-        end else if (walk_tally) begin
-            count_event   = 1'b1;
-            count_camera  = walk_camera;
-            add_dropped   = walk_high ? tally_read[47:32] : tally_read[15:0];
-            add_lost      = walk_high ? tally_read[79:64] : tally_read[31:16];
-            force_dropped = walk_high && tally_read[63:48] != '0;
-            force_lost    = walk_high && tally_read[95:80] != '0;
-            add_jobs      = walk_high ? tally_read[143:96] : '0;
-        end else if (walk_held) begin
-            count_event   = 1'b1;
-            count_camera  = held_camera;
-            add_jobs      = patch_jobs;
-        end else if (walk_shadow) begin
-            count_event   = 1'b1;
-            count_camera  = shadow_read[1:0];
-            add_dropped   = shadow_read[2] ? shadow_read[18:3] : 16'd0;
-            add_lost      = shadow_read[2] ? shadow_read[34:19] : 16'd0;
-            add_jobs      = shadow_read[2] ? shadow_read[82:35] : '0;
-            carry_dropped = !shadow_read[2];
-            carry_lost    = shadow_read[2];
-        end
+    assign count_from_decide  = decide && (head_end || drop);
+    assign count_from_abandon = abandon;
+    assign count_from_walk    = walk_tally || walk_held || walk_shadow;
+
+    always_comb begin
+        count_event   = count_from_decide || count_from_abandon || frames_dropped || jobs_dropped ||
+                        count_from_walk;
+        count_camera  = ({2{decide}} & head_camera) |
+                        ({2{abandon || frames_dropped || jobs_dropped}} & current_camera) |
+                        ({2{walk_tally}} & walk_camera) |
+                        ({2{walk_held}} & held_camera) |
+                        ({2{walk_shadow}} & shadow_read[1:0]);
+        count_clear   = accept;
+        add_dropped   = ({16{abandon && current_end}} & patch_dropped) |
+                        ({16{walk_tally}} & (walk_high ? tally_read[47:32] : tally_read[15:0])) |
+                        ({16{walk_shadow && shadow_read[2]}} & shadow_read[18:3]);
+        add_lost      = ({16{abandon && current_end}} & saturating_sum(patch_lost, patch_frames)) |
+                        ({16{frames_dropped}} & in_data[15:0]) |
+                        ({16{walk_tally}} & (walk_high ? tally_read[79:64] : tally_read[31:16])) |
+                        ({16{walk_shadow && shadow_read[2]}} & shadow_read[34:19]);
+        carry_dropped = (decide && !head_end) || (abandon && !current_end) || (walk_shadow && !shadow_read[2]);
+        carry_lost    = (decide && head_end) || (abandon && current_end) || (walk_shadow && shadow_read[2]);
+        force_dropped = walk_tally && walk_high && tally_read[63:48] != '0;
+        force_lost    = walk_tally && walk_high && tally_read[95:80] != '0;
+        add_jobs      = ({48{abandon && current_end}} & patch_jobs) |
+                        ({48{jobs_dropped}} & {job_patched, patch_jobs[31:0]}) |
+                        ({48{walk_tally && walk_high}} & tally_read[143:96]) |
+                        ({48{walk_held}} & patch_jobs) |
+                        ({48{walk_shadow && shadow_read[2]}} & shadow_read[82:35]);
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clock) begin
+        if (!$onehot0({decide, abandon, frames_dropped, jobs_dropped, walk_tally, walk_held, walk_shadow}))
+            $error("count events meet in one cycle");
+    end
+`endif
 
     // The event is held in flops that the reset leaves alone, and it is
     // applied in the next cycle even if the reset has come meanwhile.
@@ -713,8 +701,10 @@ module record_stager #(
     logic [15:0] delta_lost;
     logic [47:0] delta_jobs;
 
-    assign leaving   = read_done || leave_pending;
-    assign leave_now = running && leaving && !abandon && !frames_copied && !jobs_tallied && !walk_tally;
+    // A completed read always waits one cycle in the leave register, so that
+    // the controller's burst end stays out of the decision logic
+    assign leaving   = leave_pending;
+    assign leave_now = running && leave_pending && !abandon && !frames_copied && !jobs_tallied && !walk_tally;
 
     initial begin
         for (int c = 0; c < 4; c++) tally[c] = '0;
@@ -749,11 +739,11 @@ module record_stager #(
         event_patch_lost    <= saturating_sum(patch_lost, patch_frames);
         event_frames_lost   <= in_data[15:0];
         event_patch_jobs    <= patch_jobs;
-        event_leave_camera  <= leave_pending ? leave_camera : read_camera;
-        event_leave_end     <= leave_pending ? leave_end : read_end;
-        event_leave_dropped <= leave_pending ? leave_dropped : read_dropped;
-        event_leave_lost    <= leave_pending ? leave_lost : read_lost;
-        event_leave_jobs    <= leave_pending ? leave_jobs : read_jobs;
+        event_leave_camera  <= leave_camera;
+        event_leave_end     <= leave_end;
+        event_leave_dropped <= leave_dropped;
+        event_leave_lost    <= leave_lost;
+        event_leave_jobs    <= leave_jobs;
     end
 
     assign event_waiting = event_accept || event_abandon || event_frames || event_jobs || event_leave;
@@ -833,7 +823,7 @@ module record_stager #(
     end
 
     always_ff @(posedge clock) begin
-        if (running && read_done && !(leave_now && !leave_pending)) begin
+        if (running && read_done) begin
             leave_pending <= 1'b1;
             leave_end     <= read_end;
             leave_camera  <= read_camera;
@@ -844,6 +834,13 @@ module record_stager #(
             leave_pending <= 1'b0;
         end
     end
+
+    // A read burst lasts far longer than a leave can be held back
+`ifndef SYNTHESIS
+    always_ff @(posedge clock) begin
+        if (running && read_done && leave_pending && !leave_now) $error("read completed over a held leave");
+    end
+`endif
 
     assign tally_read = tally_old;
 
