@@ -1504,11 +1504,17 @@ class Scoreboard:
         """Merger grant order and HyperRAM burst order, from the monitor bound into the RTL model."""
         report = self.report
         counts = read_arbitration_log(self.directory, report)
+        wanted = {"require_contested": any(self.expected.get("require_contested", {}).values()),
+                  "require_held": self.expected.get("require_held", 0),
+                  "require_both_frame_ends": self.expected.get("require_both_frame_ends", 0)}
         if counts is None:
             if self.probes:
                 report.check(False, "arbitration monitor log exists")
             else:
                 report.note("merger and burst order are not checked, the netlist model has no monitor")
+                for key, value in wanted.items():
+                    if value:
+                        report.check(False, f"{key} needs the arbitration monitor, which the netlist model lacks")
             return
         rules = {"merger": "merger grants in round-robin order", "stager": "HyperRAM bursts alternate when both wait"}
         for unit, rule in rules.items():
@@ -1520,9 +1526,19 @@ class Scoreboard:
             least = self.expected.get("require_contested", {}).get(unit, 0)
             report.check(seen["contested"] >= least, f"{unit} decisions with both or more sources waiting: "
                                                      f"{seen['contested']}, at least {least}")
+
+        # Builders held behind a waiting frame-end record, and both engines' records waiting
         if "merger" in counts:
-            report.note(f"merger: {counts['merger']['held']} decisions with a builder held behind its engine's "
-                        f"frame-end record")
+            cases = (("held", "require_held", "decisions with a builder held behind its engine's frame-end record"),
+                     ("both", "require_both_frame_ends", "decisions with the frame-end records of both engines "
+                                                         "waiting"))
+            for field, key, text in cases:
+                least = self.expected.get(key, 0)
+                if least:
+                    report.check(counts["merger"][field] >= least,
+                                 f"merger: {counts['merger'][field]} {text}, at least {least}")
+                else:
+                    report.note(f"merger: {counts['merger'][field]} {text}")
         self.summary["arbitration"] = counts
 
     def check_extras(self):
@@ -2544,6 +2560,11 @@ def read_job_log(directory, report):
     return totals, resets
 
 
+# Counts after the decisions on each line of the arbitration monitor log
+ARBITRATION_FIELDS = {"merger": ["contested", "violations", "held", "both"],
+                      "stager": ["contested", "violations", "held"]}
+
+
 def read_arbitration_log(directory, report):
     """Decisions of the merger and the stager, and the order violations that the monitor found."""
     path = os.path.join(directory, "arbitration.log")
@@ -2555,10 +2576,11 @@ def read_arbitration_log(directory, report):
             fields = line.split()
             if fields == ["monitor", "arbitration"]:
                 continue
-            if len(fields) == 8 and fields[0] in ("merger", "stager") and \
-                    fields[2::2] == ["contested", "violations", "held"] and all(f.isdigit() for f in fields[1::2]):
-                counts[fields[0]] = dict(decisions=int(fields[1]), contested=int(fields[3]),
-                                         violations=int(fields[5]), held=int(fields[7]))
+            names = ARBITRATION_FIELDS.get(fields[0] if fields else None)
+            if names and fields[2::2] == names and len(fields) == 2 * len(names) + 2 and \
+                    all(f.isdigit() for f in fields[1::2]):
+                counts[fields[0]] = dict(decisions=int(fields[1]),
+                                         **{name: int(value) for name, value in zip(fields[2::2], fields[3::2])})
             elif len(fields) == 2 and fields[0] == "end":
                 ended = True
             else:

@@ -33,6 +33,7 @@ module arbitration_monitor;
     longint unsigned contested;
     longint unsigned violations;
     longint unsigned held;
+    longint unsigned both;
     int              last;
     int              expected;
     bit              was_busy;
@@ -84,6 +85,7 @@ module arbitration_monitor;
                 grants++;
                 if (!$onehot(request)) contested++;
                 if ((record_valid & {{2{pending[1]}}, {2{pending[0]}}}) != '0) held++;
+                if (pending == 2'b11) both++;
                 choice = -1;
                 for (int step = 1; step <= SOURCES && choice < 0; step++) begin
                     if (request[((last < 0 ? SOURCES - 1 : last) + step) % SOURCES])
@@ -161,6 +163,7 @@ module arbitration_monitor;
         contested        = 0;
         violations       = 0;
         held             = 0;
+        both             = 0;
         bursts           = 0;
         bursts_contested = 0;
         burst_violations = 0;
@@ -173,8 +176,8 @@ module arbitration_monitor;
     end
 
     final begin
-        $fdisplay(log_file, "merger %0d contested %0d violations %0d held %0d", grants, contested, violations,
-                  held);
+        $fdisplay(log_file, "merger %0d contested %0d violations %0d held %0d both %0d", grants, contested,
+                  violations, held, both);
         $fdisplay(log_file, "stager %0d contested %0d violations %0d held 0", bursts, bursts_contested,
                   burst_violations);
         $fdisplay(log_file, "end %0d", now_ps());

@@ -375,6 +375,8 @@ def prepare(scenario_path, out, build):
         require_boundary_keypoints=scenario.get("require_boundary_keypoints", 0),
         require_jobs_destroyed=scenario.get("require_jobs_destroyed", []),
         require_contested=scenario.get("require_contested", {}),
+        require_held=scenario.get("require_held", 0),
+        require_both_frame_ends=scenario.get("require_both_frame_ends", 0),
         require_exact_jobs=scenario.get("require_exact_jobs", False),
         recovery_us=float(scenario.get("recovery_us", 0.0)), frame_sync=frame_sync,
         ring=scenario.get("ring", {}), training=scenario.get("training", {}), handshakes=handshakes,

@@ -207,11 +207,13 @@ def write_run(directory, items, log_lines=None, finish="idle", delay_us=0):
     write_arbitration_log(directory)
 
 
-def write_arbitration_log(directory, contested=12, violations=0, burst_violations=0, units=("merger", "stager")):
+def write_arbitration_log(directory, contested=12, violations=0, burst_violations=0, held=2, both=1,
+                          units=("merger", "stager")):
     with open(os.path.join(directory, "arbitration.log"), "w", encoding="ascii") as handle:
         handle.write("monitor arbitration\n")
         if "merger" in units:
-            handle.write(f"merger 40 contested {contested} violations {violations} held 2\n")
+            handle.write(f"merger 40 contested {contested} violations {violations} held {held}"
+                         + ("" if both is None else f" both {both}") + "\n")
         if "stager" in units:
             handle.write(f"stager 30 contested 5 violations {burst_violations} held 0\n")
         handle.write("end 6000000000\n")
@@ -1271,10 +1273,13 @@ def test_planted_bus_recovery_fault_fails(tmp_path, plant):
 # Merger grant order and resets in a window handshake
 # =============================================================================
 
-def merger_board(tmp_path, run_directory, log=True, probes=True, required=0, **counts):
+def merger_board(tmp_path, run_directory, log=True, probes=True, required=0, held_required=0, both_required=0,
+                 **counts):
     shutil.copy(os.path.join(run_directory, "expected.json"), tmp_path)
     board = scoreboard.Scoreboard(str(tmp_path))
     board.expected["require_contested"] = {"merger": required}
+    board.expected["require_held"] = held_required
+    board.expected["require_both_frame_ends"] = both_required
     board.probes = probes
     if log:
         write_arbitration_log(str(tmp_path), **counts)
@@ -1287,12 +1292,24 @@ def test_merger_order_passes(tmp_path, run_directory):
     assert report.failed == 0 and report.passed == 5, "\n".join(report.lines)
 
 
+def test_held_builders_and_both_frame_ends_pass_at_their_least(tmp_path, run_directory):
+    report = merger_board(tmp_path, run_directory, held_required=2, both_required=1, held=2, both=1)
+    assert report.failed == 0 and report.passed == 7, "\n".join(report.lines)
+
+
 MERGER_PLANTS = {
     "order violated": (dict(violations=1), "round-robin order (1 violations"),
     "burst order violated": (dict(burst_violations=2), "alternate when both wait (2 violations"),
     "log missing": (dict(log=False), "arbitration monitor log exists"),
     "log cut short": (dict(units=("merger",)), "arbitration monitor log is complete"),
     "no contest": (dict(contested=0, required=1), "merger decisions with both or more sources waiting: 0, at least 1"),
+    "too few held": (dict(held=1, held_required=2),
+                     "merger: 1 decisions with a builder held behind its engine's frame-end record, at least 2"),
+    "no both": (dict(both=0, both_required=1),
+                "merger: 0 decisions with the frame-end records of both engines waiting, at least 1"),
+    "merger line without both": (dict(both=None), "arbitration monitor log line parsed"),
+    "held required of the netlist": (dict(log=False, probes=False, held_required=1),
+                                     "require_held needs the arbitration monitor"),
 }
 
 

@@ -34,7 +34,7 @@ are built from one SystemVerilog source selected by the `VARIANT` parameter of
 
 The test command is `make test`. It runs lint of both variants, the model
 tests, every unit testbench, the top-level testbench on short frames
-(full width, 104 lines, fifteen scenarios), and synthesis and packing with
+(full width, 104 lines, sixteen scenarios), and synthesis and packing with
 the real LPF for both variants. It then plants every fault of
 tests/cases/mutants/table.txt in a copy of the tree and fails unless the named
 check catches each (`flow/mutants.py`). `.ci/run` installs what it needs and
@@ -197,9 +197,11 @@ left the placer and was ended at 2 h.
   and stager's arbitration order (a bound monitor) and HyperRAM training
   periods meeting record traffic, a full ring and a HyperRAM reset
   (`retrain` and `retrain_ring`, with a 400 us interval) are checked at the
-  top level (tests/cases/top/README.md). No scenario holds a builder behind
-  its engine's frame-end record, and the stager check would not see writes
-  put first. The scoreboard takes a frame-end record that reaches the host
+  top level (tests/cases/top/README.md). The `held` scenario gives one
+  merger decision with a builder held behind its engine's frame-end record
+  and one with the frame-end records of both engines waiting, and its
+  timing leaves about 20 to 30 us of margin. The stager check would not see
+  writes put first. The scoreboard takes a frame-end record that reaches the host
   just after a HyperRAM reset as one completed with zeros, so a scenario
   must keep such resets away from the delivery of frame-end records. The
   training length is checked against 57 us within 15 %, a

@@ -31,6 +31,7 @@ The scenarios are listed below.
 | `ring_full.toml` | `sim` | tracking | 104 | two triggered cameras, three frames each, on a ring of 200 slots with a reserve of 2, and a 5.1 ms host stall that fills it |
 | `retrain.toml` | `sim` | tracking | 104 | four cameras, two dense frames each, on a model that retrains the HyperRAM every 40,000 cycles, with a 0.6 ms host stall |
 | `retrain_ring.toml` | `sim` | tracking | 104 | two triggered cameras, four frames each, on a model with both the 200-slot ring and the 40,000-cycle training interval, a 4.9 ms host stall that fills the ring while trainings run, and a HyperRAM reset timed 10 us into the training after the drain began (section 12) |
+| `held.toml` | `sim` | tracking | 104 | four triggered cameras, two frames each, cameras 2 and 3 100 us behind cameras 0 and 1, a HyperRAM reset that fills the record FIFO and a descriptor reset that holds builders behind a waiting frame-end record (section 13) |
 | `frame_sync_full.toml` | `full-sim` | tracking | 400 | triggered cameras, two frames each at the default 120 Hz |
 | `frame_sync_mapping_full.toml` | `full-sim` | mapping | 800 | triggered cameras, two frames each at the default 60 Hz, every camera enabled |
 | `smoke.toml` | `netlist-sim`, `four-state` | tracking | 104 | one frame on two cameras |
@@ -76,6 +77,8 @@ The top-level keys and tables are listed below. Times are in microseconds from t
 | `length_us`, `follow_up_us`, `follow_up`, `follow_up_expect` | length of that reset (5), and the read of the window that follows the release (20 us later, same address unless given) with its expected value |
 | `[[bundle_start]] at_us`, `offset`, `address`, `data` | a configuration write sent 0.5 us after `at_us`, whose bundle the testbench lands `offset` engine cycles (-1, 0 or 1) from the next camera 0 frame start |
 | `require_contested` | least number of merger (`merger`) or HyperRAM (`stager`) decisions taken while more than one source waited |
+| `require_held` | least number of merger decisions taken while a builder was held behind its engine's frame-end record (section 13) |
+| `require_both_frame_ends` | least number of merger decisions taken while the frame-end records of both engines waited |
 | `[training] interval_cycles`, `require_met` | retraining interval of the model that runs the scenario, checked against the build, and the least number of trainings that meet a waiting burst while the host receives bytes |
 | `[training] require_full`, `require_drain` | least number of trainings on a full ring, and of trainings that meet a waiting read while a full ring drains (section 12) |
 
@@ -159,7 +162,7 @@ The cases of the Concurrent Requests section of the interface document are liste
 | Record and response ready at once | every scenario | the response wait above |
 | Response queue full | `collisions` | eight commands during a 100 us stall, all answered in order |
 | Two builders finishing together, or a builder and a frame-end record | every RTL scenario | the arbitration monitor below |
-| Frame-end records of both engines ready at once | every RTL scenario | the arbitration monitor below |
+| Frame-end records of both engines ready at once | `held` | the arbitration monitor below, with both records waiting at one decision and the builders of the engine served second held behind its record (section 13) |
 | HyperRAM read and write due together | every RTL scenario | the arbitration monitor below |
 | HyperRAM training due while records wait | `retrain` | the training monitor below |
 
@@ -190,7 +193,7 @@ A monitor bound into every RTL model (`tb/top/arbitration_monitor.sv`) checks tw
 - Merger. In every cycle in which the merger is idle and a source requests, the requests are the valid builders whose engine has no frame-end record waiting, and the waiting frame-end records. The source granted next must be the first of them after the one granted last, counting round the six sources. While a grant is held, only that builder may be ready, no builder may be ready during a frame-end record, and a grant ends only with a record's last word. No builder of an engine may pass a word while that engine's frame-end record waits. The first grant after a descriptor reset is taken as the starting point, because the order gives none.
 - Stager. When the stager is idle and both a write and a read wait, it must choose the kind that it did not serve last, and no burst may be accepted while another runs.
 
-The scoreboard fails a run with any violation, and a run whose model has the monitor but left no complete log. `collisions` must have at least 100 merger decisions with more than one source waiting (it has 239). `resets` must also have at least one stager decision with a write and a read waiting (it has 9, and no other scenario has more than 2). Note that no scenario has a builder held behind its engine's frame-end record, which the monitor counts and the scoreboard prints as a note, so that part of the rule is checked but never exercised.
+The scoreboard fails a run with any violation, and a run whose model has the monitor but left no complete log. `collisions` must have at least 100 merger decisions with more than one source waiting (it has 239). `resets` must also have at least one stager decision with a write and a read waiting (it has 9, and no other scenario has more than 2). The monitor also counts the decisions taken while a builder was held behind its engine's frame-end record, and those taken while the frame-end records of both engines waited. The scoreboard prints both counts, and a scenario with `require_held` or `require_both_frame_ends` fails when its count falls short. Only `held` has either (section 13).
 
 A HyperRAM training comes due every 10^8 cycles (1 s) in the product. `kpa_top` and `kpa_shell` pass `RETRAIN_CYCLES` down to the HyperRAM controller with that default, and `retrain` runs on a model built with 40,000 cycles. A monitor bound into that model alone (`tb/top/training_monitor.sv`) writes the end of the start-up and every training period to `training.log` in the run directory. A period runs from the cycle in which the controller leaves its ready state to the cycle in which it returns. For each period the monitor counts the cycles in which the stager held a write or read request waiting, the words that the stager took from the merger and the bytes that the host received, and it reports an error when a burst is accepted during the period or is still running at its start. The scoreboard checks the following:
 
@@ -290,3 +293,24 @@ The scenario runs as follows. Frame k starts near 541 + 2,500 k us. The host tak
 | Wall time | 95 s in `make -j6 sim`, 99 s alone |
 
 The new checks were each seen to fail on a copy of the scenario with one change. With `delay_us` 70 and `length_us` 200 the reset landed 17 us after its training had ended, and the run failed on the cut of the training. With no host stall the run failed on `require_full`, `require_drain` and the ring drop requirements. Planted logs in `tb/top/test_scoreboard.py` fail each of the other checks.
+
+## 13 Builders held behind a frame-end record
+
+While an engine's frame-end record waits, the merger serves no builder of that engine (Record order in the specification). In normal traffic the record is granted within a few records of its token, long before a builder can finish a job dispatched after the token, so no builder is held. A full record FIFO does not change this by itself. A token passes the dispatcher only once the merger has taken the last word of every earlier job of its engine, and the full FIFO stops that last record as well. With the HyperRAM reset alone, asserted at six times from 2,560 to 2,730 us, no decision had a builder held.
+
+`held` therefore empties the core with a descriptor reset while the record FIFO is full. Cameras 2 and 3 are triggered 100 us after cameras 0 and 1, by a `CAMERA_ENABLE` write between two `TRIGGER_COMMAND` writes. The HyperRAM reset from 2,560 to 2,585 us keeps the stager from taking words until its start-up and training have ended, and the merger stalls on the full FIFO from 2,641 us. The descriptor reset from 2,690 to 2,740 us destroys the jobs in flight and finds the frame-end tokens of cameras 0 and 1 in their compactors, which write them again after the release. Both tokens reach the merger in the same cycle with no earlier job to wait for. The record of engine 0 is granted and stalls on the full FIFO, while the dispatchers hand out the last jobs of cameras 2 and 3 and the builders of engine 1 finish records behind the waiting record of engine 1. The run gives one decision of each kind, because the record of engine 1 follows that of engine 0 in the round-robin order.
+
+The results are listed below. The times come from a run of the same scenario with a trace of the merger signals bound into the model.
+
+| Figure | Value |
+|---|---|
+| Frame-end records of both engines waiting | 2,740.5 us, one decision, engine 0 granted |
+| Record of engine 0 stalled on the full FIFO | 2,740.6 to 2,790.7 us, with every builder ready from 2,763.2 us |
+| Builders held | 2,791.1 us, one decision, builders 2 and 3 held and the record of engine 1 granted |
+| Jobs destroyed by the descriptor reset | 12, 19, 8 and 8 on cameras 0 to 3, counted in their records of frame 0 (flags 5, 6 and 9) |
+| Records destroyed by the HyperRAM reset | one keypoint record each of cameras 0 and 1, counted in bytes 24-25, and one completed with zeros (`RECORDS_CUT` 1) |
+| Keypoint jobs | 276, 287, 287 and 287 written, equal to the host's counts on every camera |
+| Frame 1 | exact on every camera |
+| Wall time | 53 s alone |
+
+Each requirement was seen to fail on a bad input. `tracking` with `require_held` and `require_both_frame_ends` set failed both (0 decisions of each kind), and so did `held` without its descriptor reset. Planted logs in `tb/top/test_scoreboard.py` fail each requirement, a merger line without the count of both records waiting, and a requirement on a model without the monitor.
