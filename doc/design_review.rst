@@ -410,7 +410,10 @@ The later findings are listed below.
      - The five exclusive tally events are registered with their data, the
        delta is formed from these flops a cycle later, and the walk after a
        reset waits for the new stage. The job count patch adds all three
-       fields before the word decode selects one.
-     - Stager in ``make ooc`` against a third above its clock (119.8 before,
-       138.5 MHz after), ``make unit-stager``, the shell reference and the
-       place and route runs of runs/release.
+       fields before the word decode selects one. A completed read waits one
+       cycle in the leave register, so that the controller's burst end stays
+       out of the decision, and the seven exclusive count events form an
+       AND-OR, checked in simulation.
+     - Stager in ``make ooc`` against a third above its clock (119.8 MHz
+       before, 132.3 MHz after), simulation checks of the event exclusivity,
+       ``make unit-stager``, the shell reference.

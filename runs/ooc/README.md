@@ -232,6 +232,7 @@ Every unit was run again on commit 3bb0255, which takes the contrast threshold a
 | descriptor_builder | 100 | 116.1 | 113.5 | 5,382 | 5,357 |
 | record_merger | 100 | 120.6 | 129.2 | 2,129 | 1,409 |
 | record_stager (commit de6dc4b) | 133 | 138.5 | 138.5 | 2,926 | 2,926 |
+| record_stager (commit 771ee69) | 133 | **132.3** | | 2,731 | |
 
 On commit de6dc4b, `make -j3 ooc BUILD=build/ooc-511a870` and the same with `OOC_VARIANT=mapping` gave the figures above for every unit, with the stager added to the units (its last row). Before that commit the stager was not among the units of `make ooc` and was run alone, with `OOC_UNITS=record_stager`, `OOC_RTL` set to `rtl/common/ram_dual_clock.sv rtl/shell/record_stager.sv` and a 133 MHz target on its HyperRAM clock. On commit 3bb0255 it reached 119.8 MHz with 2,904 LUTs. Its worst path ran from `request_accepted` through the input handshake and the selection of the ring tally event into the set and reset of the 144-bit tally delta, seven LUT levels and 6.22 ns of routing:
 
@@ -248,8 +249,20 @@ In the unlocked shell reference of that commit (tracking, seed 1, `--router rout
 | Commit 3bb0255 | 2,904 | 804 | 8 | 119.8 |
 | Tally events registered | 2,925 | 1,024 | 8 | 119.0 |
 | Job fields added ahead of the decode (commit 511a870) | 2,926 | 1,024 | 8 | 138.5 |
+| Burst end registered, count events as an AND-OR (commit 771ee69) | 2,731 | 1,024 | 8 | 132.3 |
 
-`make unit-stager` passed every case after each change. The deepest path of the stager is now the walk's count event (`shadow_begun` to `applied_camera`, eight levels).
+The unlocked reference of commit 511a870 (router2) still missed the HyperRAM clock, at 81.20 MHz. Its worst path ran from the controller's burst end through `read_done`, the decision and the count event selection into the reset of the applied count flops, with 10.19 ns of its 12.32 ns in routing:
+
+```
+clk-to-q  0.40  0.40 Source shell.memory.start_command_..._TRELLIS_FF_DI.Q
+logic     0.18  2.37 Source shell.stager.read_done_LUT4_Z.F
+logic     0.18  7.43 Source shell.stager.accept_LUT4_Z.F
+logic     0.18  9.46 Source shell.stager.count_event_LUT4_Z.F
+setup     0.29 12.32 Source shell.stager.applied_force_lost_TRELLIS_FF_Q.LSR
+2.12 ns logic, 10.19 ns routing
+```
+
+A completed read now always waits one cycle in the leave register, so a decision sees only flops, and the seven count events, which are exclusive, form an AND-OR instead of a priority chain. A simulation check (`$error`) fails if two count events meet in one cycle, and another if a read completes while a leave is held back. The stager alone then reached 132.3 MHz, 0.5 % below its target, with the buffer write data as its worst path (the word decode and the job count adder into the buffer memory, 7.56 ns with 5.55 ns of routing). The unit figure moves by several percent between these small changes (138.5 and 132.3 MHz for nearly the same logic), so the miss was not chased further out of context. `make unit-stager` passed every case after each change.
 
 ## 9. Open Items
 
@@ -259,4 +272,5 @@ The following items failed or were not checked:
 - `--best-effort-hierarchy` is not in `flow/synth.tcl`, so the kept hierarchy is not in the full design yet, and the job FIFOs in `kpa_core` still share logic between the slices.
 - No full-design place and route was run, so the effect on the engine clock of the full design is not known.
 - Each unit was run on one seed only.
+- The stager of commit 771ee69 reaches 132.3 MHz against its 133 MHz target (section 8), so `make ooc` fails on it.
 - The compactors (5,325 LUTs) and builders (5,367 LUTs) remain far above the figures of 2,500 and 3,500 in the requirements. In a compactor, the extremum test takes about 1,830 LUTs, the selection 890, the holding table 280 and the frame and token logic about 2,300.
