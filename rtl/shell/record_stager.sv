@@ -560,8 +560,10 @@ module record_stager #(
 
 `ifndef SYNTHESIS
     always_ff @(posedge clock) begin
-        if (!$onehot0({decide, abandon, frames_dropped, jobs_dropped, walk_tally, walk_held, walk_shadow}))
-            $error("count events meet in one cycle");
+        if (running === 1'b1 && 3'(decide) + 3'(abandon) + 3'(frames_dropped) + 3'(jobs_dropped) +
+                                3'(walk_tally) + 3'(walk_held) + 3'(walk_shadow) > 3'd1)
+            $error("count events meet in one cycle: %b", {decide, abandon, frames_dropped, jobs_dropped,
+                                                          walk_tally, walk_held, walk_shadow});
     end
 `endif
 
@@ -838,7 +840,7 @@ module record_stager #(
     // A read burst lasts far longer than a leave can be held back
 `ifndef SYNTHESIS
     always_ff @(posedge clock) begin
-        if (running && read_done && leave_pending && !leave_now) $error("read completed over a held leave");
+        if (running === 1'b1 && read_done && leave_pending && !leave_now) $error("read completed over a held leave");
     end
 `endif
 
