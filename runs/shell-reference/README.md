@@ -1,0 +1,52 @@
+# Shell Reference Runs
+
+## 1. Runs
+
+`make shell-reference` places and routes the tracking variant on seed 1 without the lock and writes `constraints/shell_placement.txt` only when every shell clock is met. The shell netlist changed with the carried job counts of the stager (commit 5257fd8), the bridge cut (3bb0255) and the stager changes that followed, so the committed placement no longer matches it and a new reference is needed before any locked run. Each reference was run in a clean clone of its commit, once with the default router and once with `PNR_FLAGS="--router router2"`, side by side. The placement is the same in both, since the placer and its seed are the same, and only the routing differs. The runs are listed below.
+
+| Commit | Router | Placer estimate, HyperRAM clock | Routed HyperRAM clock | Routed engine clock | Result |
+|---|---|---:|---:|---:|---|
+| 3bb0255 | router1 | 100.10 MHz | none | none | stopped without a result, more than 3,792 s into routing with 301 arcs left and 311 wires overused at its last report |
+| 3bb0255 | router2 | 100.10 MHz | 90.32 MHz | 102.33 MHz | HyperRAM clock missed, no placement written |
+| 511a870 | router1 | 90.09 MHz | none | none | stopped in the router once the router2 run had missed |
+| 511a870 | router2 | 90.09 MHz | 81.20 MHz | 93.69 MHz | HyperRAM clock missed, no placement written |
+| 771ee69 | router1 | 101.06 MHz | 120.73 MHz | 120.69 MHz | every clock met, placement written (router 1,009 s) |
+| 771ee69 | router2 | 101.06 MHz | 90.38 MHz | 99.28 MHz | HyperRAM and engine clocks missed, no placement written |
+
+## 2. Cause and fix
+
+Every miss lay in the stager, whose ring tallies and carried job counts grew with commit 5257fd8. On 3bb0255 the worst path ran from the tally event selection into the set and reset of the 144-bit tally delta, eight LUT levels and 8.95 ns of routing. On 511a870, with the tally events registered, it ran from the controller's burst end through `read_done`, the decision and the count event into the reset of the applied count flops:
+
+```
+clk-to-q  0.40  0.40 Source shell.memory.start_command_..._TRELLIS_FF_DI.Q
+logic     0.18  2.37 Source shell.stager.read_done_LUT4_Z.F
+logic     0.18  7.43 Source shell.stager.accept_LUT4_Z.F
+logic     0.18  9.46 Source shell.stager.count_event_LUT4_Z.F
+setup     0.29 12.32 Source shell.stager.applied_force_lost_TRELLIS_FF_Q.LSR
+2.12 ns logic, 10.19 ns routing
+```
+
+Commit 771ee69 holds every completed read for a cycle in the leave register, so that the decision sees only flops, and forms the seven exclusive count events as an AND-OR. The out-of-context figures of each step are in runs/ooc, section 8.
+
+## 3. Reference of commit 771ee69
+
+With the default router the reference of commit 771ee69 met every clock, and `shell_lock.py write` saved 21,823 shell cells and the 8 DQ capture routes to `constraints/shell_placement.txt`. The clocks of the run are listed below, from `flow/timing_report.py`.
+
+| Clock | Target (MHz) | Achieved (MHz) |
+|---|---:|---:|
+| `engine_clock` | 100.00 | 120.69 |
+| `descriptor_clock` | 75.00 | 103.68 |
+| `shell.hyperram_clock` | 100.00 | 120.73 |
+| `shell.hyperram_ck_clock` | 100.00 | 264.41 |
+| `shell.hyperram_capture_clock` | 100.00 | 356.13 |
+| `shell.bridge_domain_clock` | 60.00 | 98.45 |
+| `shell.camera_clock[0]` to `[3]` | 96.01 | 129.89 to 143.31 |
+| `osc_clock` | 25.00 | 342.00 |
+
+The router2 run of the same placement reached only 90.38 MHz on the HyperRAM clock, through `count_pending`, the record FIFO handshake and the job hold logic into the enable of the applied count flops (11.06 ns, 9.59 ns of it routing). The two routers therefore differ by 30 MHz on this clock with the same placement. Because router2 was the only reference of commits 3bb0255 and 511a870 that finished, it is not known whether router1 would have met the HyperRAM clock on them.
+
+The reference ran on commit 771ee69. The later commits up to the one that holds this placement change only the simulation checks of `record_stager.sv`, inside `ifndef SYNTHESIS`, and the testbench, and `shell_lock.py fresh` accepted the placement against the shell netlist of the later tree.
+
+## 4. Not checked
+
+The hold, crossing and pad path checks run only in the locked runs, not in the reference. The router2 run of 3bb0255 and the router1 runs of 3bb0255 and 511a870 were stopped, so their routed figures are missing.
