@@ -117,3 +117,16 @@ The 41 unmeasured lines are return items that no monitor covers, or whose select
 Every scenario passed its scoreboard in the release run. In the run on commit 3a532d4, `camera_loss` failed two of its 200 checks (`STATUS` read back with the wrong lost-camera bits) and `collisions` one of 524 (a response waited 146 bytes, at most 144), and the target failed after reporting coverage. Both scenarios pass in the release with 200 and 502 checks.
 
 The monitors read internal signals by hierarchical name (`valid_1`, `y_1`, `residue_3`, `read_y0`, `read_residue` and `setup_step` of the band, `active`, `distance`, `position_x`, `row_offset` of the sweep, `valid_stage` of the CORDIC and `address` of the tables). A rename breaks the coverage build, which then fails. A zero-count `return` line that no monitor covers is left out as unmeasured even if it is truly never reached, so the unmeasured list must be read with every run. Only line coverage is measured. The full-size models are not run with coverage.
+
+## 7 Commit 771ee69
+
+The `coverage` target was run again in a clean clone of commit 771ee69, beside the other simulation sets (runs/top-sim, section 5). It now also runs `retrain` and `retrain_ring`, and it passed. The three named files and the total are listed below, from `build/topsim/coverage/report.txt`.
+
+| File | Lines | Hit | Unit only | Unmeasured | Unreachable | Share |
+|---|---:|---:|---:|---:|---:|---:|
+| `patch_band.sv` | 236 | 236 | 11 | 4 | 2 | 100.0 % |
+| `builder_scan.sv` | 179 | 179 | 0 | 0 | 3 | 100.0 % |
+| `builder_cordic.sv` | 45 | 45 | 0 | 0 | 0 | 100.0 % |
+| Total | 4,763 | 4,670 | 11 | 42 | 5 | 98.0 % |
+
+The top-level scenarios alone reach 97.8 %, and with the 42 unmeasured lines counted as missed the total is 97.2 %. The `held` scenario came later and is not in these figures.

@@ -233,6 +233,7 @@ Every unit was run again on commit 3bb0255, which takes the contrast threshold a
 | record_merger | 100 | 120.6 | 129.2 | 2,129 | 1,409 |
 | record_stager (commit de6dc4b) | 133 | 138.5 | 138.5 | 2,926 | 2,926 |
 | record_stager (commit 771ee69) | 133 | **132.3** | | 2,731 | |
+| record_stager (commit c113f72) | 133 | 139.8 | | 2,728 | |
 
 On commit de6dc4b, `make -j3 ooc BUILD=build/ooc-511a870` and the same with `OOC_VARIANT=mapping` gave the figures above for every unit, with the stager added to the units (its last row). Before that commit the stager was not among the units of `make ooc` and was run alone, with `OOC_UNITS=record_stager`, `OOC_RTL` set to `rtl/common/ram_dual_clock.sv rtl/shell/record_stager.sv` and a 133 MHz target on its HyperRAM clock. On commit 3bb0255 it reached 119.8 MHz with 2,904 LUTs. Its worst path ran from `request_accepted` through the input handshake and the selection of the ring tally event into the set and reset of the 144-bit tally delta, seven LUT levels and 6.22 ns of routing:
 
@@ -264,6 +265,16 @@ setup     0.29 12.32 Source shell.stager.applied_force_lost_TRELLIS_FF_Q.LSR
 
 A completed read now always waits one cycle in the leave register, so a decision sees only flops, and the seven count events, which are exclusive, form an AND-OR instead of a priority chain. A simulation check (`$error`) fails if two count events meet in one cycle, and another if a read completes while a leave is held back. The stager alone then reached 132.3 MHz, 0.5 % below its target, with the buffer write data as its worst path (the word decode and the job count adder into the buffer memory, 7.56 ns with 5.55 ns of routing). The unit figure moves by several percent between these small changes (138.5 and 132.3 MHz for nearly the same logic), so the miss was not chased further out of context. `make unit-stager` passed every case after each change.
 
+Commit c113f72 registers the buffer's write port: the write enable, the word address and the patched word are taken into flops, and each word lands in the buffer one cycle after it leaves the record FIFO. The burst fetches word 0 at the last word of the fill and the last word only after 34 more `write_next` pulses, so no fetch reads a word still on its way, and a simulation check (`$error`) fails if one does. With the fill fetch moved to word 34 in a copy of the tree, that check failed in the ring case `count_survives_keypoint` ("stager buffer word 34 fetched in the cycle it is written"), and `make unit-stager` passed every case on the commit itself. `make ooc OOC_UNITS=record_stager` was then run on seeds 1, 2 and 3:
+
+| Stager, commit c113f72 | LUTs | Flip-flops | Levels | MHz (target 133) | Worst path |
+|---|---:|---:|---:|---:|---|
+| Seed 1 (the seed of `make ooc`) | 2,728 | 1,063 | 8 | 139.8 | ring tally read through the tally adder |
+| Seed 2 | 2,728 | 1,063 | 8 | 144.2 | |
+| Seed 3 | 2,728 | 1,063 | 8 | **132.1** | a burst flop through the decision into the enable of `patch_jobs`, 7 LUT levels, 5.74 ns of 7.57 ns in routing |
+
+The stager has no variant parameter, so the mapping run would time the same netlist and was not made. The core units did not change after commit 3bb0255, so their figures above stand for this commit as well; `make ooc` of all units was not run again on it.
+
 ## 9. Open Items
 
 The following items failed or were not checked:
@@ -271,6 +282,5 @@ The following items failed or were not checked:
 - Two handshakes between units remain deep in the flattened core (`flow/ooc.py depth`). The job FIFO full flag reaches the compactor's counts of taken jobs in 10 levels on the engine clock, 5 of them in the FIFO. The builder's record output reaches the merger's `first` and `token_source` and the cluster's token ready in 12 levels on the descriptor clock. Neither shows in the unit runs, because their ports are not timed.
 - `--best-effort-hierarchy` is not in `flow/synth.tcl`, so the kept hierarchy is not in the full design yet, and the job FIFOs in `kpa_core` still share logic between the slices.
 - No full-design place and route was run, so the effect on the engine clock of the full design is not known.
-- Each unit was run on one seed only.
-- The stager of commit 771ee69 reaches 132.3 MHz against its 133 MHz target (section 8), so `make ooc` fails on it.
+- Each core unit was run on one seed only. The stager of commit c113f72 was run on three and meets its 133 MHz target on seeds 1 and 2 (139.8 and 144.2 MHz), but not on seed 3 (132.1 MHz), where the decision into the enable of `patch_jobs` is its worst path (section 8). That path is not registered.
 - The compactors (5,325 LUTs) and builders (5,367 LUTs) remain far above the figures of 2,500 and 3,500 in the requirements. In a compactor, the extremum test takes about 1,830 LUTs, the selection 890, the holding table 280 and the frame and token logic about 2,300.

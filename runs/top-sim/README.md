@@ -73,6 +73,48 @@ The four-state run failed at first, because Icarus refused the conditional assig
 
 The cameras run free and ignore the triggers, so the trigger period and the camera reset pins are not checked. The PLLs, the bridge deskew PLL and the camera gearing are behavioural models, so neither the I/O timing nor the ECP5 start-up sequence is simulated. The HyperRAM model has a fixed output delay and no refresh collision, and its register reads are not modelled. No host stall is long enough to fill the ring, so the ring drop counts are only checked for consistency. The full-size runs send one frame per camera, so the frame period is checked in the short runs only.
 
-## 5 Previous runs
+## 5 Commit 771ee69
+
+After the stager changes of commits 511a870 and 771ee69, the simulation sets of `make release` were run in a clean clone of commit 771ee69 with `make PYTHON=/usr/bin/python3 -k -j10 test model full-sim coverage netlist-sim four-state rates`, beside two shell reference runs. `make test` reported "make test: all stages passed". The results are listed below, from the last line of each scoreboard log, with the wall time of each simulation under that load.
+
+| Full-size run | Checks | Wall time |
+|---|---|---|
+| tracking | 98 passed, 0 failed | 85 s |
+| mapping | 64 passed, 0 failed | 128 s |
+| dense | 99 passed, 0 failed | 82 s |
+| blank | 95 passed, 0 failed | 87 s |
+| boundary | 103 passed, 0 failed | 81 s |
+| boundary_mapping | 65 passed, 0 failed | 132 s |
+| frame_sync | 252 passed, 0 failed | 228 s |
+| frame_sync_mapping | 163 passed, 0 failed | 386 s |
+| camera_loss | 222 passed, 0 failed | 241 s |
+| link | 295 passed, 0 failed | 232 s |
+
+The short scenarios of `make sim` are listed below. `held` was added after that commit. It ran in `make test` on the tree of commit 9c0ec7a, whose RTL is that of 771ee69.
+
+| Scenario | Checks | Wall time |
+|---|---|---|
+| tracking | 181 passed, 0 failed | 53 s |
+| mapping | 300 passed, 0 failed | 47 s |
+| resets | 520 passed, 0 failed | 154 s |
+| camera_loss | 222 passed, 0 failed | 66 s |
+| link_alignment | 257 passed, 0 failed | 49 s |
+| link_late | 289 passed, 0 failed | 70 s |
+| boundary | 167 passed, 0 failed | 49 s |
+| boundary_mapping | 97 passed, 0 failed | 46 s |
+| frame_sync | 542 passed, 0 failed | 69 s |
+| frame_sync_mapping | 137 passed, 0 failed | 30 s |
+| collisions | 687 passed, 0 failed | 74 s |
+| bundle_start | 196 passed, 0 failed | 65 s |
+| ring_full | 206 passed, 0 failed | 66 s |
+| retrain | 240 passed, 0 failed | 45 s |
+| retrain_ring | 401 passed, 0 failed | 103 s |
+| held (commit 9c0ec7a) | 297 passed, 0 failed | 52 s |
+
+`make model` found no error (record path 1,455,573 states in 116 s, stager pipeline 4,300,847 states in 204 s), and 20 of its 21 planted faults were caught, one masked as before. `make coverage` gave 98.0 % of the RTL lines, 97.8 % from the top-level scenarios alone (runs/coverage).
+
+The four-state run failed on this commit, with 16,791 lines "count events meet in one cycle" from the new simulation check of `record_stager.sv`. The vectors it printed after the first change of the check had one bit set (`0000100`), so the check was wrong in Icarus and not the design. `$onehot0` was replaced by a sum of the seven bits, guarded by `running === 1'b1`, and `make four-state` was run again on that working tree, where it reported "four-state: no unknown control output after reset" with no stager message in its log. The `rates` and `netlist-sim` targets were stopped before they finished, so neither the rate figures nor the netlist smoke test belong to this commit.
+
+## 6 Previous runs
 
 The earlier records were made at commit 70e8bdc and on the working tree of commit 0420aa8. Their full-size frames were bit-exact as well, but the tracking and mapping scenes delivered 99.8 to 99.9 % of the cap, and the worst latency was 257 us. The netlist smoke test then took 47 min and passed 42 checks.
