@@ -360,17 +360,8 @@ module record_stager #(
     // ========================================================================
 
     // Word 0 is fetched as the buffer fills, and each write_next fetches the
-    // next word, which the RAM presents one cycle later. The write port is
-    // registered, so the word decode and the job count adders end at flops;
-    // each word lands one cycle after it is taken. No fetch reads a word in
-    // that cycle: word 0 is written at least RECORD_WORDS - 1 cycles before
-    // fill_done fetches it, and the last word is written in the cycle of
-    // fill_done, while the fetch that reads it needs RECORD_WORDS - 2
-    // write_next pulses after it. A simulation check below holds this.
-    logic        buffer_write;
-    logic        buffer_write_q;
-    logic [5:0]  buffer_address_q;
-    logic [31:0] buffer_data_q;
+    // next word, which the RAM presents one cycle later.
+    logic buffer_write;
 
     assign buffer_write   = (decide && accept) || (stage == STAGE_COPY && pop);
     assign fill_done      = stage == STAGE_COPY && pop && word_index == 6'(RECORD_WORDS - 1);
@@ -383,36 +374,14 @@ module record_stager #(
         else if (fetch)     fetch_index <= fetch_index + 6'd1;
     end
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            buffer_write_q   <= 1'b0;
-            buffer_address_q <= '0;
-            buffer_data_q    <= '0;
-        end else begin
-            buffer_write_q   <= buffer_write;
-            buffer_address_q <= decide ? 6'd0 : word_index;
-            buffer_data_q    <= decide ? in_data[31:0] : buffer_data;
-        end
-    end
-
-`ifndef SYNTHESIS
-    // A fetch never reads the word that is still on its way to the buffer
-    always_ff @(posedge clock) begin
-        if (running === 1'b1 && fetch === 1'b1 && buffer_write_q === 1'b1 &&
-            (fill_done ? 6'd0 : fetch_index) == buffer_address_q) begin
-            $error("stager buffer word %0d fetched in the cycle it is written", buffer_address_q);
-        end
-    end
-`endif
-
     ram_dual_clock #(
         .WIDTH (32),
         .DEPTH (64)
     ) buffer (
         .write_clock   (clock),
-        .write_enable  (buffer_write_q),
-        .write_address (buffer_address_q),
-        .write_data    (buffer_data_q),
+        .write_enable  (buffer_write),
+        .write_address (decide ? 6'd0 : word_index),
+        .write_data    (decide ? in_data[31:0] : buffer_data),
         .read_clock    (clock),
         .read_enable   (fetch),
         .read_address  (fill_done ? 6'd0 : fetch_index),
