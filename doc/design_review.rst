@@ -413,11 +413,9 @@ The later findings are listed below.
        fields before the word decode selects one. A completed read waits one
        cycle in the leave register, so that the controller's burst end stays
        out of the decision, and the seven exclusive count events form an
-       AND-OR, checked in simulation. The buffer's write port is registered,
-       so the word decode and the job count adders end at flops, with a
-       simulation check that no fetch reads a word still being written.
+       AND-OR, checked in simulation. A registered buffer write port was
+       tried and reverted, because no shell reference of it finished.
      - Stager in ``make ooc`` against a third above its clock (119.8 MHz
-       before, 132.3 MHz with the AND-OR, 139.8 MHz with the registered
-       write port on seed 1; 132.1 MHz on seed 3), simulation checks of the
-       event exclusivity and of the buffer fetch, ``make unit-stager``, the
-       shell reference.
+       before, 132.3 MHz after; 139.8 MHz on seed 1 and 132.1 MHz on seed 3
+       with the registered write port), simulation checks of the event
+       exclusivity, ``make unit-stager``, the shell reference.

@@ -130,3 +130,16 @@ The `coverage` target was run again in a clean clone of commit 771ee69, beside t
 | Total | 4,763 | 4,670 | 11 | 42 | 5 | 98.0 % |
 
 The top-level scenarios alone reach 97.8 %, and with the 42 unmeasured lines counted as missed the total is 97.2 %. The `held` scenario came later and is not in these figures.
+
+## 8 Commit c113f72 (reverted)
+
+The `coverage` target was run in a clean clone of commit c113f72 (runs/top-sim, section 6), whose stager change was later reverted, so the figure of the release RTL is that of section 7. It ran all sixteen short scenarios, `held` among them, and it passed. From `build/topsim/coverage/report.txt`:
+
+| File | Lines | Hit | Unit only | Unmeasured | Unreachable | Share |
+|---|---:|---:|---:|---:|---:|---:|
+| `patch_band.sv` | 236 | 236 | 11 | 4 | 2 | 100.0 % |
+| `builder_scan.sv` | 179 | 179 | 0 | 0 | 3 | 100.0 % |
+| `builder_cordic.sv` | 45 | 45 | 0 | 0 | 0 | 100.0 % |
+| Total | 4,774 | 4,681 | 11 | 42 | 5 | 98.1 % |
+
+The top-level scenarios alone reach 97.8 %, and with the 42 unmeasured lines counted as missed the total is 97.2 %.

@@ -86,7 +86,7 @@ All 16 flops are clocked from spine UL13 of the upper-left quadrant, through the
 
 ## 6. Release runs
 
-Release 1.1 was `make release` in a clean clone of commit f22f5b4, whose committed placement is the third reference, as in release 1.0 (commit 9c4a7af). The tables of its runs are the `VARIANT-SEED.txt` files of this folder. The finished runs are listed below, with the routed TXE_N delay, whose budget is 5.8 ns.
+Release 1.1 was `make release` in a clean clone of commit f22f5b4, whose committed placement is the third reference, as in release 1.0 (commit 9c4a7af). The tables of its runs were the `VARIANT-SEED.txt` files of this folder until release 1.2. The finished runs are listed below, with the routed TXE_N delay, whose budget is 5.8 ns.
 
 | Run | Capture spread (ns) | Earliest and latest capture path (ns) | TXE_N latest (ns) | Pad budgets met | Locked routes the same |
 |---|---:|---|---:|---:|---:|
@@ -102,6 +102,18 @@ Every finished run kept the eight capture routes and all 20,367 shell cells of t
 
 Tracking seed 3 never left the placer and was ended at 2 h, so it has no tables. In release 1.0, mapping seed 3 was ended in the router and the seven other runs gave the same capture spread, with TXE_N at 1.196 to 4.088 ns.
 
+Release 1.2 (commit 95f824c, runs/release-1.2) replaced the tables of this folder with those of its five finished runs, on the placement of the router1 reference of commit 771ee69:
+
+| Run | Capture spread (ns) | Earliest and latest capture path (ns) | TXE_N latest (ns) | Pad budgets met | Locked routes the same |
+|---|---:|---|---:|---:|---:|
+| tracking seed 1 | 0.138 | 0.628 to 0.766 | 4.344 | 7 of 7 | 8 of 8 |
+| tracking seed 3 | 0.138 | 0.628 to 0.766 | 4.760 | 7 of 7 | 8 of 8 |
+| mapping seed 1 | 0.138 | 0.628 to 0.766 | 4.732 | 7 of 7 | 8 of 8 |
+| mapping seed 2 | 0.138 | 0.628 to 0.766 | 4.793 | 7 of 7 | 8 of 8 |
+| mapping seed 3 | 0.138 | 0.628 to 0.766 | 4.715 | 7 of 7 | 8 of 8 |
+
+The TXE_N path takes 4.344 to 4.793 ns, against 3.975 to 4.399 ns in release 1.1, and keeps at least 1.0 ns of the 5.8 ns budget. Tracking seeds 2 and 4 and mapping seed 4 have no tables (runs/release-1.2, section 3).
+
 ## 7. Not run
 
-The third reference used the Makefile from before commit c703cb1, so it was placed without `flow/multiplier_sites.py`, which the current `make shell-reference` adds. The nextpnr delay model has no variation between pads of one bank, so the routed spread shows only the route differences. `tracking-1.txt` is now that of the release 1.1 run.
+The third reference used the Makefile from before commit c703cb1, so it was placed without `flow/multiplier_sites.py`, which the current `make shell-reference` adds. The nextpnr delay model has no variation between pads of one bank, so the routed spread shows only the route differences. The `VARIANT-SEED.txt` files are now those of release 1.2.

@@ -233,7 +233,7 @@ Every unit was run again on commit 3bb0255, which takes the contrast threshold a
 | record_merger | 100 | 120.6 | 129.2 | 2,129 | 1,409 |
 | record_stager (commit de6dc4b) | 133 | 138.5 | 138.5 | 2,926 | 2,926 |
 | record_stager (commit 771ee69) | 133 | **132.3** | | 2,731 | |
-| record_stager (commit c113f72) | 133 | 139.8 | | 2,728 | |
+| record_stager (commit c113f72, reverted) | 133 | 139.8 | | 2,728 | |
 
 On commit de6dc4b, `make -j3 ooc BUILD=build/ooc-511a870` and the same with `OOC_VARIANT=mapping` gave the figures above for every unit, with the stager added to the units (its last row). Before that commit the stager was not among the units of `make ooc` and was run alone, with `OOC_UNITS=record_stager`, `OOC_RTL` set to `rtl/common/ram_dual_clock.sv rtl/shell/record_stager.sv` and a 133 MHz target on its HyperRAM clock. On commit 3bb0255 it reached 119.8 MHz with 2,904 LUTs. Its worst path ran from `request_accepted` through the input handshake and the selection of the ring tally event into the set and reset of the 144-bit tally delta, seven LUT levels and 6.22 ns of routing:
 
@@ -275,6 +275,8 @@ Commit c113f72 registers the buffer's write port: the write enable, the word add
 
 The stager has no variant parameter, so the mapping run would time the same netlist and was not made. The core units did not change after commit 3bb0255, so their figures above stand for this commit as well; `make ooc` of all units was not run again on it.
 
+Commit c113f72 was reverted before the release runs. A changed shell needs a new shell reference, and neither reference of c113f72 gave one: with the default router the unlocked reference (tracking, seed 1) was still resolving its last 127 overused wires 4,300 s into routing, against 1,009 s for the reference of commit 771ee69, and with `--router router2` it met the HyperRAM clock (102.36 MHz, against 90.38 MHz for router2 on commit 771ee69) but missed the camera 3 clock (93.43 MHz, a path of ten LUT levels through the receiver's `pixel_pair` and `line_error` logic, most of it routing). The release runs are therefore on the stager of commit 771ee69, whose figure out of context is 132.3 MHz, and the registered write port is left for the next shell reference.
+
 ## 9. Open Items
 
 The following items failed or were not checked:
@@ -282,5 +284,6 @@ The following items failed or were not checked:
 - Two handshakes between units remain deep in the flattened core (`flow/ooc.py depth`). The job FIFO full flag reaches the compactor's counts of taken jobs in 10 levels on the engine clock, 5 of them in the FIFO. The builder's record output reaches the merger's `first` and `token_source` and the cluster's token ready in 12 levels on the descriptor clock. Neither shows in the unit runs, because their ports are not timed.
 - `--best-effort-hierarchy` is not in `flow/synth.tcl`, so the kept hierarchy is not in the full design yet, and the job FIFOs in `kpa_core` still share logic between the slices.
 - No full-design place and route was run, so the effect on the engine clock of the full design is not known.
-- Each core unit was run on one seed only. The stager of commit c113f72 was run on three and meets its 133 MHz target on seeds 1 and 2 (139.8 and 144.2 MHz), but not on seed 3 (132.1 MHz), where the decision into the enable of `patch_jobs` is its worst path (section 8). That path is not registered.
+- Each core unit was run on one seed only.
+- The stager of the release RTL (commit 771ee69) reaches 132.3 MHz against its 133 MHz target (section 8), so `make ooc` fails on it. Three changes were made to it; the third, the registered write port of commit c113f72, met the target on seeds 1 and 2 (139.8 and 144.2 MHz) but not on seed 3 (132.1 MHz, the decision into the enable of `patch_jobs`), and it was reverted because no shell reference of it finished.
 - The compactors (5,325 LUTs) and builders (5,367 LUTs) remain far above the figures of 2,500 and 3,500 in the requirements. In a compactor, the extremum test takes about 1,830 LUTs, the selection 890, the holding table 280 and the frame and token logic about 2,300.

@@ -47,6 +47,17 @@ The router2 run of the same placement reached only 90.38 MHz on the HyperRAM clo
 
 The reference ran on commit 771ee69. The later commits up to the one that holds this placement change only the simulation checks of `record_stager.sv`, inside `ifndef SYNTHESIS`, and the testbench, and `shell_lock.py fresh` accepted the placement against the shell netlist of the later tree.
 
-## 4. Not checked
+## 4. References of commit c113f72
 
-The hold, crossing and pad path checks run only in the locked runs, not in the reference. The router2 run of 3bb0255 and the router1 runs of 3bb0255 and 511a870 were stopped, so their routed figures are missing.
+Commit c113f72 registered the stager's buffer write port (runs/ooc, section 8). Its unlocked reference was run in a clean clone with `make shell-reference`, and later, on the same synthesized netlist, in another clone with `PNR_FLAGS="--router router2"`. Both placed the design alike (placer estimate 102.34 MHz on the HyperRAM clock and 99.01 MHz on the engine clock).
+
+| Router | Routed HyperRAM clock | Routed engine clock | Result |
+|---|---:|---:|---|
+| router1 | none | none | 127 overused wires left at its last report, 2,410 s into routing; no report followed in the next 1,900 s, and the run was left running after the commit was reverted (section 5) |
+| router2 | 102.36 MHz | 91.52 MHz | camera 3 clock missed (93.43 MHz against 96.01), through ten LUT levels of the receiver's `pixel_pair` and `line_error` logic, so no placement was written (router 370 s) |
+
+The router2 run met the HyperRAM clock where the router2 run of commit 771ee69 had not (90.38 MHz), so the registered write port helps the full design as well as the unit. Without a placement the commit could not be released, and it was reverted; the committed placement stays that of commit 771ee69.
+
+## 5. Not checked
+
+The hold, crossing and pad path checks run only in the locked runs, not in the reference. The router2 run of 3bb0255 and the router1 runs of 3bb0255, 511a870 and c113f72 were stopped or did not finish, so their routed figures are missing.

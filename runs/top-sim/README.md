@@ -115,6 +115,46 @@ The short scenarios of `make sim` are listed below. `held` was added after that 
 
 The four-state run failed on this commit, with 16,791 lines "count events meet in one cycle" from the new simulation check of `record_stager.sv`. The vectors it printed after the first change of the check had one bit set (`0000100`), so the check was wrong in Icarus and not the design. `$onehot0` was replaced by a sum of the seven bits, guarded by `running === 1'b1`, and `make four-state` was run again on that working tree, where it reported "four-state: no unknown control output after reset" with no stager message in its log. The `rates` and `netlist-sim` targets were stopped before they finished, so neither the rate figures nor the netlist smoke test belong to this commit.
 
-## 6 Previous runs
+## 6 Commit c113f72 (reverted)
+
+Commit c113f72 registered the stager's buffer write port and was reverted before the release runs, because no shell reference of it finished (runs/ooc, section 8). Its runs are kept here as a record of that RTL only; the release RTL is that of section 5. In a clean clone of it, `make PYTHON=/usr/bin/python3 -k -j8 shell-reference rates netlist-sim four-state full-sim coverage` was run beside eight place and route runs of an earlier commit. The scoreboard results are listed below, from the last line of each scoreboard log, with the wall time under that load.
+
+| Full-size run | Checks | Wall time |
+|---|---|---|
+| tracking | 98 passed, 0 failed | 79 s |
+| mapping | 64 passed, 0 failed | 117 s |
+| dense | 99 passed, 0 failed | 86 s |
+| blank | 95 passed, 0 failed | 70 s |
+| boundary | 103 passed, 0 failed | 69 s |
+| boundary_mapping | 65 passed, 0 failed | 114 s |
+| frame_sync | 252 passed, 0 failed | 190 s |
+| frame_sync_mapping | 163 passed, 0 failed | 309 s |
+| camera_loss | 222 passed, 0 failed | 193 s |
+| link | 295 passed, 0 failed | 202 s |
+
+The sixteen short scenarios ran in the coverage build of the `coverage` target, whose scoreboards are the same as those of `make sim`:
+
+| Scenario | Checks | Wall time |
+|---|---|---|
+| tracking | 181 passed, 0 failed | 63 s |
+| mapping | 300 passed, 0 failed | 72 s |
+| resets | 520 passed, 0 failed | 170 s |
+| camera_loss | 222 passed, 0 failed | 81 s |
+| link_alignment | 257 passed, 0 failed | 61 s |
+| link_late | 289 passed, 0 failed | 85 s |
+| boundary | 167 passed, 0 failed | 53 s |
+| boundary_mapping | 97 passed, 0 failed | 80 s |
+| frame_sync | 542 passed, 0 failed | 75 s |
+| frame_sync_mapping | 137 passed, 0 failed | 56 s |
+| collisions | 687 passed, 0 failed | 97 s |
+| bundle_start | 196 passed, 0 failed | 125 s |
+| ring_full | 206 passed, 0 failed | 137 s |
+| retrain | 240 passed, 0 failed | 89 s |
+| retrain_ring | 401 passed, 0 failed | 160 s |
+| held | 297 passed, 0 failed | 66 s |
+
+`make four-state` reported "four-state: no unknown control output after reset". `make coverage` gave 98.1 % of the RTL lines (runs/coverage, section 8). The tracking and mapping rate runs passed with the figures of release 1.1 (runs/rates). The stall run and `netlist-sim` were stopped when the commit was reverted.
+
+## 7 Previous runs
 
 The earlier records were made at commit 70e8bdc and on the working tree of commit 0420aa8. Their full-size frames were bit-exact as well, but the tracking and mapping scenes delivered 99.8 to 99.9 % of the cap, and the worst latency was 257 us. The netlist smoke test then took 47 min and passed 42 checks.
