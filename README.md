@@ -62,116 +62,138 @@ when the content of its inputs changes (`flow/cached.py`).
 ## Status
 
 The figures below come from the runs named with them. Each run record in
-runs/ gives its command and the tree it ran on. Release 1.1 is commit
-f22f5b4, and `make release` was run from a clean clone of it (runs/release).
-Release 1.0 was commit 9c4a7af.
+runs/ gives its command and the tree it ran on. Release 1.2 is commit
+95f824c (runs/release-1.2). Its RTL differs from release 1.1 in the
+extremum test and compactor (98edeb0), the stager (5257fd8, 511a870,
+771ee69) and the packetizer (3bb0255), and the shell was placed again for
+it (runs/shell-reference). Its place and route runs, rate runs and netlist
+smoke test ran in a clean clone of it. The other simulation sets ran on
+commit 771ee69, whose RTL differs from it only in a simulation check of the
+stager (runs/top-sim, section 5). A later stager change (c113f72) was
+reverted, because no shell reference of it finished (runs/ooc, section 8),
+so the RTL of the present tree is that of release 1.2. Release 1.1 is commit
+f22f5b4 (runs/release) and release 1.0 commit 9c4a7af.
 
 | Item | Status | Figure | From |
 |---|---|---|---|
 | Bit-exact model, both variants | Done | 261 model tests pass | `make model-test`, release 1.1 |
 | Pyramid kernels | Fitted to the untruncated DoG, with a tie rule in the 26-neighbour test | peak gains 0.167 to 0.170, levels 1 and 2 hold 41 % and 59 % of the candidates, 159 of 176 isolated blobs at the octave and level of an untruncated pyramid | runs/pyramid-scales |
 | Relocation (target 90 %) | Met | 92.8 % (640x400), 92.5 % (1280x800) after the cap | runs/relocation, releases 1.0 and 1.1 |
-| Murphi models | Done | record path 1.46 M states (with the engine reset and the jobs destroyed count), stager pipeline 4.30 M states, no error; 19 of 20 planted faults caught, one masked | `make model`, release 1.1 |
-| Main path, camera pins to bridge pins | Built | every keypoint record bit-exact to the model in twelve short-frame and ten full-size scenarios, 0 expired | `make sim`, `make full-sim` (runs/top-sim), release 1.1 |
+| Murphi models | Done | record path 1.46 M states (with the carried job counts), stager pipeline 4.30 M states, no error; 20 of 21 planted faults caught, one masked | `make model`, commit 771ee69 |
+| Main path, camera pins to bridge pins | Built | every keypoint record bit-exact to the model in sixteen short-frame and ten full-size scenarios, 0 expired | `make sim` (commit 9c0ec7a), `make full-sim` (commit 771ee69), runs/top-sim |
 | Jobs destroyed by core resets | Counted | in `resets` the engine reset destroyed 3 + 3 queued jobs and the descriptor reset 3 + 6 + 3 jobs in flight, each counted in the next frame-end record of its camera; jobs written equal the host's counts on every camera | `make sim` (runs/top-sim), release 1.1 |
-| Concurrent requests at the top level | Partly built | resets in every phase of a window handshake answered as specified; merger and stager arbitration checked by a bound monitor (239 and 833 contested merger decisions in `collisions` and `resets`); a frame start meeting a configuration bundle fails (`bundle_start`, 7 failures, known issues) | `make sim`, `make sim-known-failing`, commit c5a9ae0 |
+| Concurrent requests at the top level | Built, with the gaps of the known issues | resets in every phase of a window handshake answered as specified; bundles landed one cycle before, in and after a frame start (`bundle_start`); merger and stager arbitration checked by a bound monitor (239 and 833 contested merger decisions in `collisions` and `resets`); 8 of 13 trainings meet a waiting burst in `retrain`; trainings on a full ring and a HyperRAM reset inside a training (`retrain_ring`); builders held behind a frame-end record and both frame-end records waiting (`held`, one decision each) | `make sim`, commits 771ee69 and 9c0ec7a |
 | Rates on consecutive full-size frames | Met | every dense frame at its cap (32 tracking frames at 120 Hz, 10 mapping frames at 60 Hz), 184,320 kept per second, 184,350 and 184,493 per second at the pins over the steady windows; worst latency 166 and 196 us; engines 80.6 % busy; HyperRAM 53.2 MB/s | runs/rates, release 1.1 |
 | 250 ms host stall | Met | 576 frames bit-exact, 0 records dropped, 6.65 MB in the ring at the stall end, ring empty 0.791 s after it (0.79 s in the specification) | runs/rates, release 1.1 |
-| Line coverage | Met | 97.5 % of RTL lines (97.3 % from the top-level scenarios alone) | runs/coverage, release 1.1 |
-| Netlist smoke test, four-state run | Met | smoke scenario bit-exact on the synthesized netlist; no unknown control output after reset | runs/top-sim, release 1.1 |
-| Out-of-context unit timing | Met | every core unit a third above its clock in both variants (compactor 143.8 and 143.9 MHz against 133, merger 120.6 and 129.2 MHz against 100) | runs/ooc, RTL of commit 345a51e |
-| Shell lock | Met | 20,367 of 20,367 shell cells on their locked sites and the eight DQ capture routes locked in every finished release run | runs/release, release 1.1 |
-| Place and route around the locked shell | Release condition met in both variants | tracking seeds 1, 2 and 4 and mapping seeds 1 to 4 meet every clock, hold and check (engine 101.19 to 115.07 MHz, 108.86 and 112.76 MHz on seed 1); tracking seed 3 never left the placer and was ended at 2 h | runs/release, release 1.1 |
+| Line coverage | Met | 98.0 % of RTL lines (97.8 % from the top-level scenarios alone) | `make coverage`, commit 771ee69 |
+| Netlist smoke test, four-state run | Met | smoke scenario bit-exact on the synthesized netlist, 56 checks (release 1.2); no unknown control output after reset (`make four-state` on the working tree of commit 771ee69 with the stager check of ffabd70) | runs/top-sim, sections 5 and 7 |
+| Out-of-context unit timing | Met for the core, not met for the stager | every core unit a third above its clock in both variants (compactor 142.9 and 142.8 MHz against 133, merger 120.6 and 129.2 MHz against 100); the stager of the release RTL reaches 132.3 MHz against 133; a registered buffer write port gave 139.8 MHz (seed 1) and was reverted | runs/ooc, commits 3bb0255 to 771ee69 and c113f72 |
+| Shell lock | Met | 21,823 of 21,823 shell cells on their locked sites and the eight DQ capture routes unchanged in every finished release 1.2 run | runs/release-1.2 |
+| Place and route around the locked shell | Release condition met in both variants | tracking seeds 1 and 3 and mapping seeds 1, 2 and 3 meet every clock, hold and check (engine 103.53 to 123.23 MHz, 123.23 and 103.53 MHz on seed 1; HyperRAM 117.77 to 122.73 MHz); tracking seeds 2 and 4 stopped on a nextpnr assertion and mapping seed 4 in the placer (known issues) | runs/release-1.2 |
 | Synthesis and packing in CI | Done | both variants pack with the real LPF, 65 of 205 pins | `make test` |
 | Planted faults in CI | Done | 3 of 3 caught (one in the LPF, two in the RTL) | `make mutants` |
-| `.ci/run` on a clean clone, empty HOME | Passes | 742 s | commit c5a9ae0 |
+| `.ci/run` on a clean clone, empty HOME | Passes | 1,005 s while eight nextpnr runs shared the machine | commit 95f824c |
 
 ## Targets of the requirements
 
 The table below lists every target of the requirements with its figure,
-the run that gave it and its state. Every figure marked release 1.1 comes
-from `make release` on a clean clone of commit f22f5b4. Its sign-off summary
-judged the release condition met in both variants (runs/release), while
-`make release` itself exited with status 2, because tracking seed 3 never
-left the placer and was ended at 2 h.
+the run that gave it and its state. Every figure marked release 1.2 comes
+from the runs of runs/release-1.2 in a clean clone of commit 95f824c, whose
+sign-off summary judged the release condition met in both variants with
+three of the eight runs without a result. A figure marked release 1.1 comes
+from `make release` on a clean clone of commit f22f5b4 (runs/release).
 
 | Target | Figure | Run | State |
 |---|---|---|---|
 | Device LFE5U-85F-8BG381, one SystemVerilog source, two variants | `VARIANT` parameter of `kpa_top` | `make test` (lint, synthesis, packing of both) | Met |
-| About 45,600 LUTs per variant | 57,429 (tracking) and 55,111 (mapping) LUTs after synthesis | `flow/check_synth.py`, release 1.1 | Not met |
-| 151 EBR, 98 multipliers | 180 DP16KD, 90 MULT18X18D | synthesis statistics, release 1.1 | Multipliers met; EBR above the estimate (42-row band, derived in the specification) |
+| About 45,600 LUTs per variant | 58,257 (tracking) and 55,984 (mapping) LUTs after synthesis | `flow/check_synth.py`, release 1.2 | Not met |
+| 151 EBR, 98 multipliers | 180 DP16KD, 90 MULT18X18D | synthesis statistics, release 1.2 | Multipliers met; EBR above the estimate (42-row band, derived in the specification) |
 | 184,320 described keypoints per second | 184,320 per second at the bridge pins in both variants, every dense frame at its cap | runs/rates, release 1.1 | Met |
 | Engines at 61.4 Mpixel/s, 81 % busy at 100 MHz | 80.6 % of engine cycles carry a sample in both variants | runs/rates, release 1.1 | Met |
 | Three octaves, five scales, 9-tap largest kernel, separable symmetric integer filters, bit-exact, decimated octaves | every record bit-exact to the model in every scenario, short and full size | `make sim`, `make full-sim`, release 1.1 | Met |
 | Relocation of 90 % within one pixel, same octave | 92.8 % (640x400), 92.5 % (1280x800) | runs/relocation, releases 1.0 and 1.1 | Met |
 | 26.5 MB/s of records, 35 MB/s bridge, caps 384 and 1,536 | 26.6 MB/s written to HyperRAM at the cap, 35.0 MB/s at the bridge while the ring drains | runs/rates, release 1.1 | Met |
 | 250 ms host stall loses nothing in 8 MB | 0 records lost, 6.65 MB at the stall end, recovery 0.791 s | runs/rates, release 1.1 | Met |
-| Camera 96 MHz, engine 100, descriptor 75, HyperRAM 100, bridge 60 MHz, hold too, on the committed seed and one of three others | seed 1 and seeds 2, 4 (tracking), seed 1 and seeds 2, 3, 4 (mapping) meet every clock and hold; engine 108.86 and 112.76 MHz on seed 1, descriptor 94.56 and 102.49 MHz, worst hold slack +0.017 ns with an assumed 300 ps margin | runs/release (`signoff.txt`), release 1.1 | Met; tracking seed 3 has no result (known issues) |
+| Camera 96 MHz, engine 100, descriptor 75, HyperRAM 100, bridge 60 MHz, hold too, on the committed seed and one of three others | seed 1 and seed 3 (tracking), seed 1 and seeds 2, 3 (mapping) meet every clock and hold; engine 123.23 and 103.53 MHz, descriptor 100.34 and 107.38 MHz, HyperRAM 121.95 and 119.39 MHz on seed 1; worst hold slack +0.017 ns with an assumed 300 ps margin | runs/release-1.2 (`signoff.txt`) | Met; three runs without a result (known issues) |
 | About 65 of 205 I/O, banks at 2.5, 1.8 and 3.3 V | 65 pins, every port with its pin and I/O standard | `flow/pins.py` in `make test` | Met |
 | Last record within 1.5 ms of the last pixel | 196 us worst over consecutive full-size frames | runs/rates, release 1.1 | Met |
 | Lost camera flagged, dropped without stalling the others, rejoins at a frame start | flags, counts and rejoin checked | `camera_loss`, `link_late` scenarios, short and full size | Met |
-| Shell placed once and locked, identical cell for cell | 20,367 of 20,367 shell cells on their sites and the DQ capture routes locked in every finished release run | runs/release, release 1.1 | Met; the other shell nets are routed again per run |
+| Shell placed once and locked, identical cell for cell | 21,823 of 21,823 shell cells on their sites and the DQ capture routes locked in every finished release 1.2 run | runs/release-1.2 | Met; the other shell nets are routed again per run |
 | Each clock domain reset alone, access in the first cycle after | every domain, lost frames and destroyed jobs counted | `resets` scenario | Met, with the uncounted losses of the known issues |
-| Every crossing listed, synchronized and bounded | 57 groups, none failing, in every finished release run | runs/crossings, release 1.1 | Met |
-| Timing budgets of the external interfaces | camera, HyperRAM and bridge budgets with assumed figures marked; HyperRAM capture spread 0.138 ns against 0.60 ns and TXE_N at most 4.399 ns against 5.8 ns in every finished release run | doc/interface.rst, runs/io-paths, release 1.1 | Met |
-| 90 % line coverage, netlist smoke test, four-state run | 97.5 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, release 1.1 | Met |
-| Bitstream packs | packed for every seed that met its checks | `make release` (`ecppack`), release 1.1 | Met |
-| Murphi models of the record path and stager | no error | `make model`, release 1.1 | Met |
-| CI of about twenty minutes with three planted faults | 742 s on a clean clone with an empty HOME, 3 of 3 faults caught | `.ci/run`, commit c5a9ae0 | Met |
+| Every crossing listed, synchronized and bounded | 57 groups, none failing, in every finished release run | runs/crossings, release 1.2 | Met |
+| Timing budgets of the external interfaces | camera, HyperRAM and bridge budgets with assumed figures marked; HyperRAM capture spread 0.138 ns against 0.60 ns and TXE_N at most 4.793 ns against 5.8 ns in every finished release run | doc/interface.rst, runs/io-paths, release 1.2 | Met |
+| 90 % line coverage, netlist smoke test, four-state run | 98.0 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, commit 771ee69 and release 1.2 | Met |
+| Bitstream packs | packed for every seed that met its checks | `ecppack` in the release runs, release 1.2 | Met |
+| Murphi models of the record path and stager | no error | `make model`, commit 771ee69 | Met |
+| CI of about twenty minutes with three planted faults | 1,005 s on a clean clone with an empty HOME while eight nextpnr runs shared the machine, 3 of 3 faults caught | `.ci/run`, commit 95f824c | Met |
 | Tile masks of 16x16 pixels | not built (a later addition in the requirements) | | Open |
 
 ## Known issues
 
-- **Tracking seed 3 never left the placer.** In release 1.1 the static
-  placer of tracking seed 3 held its RAM overlap at 15.1 % from about
-  iteration 580 on and never met its end condition, so `PNR_TIMEOUT` ended
-  the run at 2 h without a result, and `make release` exited with status 2.
-  The other seven runs left the placer after 577 to 587 iterations. The RAM
-  group is 86.5 % full before spacers against the placer's target of 70 %
-  in every seed. The same seed placed in release 1.0. No fix was tried
-  (runs/release).
-- **Engine clock margin.** The engine clock ranges from 101.19 to 115.07 MHz
-  over the seven finished runs of release 1.1 (108.86 and 112.76 MHz on
-  seed 1), after the selection walk was freed of its stall. The worst
-  paths are now spread over the holding table, the intake, the selection
-  histogram, the scheduler and three shell paths, each with 6.7 to 8.5 ns
-  of routing, so tracking seed 4 and mapping seed 4 keep only 1.2 and
-  1.9 % of margin.
-- **Router time varies from run to run.** In release 1.0 the default router
-  spent 6,126 s on tracking seed 1, most of it on its last arcs, and
-  mapping seed 3 was ended at 2 h in the router. The release 1.0 placement
-  of tracking seed 1, bound cell for cell in a run with a changed pre-place
-  script, routed in 620 s to the same timing, and the seven finished runs
-  of release 1.1 routed in 383 to 1,324 s. The tail is therefore not forced
-  by the placement, but its cause was not found (runs/release).
-- **Locked runs once stopped in nextpnr.** Every locked run on an earlier
-  shell placement stopped with `Assertion failure: slot == nullptr` at the
-  start of the annealing refinement. No run on the later placements did,
-  but the cause was not found.
-- **Committed shell placement from the tree before the multiplier change.**
-  `constraints/shell_placement.txt` was written by `make shell-reference` on
-  the tree before commit c703cb1, so that reference did not bind the
-  multipliers. The shell netlist is the same, but the same target on the
-  release commit places the core differently and would write other shell
-  sites.
+- **Locked runs stop in nextpnr or in the placer.** In release 1.2,
+  tracking seeds 2 and 4 stopped with `Assertion failure: slot == nullptr`
+  at the start of the annealing refinement, 13 minutes into the run, as
+  every locked run on an earlier shell placement did; release 1.1 had no
+  such stop. `flow/shell_lock.py` puts back shell cells that the legaliser
+  moves, but only before routing, and nextpnr's Python API does not show
+  the placement clusters, so the cause was not found. Mapping seed 4 held
+  its RAM overlap at 15.7 % in the static placer and was stopped by hand at
+  iteration 1,070 (the others left it after 577 to 586), as tracking seed 3
+  did in release 1.1, where `PNR_TIMEOUT` ended it at 2 h. The RAM group
+  is 86.5 % full before spacers against the placer's target of 70 %. The
+  release condition holds without these runs (runs/release-1.2).
+- **Engine and descriptor clock margins.** The engine clock ranges from
+  103.53 to 123.23 MHz over the five finished runs of release 1.2, and the
+  worst paths lie in the compactor's selection histogram write, its token
+  logic and the patch band, with 6.3 to 7.7 ns of routing each; mapping
+  seed 1 keeps 3.5 % of margin. The descriptor clock of mapping seed 3
+  reaches 76.80 MHz against 75, through the builder scan's `step` to
+  `need_credit` path with 11.19 ns of its 13.03 ns in routing, the path
+  that takes 9.97 ns in tracking seed 1.
+- **Router time varies from run to run.** The default router took 1,306 to
+  4,009 s on the five finished runs of release 1.2, and 383 to 1,324 s in
+  release 1.1, most of it on its last arcs. The unlocked shell reference
+  of commit c113f72 still had 199 overused wires after 5,002 s and was
+  ended by the 2 h time-out, where that of commit 771ee69 routed in
+  1,009 s. In release 1.0 a
+  placement that took 6,126 s routed in 620 s when bound again in another
+  run, so the tail is not forced by the placement, but its cause was not
+  found (runs/release, runs/release-1.2).
+- **HyperRAM clock margin depends on the router, and the stager misses its
+  unit target.** The stager grew with the carried job counts (commit
+  5257fd8). The router2 references of commits 3bb0255, 511a870 and 771ee69
+  missed the 100 MHz HyperRAM clock (90.32, 81.20 and 90.38 MHz) through
+  the stager's control paths, which spend 9.6 to 10.2 ns of 11 to 12 ns in
+  routing. The router1 reference of 771ee69, on the same placement, met
+  every clock (HyperRAM 120.73 MHz) and wrote the committed shell
+  placement, and the locked runs of release 1.2, all routed by router1,
+  reach 117.77 to 122.73 MHz. Out of context the stager of the release RTL
+  reaches 132.3 MHz against its 133 MHz target, so `make ooc` fails on it.
+  Three changes were made to the stager for it; the third, a registered
+  buffer write port (commit c113f72), reached 139.8 and 144.2 MHz on seeds
+  1 and 2 but 132.1 MHz on seed 3, and was reverted because neither of its
+  shell references gave a placement: router1 was ended at 2 h and router2
+  missed the camera 3 clock (93.43 MHz) (runs/ooc, runs/shell-reference).
 - **Hold margin assumed and thin.** The hold check adds an assumed
   clock-tree skew margin of 300 ps on the primary clock network and 160 ps
   on the edge clocks, because the family data sheet's skew figures were not
-  at hand. With it the worst hold slack of the release runs is +0.017 ns, so
-  a real skew above about 317 ps between neighbouring flip-flops would break
-  hold (runs/release).
+  at hand. With it the worst hold slack of the release 1.2 runs is
+  +0.017 ns, so a real skew above about 317 ps between neighbouring
+  flip-flops would break hold (runs/release-1.2).
 - **Shell routing is redone in every run, except at the HyperRAM capture.**
   The shell cells and the eight DQ routes to the capture flops are locked,
   but the other shell nets are routed again, so the other pad path figures
   move between runs. The shell outputs `pixel_data`, `pixel_valid` and four
   bits of `camera_events` leave the shell through one LUT after their
   flip-flops.
-- **LUTs above the estimate.** Synthesis gives 57,429 LUTs for the tracking
-  design and 55,111 for mapping (release 1.1) against the requirements'
+- **LUTs above the estimate.** Synthesis gives 58,257 LUTs for the tracking
+  design and 55,984 for mapping (release 1.2) against the requirements'
   estimate of about 45,600. The descriptor builders measure about 5,380
   LUTs each out of context (estimate 3,500), the compactors 5,620 (2,500)
   and the bands 1,437 (300) (runs/ooc). The walk queue and the jobs
-  destroyed count added 1,132 LUTs in tracking, 643 of them in the merger. EBR use is 180 of 208 against the
+  destroyed count added 1,132 LUTs in tracking in release 1.1, 643 of them
+  in the merger, and the changes of release 1.2 (the stager's carried job
+  counts and tallies, the compactor and the packetizer) 828 more. EBR use is 180 of 208 against the
   estimate of 151, because the rotated patch and the deadline margin need a
   42-row band (derived in the specification).
 - **Losses without a count in the record stream.** A record that a reset of

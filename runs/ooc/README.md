@@ -275,7 +275,7 @@ Commit c113f72 registers the buffer's write port: the write enable, the word add
 
 The stager has no variant parameter, so the mapping run would time the same netlist and was not made. The core units did not change after commit 3bb0255, so their figures above stand for this commit as well; `make ooc` of all units was not run again on it.
 
-Commit c113f72 was reverted before the release runs. A changed shell needs a new shell reference, and neither reference of c113f72 gave one: with the default router the unlocked reference (tracking, seed 1) was still resolving its last 127 overused wires 4,300 s into routing, against 1,009 s for the reference of commit 771ee69, and with `--router router2` it met the HyperRAM clock (102.36 MHz, against 90.38 MHz for router2 on commit 771ee69) but missed the camera 3 clock (93.43 MHz, a path of ten LUT levels through the receiver's `pixel_pair` and `line_error` logic, most of it routing). The release runs are therefore on the stager of commit 771ee69, whose figure out of context is 132.3 MHz, and the registered write port is left for the next shell reference.
+Commit c113f72 was reverted before the release runs. A changed shell needs a new shell reference, and neither reference of c113f72 gave one: with the default router the unlocked reference (tracking, seed 1) still had 199 overused wires 5,002 s into routing and was ended by the 2 h time-out, where the reference of commit 771ee69 routed in 1,009 s, and with `--router router2` it met the HyperRAM clock (102.36 MHz, against 90.38 MHz for router2 on commit 771ee69) but missed the camera 3 clock (93.43 MHz, a path of ten LUT levels through the receiver's `pixel_pair` and `line_error` logic, most of it routing). The release runs are therefore on the stager of commit 771ee69, whose figure out of context is 132.3 MHz, and the registered write port is left for the next shell reference.
 
 ## 9. Open Items
 

@@ -53,7 +53,7 @@ Commit c113f72 registered the stager's buffer write port (runs/ooc, section 8). 
 
 | Router | Routed HyperRAM clock | Routed engine clock | Result |
 |---|---:|---:|---|
-| router1 | none | none | 127 overused wires left at its last report, 2,410 s into routing; no report followed in the next 1,900 s, and the run was left running after the commit was reverted (section 5) |
+| router1 | none | none | ended by `PNR_TIMEOUT` (2 h for the whole run) with no result; its router reports gave 127 overused wires at 2,410 s and 199 at 5,002 s, the last report |
 | router2 | 102.36 MHz | 91.52 MHz | camera 3 clock missed (93.43 MHz against 96.01), through ten LUT levels of the receiver's `pixel_pair` and `line_error` logic, so no placement was written (router 370 s) |
 
 The router2 run met the HyperRAM clock where the router2 run of commit 771ee69 had not (90.38 MHz), so the registered write port helps the full design as well as the unit. Without a placement the commit could not be released, and it was reverted; the committed placement stays that of commit 771ee69.

@@ -155,6 +155,10 @@ The sixteen short scenarios ran in the coverage build of the `coverage` target, 
 
 `make four-state` reported "four-state: no unknown control output after reset". `make coverage` gave 98.1 % of the RTL lines (runs/coverage, section 8). The tracking and mapping rate runs passed with the figures of release 1.1 (runs/rates). The stall run and `netlist-sim` were stopped when the commit was reverted.
 
-## 7 Previous runs
+## 7 Release 1.2 (commit 95f824c)
+
+In a clean clone of commit 95f824c, whose RTL is that of section 5 with the corrected stager check, `make PYTHON=/usr/bin/python3 -k -j4 rates netlist-sim` was run beside the stall run. `netlist-sim` reported "netlist-sim: smoke scenario passed on the synthesized netlist", with "56 passed, 0 failed" in its scoreboard log and 317 s of simulation. The netlist model has no merger, burst or job monitor, so those checks are left out, as the scoreboard notes. The rate runs are in runs/rates.
+
+## 8 Previous runs
 
 The earlier records were made at commit 70e8bdc and on the working tree of commit 0420aa8. Their full-size frames were bit-exact as well, but the tracking and mapping scenes delivered 99.8 to 99.9 % of the cap, and the worst latency was 257 us. The netlist smoke test then took 47 min and passed 42 checks.
