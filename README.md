@@ -76,15 +76,15 @@ f22f5b4 (runs/release) and release 1.0 commit 9c4a7af.
 
 | Item | Status | Figure | From |
 |---|---|---|---|
-| Bit-exact model, both variants | Done | 261 model tests pass | `make model-test`, release 1.1 |
+| Bit-exact model, both variants | Done | 261 model tests pass | `make test` in `.ci/run`, commit 0e1b8ad |
 | Pyramid kernels | Fitted to the untruncated DoG, with a tie rule in the 26-neighbour test | peak gains 0.167 to 0.170, levels 1 and 2 hold 41 % and 59 % of the candidates, 159 of 176 isolated blobs at the octave and level of an untruncated pyramid | runs/pyramid-scales |
 | Relocation (target 90 %) | Met | 92.8 % (640x400), 92.5 % (1280x800) after the cap | runs/relocation, releases 1.0 and 1.1 |
 | Murphi models | Done | record path 1.46 M states (with the carried job counts), stager pipeline 4.30 M states, no error; 20 of 21 planted faults caught, one masked | `make model`, commit 771ee69 |
 | Main path, camera pins to bridge pins | Built | every keypoint record bit-exact to the model in sixteen short-frame and ten full-size scenarios, 0 expired | `make sim` (commit 9c0ec7a), `make full-sim` (commit 771ee69), runs/top-sim |
 | Jobs destroyed by core resets | Counted | in `resets` the engine reset destroyed 3 + 3 queued jobs and the descriptor reset 3 + 6 + 3 jobs in flight, each counted in the next frame-end record of its camera; jobs written equal the host's counts on every camera | `make sim` (runs/top-sim), release 1.1 |
 | Concurrent requests at the top level | Built, with the gaps of the known issues | resets in every phase of a window handshake answered as specified; bundles landed one cycle before, in and after a frame start (`bundle_start`); merger and stager arbitration checked by a bound monitor (239 and 833 contested merger decisions in `collisions` and `resets`); 8 of 13 trainings meet a waiting burst in `retrain`; trainings on a full ring and a HyperRAM reset inside a training (`retrain_ring`); builders held behind a frame-end record and both frame-end records waiting (`held`, one decision each) | `make sim`, commits 771ee69 and 9c0ec7a |
-| Rates on consecutive full-size frames | Met | every dense frame at its cap (32 tracking frames at 120 Hz, 10 mapping frames at 60 Hz), 184,320 kept per second, 184,350 and 184,493 per second at the pins over the steady windows; worst latency 166 and 196 us; engines 80.6 % busy; HyperRAM 53.2 MB/s | runs/rates, release 1.1 |
-| 250 ms host stall | Met | 576 frames bit-exact, 0 records dropped, 6.65 MB in the ring at the stall end, ring empty 0.791 s after it (0.79 s in the specification) | runs/rates, release 1.1 |
+| Rates on consecutive full-size frames | Met | every dense frame at its cap (32 tracking frames at 120 Hz, 10 mapping frames at 60 Hz), 184,320 kept per second, 184,350 and 184,493 per second at the pins over the steady windows; worst latency 166 and 196 us; engines 80.6 % busy; HyperRAM 53.2 MB/s | runs/rates, release 1.2 |
+| 250 ms host stall | Met | 576 frames bit-exact, 0 records dropped, 6.65 MB in the ring at the stall end, ring empty 0.791 s after it (0.79 s in the specification) | runs/rates, release 1.2 |
 | Line coverage | Met | 98.0 % of RTL lines (97.8 % from the top-level scenarios alone) | `make coverage`, commit 771ee69 |
 | Netlist smoke test, four-state run | Met | smoke scenario bit-exact on the synthesized netlist, 56 checks (release 1.2); no unknown control output after reset (`make four-state` on the working tree of commit 771ee69 with the stager check of ffabd70) | runs/top-sim, sections 5 and 7 |
 | Out-of-context unit timing | Met for the core, not met for the stager | every core unit a third above its clock in both variants (compactor 142.9 and 142.8 MHz against 133, merger 120.6 and 129.2 MHz against 100); the stager of the release RTL reaches 132.3 MHz against 133; a registered buffer write port gave 139.8 MHz (seed 1) and was reverted | runs/ooc, commits 3bb0255 to 771ee69 and c113f72 |
@@ -108,15 +108,15 @@ from `make release` on a clean clone of commit f22f5b4 (runs/release).
 | Device LFE5U-85F-8BG381, one SystemVerilog source, two variants | `VARIANT` parameter of `kpa_top` | `make test` (lint, synthesis, packing of both) | Met |
 | About 45,600 LUTs per variant | 58,257 (tracking) and 55,984 (mapping) LUTs after synthesis | `flow/check_synth.py`, release 1.2 | Not met |
 | 151 EBR, 98 multipliers | 180 DP16KD, 90 MULT18X18D | synthesis statistics, release 1.2 | Multipliers met; EBR above the estimate (42-row band, derived in the specification) |
-| 184,320 described keypoints per second | 184,320 per second at the bridge pins in both variants, every dense frame at its cap | runs/rates, release 1.1 | Met |
-| Engines at 61.4 Mpixel/s, 81 % busy at 100 MHz | 80.6 % of engine cycles carry a sample in both variants | runs/rates, release 1.1 | Met |
-| Three octaves, five scales, 9-tap largest kernel, separable symmetric integer filters, bit-exact, decimated octaves | every record bit-exact to the model in every scenario, short and full size | `make sim`, `make full-sim`, release 1.1 | Met |
+| 184,320 described keypoints per second | 184,320 per second at the bridge pins in both variants, every dense frame at its cap | runs/rates, release 1.2 | Met |
+| Engines at 61.4 Mpixel/s, 81 % busy at 100 MHz | 80.6 % of engine cycles carry a sample in both variants | runs/rates, release 1.2 | Met |
+| Three octaves, five scales, 9-tap largest kernel, separable symmetric integer filters, bit-exact, decimated octaves | every record bit-exact to the model in every scenario, short and full size | `make sim` (`.ci/run`, commit 0e1b8ad), `make full-sim` (commit 771ee69), runs/top-sim | Met |
 | Relocation of 90 % within one pixel, same octave | 92.8 % (640x400), 92.5 % (1280x800) | runs/relocation, releases 1.0 and 1.1 | Met |
-| 26.5 MB/s of records, 35 MB/s bridge, caps 384 and 1,536 | 26.6 MB/s written to HyperRAM at the cap, 35.0 MB/s at the bridge while the ring drains | runs/rates, release 1.1 | Met |
-| 250 ms host stall loses nothing in 8 MB | 0 records lost, 6.65 MB at the stall end, recovery 0.791 s | runs/rates, release 1.1 | Met |
+| 26.5 MB/s of records, 35 MB/s bridge, caps 384 and 1,536 | 26.6 MB/s written to HyperRAM at the cap, 35.0 MB/s at the bridge while the ring drains | runs/rates, release 1.2 | Met |
+| 250 ms host stall loses nothing in 8 MB | 0 records lost, 6.65 MB at the stall end, recovery 0.791 s | runs/rates, release 1.2 | Met |
 | Camera 96 MHz, engine 100, descriptor 75, HyperRAM 100, bridge 60 MHz, hold too, on the committed seed and one of three others | seed 1 and seed 3 (tracking), seed 1 and seeds 2, 3 (mapping) meet every clock and hold; engine 123.23 and 103.53 MHz, descriptor 100.34 and 107.38 MHz, HyperRAM 121.95 and 119.39 MHz on seed 1; worst hold slack +0.017 ns with an assumed 300 ps margin | runs/release-1.2 (`signoff.txt`) | Met; three runs without a result (known issues) |
 | About 65 of 205 I/O, banks at 2.5, 1.8 and 3.3 V | 65 pins, every port with its pin and I/O standard | `flow/pins.py` in `make test` | Met |
-| Last record within 1.5 ms of the last pixel | 196 us worst over consecutive full-size frames | runs/rates, release 1.1 | Met |
+| Last record within 1.5 ms of the last pixel | 196 us worst over consecutive full-size frames | runs/rates, release 1.2 | Met |
 | Lost camera flagged, dropped without stalling the others, rejoins at a frame start | flags, counts and rejoin checked | `camera_loss`, `link_late` scenarios, short and full size | Met |
 | Shell placed once and locked, identical cell for cell | 21,823 of 21,823 shell cells on their sites and the DQ capture routes locked in every finished release 1.2 run | runs/release-1.2 | Met; the other shell nets are routed again per run |
 | Each clock domain reset alone, access in the first cycle after | every domain, lost frames and destroyed jobs counted | `resets` scenario | Met, with the uncounted losses of the known issues |

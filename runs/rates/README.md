@@ -16,7 +16,7 @@ The command is shown below. The stall run takes most of the time, and its simula
 
     make BUILD=build/rates rates
 
-The figures below come from release 1.1, `make release` in a clean clone of commit f22f5b4, which ran `make rates` beside the other release sets and reported "rates: 3 runs, 0 faults". The tables are those of its `tables.md`. Release 1.0 (commit 9c4a7af) gave the same figures except where section 8 says otherwise.
+The figures below come from release 1.2, `make PYTHON=/usr/bin/python3 -k -j2 rates` in a clean clone of commit 95f824c beside its place and route runs, which reported "rates: 3 runs, 0 faults". The tables are those of its `tables.md`. Release 1.1 (commit f22f5b4, `make release`) gave the same figures, and release 1.0 (commit 9c4a7af) the same except where section 8 says otherwise. The simulator wall times of release 1.2 were 7.9, 8.9 and 113.9 minutes.
 
 ## 2. Tree state
 
@@ -87,7 +87,7 @@ Every latency is below 0.2 ms, against the 1.5 ms limit and the 0.88 ms budget o
 
 The stall run sends 144 dense frames per camera at 120 Hz, so the cameras run at the cap rate for 1.2 s. The host holds TXE_N high from 30 ms to 280 ms. Outside the stall it takes bytes with random gaps of 1 to 64 CLKOUT cycles (21,612 ppm chance per open cycle), which averages 35 MB/s, the bridge rate of the specification's budget. The scoreboard checks every record and reports the latency of every frame without judging it. `rates.py` judges it by the specification's rule instead: every frame that ends after the ring has emptied must meet 1.5 ms.
 
-The release stall run passed: 576 of 576 frames bit-exact, 221,184 keypoint records, 0 mismatches and 0 expired, 8,112 checks passed, 1.2017 s simulated in 75.1 minutes. The figures from `tables.md` of the release are listed below, with those of the specification beside them.
+The release 1.2 stall run passed: 576 of 576 frames bit-exact, 221,184 keypoint records, 0 mismatches and 0 expired, 8,118 checks passed, 1.2017 s simulated in 113.9 minutes beside other runs (release 1.1: 8,112 checks in 75.1 minutes, with the same figures below). The figures from `tables.md` of the release are listed below, with those of the specification beside them.
 
 | Quantity | Measured | Specification |
 |---|---|---|
@@ -114,6 +114,8 @@ The failure of `rates.py` was shown on copies of a tracking run folder, each wit
 No scene other than the dense one was run for rates. The cameras run free in these runs and ignore the triggers. The host model takes bytes at random times with a fixed mean, and no real FT232H or host driver is modelled. The busy figures depend on internal names (`u_scheduler.head_state`, `front_state`, `occupancy`, `stager.used`), so a renamed signal stops the rate build, which then fails.
 
 ## 8. Previous runs
+
+Release 1.1 (commit f22f5b4) gave every figure of sections 3 to 5. Its stall run passed 8,112 checks.
 
 Release 1.0 (commit 9c4a7af) gave the same records and rates. Its stall run passed 7,531 checks (the job checks came later), drained at 8.39 MB/s and emptied the ring 0.792 s after the stall, and it took 81.4 minutes.
 

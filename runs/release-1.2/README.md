@@ -77,7 +77,7 @@ The assertion is the one that stopped every locked run on an earlier shell place
 | `make full-sim` | commit 771ee69 | 10 of 10 runs bit-exact | runs/top-sim, section 5 |
 | `make coverage` | commit 771ee69 | 98.0 % | runs/coverage, section 7 |
 | `make four-state` | working tree of commit 771ee69 with the stager check of ffabd70 | no unknown control output after reset | runs/top-sim, section 5 |
-| `make rates` | commit 95f824c | tracking and mapping runs bit-exact (522 and 186 checks passed); the stall run had not finished when this record was written | runs/rates |
+| `make rates` | commit 95f824c | "rates: 3 runs, 0 faults": every dense frame at its cap, 184,350 and 184,493 records per second at the pins, worst latency 196 us, 250 ms stall with no record lost and the ring empty 0.791 s after it | runs/rates |
 | `make netlist-sim` | commit 95f824c | smoke scenario passed on the netlist, 56 checks | runs/top-sim, section 7 |
 | relocation | the bit-exact model, unchanged since release 1.1 | 92.8 % and 92.5 % (release 1.1) | runs/relocation |
 
