@@ -92,7 +92,7 @@ f22f5b4 (runs/release) and release 1.0 commit 9c4a7af.
 | Place and route around the locked shell | Release condition met in both variants | tracking seeds 1 and 3 and mapping seeds 1, 2 and 3 meet every clock, hold and check (engine 103.53 to 123.23 MHz, 123.23 and 103.53 MHz on seed 1; HyperRAM 117.77 to 122.73 MHz); tracking seeds 2 and 4 stopped on a nextpnr assertion and mapping seed 4 in the placer (known issues) | runs/release-1.2 |
 | Synthesis and packing in CI | Done | both variants pack with the real LPF, 65 of 205 pins | `make test` |
 | Planted faults in CI | Done | 3 of 3 caught (one in the LPF, two in the RTL) | `make mutants` |
-| `.ci/run` on a clean clone, empty HOME | Passes | 1,005 s while eight nextpnr runs shared the machine | commit 95f824c |
+| `.ci/run` on a clean clone, empty HOME | Passes | 1,119 s with no other run on the machine (1,606 s on commit 0e1b8ad beside the rate and netlist simulations) | commit e11f3ba |
 
 ## Targets of the requirements
 
@@ -125,7 +125,7 @@ from `make release` on a clean clone of commit f22f5b4 (runs/release).
 | 90 % line coverage, netlist smoke test, four-state run | 98.0 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, commit 771ee69 and release 1.2 | Met |
 | Bitstream packs | packed for every seed that met its checks | `ecppack` in the release runs, release 1.2 | Met |
 | Murphi models of the record path and stager | no error | `make model`, commit 771ee69 | Met |
-| CI of about twenty minutes with three planted faults | 1,005 s on a clean clone with an empty HOME while eight nextpnr runs shared the machine, 3 of 3 faults caught | `.ci/run`, commit 95f824c | Met |
+| CI of about twenty minutes with three planted faults | 1,119 s on a clean clone with an empty HOME and no other run on the machine, 3 of 3 faults caught | `.ci/run`, commit e11f3ba | Met, with 1.4 minutes to spare |
 | Tile masks of 16x16 pixels | not built (a later addition in the requirements) | | Open |
 
 ## Known issues
@@ -174,6 +174,13 @@ from `make release` on a clean clone of commit f22f5b4 (runs/release).
   1 and 2 but 132.1 MHz on seed 3, and was reverted because neither of its
   shell references gave a placement: router1 was ended at 2 h and router2
   missed the camera 3 clock (93.43 MHz) (runs/ooc, runs/shell-reference).
+- **Stager event check seen to fire only on a lowered threshold.** The
+  seven count events of the stager form an AND-OR that is right only while
+  they are exclusive, and a simulation check (`$error`) fails if two meet
+  in one cycle. That check was seen to report only in a copy whose
+  threshold was lowered to one event; a copy that let a held job walk meet
+  a decision failed the ring cases on other checks before any two events
+  met, so no design fault has yet been shown to reach it.
 - **Hold margin assumed and thin.** The hold check adds an assumed
   clock-tree skew margin of 300 ps on the primary clock network and 160 ps
   on the edge clocks, because the family data sheet's skew figures were not
