@@ -1,11 +1,13 @@
 // ============================================================================
-// async_fifo.sv : dual-clock FIFO with Gray pointers and joint reset
+// async_fifo.sv : dual-clock FIFO with Gray pointers and flush
 // ============================================================================
 
 module async_fifo #(
     parameter int WIDTH      = 8,
     parameter int DEPTH_LOG2 = 9
 ) (
+    // Each reset is also sampled as data by the other side's synchronizer
+    /* verilator lint_off SYNCASYNCNET */
     input  logic             write_clock,
     input  logic             write_reset_n,
     input  logic             write_valid,
@@ -16,6 +18,7 @@ module async_fifo #(
 
     input  logic             read_clock,
     input  logic             read_reset_n,
+    /* verilator lint_on SYNCASYNCNET */
     output logic             read_valid,
     input  logic             read_ready,
     output logic [WIDTH-1:0] read_data,
@@ -25,48 +28,56 @@ module async_fifo #(
     localparam int POINTER_BITS = DEPTH_LOG2 + 1;
 
     // ========================================================================
-    // Joint reset
+    // Flush of each side
     // ========================================================================
 
-    // Either reset clears both sides at once, so the pointers and their
-    // synchronizers are never left disagreeing. Each side then releases on its
-    // own clock and refuses transfers until it has seen the other side
-    // release too.
-    logic both_reset_n;
-
-    // Each flush level is also sampled as data by the other side's peer
-    // synchronizer, which is intended.
-    /* verilator lint_off SYNCASYNCNET */
+    // Each side is cleared asynchronously only by its own reset. The other
+    // side's reset arrives through a two-flop synchronizer and clears this
+    // side on its own clock, so no flop here changes at a moment that another
+    // clock sets. Each side then refuses transfers until it has seen the
+    // other side's flush end. Every domain reset lasts far longer than the
+    // four cycles that the other side needs to see it.
     logic write_flush_n;
     logic read_flush_n;
-    /* verilator lint_on SYNCASYNCNET */
+    logic write_peer_released;
+    logic read_peer_released;
     logic write_peer_running;
     logic read_peer_running;
 
-    assign both_reset_n = write_reset_n & read_reset_n;
-
-    reset_sync write_flush_sync (
-        .clock         (write_clock),
-        .async_reset_n (both_reset_n),
-        .reset_n       (write_flush_n)
+    sync_bit write_peer_reset_sync (
+        .clock    (write_clock),
+        .reset_n  (write_reset_n),
+        .data_in  (read_reset_n),
+        .data_out (write_peer_released)
     );
 
-    reset_sync read_flush_sync (
-        .clock         (read_clock),
-        .async_reset_n (both_reset_n),
-        .reset_n       (read_flush_n)
+    sync_bit read_peer_reset_sync (
+        .clock    (read_clock),
+        .reset_n  (read_reset_n),
+        .data_in  (write_reset_n),
+        .data_out (read_peer_released)
     );
+
+    always_ff @(posedge write_clock or negedge write_reset_n) begin
+        if (!write_reset_n) write_flush_n <= 1'b0;
+        else                write_flush_n <= write_peer_released;
+    end
+
+    always_ff @(posedge read_clock or negedge read_reset_n) begin
+        if (!read_reset_n) read_flush_n <= 1'b0;
+        else               read_flush_n <= read_peer_released;
+    end
 
     sync_bit write_peer_sync (
         .clock    (write_clock),
-        .reset_n  (write_flush_n),
+        .reset_n  (write_reset_n),
         .data_in  (read_flush_n),
         .data_out (write_peer_running)
     );
 
     sync_bit read_peer_sync (
         .clock    (read_clock),
-        .reset_n  (read_flush_n),
+        .reset_n  (read_reset_n),
         .data_in  (write_flush_n),
         .data_out (read_peer_running)
     );
@@ -78,30 +89,44 @@ module async_fifo #(
     // Write side
     // ========================================================================
 
+    // A pointer that the other side's reset clears can be taken half old,
+    // half new. It passes one stage more than the running level, so such a
+    // value reaches the logic only after the level has stopped transfers.
     logic [POINTER_BITS-1:0] write_binary;
     logic [POINTER_BITS-1:0] write_gray;
     logic [POINTER_BITS-1:0] write_binary_next;
     logic [POINTER_BITS-1:0] read_gray;
+    logic [POINTER_BITS-1:0] read_gray_meta;
     logic [POINTER_BITS-1:0] read_gray_synced;
+    logic                    write_running;
     logic                    full;
     logic                    write_accept;
 
     sync_bit #(.WIDTH(POINTER_BITS)) read_pointer_sync (
         .clock    (write_clock),
-        .reset_n  (write_flush_n),
+        .reset_n  (write_reset_n),
         .data_in  (read_gray),
-        .data_out (read_gray_synced)
+        .data_out (read_gray_meta)
     );
+
+    always_ff @(posedge write_clock or negedge write_reset_n) begin
+        if (!write_reset_n) read_gray_synced <= '0;
+        else                read_gray_synced <= read_gray_meta;
+    end
 
     assign full = write_gray == {~read_gray_synced[POINTER_BITS-1 -: 2],
                                  read_gray_synced[POINTER_BITS-3:0]};
 
-    assign write_ready       = write_peer_running && !full;
+    assign write_running     = write_flush_n && write_peer_running;
+    assign write_ready       = write_running && !full;
     assign write_accept      = write_valid && write_ready;
     assign write_binary_next = write_binary + POINTER_BITS'(1);
 
-    always_ff @(posedge write_clock or negedge write_flush_n) begin
-        if (!write_flush_n) begin
+    always_ff @(posedge write_clock or negedge write_reset_n) begin
+        if (!write_reset_n) begin
+            write_binary <= '0;
+            write_gray   <= '0;
+        end else if (!write_flush_n) begin
             write_binary <= '0;
             write_gray   <= '0;
         end else if (write_accept) begin
@@ -121,10 +146,11 @@ module async_fifo #(
         end
     end
 
-    always_ff @(posedge write_clock or negedge write_flush_n) begin
-        if (!write_flush_n) write_free <= '0;
-        else                write_free <= POINTER_BITS'(1 << DEPTH_LOG2) -
-                                          ((write_accept ? write_binary_next : write_binary) - read_binary_synced);
+    always_ff @(posedge write_clock or negedge write_reset_n) begin
+        if (!write_reset_n)      write_free <= '0;
+        else if (!write_running) write_free <= '0;
+        else                     write_free <= POINTER_BITS'(1 << DEPTH_LOG2) -
+                                               ((write_accept ? write_binary_next : write_binary) - read_binary_synced);
     end
 
     // ========================================================================
@@ -158,7 +184,9 @@ module async_fifo #(
     // register, which keeps the block RAM clock-to-output delay away from
     // the reader's logic.
     logic [POINTER_BITS-1:0] read_binary_next;
+    logic [POINTER_BITS-1:0] write_gray_meta;
     logic [POINTER_BITS-1:0] write_gray_synced;
+    logic                    read_running;
     logic                    empty;
     logic                    stored;
     logic                    output_valid;
@@ -166,19 +194,31 @@ module async_fifo #(
 
     sync_bit #(.WIDTH(POINTER_BITS)) write_pointer_sync (
         .clock    (read_clock),
-        .reset_n  (read_flush_n),
+        .reset_n  (read_reset_n),
         .data_in  (write_gray),
-        .data_out (write_gray_synced)
+        .data_out (write_gray_meta)
     );
 
+    always_ff @(posedge read_clock or negedge read_reset_n) begin
+        if (!read_reset_n) write_gray_synced <= '0;
+        else               write_gray_synced <= write_gray_meta;
+    end
+
+    assign read_running     = read_flush_n && read_peer_running;
     assign empty            = read_gray == write_gray_synced;
     assign advance          = stored && (!output_valid || read_ready);
-    assign fetch            = read_peer_running && !empty && (!stored || advance);
+    assign fetch            = read_running && !empty && (!stored || advance);
     assign read_binary_next = read_binary + POINTER_BITS'(1);
-    assign read_valid       = output_valid && read_peer_running;
+    assign read_valid       = output_valid && read_running;
 
-    always_ff @(posedge read_clock or negedge read_flush_n) begin
-        if (!read_flush_n) begin
+    always_ff @(posedge read_clock or negedge read_reset_n) begin
+        if (!read_reset_n) begin
+            read_binary  <= '0;
+            read_gray    <= '0;
+            stored       <= 1'b0;
+            output_valid <= 1'b0;
+            read_data    <= '0;
+        end else if (!read_flush_n) begin
             read_binary  <= '0;
             read_gray    <= '0;
             stored       <= 1'b0;

@@ -7,6 +7,9 @@
 module patch_band #(
     parameter int VARIANT = 0
 ) (
+    // Each reset is also sampled as data by the other side's synchronizer
+    /* verilator lint_off SYNCASYNCNET */
+
     // Engine side
     input  logic        engine_clock,
     input  logic        engine_reset_n,
@@ -21,6 +24,7 @@ module patch_band #(
     // Descriptor side
     input  logic        descriptor_clock,
     input  logic        descriptor_reset_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic [1:0]  request_valid,
     output logic [1:0]  request_ready,
     input  logic [5:0]  request_stream,
@@ -136,25 +140,27 @@ module patch_band #(
     endfunction
 
     // ========================================================================
-    // Joint reset of the crossing
+    // Flush of the crossing
     // ========================================================================
 
-    logic both_reset_n;
+    // Each side sees the other side's reset through a two-flop synchronizer
+    // and clears its pointer flops on its own clock, so no flop changes at a
+    // moment that another clock sets.
     logic engine_flush_n;
     logic descriptor_flush_n;
 
-    assign both_reset_n = engine_reset_n & descriptor_reset_n;
-
-    reset_sync engine_flush_sync (
-        .clock         (engine_clock),
-        .async_reset_n (both_reset_n),
-        .reset_n       (engine_flush_n)
+    sync_bit engine_flush_sync (
+        .clock    (engine_clock),
+        .reset_n  (engine_reset_n),
+        .data_in  (descriptor_reset_n),
+        .data_out (engine_flush_n)
     );
 
-    reset_sync descriptor_flush_sync (
-        .clock         (descriptor_clock),
-        .async_reset_n (both_reset_n),
-        .reset_n       (descriptor_flush_n)
+    sync_bit descriptor_flush_sync (
+        .clock    (descriptor_clock),
+        .reset_n  (descriptor_reset_n),
+        .data_in  (engine_reset_n),
+        .data_out (descriptor_flush_n)
     );
 
     // ========================================================================
@@ -321,8 +327,12 @@ module patch_band #(
             end
         end
 
-        always_ff @(posedge engine_clock or negedge engine_flush_n) begin
-            if (!engine_flush_n) begin
+        always_ff @(posedge engine_clock or negedge engine_reset_n) begin
+            if (!engine_reset_n) begin
+                pointer[s]      <= '0;
+                pointer_gray[s] <= '0;
+                pending[s]      <= 1'b0;
+            end else if (!engine_flush_n) begin
                 pointer[s]      <= '0;
                 pointer_gray[s] <= '0;
                 pending[s]      <= 1'b0;
@@ -336,7 +346,7 @@ module patch_band #(
 
     sync_bit #(.WIDTH(STREAMS)) pending_sync (
         .clock    (descriptor_clock),
-        .reset_n  (descriptor_flush_n),
+        .reset_n  (descriptor_reset_n),
         .data_in  (pending),
         .data_out (row_pending)
     );
@@ -368,24 +378,34 @@ module patch_band #(
     // Pointer synchronizers
     // ========================================================================
 
+    // A pointer that the engine reset clears can be taken half old, half
+    // new. It passes one stage more than the flush, so such a value is
+    // replaced by the flush before it reaches the counts.
     for (genvar s = 0; s < STREAMS; s++) begin : g_count
+        logic [9:0] gray_meta;
         logic [9:0] gray_synced;
         logic [9:0] binary;
 
         sync_bit #(.WIDTH(10)) pointer_sync (
             .clock    (descriptor_clock),
-            .reset_n  (descriptor_flush_n),
+            .reset_n  (descriptor_reset_n),
             .data_in  (pointer_gray[s]),
-            .data_out (gray_synced)
+            .data_out (gray_meta)
         );
+
+        always_ff @(posedge descriptor_clock or negedge descriptor_reset_n) begin
+            if (!descriptor_reset_n) gray_synced <= '0;
+            else                     gray_synced <= gray_meta;
+        end
 
         for (genvar i = 0; i < 10; i++) begin : g_bit
             assign binary[i] = ^gray_synced[9:i];
         end
 
-        always_ff @(posedge descriptor_clock or negedge descriptor_flush_n) begin
-            if (!descriptor_flush_n) row_counts[10*s +: 10] <= '0;
-            else                     row_counts[10*s +: 10] <= binary;
+        always_ff @(posedge descriptor_clock or negedge descriptor_reset_n) begin
+            if (!descriptor_reset_n)      row_counts[10*s +: 10] <= '0;
+            else if (!descriptor_flush_n) row_counts[10*s +: 10] <= '0;
+            else                          row_counts[10*s +: 10] <= binary;
         end
     end
 

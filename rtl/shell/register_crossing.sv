@@ -8,6 +8,8 @@ module register_crossing #(
     parameter int                    TIMEOUT_CYCLES   = 1024,
     parameter logic [DATA_WIDTH-1:0] SLAVE_RESET_DATA = '0
 ) (
+    // Each reset is also sampled as data by the other side's synchronizer
+    /* verilator lint_off SYNCASYNCNET */
     input  logic                     master_clock,
     input  logic                     master_reset_n,
     input  logic                     master_valid,
@@ -22,6 +24,7 @@ module register_crossing #(
 
     input  logic                     slave_clock,
     input  logic                     slave_reset_n,
+    /* verilator lint_on SYNCASYNCNET */
     output logic                     slave_strobe,
     output logic                     slave_write,
     output logic [ADDRESS_WIDTH-1:0] slave_address,
@@ -38,40 +41,50 @@ module register_crossing #(
     localparam int TIMER_BITS = $clog2(TIMEOUT_CYCLES + 1);
 
     // ========================================================================
-    // Joint reset
+    // Flush of each side
     // ========================================================================
 
-    // A reset of either side flushes the handshake flops of both sides at
-    // once, so that no request or acknowledge level survives on one side
-    // only. A request left high would otherwise replay the last access.
-    logic both_reset_n;
-
+    // A reset of either side flushes the handshake flops of both sides, so
+    // that no request or acknowledge level survives on one side only. A
+    // request left high would otherwise replay the last access. Each side is
+    // cleared asynchronously only by its own reset and sees the other side's
+    // reset through a two-flop synchronizer, which clears it on its own
+    // clock. The bundle and the response have no reset, so a side that
+    // copies one just after the other side's reset still takes the value
+    // that was stable under the handshake.
+    logic master_peer_released;
+    logic slave_peer_released;
     logic master_flush_n;
-
-    // The slave flush is also read as data by the master's peer
-    // synchronizer, which is intended.
-    /* verilator lint_off SYNCASYNCNET */
     logic slave_flush_n;
-    /* verilator lint_on SYNCASYNCNET */
     logic master_peer_running;
 
-    assign both_reset_n = master_reset_n & slave_reset_n;
-
-    reset_sync master_flush_sync (
-        .clock         (master_clock),
-        .async_reset_n (both_reset_n),
-        .reset_n       (master_flush_n)
+    sync_bit master_peer_reset_sync (
+        .clock    (master_clock),
+        .reset_n  (master_reset_n),
+        .data_in  (slave_reset_n),
+        .data_out (master_peer_released)
     );
 
-    reset_sync slave_flush_sync (
-        .clock         (slave_clock),
-        .async_reset_n (both_reset_n),
-        .reset_n       (slave_flush_n)
+    sync_bit slave_peer_reset_sync (
+        .clock    (slave_clock),
+        .reset_n  (slave_reset_n),
+        .data_in  (master_reset_n),
+        .data_out (slave_peer_released)
     );
+
+    always_ff @(posedge master_clock or negedge master_reset_n) begin
+        if (!master_reset_n) master_flush_n <= 1'b0;
+        else                 master_flush_n <= master_peer_released;
+    end
+
+    always_ff @(posedge slave_clock or negedge slave_reset_n) begin
+        if (!slave_reset_n) slave_flush_n <= 1'b0;
+        else                slave_flush_n <= slave_peer_released;
+    end
 
     sync_bit master_peer_sync (
         .clock    (master_clock),
-        .reset_n  (master_flush_n),
+        .reset_n  (master_reset_n),
         .data_in  (slave_flush_n),
         .data_out (master_peer_running)
     );
@@ -116,7 +129,7 @@ module register_crossing #(
 
     sync_bit acknowledge_sync (
         .clock    (master_clock),
-        .reset_n  (master_flush_n),
+        .reset_n  (master_reset_n),
         .data_in  (acknowledge),
         .data_out (acknowledge_synced)
     );
@@ -129,8 +142,10 @@ module register_crossing #(
     assign drop_request   = request && acknowledge_synced;
 
     // request is the only master flop cleared by the flush
-    always_ff @(posedge master_clock or negedge master_flush_n) begin
-        if (!master_flush_n) begin
+    always_ff @(posedge master_clock or negedge master_reset_n) begin
+        if (!master_reset_n) begin
+            request <= 1'b0;
+        end else if (!master_flush_n) begin
             request <= 1'b0;
         end else if (raise_request) begin
             request <= 1'b1;
@@ -146,9 +161,6 @@ module register_crossing #(
             pending_write      <= 1'b0;
             pending_address    <= '0;
             pending_write_data <= '0;
-            bundle_write       <= 1'b0;
-            bundle_address     <= '0;
-            bundle_write_data  <= '0;
             master_done        <= 1'b0;
             master_status     <= STATUS_OK;
             master_read_data  <= '0;
@@ -173,10 +185,7 @@ module register_crossing #(
                         master_status <= STATUS_TIMEOUT;
                         master_state  <= MASTER_IDLE;
                     end else if (raise_request) begin
-                        bundle_write      <= pending_write;
-                        bundle_address    <= pending_address;
-                        bundle_write_data <= pending_write_data;
-                        master_state      <= MASTER_WAIT;
+                        master_state <= MASTER_WAIT;
                     end
                 end
 
@@ -200,6 +209,14 @@ module register_crossing #(
         end
     end
 
+    always_ff @(posedge master_clock) begin
+        if (raise_request) begin
+            bundle_write      <= pending_write;
+            bundle_address    <= pending_address;
+            bundle_write_data <= pending_write_data;
+        end
+    end
+
     // ========================================================================
     // Slave side
     // ========================================================================
@@ -218,21 +235,26 @@ module register_crossing #(
 
     sync_bit request_sync (
         .clock    (slave_clock),
-        .reset_n  (slave_flush_n),
+        .reset_n  (slave_reset_n),
         .data_in  (request),
         .data_out (request_synced)
     );
 
-    always_ff @(posedge slave_clock or negedge slave_flush_n) begin
-        if (!slave_flush_n) begin
+    always_ff @(posedge slave_clock or negedge slave_reset_n) begin
+        if (!slave_reset_n) begin
             slave_state      <= SLAVE_IDLE;
             slave_strobe     <= 1'b0;
             slave_write      <= 1'b0;
             slave_address    <= '0;
             slave_write_data <= SLAVE_RESET_DATA;
             acknowledge      <= 1'b0;
-            response_error   <= 1'b0;
-            response_data    <= '0;
+        end else if (!slave_flush_n) begin
+            slave_state      <= SLAVE_IDLE;
+            slave_strobe     <= 1'b0;
+            slave_write      <= 1'b0;
+            slave_address    <= '0;
+            slave_write_data <= SLAVE_RESET_DATA;
+            acknowledge      <= 1'b0;
         end else begin
             unique case (slave_state)
                 SLAVE_IDLE: begin
@@ -247,11 +269,9 @@ module register_crossing #(
 
                 SLAVE_STROBE: begin
                     if (slave_acknowledge) begin
-                        slave_strobe   <= 1'b0;
-                        response_error <= slave_error;
-                        response_data  <= slave_read_data;
-                        acknowledge    <= 1'b1;
-                        slave_state    <= SLAVE_ACKNOWLEDGE;
+                        slave_strobe <= 1'b0;
+                        acknowledge  <= 1'b1;
+                        slave_state  <= SLAVE_ACKNOWLEDGE;
                     end
                 end
 
@@ -264,6 +284,13 @@ module register_crossing #(
 
                 default: slave_state <= SLAVE_IDLE;
             endcase
+        end
+    end
+
+    always_ff @(posedge slave_clock) begin
+        if (slave_state == SLAVE_STROBE && slave_acknowledge) begin
+            response_error <= slave_error;
+            response_data  <= slave_read_data;
         end
     end
 
