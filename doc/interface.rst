@@ -316,16 +316,18 @@ Cycles          Write             Read
 ==============  ================  ===============================================
 0               CS# low, no CK    CS# low, no CK
 1 to 3          command-address   command-address
-4 to 15         latency           latency
-16 to 87        data, RWDS low    data from the device
-88              CS# high          CS# low, no CK, last byte held
-89 and on       CS# high          CS# high
+4 to 14         latency           latency
+15 to 86        data, RWDS low    data from the device
+87              CS# high          CS# low, no CK, last byte held
+88 and on       CS# high          CS# high
 ==============  ================  ===============================================
 
-Chip select is low for 88 cycles in a write and 89 in a read (890 ns), and
-high for at least four cycles (40 ns) between bursts. A write takes 92 cycles.
-A read ends when its last word has been captured, about 97 cycles after it
-started, depending on the trained read delay.
+The device counts its initial latency of 2 x 6 clocks from the third
+command-address clock, so it takes the first data word of a write on the CK
+pulse of cycle 15. Chip select is low for 87 cycles in a write and 88 in a
+read (880 ns), and high for at least four cycles (40 ns) between bursts. A
+write takes 91 cycles. A read ends when its last word has been captured,
+about 96 cycles after it started, depending on the trained read delay.
 
 Timing budget
 -------------
@@ -377,7 +379,7 @@ Chip-select setup before the first CK rise    at least 3 ns     12.5 ns
 Chip-select hold after the last CK fall       at least 0 ns     2.5 ns
 Chip-select high time                         at least 10 ns    40 ns
 Read-write recovery                           at least 40 ns    40 ns
-Chip-select low time                          at most 4 us      890 ns
+Chip-select low time                          at most 4 us      880 ns
 CK half period                                at least 4.5 ns   5 ns
 RESET# pulse                                  at least 200 ns   320 ns
 RESET# high to chip select                    at least 200 ns   150 us

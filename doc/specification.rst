@@ -930,9 +930,9 @@ register of each are inside the block.
 Reset of the band pointers
 --------------------------
 
-The two resets share one flush of the pointer crossing (the AND of both,
-synchronized into each domain), as in the asynchronous FIFO. Their effects are
-listed below.
+Each domain takes the other domain's reset through a two-flop synchronizer
+and clears its side of the pointer crossing on its own clock, as in the
+asynchronous FIFO. Their effects are listed below.
 
 ===========================  ===============================================
 Reset                        Effect on the pointers
@@ -1609,7 +1609,7 @@ The models leave out the following:
 - the timing of a reset, which the record path model takes as one step and
   the pipeline model leaves out, so the walk of the FIFO memories after
   release is not checked
-- the real burst timing (3 command cycles, 12 latency cycles, 2 cycles per
+- the real burst timing (3 command cycles, 11 latency cycles, 2 cycles per
   word, chip-select high and recovery) and the clock ratios of the crossings
 - records longer than 3 words, rings larger than 3 slots and more than 6
   records in the pipeline model
@@ -1899,13 +1899,25 @@ runs the gearing start-up and the clock monitors. It is
 separate from the engine reset, so that an engine reset does not restart the
 cameras.
 
-A reset of either side of a crossing is synchronized into the other side,
-through a two-flop reset synchronizer in each domain fed by the AND of the two
-resets. Both ends return to idle together, and the crossing refuses transfers
-until both sides report release, so no access is repeated and none is
-invented. The record FIFO is the one exception, because it keeps its content
-and each side's reset stays on its own side (see Record FIFO in the Record
-Ring section). The effects of a reset of one domain alone, at both ends of every
+A reset of either side of a crossing is synchronized into the other side.
+Each side is cleared asynchronously only by its own domain reset, and it
+takes the other side's reset through a two-flop synchronizer of its own clock
+and clears itself on that clock, so no flop takes a value that a reset of
+another clock is clearing. Both ends return to idle together, and the
+crossing refuses transfers until both sides report release, so no access is
+repeated and none is invented. After a reset of one side is asserted, the
+other side can still make a transfer at the first three edges of its own
+clock and is cleared at its fifth edge. A word that the write side of a FIFO
+accepted in that time is flushed with the rest, and a word read in that time
+was written before the reset. A Gray-coded pointer or count passes three
+flops into the other domain, one more than the reset and release levels, so a
+value taken while the other side's reset clears it is replaced before any
+logic uses it. The register access bundle and response have no reset and stay
+as they were under the handshake. Every domain reset lasts far longer than
+the four cycles of the other clock that this takes, because it is held by a
+``CONTROL`` bit, a PLL lock or a stopped clock. The record FIFO is the one
+exception, because it keeps its content and each side's reset stays on its
+own side (see Record FIFO in the Record Ring section). The effects of a reset of one domain alone, at both ends of every
 crossing that it has, are listed below.
 
 .. list-table::
@@ -2333,15 +2345,15 @@ HyperRAM
 --------
 
 A record burst is 144 bytes, or 72 cycles of CK at 100 MHz double data rate.
-With one cycle of chip select before CK, 3 command cycles, 12 latency cycles
-(fixed double latency of 6) and 4 cycles of chip select high, a write takes 92
-cycles (0.92 us). A
-read ends when its last word has been captured, about 97 cycles after it
-started, depending on the trained read delay. Chip select is low for at most
-89 cycles, inside the 4 us maximum chip-select low time of the device. At the
-cap rate 184,800 records per second are written and read (keypoint and
-frame-end records), which keeps the controller 35 % busy, and 41 % while the
-ring drains at 35 MB/s after a stall. A training of about 57 us every second
+The device counts its fixed double latency of 6 (12 clocks) from the third
+command cycle. With one cycle of chip select before CK, 3 command cycles, 11
+further latency cycles and 4 cycles of chip select high, a write takes 91
+cycles (0.91 us). A read ends when its last word has been captured, about 96
+cycles after it started, depending on the trained read delay. Chip select is
+low for at most 88 cycles, inside the 4 us maximum chip-select low time of the
+device. At the cap rate 184,800 records per second are written and read
+(keypoint and frame-end records), which keeps the controller 35 % busy, and
+40 % while the ring drains at 35 MB/s after a stall. A training of about 57 us every second
 holds the bursts.
 The burst timing and the device figures are given in the HyperRAM section of
 the Interface.

@@ -81,7 +81,7 @@ module clock_generator (
     // PLL 1: HyperRAM 100 MHz, CK at 90 degrees, trained capture phase
     // ========================================================================
 
-    // CLKOS leads CLKOP by 1.5 VCO periods (CPHASE 3, FPHASE 4 against 2, 0),
+    // CLKOS lags CLKOP by 1.5 VCO periods (CPHASE 3, FPHASE 4 against 2, 0),
     // which is 2.5 ns or 90 degrees at 100 MHz.
     (* FREQUENCY_PIN_CLKI   = "25"  *)
     (* FREQUENCY_PIN_CLKOP  = "100" *)

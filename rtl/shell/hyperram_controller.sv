@@ -5,7 +5,7 @@
 module hyperram_controller #(
     parameter int STARTUP_CYCLES     = 15_000,
     parameter int RESET_PULSE_CYCLES = 32,
-    parameter int LATENCY_CYCLES     = 12,
+    parameter int LATENCY_CYCLES     = 11,
     parameter int CS_HIGH_CYCLES     = 4,
     parameter int SETTLE_CYCLES      = 32,
     parameter int PHASE_STEPS        = 48,
