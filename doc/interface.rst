@@ -446,15 +446,17 @@ run empty, and the chip ignores the extra strobe. A byte that was on the bus
 when a read began stays pending and is written first when writing resumes.
 
 SIWU_N is pulsed low for one cycle, with WR_N high, once the write stream has
-been idle for 32 cycles after a byte was written. A response or the last
-record of a burst then leaves without waiting for the chip's latency timer.
+been idle for 32 cycles after a byte was written. A command read in that time
+starts the count again. A response or the last record of a burst then leaves
+without waiting for the chip's latency timer.
 
 While the bridge domain is in reset, RD_N, WR_N, OE_N and SIWU_N are high and
 the data bus is not driven. The bridge domain is held in reset while the
 deskew PLL is not locked to CLKOUT.
 
 The device presents one byte per cycle while TXE_N is low, apart from one
-idle cycle before each record or response, which is 59.6 MB/s at the pins for
+idle cycle before each record or response and a pause before the zeros that
+complete a record cut by a reset, which is 59.6 MB/s at the pins for
 a stream of records. The rate to the host is therefore set by the chip and the
 host, taken as 35 MB/s. A command costs 12 bus cycles (eight bytes, three
 turn-around cycles and the cycle in which the chip is seen empty).
@@ -590,7 +592,7 @@ Status  Meaning
 0       Done
 1       Address not decoded or not a multiple of four, write to a read-only
         register, or an error reported by a register window
-2       Unknown opcode, nothing done
+2       Unknown opcode, at any address, nothing done
 3       Timeout: the register window did not answer within 1,024 bridge
         cycles (17.1 us), or its domain was reset during the access
 ======  ====================================================================
@@ -847,7 +849,10 @@ Offset  Content                                                       Cleared by
 3       readable count (31:16), HyperRAM domain resets since          domain,
         start-up (15:0)                                               power-on
 4       memory ready (27), training failures (26:19), read delay      domain
-        (18:12), capture window (11:6), capture phase (5:0)
+        (18:12), capture window (11:6), the passing phase steps of
+        the run that training chose, capture phase (5:0), the chosen
+        step counted from the phase at which the sweep began, which
+        after a retraining is the previous training's phase
 8 + c   camera c: lost-frame count (31:16), ring-dropped count        power-on
         (15:0)
 ======  ============================================================  ==========
@@ -934,7 +939,9 @@ arrival, the order is free, and the host must not rely on either.
        command's last byte and its response.
    * - Response queue full
      - The device stops taking command bytes, which stay in the bridge chip.
-       Up to four responses wait in the queue.
+       Up to four responses wait in the queue. With TXE_N high the device
+       takes at most 64 command bytes (six commands and its 16-byte receive
+       queue).
    * - Two builders finishing together, or a builder and a frame-end record
      - The merger serves its six sources round-robin, starting after the one
        granted last, one whole record per grant.

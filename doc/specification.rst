@@ -899,7 +899,7 @@ Builder schedule
 A builder has two job slots, each with its own patch buffer. Jobs go into
 alternate slots, and loading and description follow job order, so records
 leave a builder in job order. Each keypoint runs an orientation pass (O) over
-the 113 positions with dx^2 + dy^2 <= 36, a descriptor pass (D) over the 409
+the 113 positions with dx^2 + dy^2 <= 36, a descriptor pass (D) over the 401
 positions with dx^2 + dy^2 <= 125, which hold every position that the rotated
 square includes at any q, and normalization (N). N of one keypoint runs beside
 O of the next, and the patch load of the next job beside both, so the steady
@@ -1036,9 +1036,13 @@ Bit    Flag
        record of this camera that the merger wrote, because an engine
        domain reset came between the two frame starts
 9      Descriptor domain reset since the last frame-end record of this
-       camera that the merger wrote
+       camera that the merger wrote (the power-on reset is not counted)
 15:10  Zero
 =====  ===========================================================
+
+Flags 0 to 3 report the link events of the camera since its previous
+frame-end token, so an event between two frames is reported with the next
+one.
 
 Frames without a frame-end record
 ---------------------------------
