@@ -54,7 +54,6 @@ module register_crossing #(
     // that was stable under the handshake.
     logic master_peer_released;
     logic slave_peer_released;
-    logic master_flush_n;
     logic slave_flush_n;
     logic master_peer_running;
 
@@ -71,11 +70,6 @@ module register_crossing #(
         .data_in  (master_reset_n),
         .data_out (slave_peer_released)
     );
-
-    always_ff @(posedge master_clock or negedge master_reset_n) begin
-        if (!master_reset_n) master_flush_n <= 1'b0;
-        else                 master_flush_n <= master_peer_released;
-    end
 
     always_ff @(posedge slave_clock or negedge slave_reset_n) begin
         if (!slave_reset_n) slave_flush_n <= 1'b0;
@@ -138,14 +132,14 @@ module register_crossing #(
     assign timer_expired  = timer == TIMER_BITS'(TIMEOUT_CYCLES);
     assign handshake_idle = !request && !acknowledge_synced;
     assign raise_request  = master_state == MASTER_START && !timer_expired &&
-                            master_peer_running && handshake_idle;
+                            master_peer_released && master_peer_running && handshake_idle;
     assign drop_request   = request && acknowledge_synced;
 
     // request is the only master flop cleared by the flush
     always_ff @(posedge master_clock or negedge master_reset_n) begin
         if (!master_reset_n) begin
             request <= 1'b0;
-        end else if (!master_flush_n) begin
+        end else if (!master_peer_released) begin
             request <= 1'b0;
         end else if (raise_request) begin
             request <= 1'b1;
@@ -248,7 +242,7 @@ module register_crossing #(
             slave_address    <= '0;
             slave_write_data <= SLAVE_RESET_DATA;
             acknowledge      <= 1'b0;
-        end else if (!slave_flush_n) begin
+        end else if (!slave_peer_released) begin
             slave_state      <= SLAVE_IDLE;
             slave_strobe     <= 1'b0;
             slave_write      <= 1'b0;
