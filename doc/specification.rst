@@ -1108,7 +1108,8 @@ frames lost or bytes        passed + expired + jobs destroyed - (kept - lost)
 
 The balance does not close where a frame-end record of the camera in between
 was completed with zero bytes (counted in ``RECORDS_CUT``), because the counts
-of a cut record are not carried.
+of a cut record are not carried, apart from the exception that Records after a
+reset names.
 
 Flag 5 is set on every frame whose frame-end token is still in the compactor
 while the descriptor domain is in reset. A frame whose token had already left
@@ -1272,7 +1273,7 @@ which hold 14 records) together with a one-record staging buffer (one EBR). An a
 the buffer, with words 10 and 11 patched for a frame-end record, and its write
 burst starts when all 36 words are there. The next decision waits until the
 write burst has taken the last word from the buffer, and for one cycle after a
-count change or a read completion. A record is therefore decided while the
+count change or a change of the ring tallies by the read side. A record is therefore decided while the
 previous write burst is still in flight, but never while the previous record
 is being copied. A read starts when records are readable, the output FIFO has
 room for 36 words and the bridge side of the output FIFO is not in reset, and
@@ -1280,7 +1281,10 @@ its words go straight into the output FIFO with bit 32 marking the first. The
 stager takes ``out_free``, the free words of the output FIFO as its write side
 sees them, which also tells which records that have left the ring the bridge
 has begun. A record counts as begun once two of its words have left the FIFO
-memory, because the FIFO fetches one word ahead into its output register.
+memory, because the FIFO fetches one word ahead into its output register. The
+bridge can begin a record while its read is still pushing words, so a record
+counts as in the output FIFO from the cycle after its first word is pushed,
+and the begun test applies to it from then on.
 
 The used count and the two counts of every camera can be read in the ring
 window of the register map. The stager takes the slot count, the reserve and
@@ -1376,6 +1380,12 @@ the bridge, as the Record stream section of the interface document defines.
 The counts, the per-camera tallies of the records held in the ring (keypoint
 records, frame-end records and the counts these carry) and the list of
 records in the output FIFO are held in flops that only configuration clears.
+A record leaves the tallies and joins the list in the cycle after its first
+word is pushed into the output FIFO. The counts that a frame-end record
+carries are read with its words 9 to 13, so they leave the tallies and join
+its list entry only when its read completes. A reset that cuts the read
+therefore leaves them in the tallies, and they are counted whether or not the
+bridge had begun the record.
 After release the stager adds the tallies and every listed record not begun
 to the counts, and only then opens its input. It takes no word from the
 record FIFO and starts no read until this is done, and the output FIFO
@@ -1386,7 +1396,8 @@ start-up) has bit 6 of its error flags set.
 A reset of the bridge side alone flushes the output FIFO. The stager then
 stops starting reads, withdraws a read request that the controller has not
 yet taken, and adds every listed record not begun to the counts, while
-decisions wait. A record whose next first word arrives before its 36th word
+decisions wait. A listed record whose read is still running is counted once
+its read completes, with the counts that it carries. A record whose next first word arrives before its 36th word
 is destroyed and counted, and its slot is handed back. The record FIFO
 passes whole records only, so this is a guard against a fault upstream.
 
@@ -1601,6 +1612,9 @@ The models leave out the following:
   A reset can cut a frame-end record between its token and its writing
 - the copy of a record into the staging buffer word by word, so a reset that
   cuts the copy of a frame-end record before its job fields is not checked
+- the read of a record into the output FIFO word by word, which the record
+  path model completes in one step, so the host never begins a record whose
+  read is still running
 - the second job slot of each builder, because a builder of the model holds
   one job at a time and takes the next only when idle
 - expiry other than of a job in a job channel at an engine domain reset,
@@ -2063,7 +2077,9 @@ Records are lost without a count in the record stream only where the table
 says so. The record that the bridge was writing at a reset of the bridge or
 the HyperRAM domain is completed with zero bytes and counted in
 ``RECORDS_CUT`` only, and the job counts of a frame-end record cut there are
-lost with it. Keypoints of a frame lost to an engine domain reset that the compactor
+lost with it. The one exception is a frame-end record whose read from the
+ring a HyperRAM domain reset cut. Its counts are still in the ring tallies,
+so they are counted like those of a destroyed record. Keypoints of a frame lost to an engine domain reset that the compactor
 had not yet written into the job FIFO are not counted, because that frame's
 kept count was never sent.
 

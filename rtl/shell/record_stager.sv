@@ -451,6 +451,9 @@ module record_stager #(
     logic [15:0] read_dropped;
     logic [15:0] read_lost;
     logic [47:0] read_jobs;
+    logic        first_pushed;
+    logic        reading;
+    logic [FREE_BITS+1:0] output_base;
 
     assign out_valid = read_valid && burst_busy && !burst_write;
     assign out_data  = {pushed == '0, read_data};
@@ -463,7 +466,20 @@ module record_stager #(
             read_dropped <= '0;
             read_lost    <= '0;
             read_jobs    <= '0;
+            first_pushed <= 1'b0;
+            reading      <= 1'b0;
+            output_base  <= (FREE_BITS + 2)'(OUTPUT_WORDS);
         end else begin
+            first_pushed <= out_valid && pushed == '0;
+            if (first_pushed) reading <= 1'b1;
+            if (read_done)    reading <= 1'b0;
+
+            // OUTPUT_WORDS, plus the words of the listed read still to come,
+            // less the words pushed of a read not yet listed
+            if (read_done) output_base <= (FREE_BITS + 2)'(OUTPUT_WORDS);
+            else           output_base <= output_base + (first_pushed ? (FREE_BITS + 2)'(RECORD_WORDS) : '0) -
+                                          (FREE_BITS + 2)'(out_valid);
+
             if (read_done) pushed <= '0;
             if (out_valid) begin
                 pushed <= pushed + 6'd1;
@@ -652,8 +668,10 @@ module record_stager #(
     // frame-end records in 31:16, the dropped and lost counts that the
     // frame-end records carry in 63:32 and 95:64, and their job counts in
     // 143:96, modulo 65,536. A record joins when it is accepted, its job
-    // counts with its last word, and it leaves when its read completes. A
-    // read completion that meets an accept or a cut waits in its own
+    // counts with its last word. It leaves in the cycle after its first word
+    // is pushed into the output FIFO, and the counts that a frame-end record
+    // carries leave when its read completes, because only then are they
+    // known. A leave that meets an accept or a cut waits in its own
     // register. The events are exclusive. Each is registered with its data
     // in the cycle after it, formed into a delta in the next and applied in
     // the third, from flops that survive the reset, and the walk starts only
@@ -667,6 +685,7 @@ module record_stager #(
     logic        tally_applied_subtract;
     logic [143:0] tally_delta;
     logic        leave_pending;
+    logic        leave_record;
     logic        leave_end;
     logic [1:0]  leave_camera;
     logic [15:0] leave_dropped;
@@ -692,6 +711,7 @@ module record_stager #(
     logic [15:0] event_frames_lost;
     logic [47:0] event_patch_jobs;
     logic [1:0]  event_leave_camera;
+    logic        event_leave_record;
     logic        event_leave_end;
     logic [15:0] event_leave_dropped;
     logic [15:0] event_leave_lost;
@@ -703,8 +723,8 @@ module record_stager #(
     logic [15:0] delta_lost;
     logic [47:0] delta_jobs;
 
-    // A completed read always waits one cycle in the leave register, so that
-    // the controller's burst end stays out of the decision logic
+    // A leave always waits one cycle in the leave register, so that the
+    // read side stays out of the decision logic
     assign leaving   = leave_pending;
     assign leave_now = running && leave_pending && !abandon && !frames_copied && !jobs_tallied && !walk_tally;
 
@@ -712,6 +732,7 @@ module record_stager #(
         for (int c = 0; c < 4; c++) tally[c] = '0;
         tally_pending = 1'b0;
         leave_pending = 1'b0;
+        leave_record  = 1'b0;
         leave_end     = 1'b0;
         leave_camera  = '0;
         leave_dropped = '0;
@@ -742,6 +763,7 @@ module record_stager #(
         event_frames_lost   <= in_data[15:0];
         event_patch_jobs    <= patch_jobs;
         event_leave_camera  <= leave_camera;
+        event_leave_record  <= leave_record;
         event_leave_end     <= leave_end;
         event_leave_dropped <= leave_dropped;
         event_leave_lost    <= leave_lost;
@@ -775,7 +797,7 @@ module record_stager #(
             event_jobs:   delta_jobs = event_patch_jobs;
             event_leave: begin
                 delta_end     = event_leave_end;
-                delta_record  = 1'b1;
+                delta_record  = event_leave_record;
                 delta_dropped = event_leave_dropped;
                 delta_lost    = event_leave_lost;
                 delta_jobs    = event_leave_jobs;
@@ -824,14 +846,21 @@ module record_stager #(
         else if (tally_pending)      tally[tally_applied_camera] <= tally_new;
     end
 
+    // A keypoint record carries no counts, so its read completion is no
+    // leave
+    logic leave_counts;
+
+    assign leave_counts = read_done && read_end;
+
     always_ff @(posedge clock) begin
-        if (running && read_done) begin
+        if (running && (first_pushed || leave_counts)) begin
             leave_pending <= 1'b1;
+            leave_record  <= first_pushed;
             leave_end     <= read_end;
             leave_camera  <= read_camera;
-            leave_dropped <= read_dropped;
-            leave_lost    <= read_lost;
-            leave_jobs    <= read_jobs;
+            leave_dropped <= first_pushed ? '0 : read_dropped;
+            leave_lost    <= first_pushed ? '0 : read_lost;
+            leave_jobs    <= first_pushed ? '0 : read_jobs;
         end else if (leave_now) begin
             leave_pending <= 1'b0;
         end
@@ -840,7 +869,9 @@ module record_stager #(
     // A read burst lasts far longer than a leave can be held back
 `ifndef SYNTHESIS
     always_ff @(posedge clock) begin
-        if (running === 1'b1 && read_done && leave_pending && !leave_now) $error("read completed over a held leave");
+        if (running === 1'b1 && (first_pushed || leave_counts) && leave_pending && !leave_now)
+            $error("read side left the ring over a held leave");
+        if (running === 1'b1 && first_pushed && leave_counts) $error("first word pushed as the read completed");
     end
 `endif
 
@@ -850,13 +881,15 @@ module record_stager #(
     // Output shadow
     // ========================================================================
 
-    // A record that leaves the ring is listed here until the bridge begins
-    // it. The words in the output FIFO, less those of the read in progress,
-    // tell how many listed records are still whole there. The FIFO fetches
-    // OUTPUT_AHEAD words into its output stages before the bridge takes one,
-    // so a record counts as begun only once more words than that have left
-    // the memory. A reset of either side of the output FIFO destroys the
-    // records not begun, and the walk counts them.
+    // A record is listed here from the cycle after its first word is pushed
+    // until the bridge begins it, because the bridge can begin the record
+    // being read. The listed words, less those in the output FIFO, tell how
+    // far the bridge has come. The FIFO fetches OUTPUT_AHEAD words into its
+    // output stages before the bridge takes one, so a record counts as begun
+    // only once more words than that have left the memory. A reset of either
+    // side of the output FIFO destroys the records not begun, and the walk
+    // counts them. An entry is listed with zero counts and takes those of a
+    // frame-end record when its read completes, as they leave the tallies.
     logic [82:0]                shadow [SHADOW_ENTRIES];
     logic [SHADOW_BITS-1:0]     shadow_tail;
     logic [SHADOW_BITS-1:0]     shadow_begun;
@@ -868,8 +901,7 @@ module record_stager #(
 
     assign shadow_listed  = shadow_tail - shadow_begun;
     assign shadow_words   = ((FREE_BITS + 2)'(shadow_listed) << 5) + ((FREE_BITS + 2)'(shadow_listed) << 2);
-    assign fifo_words     = (FREE_BITS + 2)'(OUTPUT_WORDS) - (FREE_BITS + 2)'(out_free) -
-                            (FREE_BITS + 2)'(pushed);
+    assign fifo_words     = output_base - (FREE_BITS + 2)'(out_free);
     assign shadow_advance = running && walk == WALK_DONE && !bridge_walk && !out_peer_in_reset &&
                             shadow_listed != '0 &&
                             shadow_words > fifo_words + (FREE_BITS + 2)'(OUTPUT_AHEAD);
@@ -881,11 +913,18 @@ module record_stager #(
         shadow_begun = '0;
     end
 
+    // One write port, so that the list stays in LUT memory
+    logic                   shadow_write;
+    logic [SHADOW_BITS-1:0] shadow_entry;
+    logic [82:0]            shadow_data;
+
+    assign shadow_write = running && (first_pushed || leave_counts);
+    assign shadow_entry = first_pushed ? shadow_tail : shadow_tail - SHADOW_BITS'(1);
+    assign shadow_data  = {first_pushed ? 80'd0 : {read_jobs, read_lost, read_dropped}, read_end, read_camera};
+
     always_ff @(posedge clock) begin
-        if (running && read_done) begin
-            shadow[shadow_tail] <= {read_jobs, read_lost, read_dropped, read_end, read_camera};
-            shadow_tail         <= shadow_tail + SHADOW_BITS'(1);
-        end
+        if (shadow_write) shadow[shadow_entry] <= shadow_data;
+        if (running && first_pushed) shadow_tail <= shadow_tail + SHADOW_BITS'(1);
         if (shadow_advance || walk_shadow) shadow_begun <= shadow_begun + SHADOW_BITS'(1);
     end
 
@@ -896,12 +935,13 @@ module record_stager #(
     // After the domain reset, the ring tallies of each camera and every
     // listed output record are added to the counts before either port
     // opens. A reset of the bridge side alone walks the output list only,
-    // while decisions wait.
+    // while decisions wait. That walk leaves the record being read listed
+    // until its read completes, because its counts are not known before.
 
     assign walk_tally  = running && walk == WALK_TALLIES;
     assign walk_held   = running && walk == WALK_FLAGS && jobs_held;
-    assign walk_shadow = running && (walk == WALK_SHADOW || bridge_walk) && shadow_listed != '0 &&
-                         !abandon;
+    assign walk_shadow = running && (walk == WALK_SHADOW || bridge_walk) &&
+                         shadow_listed != SHADOW_BITS'(reading) && !abandon;
     assign output_lost = out_peer_in_reset;
     assign open        = walk == WALK_DONE && !bridge_walk;
 
@@ -941,8 +981,8 @@ module record_stager #(
 
             // The output FIFO was flushed by a reset of its bridge side
             if (walk == WALK_DONE) begin
-                if (output_lost && shadow_listed != '0) bridge_walk <= 1'b1;
-                else if (shadow_listed == '0)          bridge_walk <= 1'b0;
+                if (output_lost && (shadow_listed != '0 || first_pushed)) bridge_walk <= 1'b1;
+                else if (shadow_listed == '0 && !first_pushed)          bridge_walk <= 1'b0;
             end
         end
     end
