@@ -277,7 +277,20 @@ The stager has no variant parameter, so the mapping run would time the same netl
 
 Commit c113f72 was reverted before the release runs. A changed shell needs a new shell reference, and neither reference of c113f72 gave one: with the default router the unlocked reference (tracking, seed 1) still had 199 overused wires 5,002 s into routing and was ended by the 2 h time-out, where the reference of commit 771ee69 routed in 1,009 s, and with `--router router2` it met the HyperRAM clock (102.36 MHz, against 90.38 MHz for router2 on commit 771ee69) but missed the camera 3 clock (93.43 MHz, a path of ten LUT levels through the receiver's `pixel_pair` and `line_error` logic, most of it routing). The release runs are therefore on the stager of commit 771ee69, whose figure out of context is 132.3 MHz, and the registered write port is left for the next shell reference.
 
-## 9. Open Items
+## 9. Stager Reads Listed From the First Word
+
+Commit 21b8ea8 takes a record out of the stager's ring tallies and lists it for the begun test in the cycle after its first word is pushed into the output FIFO, where it was at the read completion before. A HyperRAM domain reset that met a record whose read was still running had counted it as ring dropped although the bridge had begun it and counted it in `RECORDS_CUT`. The counts that a frame-end record carries still leave the tallies at the read completion, as a second leave event.
+
+The first version wrote the list from two places (the new entry and the counts of the entry being read). Yosys then built the list from 1,328 flip-flops instead of LUT memory, and the stager grew to 5,260 LUTs and 113.4 MHz on seed 1. With one write port, whose address selects the entry, the list is LUT memory again. `make ooc OOC_UNITS=record_stager OOC_SEED=N` was run for seeds 1, 2 and 3 on the commit before and on commit 21b8ea8:
+
+| Stager | LUTs | Flip-flops | Seed 1 MHz | Seed 2 MHz | Seed 3 MHz |
+|---|---:|---:|---:|---:|---:|
+| Commit f919d59 | 2,731 | 1,024 | **132.3** | **125.4** | 134.6 |
+| Commit 21b8ea8 | 2,839 | 1,040 | 135.1 | 134.5 | 141.3 |
+
+Before the change every seed had the same worst path, from `jobs_held` through the word decode into the buffer memory (7.43 to 7.98 ns, 5.4 to 6.0 ns of routing). After it, seed 1 ends at `shadow_begun` (the begun test, 7.40 ns) and seeds 2 and 3 at the ring tally memory (7.44 and 7.08 ns). The words of the output FIFO are now taken from a register that holds OUTPUT_WORDS plus the words still to come of the listed read, so the begun test has no more adders than before. The shell reference and the locked shell were not made again for this commit.
+
+## 10. Open Items
 
 The following items failed or were not checked:
 
