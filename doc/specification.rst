@@ -1675,9 +1675,16 @@ Line                                                 Meaning
                                                      taken words 0 to N-1 (N from 1 to 35) of the
                                                      last record pushed from the record FIFO, so
                                                      that words N to 35 are not copied
+``reset at_read=N``                                  The same reset, asserted once the stager has
+                                                     pushed words 0 to N-1 (N from 1 to 35) of a
+                                                     record read from the ring into the output FIFO
+``reset bridge [at_read=N]``                         The bridge side is reset for 16 bridge cycles
+                                                     instead
 ``settle``                                           Wait until nothing moves without a further line,
                                                      failing after 100,000 HyperRAM cycles
 ``expect ring used=N``                               The used count is N
+``expect cut records=N``                             The host has seen N records completed with zeros
+                                                     since the case began
 ``expect counts camera=C dropped=D lost=L``          The counts of camera C are D and L, and its
 ``[expired=E passed=P destroyed=J]``                 job counts are E, P and J where given
 ``expect deliver camera=C type=T frame=F``           These lines, in file order, give every record
@@ -1692,6 +1699,9 @@ When a reset cuts the copy of a record, the testbench checks that the words
 of it left in the record FIFO are removed before the next first word and
 that the record is never delivered. No random descriptor word of a cut
 keypoint record may reach the host.
+A record that the host has begun when a reset flushes the output FIFO is
+expected to be counted as cut at the host only, and every other record read
+from the ring and not yet delivered is expected to be counted as destroyed.
 
 A case with ``queue`` or ``finish`` lines needs the dispatcher, builders and
 merger, and the others run on the stager alone. The cases are listed below.
@@ -1727,6 +1737,11 @@ cut_after_word_13.txt               frame-end copy cut after words 0 to    copy 
                                     13 and 0 to 34 keeps every field
 cut_keypoint.txt                    keypoint copy cut after words 0 and    copy not modelled
                                     0 to 34 is counted as dropped
+reset_during_read.txt               HyperRAM reset in a read that the      read not modelled
+                                    bridge has begun, and in one that it
+                                    has not
+bridge_reset_during_read.txt        bridge reset in a read that the        read not modelled
+                                    bridge has begun
 ==================================  =====================================  =====================
 
 Clocks and Resets

@@ -409,6 +409,10 @@ module tb_stager #(
     int      outside_expected;
     int      outside_taken;
     bit      removed_words [logic [31:0]];
+
+    // Accepted records at the front of the expected list whose read has
+    // started, so that they have left the ring for the output FIFO
+    int      reads_started;
     bit      cut_records [int];
 
     function automatic logic is_frame_end(record_t r);
@@ -562,6 +566,7 @@ module tb_stager #(
 
         if (hyperram_reset_n && dut.abandon) fail("record cut inside the stager");
         if (hyperram_reset_n && dut.read_done) model_used--;
+        if (hyperram_reset_n && dut.read_start) reads_started++;
     end
 
     // ========================================================================
@@ -694,6 +699,7 @@ module tb_stager #(
                 record_t   want;
                 accepted_t entry;
                 entry = expected.pop_front();
+                if (reads_started > 0) reads_started--;
                 want  = store[entry.sequence_number];
                 if (entry.frame_end) begin
                     want[10] = entry.counts;
@@ -1018,6 +1024,63 @@ module tb_stager #(
         end
     endtask
 
+    // Returns after the rising edge at which the stager pushed word N - 1 of
+    // the record that it is reading into the output FIFO, so that a reset at
+    // the next falling edge leaves words N to 35 in the ring
+    task automatic wait_for_read(int words);
+        int waited;
+        waited = 0;
+        if (words < 1 || words >= RECORD_WORDS) begin
+            fail($sformatf("reset at read word %0d, outside 1 to %0d", words, RECORD_WORDS - 1));
+            return;
+        end
+        forever begin
+            @(posedge hyperram_clock);
+            #1;
+            if (dut.burst_busy && !dut.burst_write && int'(dut.pushed) == words) return;
+            if (++waited > 100_000) begin
+                fail($sformatf("no read reached word %0d", words));
+                return;
+            end
+        end
+    endtask
+
+    // A destroyed record raises the counts of its camera. Of a record cut
+    // part-way, only the fields of the words copied count.
+    function automatic void count_destroyed(accepted_t entry);
+        int          camera;
+        logic [47:0] carried;
+        int          frames;
+        camera  = int'(store[entry.sequence_number][0][9:8]);
+        carried = jobs_of(store[entry.sequence_number]);
+        frames  = int'(store[entry.sequence_number][12][15:0]);
+        if (entry.sequence_number == take_sequence) begin
+            if (take_words <= 9)  carried[15:0]  = '0;
+            if (take_words <= 11) carried[31:16] = '0;
+            if (take_words <= 13) carried[47:32] = '0;
+            if (take_words <= 12) frames = 0;
+        end
+        if (entry.frame_end) begin
+            model_jobs[camera]    = add_jobs(model_jobs[camera], add_jobs(entry.jobs, carried));
+            model_dropped[camera] = saturate(model_dropped[camera] + int'(entry.counts[15:0]));
+            model_lost[camera]    = saturate(model_lost[camera] + int'(entry.counts[31:16]) + 1 + frames);
+        end else begin
+            model_dropped[camera] = saturate(model_dropped[camera] + 1);
+        end
+    endfunction
+
+    // The record that the host has begun is the next one expected. It is
+    // completed with zeros and counted at the host alone.
+    function automatic void take_begun();
+        if (host_words != 0 && expected.size() > 0) begin
+            accepted_t entry;
+            entry = expected.pop_front();
+            $display("begun: record %0d of camera %0d cut at the host after %0d words", entry.sequence_number,
+                     camera_of(store[entry.sequence_number]), host_words);
+        end
+    endfunction
+
+    // Every other accepted record not delivered is destroyed and counted
     task automatic domain_reset();
         @(negedge hyperram_clock);
         hyperram_reset_n = 1'b0;
@@ -1026,36 +1089,33 @@ module tb_stager #(
             for (int c = 0; c < 4; c++) model_flag[c] = 1'b1;
         end
 
-        // Every accepted record not delivered is destroyed and counted. Of
-        // a record cut part-way, only the fields of the words copied count.
-        while (expected.size() > 0) begin
-            accepted_t   entry;
-            int          camera;
-            logic [47:0] carried;
-            int          frames;
-            entry   = expected.pop_front();
-            camera  = int'(store[entry.sequence_number][0][9:8]);
-            carried = jobs_of(store[entry.sequence_number]);
-            frames  = int'(store[entry.sequence_number][12][15:0]);
-            if (entry.sequence_number == take_sequence) begin
-                if (take_words <= 9)  carried[15:0]  = '0;
-                if (take_words <= 11) carried[31:16] = '0;
-                if (take_words <= 13) carried[47:32] = '0;
-                if (take_words <= 12) frames = 0;
-            end
-            if (entry.frame_end) begin
-                model_jobs[camera]    = add_jobs(model_jobs[camera], add_jobs(entry.jobs, carried));
-                model_dropped[camera] = saturate(model_dropped[camera] + int'(entry.counts[15:0]));
-                model_lost[camera]    = saturate(model_lost[camera] + int'(entry.counts[31:16]) + 1 + frames);
-            end else begin
-                model_dropped[camera] = saturate(model_dropped[camera] + 1);
-            end
-        end
+        take_begun();
+        while (expected.size() > 0) count_destroyed(expected.pop_front());
+        reads_started = 0;
 
         if (take_sequence >= 0) cut_copy();
         repeat (16) @(posedge hyperram_clock);
         @(negedge hyperram_clock);
         hyperram_reset_n = 1'b1;
+    endtask
+
+    // The bridge side alone, for 16 cycles. The records whose read has
+    // started go with the output FIFO, and the rest stay in the ring.
+    task automatic bridge_reset();
+        int started;
+        @(negedge bridge_clock);
+        bridge_reset_n = 1'b0;
+        started = reads_started;
+        if (host_words != 0 && started > 0) begin
+            take_begun();
+            started--;
+        end
+        for (; started > 0 && expected.size() > 0; started--) count_destroyed(expected.pop_front());
+        reads_started = 0;
+
+        repeat (16) @(posedge bridge_clock);
+        @(negedge bridge_clock);
+        bridge_reset_n = 1'b1;
     endtask
 
     task automatic check_counts(int camera, int dropped, int lost);
@@ -1186,12 +1246,19 @@ module tb_stager #(
                 builder_go[b] = 1'b1;
             end else if (command == "reset") begin
                 if (field(line, "at_word", -1) >= 0) wait_for_word(field(line, "at_word", -1));
-                domain_reset();
+                if (field(line, "at_read", -1) >= 0) wait_for_read(field(line, "at_read", -1));
+                if (has_word(line, "bridge")) bridge_reset();
+                else                          domain_reset();
             end else if (command == "settle") begin
                 settle();
             end else if (command == "expect") begin
                 if (has_word(line, "ring")) begin
                     check_used(field(line, "used", 0));
+                end else if (has_word(line, "cut records")) begin
+                    if (records_cut != field(line, "records", -1)) begin
+                        fail($sformatf("%0d records cut at the host, the case gives %0d", records_cut,
+                                       field(line, "records", -1)));
+                    end
                 end else if (has_word(line, "counts")) begin
                     check_counts(field(line, "camera", 0), field(line, "dropped", 0), field(line, "lost", 0));
                     if (field(line, "expired", -1) >= 0 || field(line, "passed", -1) >= 0 ||
@@ -1557,6 +1624,7 @@ module tb_stager #(
         exact = 1'b1;
         take_sequence = -1;
         take_words = 0;
+        reads_started = 0;
         take_accepted = 1'b0;
         completed_sequence = -1;
         outside_expected = 0;
