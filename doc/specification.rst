@@ -2661,6 +2661,27 @@ frequency in ``report.json``. Register outputs that reach control pins
 without a timing check (CLKDIVF reset, ECLKSYNCB stop, PLL phase step) are
 listed but not judged.
 
+A reset can make a crossing of its own. A flip-flop whose asynchronous
+reset or set is asserted from another domain, directly or through logic, is
+cleared at a moment that the other clock sets, so its output is followed
+like data to the flip-flops of its own clock that it reaches within one
+cycle. Every such flip-flop must share its reset, which means the same net
+and polarity after buffers and inverters. Any other is listed as a reset
+crossing and fails, because a clock edge within the spread of the clear can
+take a torn word that nothing clears. What asserts a reset is traced back
+through logic and through the reset pins of flip-flops. The output of a
+``reset_sync`` whose own asynchronous input carries no reset of its clock is
+the reset of that domain, and counts as that domain's own source wherever it
+is asserted from. A ``reset_sync`` fed by a reset of its own clock together
+with another domain's reset is a joint reset and is traced through to both.
+A flush that is asserted only from its own domain's reset, with the other
+side's reset brought in through a two-flop synchronizer of its own clock,
+therefore passes, as do outputs registered under the consumer's own reset.
+
+The reset crossings need no delays, so ``crossing_check.py --netlist``
+lists them alone on a synthesized netlist, which it flattens first. Paths
+that pass through a block RAM, multiplier or I/O register are not followed.
+
 The check writes ``crossings.txt`` in the run directory. It starts with a
 table in this format, one line per structure and destination with indices
 replaced by ``*``, and follows with every crossing, the dual-clock memories

@@ -390,6 +390,309 @@ def memory_name(cell):
 
 
 # =============================================================================
+# Reset crossings
+# =============================================================================
+
+# Cells through which a level passes within the cycle
+COMBINATIONAL_TYPES = {"LUT4", "LUT2", "INV", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_COMB", "TRELLIS_RAMW",
+                       "TRELLIS_DPR16X4"}
+CONSTANT_TYPES = {"VHI", "VLO", "VCC", "GND"}
+LUT_INPUTS = ("A", "B", "C", "D")
+
+# Clock buffers, which pass a clock on unchanged, by output and input
+STRUCTURE_CLOCK_BUFFERS = {"DCCA": ("CLKO", "CLKI"), "ECLKSYNCB": ("ECLKO", "ECLKI"),
+                           "TRELLIS_ECLKBUF": ("ECLKO", "ECLKI")}
+STRUCTURE_CLOCK_PINS = {"CLK", "WCK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "SCLK", "ECLK"}
+
+
+class Structure:
+    """Drivers and loads of every net of a netlist, routed or synthesized,
+    with the clock root of every flip-flop."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.driver = {}
+        self.loads = {}
+        for cell, entry in netlist.cells.items():
+            directions = entry.get("port_directions", {})
+            for port, bits in entry["connections"].items():
+                direction = directions.get(port)
+                if direction is None:
+                    raise FlowError(f"cell {cell} has no direction for port {port}")
+                for bit in bits:
+                    if not isinstance(bit, int):
+                        continue
+                    if direction == "output":
+                        self.driver[bit] = (cell, port)
+                    elif direction == "input":
+                        self.loads.setdefault(bit, []).append((cell, port))
+        for name, entry in netlist.ports.items():
+            if entry.get("direction") in ("input", "inout"):
+                for bit in entry["bits"]:
+                    if isinstance(bit, int) and bit not in self.driver:
+                        self.driver[bit] = ("pin " + name, None)
+        self.roots = {}
+
+    def kind(self, cell):
+        return self.netlist.cells[cell]["type"] if cell in self.netlist.cells else "pin"
+
+    def net(self, cell, port):
+        bits = self.netlist.cells[cell]["connections"].get(port, [])
+        return bits[0] if len(bits) == 1 else None
+
+    def name(self, net):
+        return self.netlist.net_name.get(net, str(net))
+
+    def constant(self, net):
+        """True for a constant bit, or a net driven by a cell without inputs
+        (the constant LUTs that nextpnr adds)."""
+        if not isinstance(net, int):
+            return True
+        cell, _ = self.driver.get(net, (None, None))
+        if cell is None or cell not in self.netlist.cells:
+            return False
+        entry = self.netlist.cells[cell]
+        if entry["type"] in CONSTANT_TYPES:
+            return True
+        return entry["type"] in COMBINATIONAL_TYPES and not any(
+            bits for port, bits in entry["connections"].items()
+            if entry.get("port_directions", {}).get(port) == "input")
+
+    def flops(self):
+        return [cell for cell, entry in self.netlist.cells.items() if entry["type"] == "TRELLIS_FF"]
+
+    def clock_root(self, net):
+        """First net up the clock tree that no buffer or gating LUT passes on."""
+        while True:
+            cell, port = self.driver.get(net, (None, None))
+            kind = self.kind(cell) if cell else None
+            if kind in STRUCTURE_CLOCK_BUFFERS and port == STRUCTURE_CLOCK_BUFFERS[kind][0]:
+                net = self.net(cell, STRUCTURE_CLOCK_BUFFERS[kind][1])
+                continue
+            if kind in ("LUT4", "TRELLIS_COMB"):
+                clocked = [self.net(cell, pin) for pin in LUT_INPUTS
+                           if isinstance(self.net(cell, pin), int) and self.is_clock(self.net(cell, pin))]
+                if len(clocked) == 1:
+                    net = clocked[0]
+                    continue
+            return net
+
+    def is_clock(self, net):
+        return any(port in STRUCTURE_CLOCK_PINS and self.kind(cell) in ("TRELLIS_FF", "DCCA", "ECLKSYNCB")
+                   for cell, port in self.loads.get(net, [])) or self.kind(self.driver.get(net, ("", None))[0]) in (
+            "EHXPLLL", "CLKDIVF", "DCCA", "ECLKSYNCB", "TRELLIS_ECLKBUF")
+
+    def flop_clock(self, cell):
+        if cell not in self.roots:
+            net = self.net(cell, "CLK")
+            self.roots[cell] = self.clock_root(net) if isinstance(net, int) else None
+        return self.roots[cell]
+
+    def async_reset(self, cell):
+        """Net and polarity of a flip-flop's asynchronous reset or set, or None."""
+        if self.netlist.parameter(cell, "SRMODE") != "ASYNC":
+            return None
+        net = self.net(cell, "LSR")
+        if not isinstance(net, int):
+            return None
+        return self.reset_identity(net, self.netlist.parameter(cell, "LSRMUX") == "INV")
+
+    def reset_identity(self, net, inverted):
+        """A reset seen through buffers and inverters, so that two copies of
+        one reset count as the same."""
+        while True:
+            cell, _ = self.driver.get(net, (None, None))
+            passed = self.single_input(cell) if cell else None
+            if passed is None:
+                return (net, inverted)
+            net, inversion = passed
+            inverted ^= inversion
+
+    def single_input(self, cell):
+        """(input net, inverted) for a LUT that buffers or inverts one net."""
+        kind = self.kind(cell)
+        if kind not in ("LUT4", "TRELLIS_COMB"):
+            return None
+        if kind == "TRELLIS_COMB" and self.netlist.parameter(cell, "MODE") not in (None, "LOGIC"):
+            return None
+        init = self.netlist.parameter(cell, "INIT" if kind == "LUT4" else "INITVAL")
+        if init is None:
+            return None
+        table = int(init, 2) if set(str(init)) <= {"0", "1"} else int(str(init), 0)
+        inputs = {index: self.net(cell, pin) for index, pin in enumerate(LUT_INPUTS)}
+        live = [index for index, net in inputs.items() if isinstance(net, int)]
+        if len(live) != 1:
+            return None
+        fixed = sum(1 << index for index, net in inputs.items() if net == "1")
+        low = (table >> fixed) & 1
+        high = (table >> (fixed | (1 << live[0]))) & 1
+        if low == high:
+            return None
+        return inputs[live[0]], low == 1
+
+
+def reset_synchronizer_output(structure, cell):
+    """True for the second flop of a reset synchronizer: its data is the
+    output of a flop on its clock with the same reset, whose data is a
+    constant."""
+    reset = structure.async_reset(cell)
+    if reset is None:
+        return False
+    for port in ("DI", "M"):
+        net = structure.net(cell, port)
+        if not isinstance(net, int):
+            continue
+        first, first_port = structure.driver.get(net, (None, None))
+        if (first is None or structure.kind(first) != "TRELLIS_FF" or first_port != "Q"
+                or structure.async_reset(first) != reset or structure.flop_clock(first) != structure.flop_clock(cell)):
+            continue
+        data = [structure.net(first, pin) for pin in ("DI", "M") if structure.net(first, pin) is not None]
+        if data and all(structure.constant(bit) for bit in data):
+            return True
+    return False
+
+
+def assertion_sources(structure):
+    """What can assert each net as a level: ("clock", root) for a register
+    that changes on that clock, ("reset", root) for the reset of a domain,
+    ("pin", name) and ("cell", name) for asynchronous sources.
+
+    The reset of a domain is the output of a reset synchronizer whose own
+    asynchronous input does not already carry a reset of its clock. One that
+    does (a joint reset of two domains) is followed through to its sources."""
+    memo = {}
+    active = set()
+
+    def visit(net):
+        if not isinstance(net, int):
+            return frozenset()
+        if net in memo:
+            return memo[net]
+        if net in active:
+            return frozenset()
+        active.add(net)
+        cell, port = structure.driver.get(net, (None, None))
+        kind = structure.kind(cell) if cell else None
+        if cell is None or structure.constant(net):
+            found = frozenset()
+        elif kind == "pin":
+            found = frozenset({("pin", cell[4:])})
+        elif kind == "TRELLIS_IO":
+            found = frozenset({("pin", re.sub(r"\$tr_io$", "", cell))})
+        elif kind in COMBINATIONAL_TYPES:
+            found = frozenset()
+            entry = structure.netlist.cells[cell]
+            for input_port, bits in entry["connections"].items():
+                if entry["port_directions"].get(input_port) == "input" and input_port not in STRUCTURE_CLOCK_PINS:
+                    for bit in bits:
+                        found |= visit(bit)
+        elif kind == "TRELLIS_FF":
+            root = structure.flop_clock(cell)
+            reset = structure.async_reset(cell)
+            behind = visit(structure.net(cell, "LSR")) if reset else frozenset()
+            if reset_synchronizer_output(structure, cell) and ("reset", root) not in behind:
+                found = frozenset({("reset", root)})
+            else:
+                found = frozenset({("clock", root)}) | behind
+        elif kind == "EHXPLLL" and port in ("LOCK", "INTLOCK"):
+            found = frozenset({("cell", "PLL lock")})
+        else:
+            found = frozenset({("cell", f"{kind} {cell}")})
+        active.discard(net)
+        memo[net] = found
+        return found
+
+    return visit
+
+
+def reset_crossings(structure):
+    """Flops cleared from another domain whose outputs reach, within one
+    cycle, a flop of their own clock that does not share their reset.
+
+    Returns [(clock, sources, source flop, destination flop, destination reset)]."""
+    sources = assertion_sources(structure)
+    found = []
+    for cell in sorted(structure.flops()):
+        reset = structure.async_reset(cell)
+        if reset is None:
+            continue
+        root = structure.flop_clock(cell)
+        foreign = {source for source in sources(structure.net(cell, "LSR"))
+                   if source not in (("clock", root), ("reset", root))}
+        if not foreign:
+            continue
+
+        # Forward through logic to the flops of this clock
+        seen = set()
+        pending = [structure.net(cell, "Q")]
+        while pending:
+            net = pending.pop()
+            if not isinstance(net, int) or net in seen:
+                continue
+            seen.add(net)
+            for load, port in structure.loads.get(net, []):
+                kind = structure.kind(load)
+                if kind in COMBINATIONAL_TYPES and port not in STRUCTURE_CLOCK_PINS:
+                    entry = structure.netlist.cells[load]
+                    for output, bits in entry["connections"].items():
+                        if entry["port_directions"].get(output) == "output":
+                            pending.extend(bits)
+                elif kind == "TRELLIS_FF" and port in ("DI", "M", "CE", "LSR"):
+                    if port == "LSR" and structure.netlist.parameter(load, "SRMODE") == "ASYNC":
+                        continue
+                    if structure.flop_clock(load) != root or structure.async_reset(load) == reset:
+                        continue
+                    found.append((root, frozenset(foreign), cell, load, structure.async_reset(load)))
+    return found
+
+
+def reset_report(structure, crossings):
+    """Table of reset crossings, one line per clock, source and destination
+    with indices replaced by *."""
+    # Synthesis names many nets after the cells around them, so those are
+    # shown by the source line of their driver instead
+    def readable(net):
+        name = structure.netlist.net_name.get(net)
+        if name and not re.search(r"_(TRELLIS|LUT4|CCU2C|DP16KD|PFUMX|L6MUX21)_|\$", name):
+            return starred(re.sub(r"\[\d+\]$", "", name))
+        cell, _ = structure.driver.get(net, (None, None))
+        source = structure.netlist.attribute(cell, "src") if cell in structure.netlist.cells else None
+        lines = [item for item in (source or "").split("|") if ":" in item and "/share/yosys/" not in item]
+        where = "no source line"
+        if lines:
+            file, line = lines[0].split(":")[:2]
+            where = f"{os.path.basename(file)}:{line.split('.')[0]}"
+        prefix = (name or "").split(".")[0] + "." if name and "." in name else ""
+        return f"{prefix}({where})"
+
+    def flop_name(cell):
+        return readable(structure.net(cell, "Q"))
+
+    def source_name(source):
+        kind, value = source
+        if kind in ("clock", "reset"):
+            return f"{kind} {short_clock(structure.name(value))}"
+        return value
+
+    groups = {}
+    for root, foreign, source, destination, destination_reset in crossings:
+        reset = readable(destination_reset[0]) if destination_reset else "none"
+        key = (starred(short_clock(structure.name(root))), flop_name(source), flop_name(destination), reset)
+        group = groups.setdefault(key, {"bits": set(), "from": set()})
+        group["bits"].add(destination)
+        group["from"] |= {starred(source_name(item)) for item in foreign}
+    rows = [(clock, ", ".join(sorted(group["from"])), source, destination, reset, len(group["bits"]), "FAILED")
+            for (clock, source, destination, reset), group in sorted(groups.items())]
+    lines = ["Reset crossings: registers cleared from another domain and captured on their own clock", ""]
+    if rows:
+        lines += rst_table(("Clock", "Asserted from", "Source", "Destination", "Destination reset", "Bits",
+                            "Result"), rows)
+    else:
+        lines.append("none")
+    return lines, len(rows)
+
+
+# =============================================================================
 # Bounds and report
 # =============================================================================
 
@@ -510,11 +813,37 @@ def moved_multipliers(netlist):
     return moved
 
 
+def netlist_main(path):
+    """Reset crossings alone, on a synthesized netlist, which has no delays
+    for the other groups."""
+    try:
+        if not os.path.isfile(path):
+            raise FlowError(f"missing {path}")
+        structure = Structure(Netlist(path, hierarchy=True))
+        if not structure.flops():
+            raise FlowError(f"{path} has no flip-flops")
+        lines, failures = reset_report(structure, reset_crossings(structure))
+    except FlowError as error:
+        print(f"crossing_check: {error}")
+        return 1
+    print("\n".join(lines))
+    print("crossing_check: only reset crossings are checked on a netlist without delays")
+    if failures:
+        print(f"crossing_check: {failures} reset crossings fail")
+        return 1
+    return 0
+
+
 def main():
     sys.setrecursionlimit(20000)
     parser = argparse.ArgumentParser(description="clock-domain crossings of a routed nextpnr-ecp5 run")
-    parser.add_argument("run_dir")
+    parser.add_argument("run_dir", nargs="?")
+    parser.add_argument("--netlist", help="check only the reset crossings of this synthesized netlist")
     arguments = parser.parse_args()
+    if arguments.netlist:
+        return netlist_main(arguments.netlist)
+    if not arguments.run_dir:
+        parser.error("a run directory or --netlist is needed")
 
     paths = {name: os.path.join(arguments.run_dir, name) for name in ("design.sdf", "routed.json", "report.json")}
     try:
@@ -533,11 +862,17 @@ def main():
                             "nextpnr still times against CLK0: " + ", ".join(moved[:5]))
         graph = TimingGraph(Sdf(paths["design.sdf"]))
         rows, control, memories = check(graph, netlist, periods)
+        structure = Structure(netlist)
+        reset_lines, reset_failures = reset_report(structure, reset_crossings(structure))
     except FlowError as error:
         print(f"crossing_check: {error}")
         return 1
 
     text, failures = report(rows, control, memories)
+    text += "\n" + "\n".join(reset_lines) + "\n"
+    if reset_failures:
+        print(f"crossing_check: {reset_failures} reset crossings fail")
+    failures += reset_failures
     with open(os.path.join(arguments.run_dir, "crossings.txt"), "w") as handle:
         handle.write(text)
     print(text, end="")

@@ -332,16 +332,22 @@ class TimingGraph:
 # =============================================================================
 
 class Netlist:
-    """Cells and nets of the JSON that nextpnr writes with --write."""
+    """Cells and nets of the JSON that nextpnr writes with --write, or with
+    hierarchy of a Yosys netlist, which is flattened here."""
 
-    def __init__(self, path):
+    def __init__(self, path, hierarchy=False):
         with open(path) as handle:
             design = json.load(handle)
         modules = design.get("modules", {})
+        self.ports = {}
+        if hierarchy and len(modules) > 1:
+            self.flatten(path, modules)
+            return
         if len(modules) != 1:
             raise FlowError(f"{path}: expected one flattened module, found {len(modules)}")
         module = next(iter(modules.values()))
         self.cells = module["cells"]
+        self.ports = module.get("ports", {})
         self.net_name = {}
         self.net_attributes = {}
         for name, entry in module["netnames"].items():
@@ -351,6 +357,67 @@ class Netlist:
                     if bit not in self.net_name:
                         self.net_name[bit] = name
                         self.net_attributes[bit] = entry.get("attributes", {})
+
+    def flatten(self, path, modules):
+        tops = [name for name, module in modules.items()
+                if str(module.get("attributes", {}).get("top", "0")).strip("0") != ""]
+        if len(tops) != 1:
+            raise FlowError(f"{path}: expected one top module, found {len(tops)}")
+        self.cells = {}
+        self.net_name = {}
+        self.net_attributes = {}
+        self.ports = modules[tops[0]].get("ports", {})
+        count = [0]
+
+        def expand(module_name, prefix, bit_map):
+            module = modules[module_name]
+
+            def mapped(bit):
+                if not isinstance(bit, int):
+                    return bit
+                if bit not in bit_map:
+                    count[0] += 1
+                    bit_map[bit] = -count[0]
+                return bit_map[bit]
+
+            for name, entry in module["netnames"].items():
+                for bit in entry["bits"]:
+                    net = mapped(bit)
+                    if isinstance(net, int):
+                        names.setdefault(net, []).append((prefix, name, bool(entry.get("hide_name")),
+                                                          entry.get("attributes", {})))
+
+            for cell_name, cell in module["cells"].items():
+                connections = {port: [mapped(bit) for bit in bits] for port, bits in cell["connections"].items()}
+                child = modules.get(cell["type"])
+                if child is not None and not child.get("attributes", {}).get("blackbox"):
+                    child_map = {}
+                    for port, entry in child.get("ports", {}).items():
+                        for child_bit, bit in zip(entry["bits"], connections.get(port, [])):
+                            child_map[child_bit] = bit
+                    expand(cell["type"], prefix + cell_name + ".", child_map)
+                else:
+                    self.cells[prefix + cell_name] = dict(cell, connections=connections)
+                    for port, bits in connections.items():
+                        if cell.get("port_directions", {}).get(port) == "output":
+                            for bit in bits:
+                                driver_prefix[bit] = prefix
+
+        names = {}
+        driver_prefix = {}
+        top_map = {}
+        expand(tops[0], "", top_map)
+        self.ports = {name: dict(entry, bits=[top_map.get(bit, bit) for bit in entry["bits"]])
+                      for name, entry in self.ports.items()}
+
+        # A net takes its name in the module of its driver, else the
+        # shallowest one, and a name that Yosys made up only as a last resort
+        for net, candidates in names.items():
+            home = driver_prefix.get(net)
+            prefix, name, _, attributes = min(
+                candidates, key=lambda item: (item[2], item[0] != home, item[0].count("."), len(item[1])))
+            self.net_name[net] = prefix + name
+            self.net_attributes[net] = attributes
 
     def port_net(self, cell, port):
         bits = self.cells[cell]["connections"].get(port, [])
