@@ -71,6 +71,8 @@ synth STAGE=top CORE_JSON="$out/core1.json" SHELL_JSON="$out/shell.json" OUT="$o
 synth STAGE=top CORE_JSON="$out/core1.json" SHELL_JSON="$out/shell_extra.json" OUT="$out/top1_extra.json"
 synth STAGE=core VARIANT=1 FAULT=5 OUT="$out/core1_pair.json"
 synth STAGE=top CORE_JSON="$out/core1_pair.json" SHELL_JSON="$out/shell.json" OUT="$out/top1_pair.json"
+synth STAGE=reset MENDED=0 OUT="$out/reset_joint.json"
+synth STAGE=reset MENDED=1 OUT="$out/reset_mended.json"
 
 # =============================================================================
 # Place and route
@@ -109,6 +111,10 @@ expect pass "" "$out/logic.pnr.log" pnr logic --json "$out/top0_3.json" --lpf $l
 expect pass "" "$out/clock_as_data.pnr.log" pnr clock_as_data --json "$out/top0_4.json" --lpf $lpf --seed 1
 expect pass "" "$out/far.pnr.log" pnr far --json "$out/top0_0.json" --lpf $lpf --lpf $case_dir/fast_bridge.lpf \
     --seed 1 --pre-place $case_dir/far_crossing.py
+expect pass "" "$out/reset_joint.pnr.log" \
+    pnr reset_joint --json "$out/reset_joint.json" --lpf $case_dir/reset_case.lpf --seed 1
+expect pass "" "$out/reset_mended.pnr.log" \
+    pnr reset_mended --json "$out/reset_mended.json" --lpf $case_dir/reset_case.lpf --seed 1
 
 # =============================================================================
 # Checks
@@ -133,6 +139,11 @@ expect fail "logic between source register and synchronizer" "$out/logic.crossin
 expect fail "unsynchronized crossing" "$out/clock_as_data.crossing.log" \
     python3 flow/crossing_check.py "$out/clock_as_data"
 expect fail "delay over bound" "$out/far.crossing.log" python3 flow/crossing_check.py "$out/far"
+expect fail "reset crossings fail" "$out/reset_joint.crossing.log" python3 flow/crossing_check.py "$out/reset_joint"
+expect pass "" "$out/reset_mended.crossing.log" python3 flow/crossing_check.py "$out/reset_mended"
+expect fail "reset crossings fail" "$out/reset_joint.netlist.log" \
+    python3 flow/crossing_check.py --netlist "$out/reset_joint.json"
+expect pass "" "$out/reset_mended.netlist.log" python3 flow/crossing_check.py --netlist "$out/reset_mended.json"
 expect fail "sit on other BELs" "$out/unlocked.shell.log" \
     python3 flow/shell_lock.py compare "$out/reference/routed.json" "$out/unsynchronized/routed.json"
 
@@ -155,6 +166,7 @@ expect fail "unparsed SDF line" "$out/broken.hold.log" python3 flow/hold_check.p
 expect fail "unparsed SDF line" "$out/broken.crossing.log" python3 flow/crossing_check.py "$out/broken"
 expect fail "missing" "$out/empty.hold.log" python3 flow/hold_check.py "$out/empty"
 expect fail "missing" "$out/empty.crossing.log" python3 flow/crossing_check.py "$out/empty"
+expect fail "missing" "$out/empty.netlist.log" python3 flow/crossing_check.py --netlist "$out/empty/synth.json"
 expect fail "missing" "$out/empty.io.log" python3 flow/io_paths.py "$out/empty"
 expect fail "missing" "$out/empty.check.log" python3 flow/shell_lock.py check "$lock" "$out/empty/routed.json"
 expect fail "missing" "$out/empty.png.log" python3 flow/placement_png.py "$out/empty/routed.json" "$out/empty/placement.png"

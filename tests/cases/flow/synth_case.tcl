@@ -24,6 +24,11 @@ switch $::env(STAGE) {
         synth_ecp5 -top flow_core -nowidelut
         write_json $out
     }
+    reset {
+        read_slang -top reset_case -G MENDED=$::env(MENDED) $cells {*}$common $case/reset_case.sv
+        synth_ecp5 -top reset_case -nowidelut
+        write_json $out
+    }
     top {
         read_json $::env(CORE_JSON)
         design -stash core
