@@ -254,25 +254,100 @@ module patch_band_tb;
 
     // A count only moves forward, through 1023 to 0 at a frame start, and
     // never passes the true count except while it steps through that wrap.
+    // Until the fifth edge after an engine reset the bound is the rows that
+    // were complete before it.
     int     last_count [STREAMS];
     longint descriptor_cycle = 0;
     longint frame_start_cycle [STREAMS];
 
     always @(posedge descriptor_clock) begin
         descriptor_cycle++;
+        if (!engine_reset_n && $realtime > engine_reset_time) descriptor_edges_after_engine_reset++;
         if (descriptor_reset_n) begin
             for (int s = 0; s < STREAMS; s++) begin
-                int count, step;
+                int count, step, bound;
                 count = count_of(s);
                 step  = (count - last_count[s] + 1024) % 1024;
+                bound = (!engine_reset_n && descriptor_edges_after_engine_reset <= 5) ?
+                        complete_at_engine_reset[s] : complete[s];
                 // A reset of either side returns the count to zero
                 if (step > 64 && count != 0) fail($sformatf("stream %0d count went from %0d to %0d", s, last_count[s], count));
-                if (count > complete[s] && descriptor_cycle - frame_start_cycle[s] > 1500)
-                    fail($sformatf("stream %0d count %0d ahead of %0d complete rows", s, count, complete[s]));
+                if (count > bound && descriptor_cycle - frame_start_cycle[s] > 1500)
+                    fail($sformatf("stream %0d count %0d ahead of %0d complete rows", s, count, bound));
                 last_count[s] = count;
             end
         end else begin
             for (int s = 0; s < STREAMS; s++) last_count[s] = 0;
+        end
+    end
+
+    // ========================================================================
+    // Reset of one side
+    // ========================================================================
+
+    // Edge n is the nth rising edge of a side strictly after the other
+    // side's reset is asserted. Counts and pointers may still move at edges
+    // 1 to 3, only to values held before the reset, and must be 0 from the
+    // fifth edge while that reset lasts.
+    realtime engine_reset_time     = 0.0;
+    realtime descriptor_reset_time = 0.0;
+    int      descriptor_edges_after_engine_reset = 0;
+    int      engine_edges_after_descriptor_reset = 0;
+    int      complete_at_engine_reset [STREAMS];
+    int      window_count [STREAMS];
+    int      window_pointer [STREAMS];
+
+    always @(negedge engine_reset_n) begin
+        engine_reset_time                   = $realtime;
+        descriptor_edges_after_engine_reset = 0;
+    end
+
+    always @(negedge descriptor_reset_n) begin
+        descriptor_reset_time               = $realtime;
+        engine_edges_after_descriptor_reset = 0;
+    end
+
+    always @(negedge descriptor_clock) begin
+        int edges;
+        edges = descriptor_edges_after_engine_reset;
+        for (int s = 0; s < STREAMS; s++) begin
+            int count, step;
+            count = count_of(s);
+            step  = (count - window_count[s] + 1024) % 1024;
+            if (!engine_reset_n && descriptor_reset_n && count != window_count[s] && count != 0) begin
+                if (edges > 3)
+                    fail($sformatf("stream %0d count moved to %0d at edge %0d after the engine reset",
+                                   s, count, edges));
+                else if (step > 64 || (count > complete_at_engine_reset[s]
+                                       && descriptor_cycle - frame_start_cycle[s] > 1500))
+                    fail($sformatf("stream %0d count jumped from %0d to %0d at edge %0d after the engine reset",
+                                   s, window_count[s], count, edges));
+            end
+            if (!engine_reset_n && edges >= 5 && count != 0)
+                fail($sformatf("stream %0d count %0d at edge %0d after the engine reset", s, count, edges));
+            window_count[s] = count;
+        end
+    end
+
+    always @(posedge engine_clock) begin
+        if (!descriptor_reset_n && $realtime > descriptor_reset_time) engine_edges_after_descriptor_reset++;
+    end
+
+    always @(negedge engine_clock) begin
+        int edges;
+        edges = engine_edges_after_descriptor_reset;
+        for (int s = 0; s < STREAMS; s++) begin
+            int pointer;
+            pointer = int'(dut.pointer[s]);
+            if (!descriptor_reset_n && engine_reset_n) begin
+                if (edges > 3 && pointer != window_pointer[s] && pointer != 0)
+                    fail($sformatf("stream %0d pointer moved to %0d at edge %0d after the descriptor reset",
+                                   s, pointer, edges));
+                if (edges >= 5 && (pointer != 0 || dut.pointer_gray[s] != 0 || dut.pending[s]))
+                    fail($sformatf("stream %0d pointer %0d not cleared at edge %0d after the descriptor reset",
+                                   s, pointer, edges));
+            end
+            window_pointer[s] = pointer;
         end
     end
 
@@ -342,7 +417,12 @@ module patch_band_tb;
         request_stream = '0;
         request_x      = '0;
         request_y      = '0;
-        for (int s = 0; s < STREAMS; s++) last_count[s] = 0;
+        for (int s = 0; s < STREAMS; s++) begin
+            last_count[s]               = 0;
+            window_count[s]             = 0;
+            window_pointer[s]           = 0;
+            complete_at_engine_reset[s] = 0;
+        end
         #100;
         engine_reset_n     = 1'b1;
         descriptor_reset_n = 1'b1;
@@ -352,12 +432,14 @@ module patch_band_tb;
         // until each stream's next row 0, and stored rows stay readable.
         wait (frame_of[0] == 1 && complete[0] == 30);
         @(posedge engine_clock);
+        for (int s = 0; s < STREAMS; s++) complete_at_engine_reset[s] = complete[s];
         engine_reset_n = 1'b0;
         for (int s = 0; s < STREAMS; s++) begin
             clean[s]    = 1'b0;
             complete[s] = 0;
         end
         repeat (12) @(posedge engine_clock);
+        if (descriptor_edges_after_engine_reset < 5) fail("engine reset shorter than five descriptor cycles");
         engine_reset_n = 1'b1;
         repeat (20) @(posedge descriptor_clock);
         for (int s = 0; s < STREAMS; s++) begin
@@ -374,6 +456,7 @@ module patch_band_tb;
             choose_window(stream, x, y, frame);
             descriptor_reset_n = 1'b0;
             repeat (7) @(posedge descriptor_clock);
+            if (engine_edges_after_descriptor_reset < 5) fail("descriptor reset shorter than five engine cycles");
             #1;
             descriptor_reset_n = 1'b1;
             request_valid[0]    = 1'b1;
