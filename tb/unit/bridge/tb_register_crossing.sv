@@ -188,12 +188,90 @@ module tb_register_crossing;
     endtask
 
     // ========================================================================
+    // Reset of one side
+    // ========================================================================
+
+    // Edge n is the nth rising edge of a side strictly after the other
+    // side's reset is asserted. The side may still raise or take a level at
+    // edges 1 to 3 and must be idle from the fifth edge while that reset
+    // lasts. A strobe that the target acknowledges counts as a transfer.
+    realtime master_reset_time = 0.0;
+    realtime slave_reset_time  = 0.0;
+    int      slave_edges_after_master_reset = 0;
+    int      master_edges_after_slave_reset = 0;
+
+    always @(negedge master_reset_n) begin
+        master_reset_time              = $realtime;
+        slave_edges_after_master_reset = 0;
+    end
+
+    always @(negedge slave_reset_n) begin
+        slave_reset_time               = $realtime;
+        master_edges_after_slave_reset = 0;
+    end
+
+    // Levels are compared at falling edges, after the rising edge that set
+    // them. The target access is taken at the rising edge itself.
+    logic slave_strobe_before = 1'b0;
+    logic acknowledge_before  = 1'b0;
+    logic request_before      = 1'b0;
+
+    always @(posedge slave_clock) begin
+        if (!master_reset_n && $realtime > master_reset_time) slave_edges_after_master_reset++;
+        if (!master_reset_n && slave_reset_n && slave_edges_after_master_reset > 3 &&
+            slave_strobe && slave_acknowledge)
+            fail($sformatf("target access at edge %0d after the master reset",
+                           slave_edges_after_master_reset));
+    end
+
+    always @(negedge slave_clock) begin
+        if (!master_reset_n && slave_reset_n && slave_edges_after_master_reset > 3) begin
+            if (slave_strobe && !slave_strobe_before)
+                fail($sformatf("slave took a request at edge %0d after the master reset",
+                               slave_edges_after_master_reset));
+            if (dut.acknowledge && !acknowledge_before)
+                fail($sformatf("slave raised acknowledge at edge %0d after the master reset",
+                               slave_edges_after_master_reset));
+        end
+        if (!master_reset_n && slave_reset_n && slave_edges_after_master_reset >= 5) begin
+            if (slave_strobe || dut.acknowledge || dut.slave_state != 0 || slave_write ||
+                slave_address != '0 || slave_write_data != '0)
+                fail($sformatf("slave side not idle at edge %0d after the master reset",
+                               slave_edges_after_master_reset));
+        end
+        slave_strobe_before = slave_strobe;
+        acknowledge_before  = dut.acknowledge;
+    end
+
+    always @(posedge master_clock) begin
+        if (!slave_reset_n && $realtime > slave_reset_time) master_edges_after_slave_reset++;
+        if (!slave_reset_n && master_reset_n && master_edges_after_slave_reset > 3 && dut.drop_request)
+            fail($sformatf("master took a response at edge %0d after the slave reset",
+                           master_edges_after_slave_reset));
+    end
+
+    always @(negedge master_clock) begin
+        if (!slave_reset_n && master_reset_n && master_edges_after_slave_reset > 3 &&
+            dut.request && !request_before)
+            fail($sformatf("master raised request at edge %0d after the slave reset",
+                           master_edges_after_slave_reset));
+        if (!slave_reset_n && master_reset_n && master_edges_after_slave_reset >= 5 &&
+            (dut.request || !master_peer_in_reset))
+            fail($sformatf("master side not flushed at edge %0d after the slave reset",
+                           master_edges_after_slave_reset));
+        request_before = dut.request;
+    end
+
+    // ========================================================================
     // Disturbances
     // ========================================================================
 
+    // Each reset is held at least until the fifth edge of the other clock,
+    // the shortest domain reset that the crossing allows.
     task automatic pulse_master_reset(input int hold_cycles);
         master_reset_request_n = 1'b0;
         repeat (hold_cycles) @(posedge master_clock);
+        while (master_reset_n || slave_edges_after_master_reset < 5) @(posedge master_clock);
         #(master_period * 0.3);
         master_reset_request_n = 1'b1;
     endtask
@@ -201,6 +279,7 @@ module tb_register_crossing;
     task automatic pulse_slave_reset(input int hold_cycles);
         slave_reset_request_n = 1'b0;
         repeat (hold_cycles) @(posedge slave_clock);
+        while (slave_reset_n || master_edges_after_slave_reset < 5) @(posedge slave_clock);
         #(slave_period * 0.3);
         slave_reset_request_n = 1'b1;
     endtask
