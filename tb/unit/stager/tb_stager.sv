@@ -316,11 +316,16 @@ module tb_stager #(
 
     logic [OUTPUT_LOG2:0] output_occupancy;
 
+    // The write side counts no room while it is flushed or its peer is in
+    // reset, as the write_free of the FIFO does.
+    logic output_running;
+
+    assign output_running   = output_fifo.write_flush_n && !out_peer_in_reset;
     assign output_occupancy = output_fifo.write_binary - gray_to_binary(output_fifo.read_gray_synced);
-    assign out_free         = FREE_BITS'(OUTPUT_WORDS) - FREE_BITS'(output_occupancy);
+    assign out_free         = output_running ? FREE_BITS'(OUTPUT_WORDS) - FREE_BITS'(output_occupancy) : '0;
 
     always @(posedge hyperram_clock) begin
-        if (hyperram_reset_n && int'(output_occupancy) > OUTPUT_WORDS) begin
+        if (hyperram_reset_n && output_running && int'(output_occupancy) > OUTPUT_WORDS) begin
             fail($sformatf("output FIFO holds %0d words, above %0d", output_occupancy, OUTPUT_WORDS));
         end
         if (!hyperram_reset_n && in_ready) fail("record FIFO read while the stager is in reset");
@@ -1553,7 +1558,8 @@ module tb_stager #(
         settle(20_000_000);
 
         // A record that the bridge had begun when the output FIFO was
-        // flushed is cut, and the stager may also count it as destroyed
+        // flushed is cut and counted by the bridge only, so every record is
+        // delivered, counted, withdrawn or cut exactly once
         for (int c = 0; c < 4; c++) begin
             logic [31:0] value;
             int          delivered_all;
@@ -1566,7 +1572,7 @@ module tb_stager #(
             $display("resets: camera %0d %0d records pushed, %0d delivered, %0d counted, %0d withdrawn, %0d cut, %0d counted twice",
                      c, pushed_keypoints[c] + pushed_frame_ends[c], delivered_all, counted_all, withdrawn[c],
                      cut[c], balance);
-            if (balance < 0 || balance > cut[c]) fail($sformatf("camera %0d does not balance", c));
+            if (balance != 0) fail($sformatf("camera %0d does not balance", c));
         end
         begin
             logic [31:0] value;
@@ -1575,10 +1581,10 @@ module tb_stager #(
         end
 
         // Each frame-end record carries 1, 2 and 3 jobs, so what is missing
-        // or counted twice must be the same number of records in all three
-        // fields. It is zero unless a frame-end record was cut at the host,
-        // and it can only be negative for a cut record whose counts the host
-        // never saw.
+        // must be the same number of records in all three fields. The job
+        // counts of a frame-end record cut at the host are lost with it, so
+        // the shortfall is at most the number of such records, and nothing
+        // is counted twice.
         for (int c = 0; c < 4; c++) begin
             int excess [3];
             for (int f = 0; f < 3; f++) begin
@@ -1588,8 +1594,8 @@ module tb_stager #(
             $display("resets: camera %0d job counts %0d/%0d/%0d from the expected, %0d frame-end records cut (%0d unread), %0d/%0d/%0d in those read",
                      c, excess[0], excess[1], excess[2], cut_unread[c] + int'(cut_jobs[c] != '0),
                      cut_unread[c], cut_jobs[c][15:0], cut_jobs[c][31:16], cut_jobs[c][47:32]);
-            if (excess[1] != 2 * excess[0] || excess[2] != 3 * excess[0] ||
-                excess[0] > int'(cut_jobs[c][15:0]) || (cut_unread[c] == 0 && excess[0] < 0)) begin
+            if (excess[1] != 2 * excess[0] || excess[2] != 3 * excess[0] || excess[0] > 0 ||
+                -excess[0] > cut_unread[c] + int'(cut_jobs[c][15:0])) begin
                 fail($sformatf("camera %0d job counts do not balance", c));
             end
         end
