@@ -293,8 +293,9 @@ record bursts are refused until the last one has passed.
 7. The pattern is read once more at the chosen phase. The half-cycle in which
    its first byte arrives becomes the read delay of every later read.
 
-The start-up takes about 207 us and a training about 57 us, 0.4 us longer
-for every phase step from the start of the sweep to the centre of the window.
+The start-up takes about 207 us. A training takes about 42.8 us and 0.4 us
+more for every phase step from the start of the sweep to the centre of the
+window, so at most 61.6 us.
 Training is repeated to follow the drift of the device output delay with
 temperature. It comes due 10^8 + 1 cycles (1 s) after the previous training
 ended. A burst in progress then finishes first, and no record burst starts
@@ -951,6 +952,6 @@ arrival, the order is free, and the host must not rely on either.
    * - HyperRAM read and write due together
      - The one not served last goes first, and one burst runs at a time.
    * - HyperRAM training due while records wait
-     - The burst in progress finishes, training runs for about 57 us, and the
-       records wait for it. Records are dropped only if the ring fills
+     - The burst in progress finishes, training runs for 42.8 to 61.6 us,
+       and the records wait for it. Records are dropped only if the ring fills
        meanwhile.

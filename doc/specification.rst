@@ -2388,8 +2388,8 @@ cycles after it started, depending on the trained read delay. Chip select is
 low for at most 88 cycles, inside the 4 us maximum chip-select low time of the
 device. At the cap rate 184,800 records per second are written and read
 (keypoint and frame-end records), which keeps the controller 35 % busy, and
-40 % while the ring drains at 35 MB/s after a stall. A training of about 57 us every second
-holds the bursts.
+40 % while the ring drains at 35 MB/s after a stall. A training of at most
+61.6 us every second holds the bursts.
 The burst timing and the device figures are given in the HyperRAM section of
 the Interface.
 

@@ -80,8 +80,10 @@ BUNDLE_FRAME_US = 50.0
 # RETRAIN_CYCLES + 1 cycles after the last one ended and starts when the burst
 # in progress has finished, so the start may lag by one read burst and its gap.
 HYPERRAM_CYCLE_US = 0.01
-TRAINING_US = 57.0
-TRAINING_TOLERANCE = 0.15
+TRAINING_BASE_US = 42.8
+TRAINING_STEP_US = 0.4
+TRAINING_STEPS = 47
+TRAINING_TOLERANCE_US = 0.5
 TRAINING_LAG_US = 2.0
 MEMORY_STATUS_ADDRESS = 0x0310
 
@@ -2214,7 +2216,8 @@ class Scoreboard:
         # one or of the start-up. A training that a reset cuts has no length.
         period_us = (training["interval_cycles"] + 1) * HYPERRAM_CYCLE_US
         early_us = period_us - HYPERRAM_CYCLE_US / 2
-        low_us, high_us = TRAINING_US * (1 - TRAINING_TOLERANCE), TRAINING_US * (1 + TRAINING_TOLERANCE)
+        low_us = TRAINING_BASE_US - TRAINING_TOLERANCE_US
+        high_us = TRAINING_BASE_US + TRAINING_STEPS * TRAINING_STEP_US + TRAINING_TOLERANCE_US
         events = [(t, 0, "ready", None) for t in log["ready"]]
         events += [(item["start_us"], 1, "training", item) for item in log["trainings"]]
         events += [(item["start_us"], 1, "cut", item) for item in log["cuts"]]

@@ -1512,6 +1512,7 @@ TRAINING_PLANTS = {
     "training missed at the end": (dict(skip=5), "no training missed at the end of the run"),
     "burst during training": (dict(accepted=1), "no burst runs in it (1 accepted"),
     "training too long": (dict(length_us=80.0), "lasts 80.00 us"),
+    "training too short": (dict(length_us=40.0), "lasts 40.00 us"),
     "no records waiting": (dict(waiting=0), "trainings with a burst waiting and the bridge draining: 0 of 6"),
     "no burst finished first": (dict(lag_us=0.0), "came due during a burst and waited for its end: 0"),
     "other interval built": (dict(build_interval=100_000_000), "the build retrains every 100000000 cycles"),
