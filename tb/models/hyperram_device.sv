@@ -214,7 +214,9 @@ module hyperram_device #(
                             rwds_drive = 1'b0;
                         end else begin
                             phase         = LATENCY;
-                            latency_edges = 2 * latency_clocks() * (configuration0[3] ? 2 : 1);
+                            // The initial latency is counted from the third
+                            // command clock, so that clock is already the first.
+                            latency_edges = 2 * (latency_clocks() * (configuration0[3] ? 2 : 1) - 1);
                             edge_count    = 0;
                         end
                     end
@@ -260,9 +262,12 @@ module hyperram_device #(
                         end else begin
                             protocol_error("register write longer than one word");
                         end
-                    end else if (word_address >= WORDS) begin
-                        protocol_error("write burst runs past 8 MB");
                     end else begin
+                        // Wraps to word 0 like a read, and is still reported
+                        if (word_address >= WORDS) begin
+                            protocol_error("write burst runs past 8 MB");
+                            word_address = 0;
+                        end
                         if (!first_mask) memory[word_address][15:8] = first_byte;
                         if (!rwds) memory[word_address][7:0] = dq;
                         word_address = next_address(word_address);

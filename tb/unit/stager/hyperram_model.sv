@@ -315,7 +315,9 @@ module hyperram_model #(
                             rwds_release_time = $realtime;
                         end else begin
                             if (word_address >= WORDS) fault($sformatf("address 0x%0h beyond 8 MB", word_address));
-                            latency_edges = 2 * latency_clocks(config0[7:4]) * (rwds_value ? 2 : 1);
+                            // The initial latency is counted from the third
+                            // command clock, so that clock is already the first.
+                            latency_edges = 2 * (latency_clocks(config0[7:4]) * (rwds_value ? 2 : 1) - 1);
                             edge_count    = 0;
                             phase         = LATENCY;
                         end
@@ -368,12 +370,14 @@ module hyperram_model #(
                                 fault("register write longer than one word");
                             end
                         end else begin
+                            // A write past the end wraps to word 0 as a read does,
+                            // so the misplaced data can still be seen by a later read.
                             if (word_address >= WORDS) begin
                                 fault("write burst runs past 8 MB");
-                            end else begin
-                                if (!rise_mask) memory[word_address][15:8] = rise_byte;
-                                if (!rwds) memory[word_address][7:0] = dq;
+                                word_address = 0;
                             end
+                            if (!rise_mask) memory[word_address][15:8] = rise_byte;
+                            if (!rwds) memory[word_address][7:0] = dq;
                             word_address++;
                             words_written++;
                         end
