@@ -282,6 +282,15 @@ module tb_hyperram #(
         end
     endtask
 
+    // Both slots are written before either is read, so a burst that lands
+    // one word late shows as the first slot losing its last word.
+    task automatic neighbours(int first);
+        burst(1'b1, first);
+        burst(1'b1, first + 1);
+        burst(1'b0, first);
+        burst(1'b0, first + 1);
+    endtask
+
     int written [$];
 
     task automatic traffic(int operations);
@@ -326,6 +335,10 @@ module tb_hyperram #(
                  $realtime / 1000.0, capture_phase, capture_window, read_delay, training_failures);
         if (memory.config0 !== 16'h8F1F) fail($sformatf("CR0 is %04h", memory.config0));
         burst(1'b0, 7);
+
+        // Adjacent slots, in the ring and at its top
+        neighbours(20);
+        neighbours(SLOTS - 2);
 
         traffic(OPERATIONS);
 
