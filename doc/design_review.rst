@@ -419,3 +419,48 @@ The later findings are listed below.
        before, 132.3 MHz after; 139.8 MHz on seed 1 and 132.1 MHz on seed 3
        with the registered write port), simulation checks of the event
        exclusivity, ``make unit-stager``, the shell reference.
+   * - 34
+     - The controller counted its initial latency of 12 clocks after the
+       third command-address clock, but the device counts it from that clock
+       and takes the first data word on CK pulse 15. Every write burst was
+       one CK cycle late, so the last word of a record landed in word 0 of
+       the next slot and was overwritten when the next slot was written while
+       records waited in the ring. The device models counted as the
+       controller did, so no test could show it.
+     - High
+     - The controller waits 11 latency cycles. Both device models count the
+       latency from the third command-address clock, as the S27KS0641 does.
+     - ``make unit-stager``: adjacent slots written before either is read
+       (failed on word 35 of both slots before the fix), every ring case and
+       the ``fill`` and ``stall`` tests against the corrected models.
+   * - 35
+     - A record left the ring tallies and joined the list for the begun test
+       only when its read burst completed. The bridge begins a record as soon
+       as its first word is in the output FIFO, so a HyperRAM domain reset
+       during the burst counted a record that the bridge cut as ring dropped
+       as well.
+     - Medium
+     - A record counts as in the output FIFO from the cycle after its first
+       pushed word. The counts that a frame-end record carries leave the
+       tallies when its read completes, and the walk after a bridge-side
+       reset waits for that read.
+     - Ring cases ``reset_during_read.txt`` and
+       ``bridge_reset_during_read.txt`` (one extra dropped count before the
+       fix), stager ``resets`` test with an exact balance.
+   * - 36
+     - The asynchronous FIFO, the band pointer crossing and the register
+       crossing flushed both sides from the AND of the two resets, so a reset
+       of one clock cleared flops of the other clock that feed logic this
+       reset does not clear (pixel FIFO into the engine scheduler, job FIFO
+       under the compactor, the configuration copy on the engine clock). An
+       edge inside the spread of the clear could take a torn word.
+     - High
+     - Each side is cleared asynchronously only by its own reset and takes
+       the other side's reset through a two-flop synchronizer, which clears
+       it on its own clock. Gray pointers pass three flops, one more than
+       the running level. The register bundle and response have no reset.
+     - Crossing check group of reset crossings, with its flow case
+       (``reset_case.sv`` fails joint, passes mended), which lists none on
+       the synthesized netlist; FIFO, band and register crossing unit
+       testbenches with the three-edge window and the clear by the fifth
+       edge.
