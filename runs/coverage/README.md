@@ -143,3 +143,20 @@ The `coverage` target was run in a clean clone of commit c113f72 (runs/top-sim, 
 | Total | 4,774 | 4,681 | 11 | 42 | 5 | 98.1 % |
 
 The top-level scenarios alone reach 97.8 %, and with the 42 unmeasured lines counted as missed the total is 97.2 %.
+
+## 9 Commit f93e81e
+
+The `coverage` target was run in a clean clone of commit f93e81e, the RTL of release 1.3 (runs/top-sim, section 8), and it passed. From `build/topsim/coverage/report.txt`:
+
+| File | Lines | Hit | Unit only | Unmeasured | Unreachable | Share |
+|---|---:|---:|---:|---:|---:|---:|
+| `patch_band.sv` | 244 | 244 | 11 | 4 | 2 | 100.0 % |
+| `builder_scan.sv` | 179 | 179 | 0 | 0 | 3 | 100.0 % |
+| `builder_cordic.sv` | 45 | 45 | 0 | 0 | 0 | 100.0 % |
+| `async_fifo.sv` | 53 | 53 | 0 | 0 | 0 | 100.0 % |
+| `register_crossing.sv` | 94 | 92 | 0 | 0 | 0 | 97.9 % |
+| `record_stager.sv` | 382 | 368 | 0 | 0 | 0 | 96.3 % |
+| `hyperram_controller.sv` | 301 | 292 | 0 | 16 | 0 | 97.0 % |
+| Total | 4,817 | 4,725 | 11 | 42 | 5 | 98.1 % |
+
+The top-level scenarios alone reach 97.9 %, and with the 42 unmeasured lines counted as missed the total is 97.2 %.

@@ -159,6 +159,33 @@ The sixteen short scenarios ran in the coverage build of the `coverage` target, 
 
 In a clean clone of commit 95f824c, whose RTL is that of section 5 with the corrected stager check, `make PYTHON=/usr/bin/python3 -k -j4 rates netlist-sim` was run beside the stall run. `netlist-sim` reported "netlist-sim: smoke scenario passed on the synthesized netlist", with "56 passed, 0 failed" in its scoreboard log and 317 s of simulation. The netlist model has no merger, burst or job monitor, so those checks are left out, as the scoreboard notes. The rate runs are in runs/rates.
 
-## 8 Previous runs
+## 8 Commit f93e81e
+
+Commit f93e81e holds the HyperRAM write latency of 11 cycles, the crossings cleared only by their own resets, and the stager that counts a record as in the output FIFO from its first pushed word, with device models that count the latency from the third command-address clock. Its RTL is that of the shell reference of commit 2e26c70 and of release 1.3 (runs/release-1.3). In a clean clone of it, `make PYTHON=/usr/bin/python3 -k -j6 rates full-sim coverage four-state model netlist-sim` was run. The results other than the rates (runs/rates) are listed below.
+
+| Set | Result |
+|---|---|
+| `full-sim` | ten runs bit-exact, 0 mismatches, 0 expired (table below) |
+| `coverage` | 98.1 % of RTL lines, 97.9 % from the top-level scenarios alone (runs/coverage, section 9) |
+| `four-state` | "four-state: no unknown control output after reset" |
+| `model` | record path 1,455,573 states (46 s) and stager pipeline 4,300,847 states (85 s), no error; the planted faults gave "PASS" |
+| `netlist-sim` | "netlist-sim: smoke scenario passed on the synthesized netlist", 56 passed, 0 failed, 219 s |
+
+| Run | Frames | Keypoint records | Delivered share | Worst latency | Checks | Wall time |
+|---|---:|---:|---:|---:|---|---:|
+| tracking | 4 | 1,536 | 100.0 % | 139 us | 98 passed, 0 failed | 20 s |
+| mapping | 2 | 3,072 | 100.0 % | 126 us | 64 passed, 0 failed | 35 s |
+| dense | 4 | 1,536 | 100.0 % | 169 us | 99 passed, 0 failed | 22 s |
+| blank | 4 | 940 | 61.2 % | 179 us | 95 passed, 0 failed | 21 s |
+| boundary | 4 | 1,084 | 70.6 % | 199 us | 103 passed, 0 failed | 21 s |
+| boundary_mapping | 2 | 2,376 | 77.3 % | 157 us | 65 passed, 0 failed | 36 s |
+| frame_sync | 8 | 3,072 | 100.0 % | 138 us | 252 passed, 0 failed | 58 s |
+| frame_sync_mapping | 4 | 6,144 | 100.0 % | 130 us | 163 passed, 0 failed | 100 s |
+| camera_loss | 12 | 3,811 | 90.2 % | 151 us | 222 passed, 0 failed | 55 s |
+| link | 12 | 3,239 | 84.3 % | 104 us | 295 passed, 0 failed | 59 s |
+
+The sixteen short scenarios of `make sim` passed on commit 2e26c70 with the corrected device models applied to the tree (the content of commit ff18256), in a scratch clone. Before the scoreboard's training bound was changed in commit 2e26c70, `retrain_ring` failed one check there: a training of 42.75 us, whose centre lay at the phase where its sweep began, against the old band of 57 us within 15 %. The top-level scenarios were not run with the corrected device models and the old controller, so which of them the late write fails is not known. The unit test of adjacent slots in `make unit-stager` fails on it, with word 35 of both slots read back with bytes 142 and 143 zero ("slot 20 word 35 read 000027a4, expected d25e27a4").
+
+## 9 Previous runs
 
 The earlier records were made at commit 70e8bdc and on the working tree of commit 0420aa8. Their full-size frames were bit-exact as well, but the tracking and mapping scenes delivered 99.8 to 99.9 % of the cap, and the worst latency was 257 us. The netlist smoke test then took 47 min and passed 42 checks.
