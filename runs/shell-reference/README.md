@@ -58,6 +58,30 @@ Commit c113f72 registered the stager's buffer write port (runs/ooc, section 8). 
 
 The router2 run met the HyperRAM clock where the router2 run of commit 771ee69 had not (90.38 MHz), so the registered write port helps the full design as well as the unit. Without a placement the commit could not be released, and it was reverted; the committed placement stays that of commit 771ee69.
 
-## 5. Not checked
+## 5. Reference of commit 2e26c70
 
-The hold, crossing and pad path checks run only in the locked runs, not in the reference. The router2 run of 3bb0255 and the router1 runs of 3bb0255, 511a870 and c113f72 were stopped or did not finish, so their routed figures are missing.
+Commits df78532 to 2e26c70 changed the shell: the asynchronous FIFO and the register crossing are cleared only by their own resets, the HyperRAM controller waits 11 latency cycles, and the stager counts a record as in the output FIFO from its first pushed word. Both references were run in clean clones of commit 2e26c70, side by side with `make PYTHON=/usr/bin/python3 shell-reference` and the same with `PNR_FLAGS="--router router2"`. The placer gave 103.00 MHz on the HyperRAM clock and 96.64 MHz on the engine clock in both.
+
+| Router | Routed HyperRAM clock | Routed engine clock | Router time | Result |
+|---|---:|---:|---:|---|
+| router1 | 113.40 MHz | 113.78 MHz | 2,297 s | every clock met, placement written (22,385 shell cells, 8 DQ routes) |
+| router2 | 99.12 MHz | 97.66 MHz | 173 s | HyperRAM and engine clocks missed, no placement written |
+
+The worst HyperRAM path of the router1 run runs from the stager's `shadow_tail` into the enable of `shadow_begun` (8.82 ns, 6.06 ns of it routing). That of the router2 run runs from the stager's request through the controller's start and capture logic into the enable of `first_half` (10.09 ns, 8.07 ns of it routing, eight LUT levels). The other clocks of the router1 run are listed below, from `flow/timing_report.py`.
+
+| Clock | Target (MHz) | Achieved (MHz) |
+|---|---:|---:|
+| `engine_clock` | 100.00 | 113.78 |
+| `descriptor_clock` | 75.00 | 103.46 |
+| `shell.hyperram_clock` | 100.00 | 113.40 |
+| `shell.hyperram_ck_clock` | 100.00 | 306.37 |
+| `shell.hyperram_capture_clock` | 100.00 | 327.44 |
+| `shell.bridge_domain_clock` | 60.00 | 114.84 |
+| `shell.camera_clock[0]` to `[3]` | 96.01 | 120.89 to 139.26 |
+| `osc_clock` | 25.00 | 352.36 |
+
+Two references of the same RTL with `--seed 2` and `--seed 3` in place of seed 1 were started as a fallback and stopped unfinished once the seed 1 reference had met every clock; their placers gave 97.46 and 94.60 MHz on the HyperRAM clock. An earlier pair on commit e9ecf16, before the stager change, gave 112.98 MHz with router1 and 90.29 MHz with router2.
+
+## 6. Not checked
+
+The hold, crossing and pad path checks run only in the locked runs, not in the reference. The router2 run of 3bb0255 and the router1 runs of 3bb0255, 511a870 and c113f72 were stopped or did not finish, so their routed figures are missing, as are those of the seed 2 and seed 3 references of section 5.
