@@ -106,8 +106,9 @@ $(STAGER_DIR)/ring-%/Vtb_stager: $(RING_TB)
 	    -GOUTPUT_RECORDS=$(word 3,$(subst _, ,$*)) -Mdir $(dir $@) $(RING_TB) > $(dir $@)build.log
 
 # Each case runs on the model that its first line names. A case whose size
-# has no model fails here.
-RING_SIZES := 3_1_1 3_1_2
+# has no model fails here, and so does one that runs past its time limit.
+RING_SIZES        := 3_1_1 3_1_2
+RING_CASE_SECONDS ?= 120
 
 $(STAGER_DIR)/cases.ok: $(RING_CASES) $(foreach s,$(RING_SIZES),$(call stager_model,$(s)))
 	@test -n "$(RING_CASES)" || { echo "unit-stager: no ring cases found"; exit 1; }
@@ -116,7 +117,8 @@ $(STAGER_DIR)/cases.ok: $(RING_CASES) $(foreach s,$(RING_SIZES),$(call stager_mo
 	    model=$(STAGER_DIR)/ring-$$size/Vtb_stager; \
 	    log=$(STAGER_DIR)/case-$$(basename $$case .txt).log; \
 	    if [ ! -x $$model ]; then echo "unit-stager: no model for $$case ($$size)"; exit 1; fi; \
-	    $$model +case=$$case > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    timeout $(RING_CASE_SECONDS) $$model +case=$$case > $$log 2>&1 || \
+	        { tail -20 $$log; echo "unit-stager: $$case failed or ran past $(RING_CASE_SECONDS) s"; exit 1; }; \
 	    grep -q "PASS tb_stager" $$log || exit 1; \
 	    echo "unit-stager: $$(basename $$case) passed"; \
 	done

@@ -159,21 +159,15 @@ from `make release` on a clean clone of commit f22f5b4 (runs/release).
   placement that took 6,126 s routed in 620 s when bound again in another
   run, so the tail is not forced by the placement, but its cause was not
   found (runs/release, runs/release-1.2).
-- **HyperRAM clock margin depends on the router, and the stager misses its
-  unit target.** The stager grew with the carried job counts (commit
-  5257fd8). The router2 references of commits 3bb0255, 511a870 and 771ee69
-  missed the 100 MHz HyperRAM clock (90.32, 81.20 and 90.38 MHz) through
-  the stager's control paths, which spend 9.6 to 10.2 ns of 11 to 12 ns in
-  routing. The router1 reference of 771ee69, on the same placement, met
-  every clock (HyperRAM 120.73 MHz) and wrote the committed shell
-  placement, and the locked runs of release 1.2, all routed by router1,
-  reach 117.77 to 122.73 MHz. Out of context the stager of the release RTL
-  reaches 132.3 MHz against its 133 MHz target, so `make ooc` fails on it.
-  Three changes were made to the stager for it; the third, a registered
-  buffer write port (commit c113f72), reached 139.8 and 144.2 MHz on seeds
-  1 and 2 but 132.1 MHz on seed 3, and was reverted because neither of its
-  shell references gave a placement: router1 was ended at 2 h and router2
-  missed the camera 3 clock (93.43 MHz) (runs/ooc, runs/shell-reference).
+- **HyperRAM clock margin depends on the router.** With the same
+  placement, the router2 reference of the present RTL missed the 100 MHz
+  HyperRAM clock (99.12 MHz) through the stager's request, the controller's
+  start and its capture logic, eight LUT levels with 8.07 ns of routing,
+  where router1 met it at 113.40 MHz (runs/shell-reference, section 5).
+  The router2 references of commits 3bb0255, 511a870 and 771ee69 missed it
+  as well. Every locked run is therefore routed by router1, whose time
+  varies (above). The stager alone reaches 135.1 MHz against 133 MHz
+  (runs/ooc, section 10); the controller is not timed alone.
 - **Stager event check seen to fire only on a lowered threshold.** The
   seven count events of the stager form an AND-OR that is right only while
   they are exclusive, and a simulation check (`$error`) fails if two meet
@@ -214,6 +208,28 @@ from `make release` on a clean clone of commit f22f5b4 (runs/release).
   the compactor kept for a frame lost to an engine domain reset, but had not
   yet written into the job FIFO, are not counted, because that frame's kept
   count is never sent.
+- **Begun test late by the output FIFO crossing.** The stager judges which
+  records the bridge has begun from the free count of the output FIFO,
+  whose read pointer reaches the HyperRAM clock three flops late, and after
+  a HyperRAM reset the bridge side can still take a word at three of its
+  own edges. A record that the bridge begins within those few cycles of a
+  HyperRAM domain reset can therefore be counted both as ring dropped and
+  in `RECORDS_CUT`. It also sees a read of one or two pushed words as
+  begun only once three words have left the FIFO memory. No test places a
+  reset in these windows, and neither was shown to be free of double
+  counts.
+- **Reset length taken, not checked.** A crossing sees the other side's
+  reset through a two-flop synchronizer, so every domain reset must last at
+  least four cycles of the other clock. Every reset source (a `CONTROL`
+  bit, a PLL lock, the gearing sequence of 32 engine cycles, a stopped
+  clock) holds it far longer, and the unit testbenches of the crossings
+  hold their resets for at least five such cycles, but nothing checks the
+  length in the design.
+- **Flush structure written three times.** The asynchronous FIFO, the
+  register crossing and the band pointer crossing each hold their own copy
+  of the synchronizers that bring in the other side's reset. A shared
+  module would change the locked shell netlist, so it was left for the next
+  shell placement.
 - **Job conservation checked exactly only in some scenarios.** The top-level
   check that the keypoint jobs written into the job FIFOs equal what the
   host counts is exact where no frame-end record of the camera was cut by a
@@ -233,8 +249,10 @@ from `make release` on a clean clone of commit f22f5b4 (runs/release).
   writes put first. The scoreboard takes a frame-end record that reaches the host
   just after a HyperRAM reset as one completed with zeros, so a scenario
   must keep such resets away from the delivery of frame-end records. The
-  training length is checked against 57 us within 15 %, a
-  tolerance that the interface document does not give.
+  training length is checked against the range that the interface
+  document gives (42.8 to 61.6 us, with 0.5 us of tolerance), not against
+  the phase steps of each training, which the training monitor does not
+  log.
 - **Coverage rests on two measures.** Verilator 5.046 counts no case item of
   a function that ends in `return`, so a bound monitor
   (`tb/top/table_entries.sv`) counts the table entries that were selected,
