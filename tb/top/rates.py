@@ -22,7 +22,7 @@ ENGINE_ROWS_SHARE = {"tracking": 83.6, "mapping": 84.0}
 BUILDER_SHARE = 55.0
 HYPERRAM_BANDWIDTH = 53.2e6
 HYPERRAM_BUSY = 35.0
-HYPERRAM_BUSY_DRAIN = 41.0
+HYPERRAM_BUSY_DRAIN = 40.0
 STALL_SLOTS = 46_200
 KEYPOINT_SLOTS = 57_230
 RECOVERY_S = 0.79
@@ -359,7 +359,7 @@ def stall_table(run):
         ("HyperRAM before the stall, write + read",
          f"{(before['written'] + before['read']) / 1e6:.1f} MB/s, {before['burst']:.1f} % in bursts", "53 MB/s, 35 %"),
         ("HyperRAM during the drain, write + read",
-         f"{(drain['written'] + drain['read']) / 1e6:.1f} MB/s, {drain['burst']:.1f} % in bursts", "41 %"),
+         f"{(drain['written'] + drain['read']) / 1e6:.1f} MB/s, {drain['burst']:.1f} % in bursts", f"{HYPERRAM_BUSY_DRAIN:.0f} %"),
         ("Ring empty after the stall end", f"{(empty_us - stall_end) / 1e6:.3f} s (window {window_s * 1e3:.1f} ms)",
          f"{RECOVERY_S} s"),
         ("Latency within the limit from the frame ending at",

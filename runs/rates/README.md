@@ -16,11 +16,11 @@ The command is shown below. The stall run takes most of the time, and its simula
 
     make BUILD=build/rates rates
 
-The figures below come from release 1.2, `make PYTHON=/usr/bin/python3 -k -j2 rates` in a clean clone of commit 95f824c beside its place and route runs, which reported "rates: 3 runs, 0 faults". The tables are those of its `tables.md`. Release 1.1 (commit f22f5b4, `make release`) gave the same figures, and release 1.0 (commit 9c4a7af) the same except where section 8 says otherwise. The simulator wall times of release 1.2 were 7.9, 8.9 and 113.9 minutes.
+The figures below come from commit f93e81e, the RTL of release 1.3, with `make PYTHON=/usr/bin/python3 -k -j6 rates full-sim coverage four-state model netlist-sim` in a clean clone of it, which reported "rates: 3 runs, 0 faults". The tables are those of its `tables.md`, apart from the specification's figure for the controller during the drain, which the script then gave as 41 % and now gives as 40 %, as the specification does. The simulator wall times were 2.4, 2.6 and 48.8 minutes. Release 1.2 (section 8) gave figures within a few units of these.
 
 ## 2. Tree state
 
-The runs used the committed sources of f22f5b4 with no change, in the build folder of the clone. The rate files, the scenarios and the RTL are those of the commit.
+The runs used the committed sources of f93e81e with no change, in the build folder of the clone. The rate files, the scenarios and the RTL are those of the commit. In this RTL a write burst takes 91 cycles and a read about 96, one fewer each than in release 1.2.
 
 ## 3. Busy and bandwidth
 
@@ -33,7 +33,7 @@ Every figure is counted in the clock of its unit, from the end of frame 0 to the
 | Builder front | the front sequence of a builder is not idle (orientation to hand-off) | the cycles a builder takes per keypoint, at most 55 % at the cap rate |
 | Builder holds a job | either job slot of a builder is occupied | no figure |
 | HyperRAM bandwidth | a burst request is accepted, 144 bytes each | 53 MB/s written plus read against 200 MB/s peak |
-| Controller in a burst | from an accepted request to its `burst_done` | 35 % busy, 41 % while the ring drains |
+| Controller in a burst | from an accepted request to its `burst_done` | 35 % busy, 40 % while the ring drains |
 | Records at the pins | a byte is written with WR_N and TXE_N low at a CLKOUT edge, items split by their type byte | 184,320 keypoint records per second at the cap |
 
 ## 4. Steady frames
@@ -42,17 +42,17 @@ The results of the runs without a stall are listed below. Every frame of both ru
 
 | Run | Frames exact | Keypoint records | Checks | At the pins (1/s) | Share of 184,320 | Worst latency |
 |---|---|---|---|---|---|---|
-| tracking | 32 of 32 | 12,288 | 516 passed, 0 failed | 184,350 | 100.0 % | 166 us |
-| mapping | 10 of 10 | 15,360 | 180 passed, 0 failed | 184,493 | 100.1 % | 196 us |
+| tracking | 32 of 32 | 12,288 | 522 passed, 0 failed | 184,333 | 100.0 % | 173 us |
+| mapping | 10 of 10 | 15,360 | 186 passed, 0 failed | 184,496 | 100.1 % | 195 us |
 
-The passed and kept fields of the frame-end records give exactly 184,320 per second in both runs. The pin figure is counted between the window ends and the other two per frame period, so the pin share can exceed 100 %. The simulator ran at 231 us/s (tracking) and 267 us/s (mapping).
+The passed and kept fields of the frame-end records give exactly 184,320 per second in both runs. The pin figure is counted between the window ends and the other two per frame period, so the pin share can exceed 100 %. The simulator ran at 481 us/s (tracking) and 538 us/s (mapping).
 
 The busy shares and the HyperRAM use over the same windows are listed below. Engine figures are given for engines 0 and 1, builder figures for builders 0 to 3.
 
 | Run | Engine samples (%) | Engine rows (%) | Builder front (%) | Builder holds a job (%) | HyperRAM write + read | Controller in a burst |
 |---|---|---|---|---|---|---|
-| tracking | 80.6, 80.6 | 83.6, 83.6 | 49.8, 49.8, 49.9, 49.8 | 54.2, 54.2, 54.4, 54.3 | 26.6 + 26.6 = 53.2 MB/s (26.6 % of peak) | 35.5 % |
-| mapping | 80.6, 80.6 | 83.5, 83.5 | 49.9, 49.8, 49.9, 49.8 | 54.9, 54.8, 54.9, 54.8 | 26.6 + 26.6 = 53.2 MB/s (26.6 %) | 35.4 % |
+| tracking | 80.6, 80.6 | 83.6, 83.6 | 49.9, 49.8, 49.9, 49.8 | 54.1, 54.2, 54.4, 54.3 | 26.6 + 26.6 = 53.2 MB/s (26.6 % of peak) | 35.1 % |
+| mapping | 80.6, 80.6 | 83.5, 83.5 | 49.9, 49.8, 49.9, 49.8 | 54.8, 54.8, 54.9, 54.8 | 26.6 + 26.6 = 53.2 MB/s (26.6 %) | 35.1 % |
 
 The engine sample share equals the derived 80.6 % in both variants. The row share matches the derived load without holds in tracking and is 0.5 points below it in mapping. A builder front is busy for 49.8 to 49.9 %, inside the 55 % of the specification. The HyperRAM figures agree with the derived 53.2 MB/s and 35 %.
 
@@ -62,24 +62,24 @@ The latency of every tracking frame is listed below in microseconds, from the la
 
 | Frame | Camera 0 | Camera 1 | Camera 2 | Camera 3 |
 |---|---|---|---|---|
-| 0 | 164 (384) | 150 (384) | 165 (384) | 152 (384) |
-| 1 | 165 (384) | 156 (384) | 166 (384) | 156 (384) |
-| 2 | 158 (384) | 156 (384) | 160 (384) | 159 (384) |
-| 3 | 163 (384) | 149 (384) | 163 (384) | 149 (384) |
-| 4 | 162 (384) | 157 (384) | 161 (384) | 156 (384) |
-| 5 | 159 (384) | 152 (384) | 159 (384) | 151 (384) |
-| 6 | 159 (384) | 152 (384) | 159 (384) | 152 (384) |
-| 7 | 160 (384) | 163 (384) | 162 (384) | 165 (384) |
+| 0 | 166 (384) | 151 (384) | 167 (384) | 153 (384) |
+| 1 | 167 (384) | 157 (384) | 168 (384) | 158 (384) |
+| 2 | 164 (384) | 162 (384) | 167 (384) | 166 (384) |
+| 3 | 167 (384) | 152 (384) | 167 (384) | 153 (384) |
+| 4 | 165 (384) | 159 (384) | 166 (384) | 158 (384) |
+| 5 | 160 (384) | 148 (384) | 159 (384) | 147 (384) |
+| 6 | 159 (384) | 153 (384) | 159 (384) | 151 (384) |
+| 7 | 162 (384) | 171 (384) | 164 (384) | 173 (384) |
 
 The mapping latencies are listed below in the same form.
 
 | Frame | Camera 0 | Camera 1 |
 |---|---|---|
-| 0 | 162 (1536) | 196 (1536) |
-| 1 | 136 (1536) | 183 (1536) |
-| 2 | 139 (1536) | 187 (1536) |
-| 3 | 136 (1536) | 156 (1536) |
-| 4 | 147 (1536) | 166 (1536) |
+| 0 | 156 (1536) | 195 (1536) |
+| 1 | 134 (1536) | 184 (1536) |
+| 2 | 140 (1536) | 186 (1536) |
+| 3 | 139 (1536) | 158 (1536) |
+| 4 | 138 (1536) | 163 (1536) |
 
 Every latency is below 0.2 ms, against the 1.5 ms limit and the 0.88 ms budget of the specification.
 
@@ -87,23 +87,24 @@ Every latency is below 0.2 ms, against the 1.5 ms limit and the 0.88 ms budget o
 
 The stall run sends 144 dense frames per camera at 120 Hz, so the cameras run at the cap rate for 1.2 s. The host holds TXE_N high from 30 ms to 280 ms. Outside the stall it takes bytes with random gaps of 1 to 64 CLKOUT cycles (21,612 ppm chance per open cycle), which averages 35 MB/s, the bridge rate of the specification's budget. The scoreboard checks every record and reports the latency of every frame without judging it. `rates.py` judges it by the specification's rule instead: every frame that ends after the ring has emptied must meet 1.5 ms.
 
-The release 1.2 stall run passed: 576 of 576 frames bit-exact, 221,184 keypoint records, 0 mismatches and 0 expired, 8,118 checks passed, 1.2017 s simulated in 113.9 minutes beside other runs (release 1.1: 8,112 checks in 75.1 minutes, with the same figures below). The figures from `tables.md` of the release are listed below, with those of the specification beside them.
+The stall run of commit f93e81e passed: 576 of 576 frames bit-exact, 221,184 keypoint records, 0 mismatches and 0 expired, 8,118 checks passed, 1.2017 s simulated in 48.8 minutes. Every record held in the ring through the stall arrived whole, with its last word, which the late write burst of release 1.2 would have lost on a real device (the device models of release 1.2 counted the latency as the controller did). The figures from `tables.md` are listed below, with those of the specification beside them.
 
 | Quantity | Measured | Specification |
 |---|---|---|
 | Stall | 30.0 to 280.0 ms | 250 ms |
 | Records written into the ring during the stall | 26.61 MB/s | 26.6 MB/s |
-| Ring used at the stall end | 46,184 slots (6.65 MB) | 46,200 slots (6.65 MB) |
-| Ring high-water mark | 46,184 slots | at most 57,230 |
+| Ring used at the stall end | 46,183 slots (6.65 MB) | 46,200 slots (6.65 MB) |
+| Ring high-water mark | 46,183 slots | at most 57,230 |
 | Records dropped by the ring | 0 | 0 |
-| Bridge rate during the drain | 35.02 MB/s | 35 MB/s |
-| Net drain rate | 8.41 MB/s | 8.4 MB/s |
-| HyperRAM before the stall, write + read | 52.2 MB/s, 34.8 % in bursts | 53 MB/s, 35 % |
-| HyperRAM during the drain, write + read | 61.6 MB/s, 41.2 % in bursts | 41 % |
-| Ring empty after the stall end | 0.791 s (window 0.1 ms) | 0.79 s |
-| Latency within the limit from the frame ending at | 0.795 s after the stall end | 0.79 s |
+| Bridge rate during the drain | 35.03 MB/s | 35 MB/s |
+| Net drain rate | 8.42 MB/s | 8.4 MB/s |
+| HyperRAM before the stall, write + read | 52.2 MB/s, 34.4 % in bursts | 53 MB/s, 35 % |
+| HyperRAM during the drain, write + read | 61.6 MB/s, 40.8 % in bursts | 40 % |
+| Ring empty after the stall end | 0.789 s (window 0.1 ms) | 0.79 s |
+| Latency within the limit from the frame ending at | 0.787 s after the stall end | 0.79 s |
+| Worst latency | 249.7 ms | - |
 
-No record was lost, and the ring emptied 0.791 s after the stall ended, which is 6.65 MB drained at 8.41 MB/s. The specification's 0.79 s is the same quotient rounded.
+No record was lost, and the ring emptied 0.789 s after the stall ended, which is 6.65 MB drained at 8.42 MB/s. The specification's 0.79 s is the same quotient rounded.
 
 ## 6. Checks of the script
 
@@ -114,6 +115,8 @@ The failure of `rates.py` was shown on copies of a tracking run folder, each wit
 No scene other than the dense one was run for rates. The cameras run free in these runs and ignore the triggers. The host model takes bytes at random times with a fixed mean, and no real FT232H or host driver is modelled. The busy figures depend on internal names (`u_scheduler.head_state`, `front_state`, `occupancy`, `stager.used`), so a renamed signal stops the rate build, which then fails.
 
 ## 8. Previous runs
+
+Release 1.2 (commit 95f824c) gave 184,350 and 184,493 records per second at the pins, worst latencies of 166 and 196 us, 35.5 and 35.4 % of controller time in bursts, and a stall run that emptied the ring 0.791 s after the stall (8,118 checks, 113.9 minutes beside other runs).
 
 Release 1.1 (commit f22f5b4) gave every figure of sections 3 to 5. Its stall run passed 8,112 checks.
 
