@@ -150,7 +150,14 @@ SHELL_PLACEMENT := constraints/shell_placement.txt
 # Every multiplier is bound to a DSP block of its own clock before placement
 FLOORPLAN       ?= flow/multiplier_sites.py
 PNR_TIMEOUT     ?= 2h
-PNR_OPTIONS      = $(DEVICE) --lpf $(LPF) --placer static $(addprefix --pre-place ,$(FLOORPLAN))
+PNR_OPTIONS      = $(DEVICE) --lpf $(LPF) $(addprefix --pre-place ,$(FLOORPLAN))
+
+# The static placer is quicker and uses less wire, but around the locked
+# shell its legaliser leaves a BEL of the tracking design bound twice, and
+# the annealer then stops on nextpnr's slot == nullptr assertion on every
+# seed, so tracking is placed by HeAP.
+PLACER_tracking ?= heap
+PLACER_mapping  ?= static
 SIGNOFF_FILES   := flow/timing_graph.py flow/hold_check.py flow/crossing_check.py \
                    flow/io_paths.py flow/shell_lock.py
 
@@ -167,7 +174,8 @@ pnr-$(1): synth-$(1)
 	$(CACHED) $(2)/stamp -i $(BUILD)/synth/$(1).json $(LPF) $(FLOORPLAN) flow/shell_lock.py \
 	    $(SHELL_PLACEMENT) -o $(2)/report.json $(2)/design.sdf $(2)/routed.json -- \
 	    env SHELL_LOCK_ACTION=lock SHELL_LOCK_FILE=$(SHELL_PLACEMENT) \
-	    timeout $(PNR_TIMEOUT) nextpnr-ecp5 --json $(BUILD)/synth/$(1).json $(PNR_OPTIONS) --seed $(SEED) \
+	    timeout $(PNR_TIMEOUT) nextpnr-ecp5 --json $(BUILD)/synth/$(1).json $(PNR_OPTIONS) \
+	    --placer $(PLACER_$(1)) --seed $(SEED) \
 	    --pre-place flow/shell_lock.py --pre-route flow/shell_lock.py $(PNR_FLAGS) \
 	    --textcfg $(2)/design.config --report $(2)/report.json \
 	    --sdf $(2)/design.sdf --write $(2)/routed.json \
@@ -207,7 +215,7 @@ shell-reference: synth-tracking
 	@mkdir -p $(REFERENCE)
 	@rm -f $(REFERENCE)/routed.json $(REFERENCE)/report.json
 	@echo "shell-reference: nextpnr-ecp5 seed 1 without the lock, log in $(REFERENCE)/nextpnr.log"
-	-timeout $(PNR_TIMEOUT) nextpnr-ecp5 --json $(BUILD)/synth/tracking.json $(PNR_OPTIONS) --seed 1 \
+	-timeout $(PNR_TIMEOUT) nextpnr-ecp5 --json $(BUILD)/synth/tracking.json $(PNR_OPTIONS) --placer static --seed 1 \
 	    --pre-place flow/shell_floorplan.py $(PNR_FLAGS) --report $(REFERENCE)/report.json \
 	    --sdf $(REFERENCE)/design.sdf --write $(REFERENCE)/routed.json \
 	    --placed-svg $(REFERENCE)/placement.svg --log $(REFERENCE)/nextpnr.log
