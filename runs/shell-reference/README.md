@@ -80,7 +80,7 @@ The worst HyperRAM path of the router1 run runs from the stager's `shadow_tail` 
 | `shell.camera_clock[0]` to `[3]` | 96.01 | 120.89 to 139.26 |
 | `osc_clock` | 25.00 | 352.36 |
 
-Two references of the same RTL with `--seed 2` and `--seed 3` in place of seed 1 were started as a fallback and stopped unfinished once the seed 1 reference had met every clock; their placers gave 97.46 and 94.60 MHz on the HyperRAM clock. An earlier pair on commit e9ecf16, before the stager change, gave 112.98 MHz with router1 and 90.29 MHz with router2.
+Two references of the same RTL with `--seed 2` and `--seed 3` in place of seed 1 were started as a fallback and stopped unfinished once the seed 1 reference had met every clock; their placers gave 97.46 and 94.60 MHz on the HyperRAM clock. An earlier pair on commit e9ecf16, before the stager change, gave 112.98 MHz with router1 and 90.29 MHz with router2. A trial in a scratch tree that opens the controller's capture one cycle after the start, so that the stager's request stays out of the capture logic, raised the router2 figure on its own placement to 101.95 MHz (engine clock 86.22 MHz, which the reference may miss); it passed `make unit-stager` and `make sim` but was not adopted, because the router1 reference of the committed RTL had met every clock. Its router1 reference was stopped unfinished after 2,164 s of routing with 537 overused wires.
 
 ## 6. Not checked
 
