@@ -2856,8 +2856,8 @@ With the present shell placement, the static placer stopped on that
 assertion on every tracking seed tried (1 to 7, and 1 to 4 on a second
 placement), although no cluster of the packed netlist mixes shell and core
 cells by DI, carry or distributed RAM. The locked tracking runs are
-therefore placed by HeAP (``PLACER_tracking``), which binds no cell twice,
-and the mapping runs keep the static placer (``PLACER_mapping``).
+therefore placed by HeAP (``PLACER_tracking``), with which seeds 1 to 5
+finished, and the mapping runs keep the static placer (``PLACER_mapping``).
 
 The committed file holds the routes of the eight nets from the DQ pads to
 the capture flops (``shell.memory_pads.dq_pin[k].dq_pad/O``), which
