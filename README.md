@@ -62,103 +62,114 @@ when the content of its inputs changes (`flow/cached.py`).
 ## Status
 
 The figures below come from the runs named with them. Each run record in
-runs/ gives its command and the tree it ran on. Release 1.2 is commit
-95f824c (runs/release-1.2). Its RTL differs from release 1.1 in the
-extremum test and compactor (98edeb0), the stager (5257fd8, 511a870,
-771ee69) and the packetizer (3bb0255), and the shell was placed again for
-it (runs/shell-reference). Its place and route runs, rate runs and netlist
-smoke test ran in a clean clone of it. The other simulation sets ran on
-commit 771ee69, whose RTL differs from it only in a simulation check of the
-stager (runs/top-sim, section 5). A later stager change (c113f72) was
-reverted, because no shell reference of it finished (runs/ooc, section 8),
-so the RTL of the present tree is that of release 1.2. Release 1.1 is commit
-f22f5b4 (runs/release) and release 1.0 commit 9c4a7af.
+runs/ gives its command and the tree it ran on. Release 1.3 is the RTL of
+commit 2e26c70 with the shell placement of commit 94299f5
+(runs/release-1.3). Its RTL differs from release 1.2 in the HyperRAM write
+latency (eaa1fe4), the crossings, which are cleared only by their own
+resets (df78532, ca72cf9), and the stager, which counts a record as in the
+output FIFO from its first pushed word (de7e3f9), and the shell was placed
+again for it (runs/shell-reference, section 5). Its mapping runs ran in a
+clean clone of commit 94299f5 and its tracking runs in one of commit
+a809163, which places tracking with HeAP. The simulation sets ran on commit
+f93e81e, whose RTL is that of the release, with device models that count
+the HyperRAM latency as the device does. The later commits change only
+testbenches, flow settings and documents. Release 1.2 is commit 95f824c
+(runs/release-1.2), release 1.1 commit f22f5b4 (runs/release) and release
+1.0 commit 9c4a7af.
 
 | Item | Status | Figure | From |
 |---|---|---|---|
-| Bit-exact model, both variants | Done | 261 model tests pass | `make test` in `.ci/run`, commit 0e1b8ad |
+| Bit-exact model, both variants | Done | 261 model tests pass | `make test` in `.ci/run`, commit 94299f5 |
 | Pyramid kernels | Fitted to the untruncated DoG, with a tie rule in the 26-neighbour test | peak gains 0.167 to 0.170, levels 1 and 2 hold 41 % and 59 % of the candidates, 159 of 176 isolated blobs at the octave and level of an untruncated pyramid | runs/pyramid-scales |
 | Relocation (target 90 %) | Met | 92.8 % (640x400), 92.5 % (1280x800) after the cap | runs/relocation, releases 1.0 and 1.1 |
-| Murphi models | Done | record path 1.46 M states (with the carried job counts), stager pipeline 4.30 M states, no error; 20 of 21 planted faults caught, one masked | `make model`, commit 771ee69 |
-| Main path, camera pins to bridge pins | Built | every keypoint record bit-exact to the model in sixteen short-frame and ten full-size scenarios, 0 expired | `make sim` (commit 9c0ec7a), `make full-sim` (commit 771ee69), runs/top-sim |
+| Murphi models | Done | record path 1.46 M states (with the carried job counts), stager pipeline 4.30 M states, no error; planted faults caught | `make model`, commit f93e81e |
+| Main path, camera pins to bridge pins | Built | every keypoint record bit-exact to the model in sixteen short-frame and ten full-size scenarios, 0 expired | `make sim` (`.ci/run`, commit 94299f5), `make full-sim` (commit f93e81e), runs/top-sim |
 | Jobs destroyed by core resets | Counted | in `resets` the engine reset destroyed 3 + 3 queued jobs and the descriptor reset 3 + 6 + 3 jobs in flight, each counted in the next frame-end record of its camera; jobs written equal the host's counts on every camera | `make sim` (runs/top-sim), release 1.1 |
-| Concurrent requests at the top level | Built, with the gaps of the known issues | resets in every phase of a window handshake answered as specified; bundles landed one cycle before, in and after a frame start (`bundle_start`); merger and stager arbitration checked by a bound monitor (239 and 833 contested merger decisions in `collisions` and `resets`); 8 of 13 trainings meet a waiting burst in `retrain`; trainings on a full ring and a HyperRAM reset inside a training (`retrain_ring`); builders held behind a frame-end record and both frame-end records waiting (`held`, one decision each) | `make sim`, commits 771ee69 and 9c0ec7a |
-| Rates on consecutive full-size frames | Met | every dense frame at its cap (32 tracking frames at 120 Hz, 10 mapping frames at 60 Hz), 184,320 kept per second, 184,350 and 184,493 per second at the pins over the steady windows; worst latency 166 and 196 us; engines 80.6 % busy; HyperRAM 53.2 MB/s | runs/rates, release 1.2 |
-| 250 ms host stall | Met | 576 frames bit-exact, 0 records dropped, 6.65 MB in the ring at the stall end, ring empty 0.791 s after it (0.79 s in the specification) | runs/rates, release 1.2 |
-| Line coverage | Met | 98.0 % of RTL lines (97.8 % from the top-level scenarios alone) | `make coverage`, commit 771ee69 |
-| Netlist smoke test, four-state run | Met | smoke scenario bit-exact on the synthesized netlist, 56 checks (release 1.2); no unknown control output after reset (`make four-state` on the working tree of commit 771ee69 with the stager check of ffabd70) | runs/top-sim, sections 5 and 7 |
-| Out-of-context unit timing | Met for the core, not met for the stager | every core unit a third above its clock in both variants (compactor 142.9 and 142.8 MHz against 133, merger 120.6 and 129.2 MHz against 100); the stager of the release RTL reaches 132.3 MHz against 133; a registered buffer write port gave 139.8 MHz (seed 1) and was reverted | runs/ooc, commits 3bb0255 to 771ee69 and c113f72 |
-| Shell lock | Met | 21,823 of 21,823 shell cells on their locked sites and the eight DQ capture routes unchanged in every finished release 1.2 run | runs/release-1.2 |
-| Place and route around the locked shell | Release condition met in both variants | tracking seeds 1 and 3 and mapping seeds 1, 2 and 3 meet every clock, hold and check (engine 103.53 to 123.23 MHz, 123.23 and 103.53 MHz on seed 1; HyperRAM 117.77 to 122.73 MHz); tracking seeds 2 and 4 stopped on a nextpnr assertion and mapping seed 4 in the placer (known issues) | runs/release-1.2 |
+| Records begun at a reset | Counted once | a record that the bridge begins while its read burst runs is counted in `RECORDS_CUT` only at a HyperRAM or bridge-side reset; the stager `resets` test balances every record exactly | ring cases `reset_during_read`, `bridge_reset_during_read`, `make unit-stager` |
+| Resets across clocks | Mended | no flop is cleared by a reset of another clock under logic that the reset does not clear: the crossing check's group of reset crossings lists none on the synthesized netlist and in every release 1.3 run, and fails its flow case of the old structure | runs/release-1.3, `make flow-selftest` |
+| HyperRAM write latency | Mended | write data from CK pulse 15 (11 latency cycles after the command); adjacent slots written before either is read compare whole against the corrected device models | `make unit-stager` |
+| Concurrent requests at the top level | Built, with the gaps of the known issues | resets in every phase of a window handshake answered as specified; bundles landed one cycle before, in and after a frame start (`bundle_start`); merger and stager arbitration checked by a bound monitor; trainings that meet a waiting burst in `retrain`; trainings on a full ring and a HyperRAM reset inside a training (`retrain_ring`); builders held behind a frame-end record and both frame-end records waiting (`held`, one decision each) | `make sim`, commit 94299f5 |
+| Rates on consecutive full-size frames | Met | every dense frame at its cap (32 tracking frames at 120 Hz, 10 mapping frames at 60 Hz), 184,320 kept per second, 184,333 and 184,496 per second at the pins over the steady windows; worst latency 173 and 195 us; engines 80.6 % busy; HyperRAM 53.2 MB/s | runs/rates, commit f93e81e |
+| 250 ms host stall | Met | 576 frames bit-exact, every held record whole, 0 records dropped, 6.65 MB in the ring at the stall end, ring empty 0.789 s after it (0.79 s in the specification) | runs/rates, commit f93e81e |
+| Line coverage | Met | 98.1 % of RTL lines (97.9 % from the top-level scenarios alone) | `make coverage`, commit f93e81e |
+| Netlist smoke test, four-state run | Met | smoke scenario bit-exact on the synthesized netlist, 56 checks; no unknown control output after reset | runs/top-sim, section 8, commit f93e81e |
+| Out-of-context unit timing | Met | every unit a third above its clock in both variants (compactor 142.9 and 142.8 MHz against 133, merger 120.6 and 129.2 MHz against 100, stager 135.1 MHz against 133, and 134.5 and 141.3 MHz on seeds 2 and 3) | runs/ooc, sections 9 and 10, commits de7e3f9 and 2e26c70 |
+| Shell lock | Met | 22,385 of 22,385 shell cells on their locked sites and the eight DQ capture routes unchanged in every release 1.3 run | runs/release-1.3 |
+| Place and route around the locked shell | Release condition met in both variants | seeds 1 to 4 of both variants meet every clock, hold and check (engine 107.71 to 123.12 MHz, 113.20 and 119.36 MHz on seed 1; descriptor 97.59 to 104.42 MHz; HyperRAM 111.77 to 114.01 MHz); tracking is placed by HeAP, because the static placer stops on a nextpnr assertion on every tracking seed (known issues) | runs/release-1.3 |
 | Synthesis and packing in CI | Done | both variants pack with the real LPF, 65 of 205 pins | `make test` |
 | Planted faults in CI | Done | 3 of 3 caught (one in the LPF, two in the RTL) | `make mutants` |
-| `.ci/run` on a clean clone, empty HOME | Passes | 1,119 s with no other run on the machine (1,606 s on commit 0e1b8ad beside the rate and netlist simulations) | commit e11f3ba |
+| `.ci/run` on a clean clone, empty HOME | Passes | 759 s on commit 94299f5 beside the release place and route runs | commit 94299f5 |
 
 ## Targets of the requirements
 
 The table below lists every target of the requirements with its figure,
-the run that gave it and its state. Every figure marked release 1.2 comes
-from the runs of runs/release-1.2 in a clean clone of commit 95f824c, whose
-sign-off summary judged the release condition met in both variants with
-three of the eight runs without a result. A figure marked release 1.1 comes
-from `make release` on a clean clone of commit f22f5b4 (runs/release).
+the run that gave it and its state. Every figure marked release 1.3 comes
+from the runs of runs/release-1.3, whose sign-off summary judged the
+release condition met in both variants with all eight runs passing. A
+figure marked with commit f93e81e comes from the simulation sets on the
+RTL of release 1.3 (runs/top-sim, section 8). A figure marked release 1.1
+comes from `make release` on a clean clone of commit f22f5b4
+(runs/release).
 
 | Target | Figure | Run | State |
 |---|---|---|---|
 | Device LFE5U-85F-8BG381, one SystemVerilog source, two variants | `VARIANT` parameter of `kpa_top` | `make test` (lint, synthesis, packing of both) | Met |
-| About 45,600 LUTs per variant | 58,257 (tracking) and 55,984 (mapping) LUTs after synthesis | `flow/check_synth.py`, release 1.2 | Not met |
-| 151 EBR, 98 multipliers | 180 DP16KD, 90 MULT18X18D | synthesis statistics, release 1.2 | Multipliers met; EBR above the estimate (42-row band, derived in the specification) |
-| 184,320 described keypoints per second | 184,320 per second at the bridge pins in both variants, every dense frame at its cap | runs/rates, release 1.2 | Met |
-| Engines at 61.4 Mpixel/s, 81 % busy at 100 MHz | 80.6 % of engine cycles carry a sample in both variants | runs/rates, release 1.2 | Met |
-| Three octaves, five scales, 9-tap largest kernel, separable symmetric integer filters, bit-exact, decimated octaves | every record bit-exact to the model in every scenario, short and full size | `make sim` (`.ci/run`, commit 0e1b8ad), `make full-sim` (commit 771ee69), runs/top-sim | Met |
+| About 45,600 LUTs per variant | 59,098 (tracking) and 56,638 (mapping) LUTs after synthesis | `flow/check_synth.py`, release 1.3 | Not met |
+| 151 EBR, 98 multipliers | 180 DP16KD, 90 MULT18X18D | synthesis statistics, release 1.3 | Multipliers met; EBR above the estimate (42-row band, derived in the specification) |
+| 184,320 described keypoints per second | 184,320 per second at the bridge pins in both variants, every dense frame at its cap | runs/rates, commit f93e81e | Met |
+| Engines at 61.4 Mpixel/s, 81 % busy at 100 MHz | 80.6 % of engine cycles carry a sample in both variants | runs/rates, commit f93e81e | Met |
+| Three octaves, five scales, 9-tap largest kernel, separable symmetric integer filters, bit-exact, decimated octaves | every record bit-exact to the model in every scenario, short and full size | `make sim` (`.ci/run`, commit 94299f5), `make full-sim` (commit f93e81e), runs/top-sim | Met |
 | Relocation of 90 % within one pixel, same octave | 92.8 % (640x400), 92.5 % (1280x800) | runs/relocation, releases 1.0 and 1.1 | Met |
-| 26.5 MB/s of records, 35 MB/s bridge, caps 384 and 1,536 | 26.6 MB/s written to HyperRAM at the cap, 35.0 MB/s at the bridge while the ring drains | runs/rates, release 1.2 | Met |
-| 250 ms host stall loses nothing in 8 MB | 0 records lost, 6.65 MB at the stall end, recovery 0.791 s | runs/rates, release 1.2 | Met |
-| Camera 96 MHz, engine 100, descriptor 75, HyperRAM 100, bridge 60 MHz, hold too, on the committed seed and one of three others | seed 1 and seed 3 (tracking), seed 1 and seeds 2, 3 (mapping) meet every clock and hold; engine 123.23 and 103.53 MHz, descriptor 100.34 and 107.38 MHz, HyperRAM 121.95 and 119.39 MHz on seed 1; worst hold slack +0.017 ns with an assumed 300 ps margin | runs/release-1.2 (`signoff.txt`) | Met; three runs without a result (known issues) |
+| 26.5 MB/s of records, 35 MB/s bridge, caps 384 and 1,536 | 26.6 MB/s written to HyperRAM at the cap, 35.0 MB/s at the bridge while the ring drains | runs/rates, commit f93e81e | Met |
+| 250 ms host stall loses nothing in 8 MB | 0 records lost and every held record whole, 6.65 MB at the stall end, recovery 0.789 s | runs/rates, commit f93e81e | Met |
+| Camera 96 MHz, engine 100, descriptor 75, HyperRAM 100, bridge 60 MHz, hold too, on the committed seed and one of three others | seeds 1 to 4 of both variants meet every clock and hold; engine 113.20 and 119.36 MHz, descriptor 99.51 and 104.42 MHz, HyperRAM 114.00 MHz in both on seed 1; worst hold slack +0.017 ns with an assumed 300 ps margin | runs/release-1.3 (`signoff.txt`) | Met, with tracking placed by HeAP (known issues) |
 | About 65 of 205 I/O, banks at 2.5, 1.8 and 3.3 V | 65 pins, every port with its pin and I/O standard | `flow/pins.py` in `make test` | Met |
-| Last record within 1.5 ms of the last pixel | 196 us worst over consecutive full-size frames | runs/rates, release 1.2 | Met |
+| Last record within 1.5 ms of the last pixel | 195 us worst over consecutive full-size frames | runs/rates, commit f93e81e | Met |
 | Lost camera flagged, dropped without stalling the others, rejoins at a frame start | flags, counts and rejoin checked | `camera_loss`, `link_late` scenarios, short and full size | Met |
-| Shell placed once and locked, identical cell for cell | 21,823 of 21,823 shell cells on their sites and the DQ capture routes locked in every finished release 1.2 run | runs/release-1.2 | Met; the other shell nets are routed again per run |
+| Shell placed once and locked, identical cell for cell | 22,385 of 22,385 shell cells on their sites and the DQ capture routes locked in every release 1.3 run | runs/release-1.3 | Met; the other shell nets are routed again per run |
 | Each clock domain reset alone, access in the first cycle after | every domain, lost frames and destroyed jobs counted | `resets` scenario | Met, with the uncounted losses of the known issues |
-| Every crossing listed, synchronized and bounded | 57 groups, none failing, in every finished release run | runs/crossings, release 1.2 | Met |
-| Timing budgets of the external interfaces | camera, HyperRAM and bridge budgets with assumed figures marked; HyperRAM capture spread 0.138 ns against 0.60 ns and TXE_N at most 4.793 ns against 5.8 ns in every finished release run | doc/interface.rst, runs/io-paths, release 1.2 | Met |
-| 90 % line coverage, netlist smoke test, four-state run | 98.0 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, commit 771ee69 and release 1.2 | Met |
-| Bitstream packs | packed for every seed that met its checks | `ecppack` in the release runs, release 1.2 | Met |
-| Murphi models of the record path and stager | no error | `make model`, commit 771ee69 | Met |
-| CI of about twenty minutes with three planted faults | 1,119 s on a clean clone with an empty HOME and no other run on the machine, 3 of 3 faults caught | `.ci/run`, commit e11f3ba | Met, with 1.4 minutes to spare |
+| Every crossing listed, synchronized and bounded | 60 groups, none failing, and no reset crossing, in every release 1.3 run | runs/crossings, release 1.3 | Met |
+| Timing budgets of the external interfaces | camera, HyperRAM and bridge budgets with assumed figures marked; HyperRAM capture spread 0.138 ns against 0.60 ns and TXE_N at most 4.498 ns against 5.8 ns in every release 1.3 run | doc/interface.rst, runs/io-paths, release 1.3 | Met |
+| 90 % line coverage, netlist smoke test, four-state run | 98.1 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, commit f93e81e | Met |
+| Bitstream packs | packed for every seed | `ecppack` in the release runs, release 1.3 | Met |
+| Murphi models of the record path and stager | no error | `make model`, commit f93e81e | Met |
+| CI of about twenty minutes with three planted faults | 759 s on a clean clone with an empty HOME beside the release runs, 3 of 3 faults caught | `.ci/run`, commit 94299f5 | Met |
 | Tile masks of 16x16 pixels | not built (a later addition in the requirements) | | Open |
 
 ## Known issues
 
-- **Locked runs stop in nextpnr or in the placer.** In release 1.2,
-  tracking seeds 2 and 4 stopped with `Assertion failure: slot == nullptr`
-  at the start of the annealing refinement, 13 minutes into the run, as
-  every locked run on an earlier shell placement did; release 1.1 had no
-  such stop. `flow/shell_lock.py` puts back shell cells that the legaliser
-  moves, but only before routing, and nextpnr's Python API does not show
-  the placement clusters, so the cause was not found. Mapping seed 4 held
-  its RAM overlap at 15.7 % in the static placer and was stopped by hand at
-  iteration 1,070 (the others left it after 577 to 586), as tracking seed 3
-  did in release 1.1, where `PNR_TIMEOUT` ended it at 2 h. The RAM group
-  is 86.5 % full before spacers against the placer's target of 70 %. The
-  release condition holds without these runs (runs/release-1.2).
+- **Static placer stops on every tracking seed.** Around the shell
+  placement of release 1.3, the static placer stopped with
+  `Assertion failure: slot == nullptr` at the start of the annealing
+  refinement on tracking seeds 1 to 7, with the parallel refinement too,
+  and on seeds 1 to 4 around a second placement, while every mapping seed
+  finished. In release 1.2 it stopped two tracking seeds of four. The
+  legaliser leaves a BEL bound twice when it moves a cluster that holds a
+  locked cell, but no cluster of the packed tracking netlist that mixes
+  shell and core cells by DI, carry or distributed RAM was found, and
+  nextpnr's Python API does not show the clusters, so the cause is not
+  known. The locked tracking runs are therefore placed by HeAP
+  (`PLACER_tracking`), which finished seeds 1 to 5, and mapping keeps the
+  static placer. A later shell placement may bring the stop to mapping as
+  well. In release 1.2 a static placer run of mapping also held its RAM
+  overlap at 15.7 % and never left the placer (runs/release-1.2,
+  runs/release-1.3).
 - **Engine and descriptor clock margins.** The engine clock ranges from
-  103.53 to 123.23 MHz over the five finished runs of release 1.2, and the
-  worst paths lie in the compactor's selection histogram write, its token
-  logic and the patch band, with 6.3 to 7.7 ns of routing each; mapping
-  seed 1 keeps 3.5 % of margin. The descriptor clock of mapping seed 3
-  reaches 76.80 MHz against 75, through the builder scan's `step` to
-  `need_credit` path with 11.19 ns of its 13.03 ns in routing, the path
-  that takes 9.97 ns in tracking seed 1.
-- **Router time varies from run to run.** The default router took 1,306 to
-  4,009 s on the five finished runs of release 1.2, and 383 to 1,324 s in
-  release 1.1, most of it on its last arcs. The unlocked shell reference
+  107.71 to 123.12 MHz over the eight runs of release 1.3, and the worst
+  paths lie in the compactor's token logic, the job FIFO pointers into the
+  compactor and the engine scheduler, with 4.8 to 7.3 ns of routing each.
+  The descriptor clock ranges from 97.59 to 104.42 MHz (30 % of margin at
+  least), and its worst tracking paths start at a band block RAM output or
+  at a job FIFO flush flop that synthesis shares between the two slices.
+- **Router time varies from run to run.** The default router took 368 to
+  794 s on the eight runs of release 1.3, 1,306 to 4,009 s on the five
+  finished runs of release 1.2 and 383 to 1,324 s in release 1.1, most of
+  it on its last arcs. The unlocked shell reference took 2,297 s, and that
   of commit c113f72 still had 199 overused wires after 5,002 s and was
-  ended by the 2 h time-out, where that of commit 771ee69 routed in
-  1,009 s. In release 1.0 a
-  placement that took 6,126 s routed in 620 s when bound again in another
-  run, so the tail is not forced by the placement, but its cause was not
-  found (runs/release, runs/release-1.2).
+  ended by the 2 h time-out. In release 1.0 a placement that took 6,126 s
+  routed in 620 s when bound again in another run, so the tail is not
+  forced by the placement, but its cause was not found (runs/release,
+  runs/release-1.2, runs/shell-reference).
 - **HyperRAM clock margin depends on the router.** With the same
   placement, the router2 reference of the present RTL missed the 100 MHz
   HyperRAM clock (99.12 MHz) through the stager's request, the controller's
@@ -178,25 +189,25 @@ from `make release` on a clean clone of commit f22f5b4 (runs/release).
 - **Hold margin assumed and thin.** The hold check adds an assumed
   clock-tree skew margin of 300 ps on the primary clock network and 160 ps
   on the edge clocks, because the family data sheet's skew figures were not
-  at hand. With it the worst hold slack of the release 1.2 runs is
+  at hand. With it the worst hold slack of the release 1.3 runs is
   +0.017 ns, so a real skew above about 317 ps between neighbouring
-  flip-flops would break hold (runs/release-1.2).
+  flip-flops would break hold (runs/release-1.3).
 - **Shell routing is redone in every run, except at the HyperRAM capture.**
   The shell cells and the eight DQ routes to the capture flops are locked,
   but the other shell nets are routed again, so the other pad path figures
   move between runs. The shell outputs `pixel_data`, `pixel_valid` and four
   bits of `camera_events` leave the shell through one LUT after their
   flip-flops.
-- **LUTs above the estimate.** Synthesis gives 58,257 LUTs for the tracking
-  design and 55,984 for mapping (release 1.2) against the requirements'
-  estimate of about 45,600. The descriptor builders measure about 5,380
-  LUTs each out of context (estimate 3,500), the compactors 5,620 (2,500)
-  and the bands 1,437 (300) (runs/ooc). The walk queue and the jobs
-  destroyed count added 1,132 LUTs in tracking in release 1.1, 643 of them
-  in the merger, and the changes of release 1.2 (the stager's carried job
-  counts and tallies, the compactor and the packetizer) 828 more. EBR use is 180 of 208 against the
-  estimate of 151, because the rotated patch and the deadline margin need a
-  42-row band (derived in the specification).
+- **LUTs above the estimate.** Synthesis gives 59,098 LUTs for the
+  tracking design and 56,638 for mapping (release 1.3) against the
+  requirements' estimate of about 45,600. The descriptor builders measure
+  about 5,380 LUTs each out of context (estimate 3,500), the compactors
+  5,620 (2,500) and the bands 1,538 (300) (runs/ooc). The walk queue and
+  the jobs destroyed count added 1,132 LUTs in tracking in release 1.1, the
+  changes of release 1.2 828 more, and those of release 1.3 (the crossing
+  flushes and the stager's first-word listing) 841. EBR use is 180 of 208
+  against the estimate of 151, because the rotated patch and the deadline
+  margin need a 42-row band (derived in the specification).
 - **Losses without a count in the record stream.** A record that a reset of
   the bridge or HyperRAM domain cuts while the bridge writes it is completed
   with zero bytes and counted in `RECORDS_CUT` only, and the job counts of a
@@ -225,6 +236,10 @@ from `make release` on a clean clone of commit f22f5b4 (runs/release).
   clock) holds it far longer, and the unit testbenches of the crossings
   hold their resets for at least five such cycles, but nothing checks the
   length in the design.
+- **Late HyperRAM write shown at unit level only.** The adjacent-slot
+  test of `make unit-stager` fails on the old latency count, but the
+  top-level scenarios were not run with the corrected device models and
+  the old controller, so which of them would have caught it is not known.
 - **Flush structure written three times.** The asynchronous FIFO, the
   register crossing and the band pointer crossing each hold their own copy
   of the synchronizers that bring in the other side's reset. A shared
