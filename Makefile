@@ -37,7 +37,7 @@ all: test
 # -----------------------------------------------------------------------------
 # Continuous integration set
 # -----------------------------------------------------------------------------
-test: lint model-test unit sim synth pack mutants
+test: lint model-test unit sim synth pack flow-selftest mutants
 	@echo "make test: all stages passed"
 
 # -----------------------------------------------------------------------------
@@ -130,6 +130,9 @@ synth-$(1): synth-shell synth-core-$(1)
 	    OUT_JSON=$(BUILD)/synth/$(1).json OUT_STAT=$(BUILD)/synth/$(1).stat \
 	    sh -c 'yosys -q -l $(BUILD)/synth/$(1).log -c flow/join.tcl'
 	$(PYTHON) flow/check_synth.py $(BUILD)/synth/$(1).stat
+	$(PYTHON) flow/crossing_check.py --netlist $(BUILD)/synth/$(1).json > $(BUILD)/synth/$(1)-resets.txt || \
+	    { cat $(BUILD)/synth/$(1)-resets.txt; exit 1; }
+	@echo "synth-$(1): no reset crossing in the synthesized netlist"
 
 pack-$(1): synth-$(1)
 	@mkdir -p $(BUILD)/pack

@@ -34,8 +34,10 @@ are built from one SystemVerilog source selected by the `VARIANT` parameter of
 
 The test command is `make test`. It runs lint of both variants, the model
 tests, every unit testbench, the top-level testbench on short frames
-(full width, 104 lines, sixteen scenarios), and synthesis and packing with
-the real LPF for both variants. It then plants every fault of
+(full width, 104 lines, sixteen scenarios), synthesis with the reset
+crossing check of the netlist and packing with the real LPF for both
+variants, and the self-test of the flow checks on their test design. It
+then plants every fault of
 tests/cases/mutants/table.txt in a copy of the tree and fails unless the named
 check catches each (`flow/mutants.py`). `.ci/run` installs what it needs and
 calls it. The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack,
@@ -86,7 +88,7 @@ testbenches, flow settings and documents. Release 1.2 is commit 95f824c
 | Main path, camera pins to bridge pins | Built | every keypoint record bit-exact to the model in sixteen short-frame and ten full-size scenarios, 0 expired | `make sim` (`.ci/run`, commit 94299f5), `make full-sim` (commit f93e81e), runs/top-sim |
 | Jobs destroyed by core resets | Counted | in `resets` the engine reset destroyed 3 + 3 queued jobs and the descriptor reset 3 + 6 + 3 jobs in flight, each counted in the next frame-end record of its camera; jobs written equal the host's counts on every camera | `make sim` (runs/top-sim), release 1.1 |
 | Records begun at a reset | Counted once | a record that the bridge begins while its read burst runs is counted in `RECORDS_CUT` only at a HyperRAM or bridge-side reset; the stager `resets` test balances every record exactly | ring cases `reset_during_read`, `bridge_reset_during_read`, `make unit-stager` |
-| Resets across clocks | Mended | no flop is cleared by a reset of another clock under logic that the reset does not clear: the crossing check's group of reset crossings lists none on the synthesized netlist and in every release 1.3 run, and fails its flow case of the old structure | runs/release-1.3, `make flow-selftest` |
+| Resets across clocks | Mended | no flop is cleared by a reset of another clock under logic that the reset does not clear: the crossing check's group of reset crossings lists none on the synthesized netlist and in every release 1.3 run, and fails its flow case of the old structure | runs/release-1.3, `make test` (synthesis and `flow-selftest`) |
 | HyperRAM write latency | Mended | write data from CK pulse 15 (11 latency cycles after the command); adjacent slots written before either is read compare whole against the corrected device models | `make unit-stager` |
 | Concurrent requests at the top level | Built, with the gaps of the known issues | resets in every phase of a window handshake answered as specified; bundles landed one cycle before, in and after a frame start (`bundle_start`); merger and stager arbitration checked by a bound monitor; trainings that meet a waiting burst in `retrain`; trainings on a full ring and a HyperRAM reset inside a training (`retrain_ring`); builders held behind a frame-end record and both frame-end records waiting (`held`, one decision each) | `make sim`, commit 94299f5 |
 | Rates on consecutive full-size frames | Met | every dense frame at its cap (32 tracking frames at 120 Hz, 10 mapping frames at 60 Hz), 184,320 kept per second, 184,333 and 184,496 per second at the pins over the steady windows; worst latency 173 and 195 us; engines 80.6 % busy; HyperRAM 53.2 MB/s | runs/rates, commit f93e81e |
