@@ -81,7 +81,7 @@ testbenches, flow settings and documents. Release 1.2 is commit 95f824c
 
 | Item | Status | Figure | From |
 |---|---|---|---|
-| Bit-exact model, both variants | Done | 261 model tests pass | `make test` in `.ci/run`, commit 94299f5 |
+| Bit-exact model, both variants | Done | 261 model tests pass | `make test` in `.ci/run`, commit e8c5aa2 |
 | Pyramid kernels | Fitted to the untruncated DoG, with a tie rule in the 26-neighbour test | peak gains 0.167 to 0.170, levels 1 and 2 hold 41 % and 59 % of the candidates, 159 of 176 isolated blobs at the octave and level of an untruncated pyramid | runs/pyramid-scales |
 | Relocation (target 90 %) | Met | 92.8 % (640x400), 92.5 % (1280x800) after the cap | runs/relocation, releases 1.0 and 1.1 |
 | Murphi models | Done | record path 1.46 M states (with the carried job counts), stager pipeline 4.30 M states, no error; planted faults caught | `make model`, commit f93e81e |
@@ -100,7 +100,7 @@ testbenches, flow settings and documents. Release 1.2 is commit 95f824c
 | Place and route around the locked shell | Release condition met in both variants | seeds 1 to 4 of both variants meet every clock, hold and check (engine 107.71 to 123.12 MHz, 113.20 and 119.36 MHz on seed 1; descriptor 97.59 to 104.42 MHz; HyperRAM 111.77 to 114.01 MHz); tracking is placed by HeAP, because the static placer stops on a nextpnr assertion on every tracking seed (known issues) | runs/release-1.3 |
 | Synthesis and packing in CI | Done | both variants pack with the real LPF, 65 of 205 pins | `make test` |
 | Planted faults in CI | Done | 3 of 3 caught (one in the LPF, two in the RTL) | `make mutants` |
-| `.ci/run` on a clean clone, empty HOME | Passes | 759 s on commit 94299f5 beside the release place and route runs | commit 94299f5 |
+| `.ci/run` on a clean clone, empty HOME | Passes | 594 s with no other run on the machine, with the flow self-test and the netlist reset check (759 s on commit 94299f5 beside the release place and route runs) | commit e8c5aa2 |
 
 ## Targets of the requirements
 
@@ -135,7 +135,7 @@ comes from `make release` on a clean clone of commit f22f5b4
 | 90 % line coverage, netlist smoke test, four-state run | 98.1 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, commit f93e81e | Met |
 | Bitstream packs | packed for every seed | `ecppack` in the release runs, release 1.3 | Met |
 | Murphi models of the record path and stager | no error | `make model`, commit f93e81e | Met |
-| CI of about twenty minutes with three planted faults | 759 s on a clean clone with an empty HOME beside the release runs, 3 of 3 faults caught | `.ci/run`, commit 94299f5 | Met |
+| CI of about twenty minutes with three planted faults | 594 s on a clean clone with an empty HOME and no other run on the machine, 3 of 3 faults caught | `.ci/run`, commit e8c5aa2 | Met |
 | Tile masks of 16x16 pixels | not built (a later addition in the requirements) | | Open |
 
 ## Known issues

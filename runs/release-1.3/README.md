@@ -78,7 +78,7 @@ Tracking seed 5 of commit a809163 (HeAP) finished after the release was judged a
 
 | Set | Tree | Result | Record |
 |---|---|---|---|
-| `make test` | `.ci/run` on a clean clone of commit 94299f5, empty HOME | passed in 759 s | README |
+| `make test` | `.ci/run` on clean clones of commits 94299f5 (759 s, beside the runs) and e8c5aa2 (594 s, alone), empty HOME | passed | README |
 | `make model` | commit f93e81e | no error, planted faults caught | runs/top-sim, section 8 |
 | `make full-sim` | commit f93e81e | 10 of 10 runs bit-exact | runs/top-sim, section 8 |
 | `make coverage` | commit f93e81e | 98.1 % | runs/coverage, section 9 |
