@@ -46,7 +46,7 @@ HANDSHAKE_SOURCE = "register_crossing.sv"
 
 # Pointer synchronizers of the asynchronous FIFOs, which carry Gray code
 POINTER_SYNCHRONIZER = re.compile(r"pointer_sync\.meta$")
-SYNCHRONIZER_SOURCES = ("sync_bit.sv", "reset_sync.sv")
+SYNCHRONIZER_SOURCES = ("sync_bit.sv", "reset_sync.sv", "begun_count.sv")
 
 
 # =============================================================================

@@ -24,6 +24,7 @@ module packetizer (
 
     input  logic        pin_taken,
     input  logic [7:0]  pin_data,
+    output logic        record_begun,
 
     output logic [31:0] records_sent,
     output logic [31:0] records_cut,
@@ -92,8 +93,9 @@ module packetizer (
     logic       taken_response = 1'b0;
     logic       taken_last;
 
-    assign taken_last = taken_position == (taken_response ? 8'(RESPONSE_BYTES - 1) :
-                                                            8'(RECORD_BYTES - 1));
+    assign taken_last   = taken_position == (taken_response ? 8'(RESPONSE_BYTES - 1) :
+                                                              8'(RECORD_BYTES - 1));
+    assign record_begun = pin_taken && taken_position == 8'd0 && pin_data != RESPONSE_CODE;
 
     always_ff @(posedge clock) begin
         if (pin_taken) begin

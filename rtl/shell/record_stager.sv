@@ -6,8 +6,8 @@ module record_stager #(
     parameter int SLOTS        = 58_254,
     parameter int RESERVE      = 1_024,
     parameter int OUTPUT_WORDS = 512,
-    parameter int OUTPUT_AHEAD = 2,
-    parameter int FREE_BITS    = $clog2(OUTPUT_WORDS + 1)
+    parameter int FREE_BITS    = $clog2(OUTPUT_WORDS + 1),
+    parameter int LIST_BITS    = $clog2(OUTPUT_WORDS / 36 + 2)
 ) (
     input  logic                 clock,
     input  logic                 reset_n,
@@ -23,6 +23,8 @@ module record_stager #(
     output logic [32:0]          out_data,
     input  logic                 out_peer_in_reset,
     input  logic [FREE_BITS-1:0] out_free,
+    input  logic [LIST_BITS-1:0] out_taken,
+    input  logic [LIST_BITS-1:0] out_begun,
 
     // HyperRAM controller
     output logic                 request_valid,
@@ -48,8 +50,7 @@ module record_stager #(
 );
 
     localparam int RECORD_WORDS   = 36;
-    localparam int SHADOW_BITS    = $clog2(OUTPUT_WORDS / RECORD_WORDS + 2);
-    localparam int SHADOW_ENTRIES = 1 << SHADOW_BITS;
+    localparam int SHADOW_ENTRIES = 1 << LIST_BITS;
 
     localparam logic [15:0] LAST_SLOT     = 16'(SLOTS - 1);
     localparam logic [16:0] KEYPOINT_ROOM = 17'(SLOTS - RESERVE);
@@ -410,7 +411,7 @@ module record_stager #(
     // read still waiting is withdrawn if the bridge side goes into reset.
     assign room             = {1'b0, out_free};
     assign write_wanted     = stage == STAGE_FULL && memory_ready;
-    assign read_wanted      = readable != '0 && memory_ready && running && !out_peer_in_reset &&
+    assign read_wanted      = readable != '0 && memory_ready && running && !out_peer_in_reset && !bridge_walk &&
                               room >= (FREE_BITS + 1)'(RECORD_WORDS);
     assign choose_write     = write_wanted && (!read_wanted || !last_was_write);
     assign request_valid    = pending_request && (request_write || !out_peer_in_reset);
@@ -445,7 +446,11 @@ module record_stager #(
         end
     end
 
-    // Read words go straight into the output FIFO, the first one marked
+    // Read words go straight into the output FIFO, the first one marked.
+    // While the walk after a bridge-side reset runs, they are withheld, so
+    // that every record read meanwhile is destroyed and counted by the walk
+    // and none can reach the bridge behind the records it counts.
+    logic        read_word;
     logic        read_end;
     logic [1:0]  read_camera;
     logic [15:0] read_dropped;
@@ -453,9 +458,9 @@ module record_stager #(
     logic [47:0] read_jobs;
     logic        first_pushed;
     logic        reading;
-    logic [FREE_BITS+1:0] output_base;
 
-    assign out_valid = read_valid && burst_busy && !burst_write;
+    assign read_word = read_valid && burst_busy && !burst_write;
+    assign out_valid = read_word && !bridge_walk;
     assign out_data  = {pushed == '0, read_data};
 
     always_ff @(posedge clock or negedge reset_n) begin
@@ -468,20 +473,13 @@ module record_stager #(
             read_jobs    <= '0;
             first_pushed <= 1'b0;
             reading      <= 1'b0;
-            output_base  <= (FREE_BITS + 2)'(OUTPUT_WORDS);
         end else begin
-            first_pushed <= out_valid && pushed == '0;
+            first_pushed <= read_word && pushed == '0;
             if (first_pushed) reading <= 1'b1;
             if (read_done)    reading <= 1'b0;
 
-            // OUTPUT_WORDS, plus the words of the listed read still to come,
-            // less the words pushed of a read not yet listed
-            if (read_done) output_base <= (FREE_BITS + 2)'(OUTPUT_WORDS);
-            else           output_base <= output_base + (first_pushed ? (FREE_BITS + 2)'(RECORD_WORDS) : '0) -
-                                          (FREE_BITS + 2)'(out_valid);
-
             if (read_done) pushed <= '0;
-            if (out_valid) begin
+            if (read_word) begin
                 pushed <= pushed + 6'd1;
                 if (pushed == '0) begin
                     read_end    <= read_data[7:0] == TYPE_FRAME_END;
@@ -881,68 +879,108 @@ module record_stager #(
     // Output shadow
     // ========================================================================
 
-    // A record is listed here from the cycle after its first word is pushed
-    // until the bridge begins it, because the bridge can begin the record
-    // being read. The listed words, less those in the output FIFO, tell how
-    // far the bridge has come. The FIFO fetches OUTPUT_AHEAD words into its
-    // output stages before the bridge takes one, so a record counts as begun
-    // only once more words than that have left the memory. A reset of either
-    // side of the output FIFO destroys the records not begun, and the walk
-    // counts them. An entry is listed with zero counts and takes those of a
-    // frame-end record when its read completes, as they leave the tallies.
-    logic [82:0]                shadow [SHADOW_ENTRIES];
-    logic [SHADOW_BITS-1:0]     shadow_tail;
-    logic [SHADOW_BITS-1:0]     shadow_begun;
-    logic [SHADOW_BITS-1:0]     shadow_listed;
-    logic [FREE_BITS+1:0]       shadow_words;
-    logic [FREE_BITS+1:0]       fifo_words;
-    logic                       shadow_advance;
-    logic                       output_lost;
+    // A record is listed here from the cycle after its first word is read
+    // until the bridge begins it or a walk counts it as destroyed. The
+    // bridge counts the records whose first byte the chip has taken
+    // (out_begun), and each step of that count takes the oldest entry off
+    // the list. It also counts the first words that it takes from the output
+    // FIFO (out_taken). Both counts arrive four cycles late. A record taken
+    // but not yet begun at the pins is in flight: a reset of the HyperRAM
+    // domain leaves it to the bridge, which completes it, and a reset of
+    // the bridge side destroys it. An entry is listed with zero counts and
+    // takes those of a frame-end record when its read completes, as they
+    // leave the tallies.
+    logic [82:0]          shadow [SHADOW_ENTRIES];
+    logic [LIST_BITS-1:0] shadow_tail;
+    logic [LIST_BITS-1:0] shadow_begun;
+    logic [LIST_BITS-1:0] shadow_listed;
+    logic [LIST_BITS-1:0] begun_seen;
+    logic [LIST_BITS-1:0] taken_offset;
+    logic [LIST_BITS-1:0] in_flight;
+    logic                 caught_up;
+    logic                 shadow_advance;
+    logic                 walk_back;
+    logic                 walk_front;
+    logic [1:0]           lost_cycles;
+    logic                 output_lost;
 
     assign shadow_listed  = shadow_tail - shadow_begun;
-    assign shadow_words   = ((FREE_BITS + 2)'(shadow_listed) << 5) + ((FREE_BITS + 2)'(shadow_listed) << 2);
-    assign fifo_words     = output_base - (FREE_BITS + 2)'(out_free);
-    assign shadow_advance = running && walk == WALK_DONE && !bridge_walk && !out_peer_in_reset &&
-                            shadow_listed != '0 &&
-                            shadow_words > fifo_words + (FREE_BITS + 2)'(OUTPUT_AHEAD);
-    assign shadow_read    = shadow[shadow_begun];
+    assign caught_up      = begun_seen == out_begun;
+    assign in_flight      = out_taken - taken_offset - begun_seen;
+    assign shadow_advance = !caught_up;
+    assign shadow_read    = shadow[walk == WALK_SHADOW ? shadow_tail - LIST_BITS'(1) : shadow_begun];
 
     initial begin
         for (int e = 0; e < SHADOW_ENTRIES; e++) shadow[e] = '0;
         shadow_tail  = '0;
         shadow_begun = '0;
+        begun_seen   = '0;
+        taken_offset = '0;
     end
 
     // One write port, so that the list stays in LUT memory
-    logic                   shadow_write;
-    logic [SHADOW_BITS-1:0] shadow_entry;
-    logic [82:0]            shadow_data;
+    logic                 shadow_write;
+    logic [LIST_BITS-1:0] shadow_entry;
+    logic [82:0]          shadow_data;
 
     assign shadow_write = running && (first_pushed || leave_counts);
-    assign shadow_entry = first_pushed ? shadow_tail : shadow_tail - SHADOW_BITS'(1);
+    assign shadow_entry = first_pushed ? shadow_tail : shadow_tail - LIST_BITS'(1);
     assign shadow_data  = {first_pushed ? 80'd0 : {read_jobs, read_lost, read_dropped}, read_end, read_camera};
 
     always_ff @(posedge clock) begin
         if (shadow_write) shadow[shadow_entry] <= shadow_data;
-        if (running && first_pushed) shadow_tail <= shadow_tail + SHADOW_BITS'(1);
-        if (shadow_advance || walk_shadow) shadow_begun <= shadow_begun + SHADOW_BITS'(1);
+        if (running && first_pushed)  shadow_tail  <= shadow_tail + LIST_BITS'(1);
+        else if (walk_back)           shadow_tail  <= shadow_tail - LIST_BITS'(1);
+        if (shadow_advance || walk_front) shadow_begun <= shadow_begun + LIST_BITS'(1);
+        if (shadow_advance)           begun_seen   <= begun_seen + LIST_BITS'(1);
+
+        // The records in flight at a reset of the bridge side are destroyed
+        // with it, and no step of out_begun will follow for them
+        if (running && bridge_walk && caught_up) taken_offset <= out_taken - begun_seen;
     end
+
+    // The bridge never begins or holds a record that is not listed
+`ifndef SYNTHESIS
+    always_ff @(posedge clock) begin
+        if (shadow_advance === 1'b1 && shadow_listed == '0) $error("bridge began a record that is not listed");
+        if (running === 1'b1 && in_flight > shadow_listed) $error("%0d records in flight, %0d listed", in_flight,
+                                                                  shadow_listed);
+    end
+`endif
+
+    // The count has settled once the bridge side has been seen in reset for
+    // four cycles. Its reset stops the takes at once and is seen here two or
+    // three cycles later, and the last take reaches the count four cycles
+    // after it.
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n)                lost_cycles <= '0;
+        else if (!out_peer_in_reset) lost_cycles <= '0;
+        else if (!output_lost)       lost_cycles <= lost_cycles + 2'd1;
+    end
+
+    assign output_lost = lost_cycles == 2'd3;
 
     // ========================================================================
     // Walk after a reset
     // ========================================================================
 
     // After the domain reset, the ring tallies of each camera and every
-    // listed output record are added to the counts before either port
-    // opens. A reset of the bridge side alone walks the output list only,
-    // while decisions wait. That walk leaves the record being read listed
-    // until its read completes, because its counts are not known before.
+    // listed output record not in flight are added to the counts before
+    // either port opens. That walk starts at the newest entry, because a
+    // record in flight is the oldest and stays listed until the chip takes
+    // its first byte. The list is reached at least ten cycles after
+    // release, when out_taken has settled, because the bridge side was
+    // flushed while the reset was still asserted. A reset of the bridge
+    // side alone walks the output list from the oldest entry, while
+    // decisions wait and no read starts. That walk leaves the record being
+    // read listed until its read completes, because its counts are not
+    // known before.
 
     assign walk_tally  = running && walk == WALK_TALLIES;
     assign walk_held   = running && walk == WALK_FLAGS && jobs_held;
-    assign walk_shadow = running && (walk == WALK_SHADOW || bridge_walk) &&
-                         shadow_listed != SHADOW_BITS'(reading) && !abandon;
-    assign output_lost = out_peer_in_reset;
+    assign walk_back   = running && walk == WALK_SHADOW && shadow_listed > in_flight;
+    assign walk_front  = running && bridge_walk && caught_up && shadow_listed != LIST_BITS'(reading) && !abandon;
+    assign walk_shadow = walk_back || walk_front;
     assign open        = walk == WALK_DONE && !bridge_walk;
 
     always_ff @(posedge clock or negedge reset_n) begin
@@ -971,7 +1009,7 @@ module record_stager #(
                 end
 
                 WALK_SHADOW: begin
-                    if (shadow_listed == '0) walk <= WALK_FLAGS;
+                    if (shadow_listed <= in_flight) walk <= WALK_FLAGS;
                 end
 
                 WALK_FLAGS: walk <= WALK_DONE;

@@ -26,6 +26,7 @@ module usb_bridge #(
     output logic        rec_ready,
     input  logic [32:0] rec_data,
     input  logic        rec_peer_in_reset,
+    output logic        rec_begun,
 
     output logic [2:0]  core_reset_request,
     output logic [3:0]  camera_reset_request,
@@ -427,6 +428,7 @@ module usb_bridge #(
         .byte_data            (byte_data),
         .pin_taken            (accept),
         .pin_data             (presented_data),
+        .record_begun         (rec_begun),
         .records_sent         (records_sent),
         .records_cut          (records_cut),
         .words_dropped        (words_dropped)

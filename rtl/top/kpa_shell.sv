@@ -245,6 +245,7 @@ module kpa_shell #(
     logic        record_read_ready;
     logic [32:0] record_read_data;
     logic        record_read_peer_in_reset;
+    logic        record_begun;
 
     logic [3:0]  config_camera_enable;
     logic [8:0]  config_contrast_threshold;
@@ -288,6 +289,7 @@ module kpa_shell #(
         .rec_ready                 (record_read_ready),
         .rec_data                  (record_read_data),
         .rec_peer_in_reset         (record_read_peer_in_reset),
+        .rec_begun                 (record_begun),
         .core_reset_request        (core_reset_request),
         .camera_reset_request      (camera_reset_request),
         .camera_locked             (camera_locked),
@@ -421,6 +423,8 @@ module kpa_shell #(
     logic        stager_out_valid, stager_out_ready, stager_out_peer_in_reset;
     logic [32:0] stager_out_data;
     logic [9:0]  stager_out_free;
+    logic [3:0]  stager_out_taken;
+    logic [3:0]  stager_out_begun;
 
     async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) output_fifo (
         .write_clock         (hyperram_clock),
@@ -436,6 +440,15 @@ module kpa_shell #(
         .read_ready          (record_read_ready),
         .read_data           (record_read_data),
         .read_peer_in_reset  (record_read_peer_in_reset)
+    );
+
+    begun_count #(.WIDTH(4)) output_begun (
+        .read_clock  (bridge_domain_clock),
+        .read_taken  (record_read_valid && record_read_ready && record_read_data[32]),
+        .read_begun  (record_begun),
+        .write_clock (hyperram_clock),
+        .write_taken (stager_out_taken),
+        .write_begun (stager_out_begun)
     );
 
     logic        request_valid, request_ready, request_write;
@@ -465,6 +478,8 @@ module kpa_shell #(
         .out_data          (stager_out_data),
         .out_peer_in_reset (stager_out_peer_in_reset),
         .out_free          (stager_out_free),
+        .out_taken         (stager_out_taken),
+        .out_begun         (stager_out_begun),
         .request_valid     (request_valid),
         .request_ready     (request_ready),
         .request_write     (request_write),

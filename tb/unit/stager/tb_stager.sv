@@ -5,7 +5,7 @@
 `timescale 1ns / 1ps
 
 // One run is either a ring case (+case=FILE) or one of the tests
-// +test=fill, +test=stall and +test=resets. SLOTS, RESERVE and
+// +test=fill, +test=stall, +test=resets and +test=begun. SLOTS, RESERVE and
 // OUTPUT_RECORDS must match the first line of a case.
 module tb_stager #(
     parameter int SLOTS          = 3,
@@ -17,6 +17,7 @@ module tb_stager #(
     localparam int OUTPUT_WORDS = RECORD_WORDS * OUTPUT_RECORDS + 1;
     localparam int OUTPUT_LOG2  = $clog2(OUTPUT_WORDS);
     localparam int FREE_BITS    = $clog2(OUTPUT_WORDS + 1);
+    localparam int LIST_BITS    = $clog2(OUTPUT_WORDS / RECORD_WORDS + 2);
     localparam int INPUT_LOG2   = 7;
     localparam real STEP_NS     = 10.0 / 48.0;
     localparam logic [47:0] RESET_JOBS = {16'd3, 16'd2, 16'd1};
@@ -140,6 +141,9 @@ module tb_stager #(
     logic [32:0]          out_data;
     logic                 out_peer_in_reset;
     logic [FREE_BITS-1:0] out_free;
+    logic [LIST_BITS-1:0] out_taken;
+    logic                 pin_begun;
+    logic [LIST_BITS-1:0] out_begun;
     logic                 request_valid;
     logic                 request_ready;
     logic                 request_write;
@@ -191,6 +195,8 @@ module tb_stager #(
         .out_data          (out_data),
         .out_peer_in_reset (out_peer_in_reset),
         .out_free          (out_free),
+        .out_taken         (out_taken),
+        .out_begun         (out_begun),
         .request_valid     (request_valid),
         .request_ready     (request_ready),
         .request_write     (request_write),
@@ -305,6 +311,17 @@ module tb_stager #(
         .read_ready          (host_ready),
         .read_data           (host_data),
         .read_peer_in_reset  (host_peer_in_reset)
+    );
+
+    begun_count #(
+        .WIDTH (LIST_BITS)
+    ) output_begun (
+        .read_clock  (bridge_clock),
+        .read_taken  (host_valid && host_ready && host_data[32]),
+        .read_begun  (pin_begun),
+        .write_clock (hyperram_clock),
+        .write_taken (out_taken),
+        .write_begun (out_begun)
     );
 
     function automatic logic [OUTPUT_LOG2:0] gray_to_binary(logic [OUTPUT_LOG2:0] gray);
@@ -630,12 +647,28 @@ module tb_stager #(
         end
     endfunction
 
+    // The first byte of a record reaches the pins pin_delay cycles after
+    // its first word is taken, or later while pin_hold keeps the chip from
+    // taking bytes. The host takes no further word meanwhile, as the bridge
+    // holds only a few bytes. A bridge reset before that byte is taken
+    // loses the record at the bridge, and the stager must count it.
+    int   pin_wait;
+    int   pin_delay;
+    logic pin_hold;
+    int   lost_at_bridge;
+
+    initial begin
+        pin_begun      = 1'b0;
+        pin_wait       = -1;
+        pin_delay      = 3;
+        pin_hold       = 1'b0;
+        lost_at_bridge = 0;
+    end
+
+    // A word taken at the edge before a reset shows is still the host's
     always @(negedge bridge_clock) begin
-        if (!bridge_reset_n || host_peer_in_reset) begin
-            if (host_words != 0) cut_record();
-            host_words = 0;
-            host_force = !bridge_reset_n;
-        end else if (host_taken) begin
+        pin_begun = 1'b0;
+        if (host_taken) begin
             if (removed_words.exists(host_word[31:0])) begin
                 fail($sformatf("word %08h of a cut record reached the host", host_word[31:0]));
             end
@@ -648,11 +681,35 @@ module tb_stager #(
                 host_record[host_words] = host_word[31:0];
                 host_words++;
             end
+            if (host_word[32]) pin_wait = pin_delay;
             if (host_words == RECORD_WORDS) begin
                 host_words = 0;
                 if (host_mode == HOST_TAKE && host_take > 0) host_take--;
                 deliver(host_record);
             end
+        end
+        if (pin_wait > 0 && !pin_hold) pin_wait--;
+
+        if (!bridge_reset_n) begin
+            if (host_words != 0 && pin_wait >= 0) begin
+                lost_at_bridge++;
+                $display("begun: record of camera %0d lost at the bridge before its first byte",
+                         camera_of(host_record));
+            end else if (host_words != 0) begin
+                cut_record();
+            end
+            host_words = 0;
+            pin_wait   = -1;
+            host_force = 1'b1;
+        end else if (host_peer_in_reset) begin
+            if (host_words != 0) cut_record();
+            host_words = 0;
+            host_force = 1'b0;
+        end
+
+        if (pin_wait == 0) begin
+            pin_begun = 1'b1;
+            pin_wait  = -1;
         end
 
         unique case (host_mode)
@@ -665,6 +722,7 @@ module tb_stager #(
             HOST_TAKE: host_ready = host_take > 0;
             default:   host_ready = 1'b0;
         endcase
+        if (pin_hold && pin_wait >= 0) host_ready = 1'b0;
         if (bridge_reset_n && !host_peer_in_reset) host_force = 1'b0;
     end
 
@@ -1086,8 +1144,9 @@ module tb_stager #(
     endfunction
 
     // Every other accepted record not delivered is destroyed and counted
-    task automatic domain_reset();
-        @(negedge hyperram_clock);
+    // Asserted at a falling edge, or at once when aligned is clear
+    task automatic domain_reset(bit aligned = 1'b1);
+        if (aligned) @(negedge hyperram_clock);
         hyperram_reset_n = 1'b0;
         model_used = 0;
         if (model_configured) begin
@@ -1106,12 +1165,12 @@ module tb_stager #(
 
     // The bridge side alone, for 16 cycles. The records whose read has
     // started go with the output FIFO, and the rest stay in the ring.
-    task automatic bridge_reset();
+    task automatic bridge_reset(bit aligned = 1'b1);
         int started;
-        @(negedge bridge_clock);
+        if (aligned) @(negedge bridge_clock);
         bridge_reset_n = 1'b0;
         started = reads_started;
-        if (host_words != 0 && started > 0) begin
+        if (host_words != 0 && pin_wait < 0 && started > 0) begin
             take_begun();
             started--;
         end
@@ -1606,6 +1665,120 @@ module tb_stager #(
     endtask
 
     // ========================================================================
+    // Begun: a reset in each cycle around the first word taken
+    // ========================================================================
+
+    // Every record of camera 0 must be delivered, counted or cut exactly
+    // once. The count is checked after each reset, so a failure names the
+    // offset that caused it.
+    int begun_pushed;
+    int begun_failures;
+    int begun_offset;
+
+    task automatic begun_balance(string label);
+        logic [31:0] value;
+        int          balance;
+        register_read(6'd8, value);
+        balance = delivered_keypoints[0] + delivered_frame_ends[0] + reported_dropped[0] + int'(value[15:0]) +
+                  reported_lost[0] + int'(value[31:16]) + cut[0] - begun_pushed;
+        if (balance != begun_offset) begin
+            begun_failures++;
+            fail($sformatf("begun: %s counts %0d records twice", label, balance - begun_offset));
+            begun_offset = balance;
+        end
+    endtask
+
+    task automatic begun_reset(bit bridge_side);
+        if (bridge_side) bridge_reset(1'b0);
+        else             domain_reset(1'b0);
+    endtask
+
+    // Records wait in the output FIFO while the host holds off. The host
+    // then takes word 0 of the first at a known bridge edge, and the reset
+    // is asserted at offset_ns from that edge. With hold set, the chip takes
+    // no byte until the reset is over, so the record stays in flight.
+    task automatic begun_waiting(bit bridge_side, real offset_ns, int frame, bit hold);
+        realtime take_time;
+        host_mode = HOST_STOP;
+        repeat (4) begin
+            push(0, 1'b0, frame, 0);
+            begun_pushed++;
+        end
+        settle();
+        if (!(host_valid && host_data[32])) fail("begun: no first word waits at the host");
+
+        pin_hold = hold;
+        @(negedge bridge_clock);
+        take_time = $realtime + 7.0 * (50.0 / 3.0) + 25.0 / 3.0;
+        fork
+            begin
+                #(6.0 * (50.0 / 3.0) + 0.1);
+                host_mode = HOST_GO;
+            end
+            begin
+                #(take_time + offset_ns - $realtime);
+                begun_reset(bridge_side);
+            end
+        join
+        repeat (20) @(posedge hyperram_clock);
+        pin_hold = 1'b0;
+    endtask
+
+    // The host is ready while the record is read, so the bridge begins it
+    // a few cycles after its first word is pushed. The reset is asserted at
+    // offset_ns from the HyperRAM edge that pushed word 0.
+    task automatic begun_reading(bit bridge_side, real offset_ns, int frame);
+        host_mode = HOST_GO;
+        push(0, 1'b0, frame, 0);
+        begun_pushed++;
+        wait_for_read(1);
+        #(offset_ns - 1.0);
+        begun_reset(bridge_side);
+    endtask
+
+    task automatic begun_test();
+        string kinds [3];
+        int    frame;
+        int    steps;
+        int    unbalanced;
+        real   offset_ns;
+        kinds          = '{"word 0 taken", "word 0 pushed", "word 0 taken, first byte held"};
+        exact          = 1'b0;
+        begun_pushed   = 0;
+        begun_failures = 0;
+        begun_offset   = 0;
+        frame          = 0;
+        steps          = 0;
+
+        for (int scenario = 0; scenario < 6; scenario++) begin
+            bit    bridge_side;
+            int    kind;
+            bridge_side = scenario[0];
+            kind        = scenario / 2;
+            unbalanced  = begun_failures;
+            for (offset_ns = kind == 1 ? 1.0 : -100.0; offset_ns <= 120.0; offset_ns += 2.9) begin
+                if (kind == 1) begun_reading(bridge_side, offset_ns, frame);
+                else           begun_waiting(bridge_side, offset_ns, frame, kind == 2);
+                host_mode = HOST_GO;
+                settle();
+                wait (memory_ready);
+                push(0, 1'b1, frame, 0);
+                begun_pushed++;
+                frame++;
+                settle();
+                begun_balance($sformatf("%s reset %0.1f ns from %s", bridge_side ? "bridge" : "HyperRAM",
+                                        offset_ns, kinds[kind]));
+                steps++;
+            end
+            $display("begun: %s reset around %s: %0d unbalanced", bridge_side ? "bridge" : "HyperRAM", kinds[kind],
+                     begun_failures - unbalanced);
+        end
+
+        $display("begun: %0d resets, %0d records pushed, %0d cut at the host, %0d lost at the bridge, %0d unbalanced",
+                 steps, begun_pushed, cut[0], lost_at_bridge, begun_failures);
+    endtask
+
+    // ========================================================================
     // Sequence
     // ========================================================================
 
@@ -1696,6 +1869,7 @@ module tb_stager #(
             if (test == "fill")        fill_test();
             else if (test == "stall")  stall_test(58_254.0 / SLOTS, 250.0);
             else if (test == "resets") reset_test();
+            else if (test == "begun")  begun_test();
             else                       fail($sformatf("unknown test %s", test));
         end else begin
             fail("no +case or +test given");

@@ -10,11 +10,13 @@ MERGER_RTL   := rtl/core/record_merger.sv
 HYPERRAM_RTL := rtl/common/reset_sync.sv rtl/shell/hyperram_controller.sv
 PHY_RTL      := rtl/shell/hyperram_phy.sv
 STAGER_RTL   := rtl/common/ram_dual_clock.sv rtl/shell/record_stager.sv
+COUNT_RTL    := rtl/shell/begun_count.sv
 FIFO_RTL     := rtl/common/sync_bit.sv rtl/common/ram_dual_clock.sv rtl/shell/record_fifo.sv
 DEVICE_TB    := $(STAGER_TB)/hyperram_model.sv $(STAGER_TB)/tb_hyperram.sv
 RING_CASES   := $(sort $(wildcard tests/cases/ring/*.txt))
 RING_TB      := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/ram_dual_clock.sv \
                 rtl/common/async_fifo.sv rtl/shell/record_fifo.sv $(MERGER_RTL) rtl/shell/hyperram_controller.sv \
+                rtl/shell/begun_count.sv \
                 rtl/shell/record_stager.sv $(STAGER_TB)/hyperram_phy_model.sv \
                 $(STAGER_TB)/hyperram_model.sv $(STAGER_TB)/tb_stager.sv
 
@@ -27,7 +29,8 @@ UNIT_TARGETS += unit-stager
 .PHONY: unit-stager unit-stager-full
 unit-stager: $(STAGER_DIR)/lint.ok $(STAGER_DIR)/merger.ok $(STAGER_DIR)/hyperram-cells.ok \
              $(STAGER_DIR)/hyperram-model.ok $(STAGER_DIR)/cases.ok $(STAGER_DIR)/fill-$(SCALED_RING).ok \
-             $(STAGER_DIR)/stall-$(SCALED_RING).ok $(STAGER_DIR)/resets-$(SCALED_RING).ok
+             $(STAGER_DIR)/stall-$(SCALED_RING).ok $(STAGER_DIR)/resets-$(SCALED_RING).ok \
+             $(STAGER_DIR)/begun-$(SCALED_RING).ok
 	@echo "unit-stager: all cases passed"
 
 # Outside continuous integration: the fill test on the full ring (3 minutes)
@@ -36,7 +39,8 @@ unit-stager-full: unit-stager $(STAGER_DIR)/fill-$(FULL_RING).ok
 # -----------------------------------------------------------------------------
 # Lint, each unit on its own
 # -----------------------------------------------------------------------------
-$(STAGER_DIR)/lint.ok: $(MERGER_RTL) $(HYPERRAM_RTL) $(PHY_RTL) $(STAGER_RTL) $(FIFO_RTL) $(STAGER_TB)/ecp5_cells.sv
+$(STAGER_DIR)/lint.ok: $(MERGER_RTL) $(HYPERRAM_RTL) $(PHY_RTL) $(STAGER_RTL) $(COUNT_RTL) $(FIFO_RTL) \
+                       $(STAGER_TB)/ecp5_cells.sv
 	@mkdir -p $(STAGER_DIR)
 	verilator --lint-only -Wall $(MERGER_RTL)
 	verilator --lint-only -Wall -GVARIANT=1 $(MERGER_RTL)
@@ -47,6 +51,7 @@ $(STAGER_DIR)/lint.ok: $(MERGER_RTL) $(HYPERRAM_RTL) $(PHY_RTL) $(STAGER_RTL) $(
 	verilator --lint-only -Wall --top-module record_stager -GSLOTS=3 -GRESERVE=1 -GOUTPUT_WORDS=37 \
 	    $(STAGER_RTL)
 	verilator --lint-only -Wall --top-module record_fifo $(FIFO_RTL)
+	verilator --lint-only -Wall --top-module begun_count $(COUNT_RTL)
 	@touch $@
 
 # -----------------------------------------------------------------------------
@@ -129,8 +134,8 @@ define stager_test
 $(STAGER_DIR)/$(1)-$(2).ok: $(call stager_model,$(2))
 	$$< +test=$(1) > $(STAGER_DIR)/$(1)-$(2).log 2>&1 || { tail -20 $(STAGER_DIR)/$(1)-$(2).log; exit 1; }
 	@grep -q "PASS tb_stager" $(STAGER_DIR)/$(1)-$(2).log
-	@grep -h -E "^(fill|stall|resets):" $(STAGER_DIR)/$(1)-$(2).log
+	@grep -h -E "^(fill|stall|resets):|^begun: .*unbalanced" $(STAGER_DIR)/$(1)-$(2).log
 	@touch $$@
 endef
-$(foreach t,fill stall resets,$(eval $(call stager_test,$(t),$(SCALED_RING))))
+$(foreach t,fill stall resets begun,$(eval $(call stager_test,$(t),$(SCALED_RING))))
 $(eval $(call stager_test,fill,$(FULL_RING)))
