@@ -464,3 +464,23 @@ The later findings are listed below.
        the synthesized netlist; FIFO, band and register crossing unit
        testbenches with the three-edge window and the clear by the fifth
        edge.
+   * - 37
+     - The stager judged which records the bridge had begun from the free
+       count of the output FIFO, four cycles late, and froze the judgement
+       during its own reset while the bridge side could still take a first
+       word. A record that the bridge began within those cycles of a
+       HyperRAM domain reset was counted as ring dropped and in
+       ``RECORDS_CUT``. A record whose first word the packetizer had taken
+       but whose first byte the chip had not was counted as begun at a
+       bridge-side reset, which loses it.
+     - High
+     - The bridge counts the first words that it takes and the records whose
+       first byte the chip takes, and both counts reach the stager in Gray
+       code without reset. The first count decides the walk after a HyperRAM
+       reset and the second every other case. The walk after a bridge-side
+       reset waits until both have settled and withholds the words of any
+       read meanwhile.
+     - Stager ``begun`` test: 388 resets of either domain swept in 2.9 ns
+       steps around the first word taken, the first word pushed and a first
+       byte held at the pins, each followed by an exact balance (120
+       unbalanced before the fix, none after).

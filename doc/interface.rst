@@ -636,8 +636,9 @@ rules below.
   camera, whether its frame has a record or not.
 - A FIFO word without the first-word mark outside a record is dropped and
   counted in ``WORDS_DROPPED``.
-- A record that the bridge has begun when the output FIFO is flushed by a
-  reset of the HyperRAM domain is completed with zero bytes, so that the host
+- A record that the bridge has begun (taken its first word) when the output
+  FIFO is flushed by a reset of the HyperRAM domain is completed with zero
+  bytes, so that the host
   keeps its framing, and is counted in ``RECORDS_CUT``. The flush is seen as a
   first-word mark inside a record, or as the FIFO reporting its peer in reset
   with no word left.
@@ -646,6 +647,9 @@ rules below.
   device first completes the cut record or response with zero bytes, so that
   the host keeps its framing, and then resumes with a whole record or
   response. A record completed this way is counted in ``RECORDS_CUT``. A
+  record of which the chip had taken no byte is not delivered, and the next
+  frame-end record of its camera counts it as destroyed by the ring (body
+  bytes 24-25, or 26-27 for a frame-end record). A
   completed response cannot be told from a whole one by its bytes, so the
   host must treat the response in flight when the bridge chip stopped its
   clock as lost, as it treats the queued responses (see Commands).

@@ -1279,12 +1279,30 @@ is being copied. A read starts when records are readable, the output FIFO has
 room for 36 words and the bridge side of the output FIFO is not in reset, and
 its words go straight into the output FIFO with bit 32 marking the first. The
 stager takes ``out_free``, the free words of the output FIFO as its write side
-sees them, which also tells which records that have left the ring the bridge
-has begun. A record counts as begun once two of its words have left the FIFO
-memory, because the FIFO fetches one word ahead into its output register. The
-bridge can begin a record while its read is still pushing words, so a record
-counts as in the output FIFO from the cycle after its first word is pushed,
-and the begun test applies to it from then on.
+sees them, for the room test.
+
+The stager keeps a list of the records in the output FIFO, from the cycle
+after the first word of each is read until the bridge begins it or a walk
+after a reset counts it. The bridge can begin a record while its read is still
+pushing words. The bridge keeps two counts, which ``begun_count`` carries to
+the HyperRAM clock in Gray code, four cycles late. Neither count nor any of
+its synchronizer stages has a reset.
+
+=============  ====================================================  ==========================
+Count          Steps when                                            Used by the stager
+=============  ====================================================  ==========================
+``out_taken``  the packetizer takes a first word from the output     walk after a HyperRAM
+               FIFO                                                  domain reset
+``out_begun``  the chip takes the first byte of a record at the      every step takes the
+               pins                                                  oldest entry off the list
+=============  ====================================================  ==========================
+
+A record that the packetizer has taken but whose first byte the chip has not
+taken is in flight. It is always the oldest entry, and there is at most one,
+because the byte path between the packetizer and the pins holds four bytes
+and a record has 144. A reset of the HyperRAM domain leaves a record in
+flight to the bridge, which completes it, and a reset of the bridge side
+destroys it.
 
 The used count and the two counts of every camera can be read in the ring
 window of the register map. The stager takes the slot count, the reserve and
@@ -1377,6 +1395,15 @@ writing into it during the reset, so no record that waits there is lost. A
 record that the bridge has begun is completed with zero bytes and counted by
 the bridge, as the Record stream section of the interface document defines.
 
+The bridge has begun a record when the packetizer has taken its first word,
+because the packetizer then completes it. The bridge side can take a word at
+its first three edges after the reset is asserted and is flushed by its
+fifth (see Resets in the Clocks and Resets section), so the last step of
+``out_taken`` reaches the stager at most 90 ns after the reset is asserted.
+The walk reaches the list nine cycles after release at the earliest, and the
+reset lasts at least four bridge cycles (67 ns), so the walk reads the
+settled count.
+
 The counts, the per-camera tallies of the records held in the ring (keypoint
 records, frame-end records and the counts these carry) and the list of
 records in the output FIFO are held in flops that only configuration clears.
@@ -1387,17 +1414,28 @@ its list entry only when its read completes. A reset that cuts the read
 therefore leaves them in the tallies, and they are counted whether or not the
 bridge had begun the record.
 After release the stager adds the tallies and every listed record not begun
-to the counts, and only then opens its input. It takes no word from the
+to the counts, and only then opens its input. The listed records not begun
+are all but those in flight by ``out_taken``. The walk counts them from the
+newest entry, and the record in flight stays listed until the step of
+``out_begun`` for its first byte takes it off. It takes no word from the
 record FIFO and starts no read until this is done, and the output FIFO
 refuses transfers until both of its sides report release. The first
 frame-end record of each camera accepted after a reset (not after the
 start-up) has bit 6 of its error flags set.
 
-A reset of the bridge side alone flushes the output FIFO. The stager then
-stops starting reads, withdraws a read request that the controller has not
-yet taken, and adds every listed record not begun to the counts, while
-decisions wait. A listed record whose read is still running is counted once
-its read completes, with the counts that it carries. A record whose next first word arrives before its 36th word
+A reset of the bridge side alone flushes the output FIFO. The bridge has
+begun a record when the chip has taken its first byte, because the bridge
+then completes it after the reset (see the Record stream section of the
+interface document), and a record in flight is lost with the bridge's state.
+The stager stops starting reads and withdraws a read request that the
+controller has not yet taken. Once it has seen the bridge side in reset for
+four cycles, ``out_begun`` has settled, and the stager adds every listed
+record still there to the counts, from the oldest entry, while decisions
+wait. A listed record whose read is still running is counted once its read
+completes, with the counts that it carries. Until the walk is done the stager
+pushes no word into the output FIFO, so a record read meanwhile is destroyed
+and counted as well, and none can reach the bridge behind the records that the
+walk counts. A record whose next first word arrives before its 36th word
 is destroyed and counted, and its slot is handed back. The record FIFO
 passes whole records only, so this is a guard against a fault upstream.
 
@@ -1449,6 +1487,11 @@ Count modulus           4                             not modelled
 Burst timing            start and completion          command 1, read latency 1,
                                                       1 word per cycle, end 1
 ======================  ============================  ==============================
+
+Neither model has the bridge's counts of records taken and begun. The host
+of the record path model takes a whole record in one step, and the stager
+pipeline model has no reset. The ``begun`` test of the stager testbench and
+the top-level scenario ``begun_resets`` cover the begun test instead.
 
 The properties are listed below. Both models also check that the used count
 equals the slots actually held, and that a record is dropped only when the
@@ -1877,6 +1920,7 @@ Ring window                    four-phase handshake               bridge to Hype
                                                                   to bridge
 ``CONTROL`` reset requests     level, asserting the reset         bridge to reset
                                asynchronously                     controller
+Records taken and begun        Gray-coded counts without reset    bridge to HyperRAM
 =============================  =================================  ======================
 
 Two crossings inside the HyperRAM PHY hold by construction, because their
@@ -1946,7 +1990,9 @@ was written before the reset. A Gray-coded pointer or count passes three
 flops into the other domain, one more than the reset and release levels, so a
 value taken while the other side's reset clears it is replaced before any
 logic uses it. The register access bundle and response have no reset and stay
-as they were under the handshake. Every domain reset lasts far longer than
+as they were under the handshake. The counts of records taken and begun by the
+bridge have no reset at all, so that no reset moves their Gray code by more
+than one step. Every domain reset lasts far longer than
 the four cycles of the other clock that this takes, because it is held by a
 ``CONTROL`` bit, a PLL lock or a stopped clock. The record FIFO is the one
 exception, because it keeps its content and each side's reset stays on its
@@ -2071,7 +2117,8 @@ left without a frame-end record, and the start numbers name them.
    * - Bridge
      - None. A frame-end record in the output FIFO is counted in bytes 26-27
        instead.
-     - The records in the output FIFO that the bridge had not begun are
+     - The records in the output FIFO that the bridge had not begun, including
+       one whose first byte the chip had not yet taken, are
        counted in bytes 24-25 and 26-27 of the next frame-end record of their
        camera accepted by the stager, without flag 6, and the job counts of
        the frame-end records among them are added to bytes 20-21, 30-31 and

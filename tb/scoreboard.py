@@ -65,6 +65,10 @@ RESPONSE_QUEUE_CYCLES = 8
 
 RECORDS_CUT_ADDRESS = 0x034
 
+# The last byte of a record that the packetizer completes with zeros is at
+# most this many bytes from the pins when the testbench logs the cut
+CUT_END_BYTES = 6
+
 PIPELINE_DOMAINS = ("engine", "descriptor", "hyperram", "bridge")
 
 # A reset that finds the window request high ends the access at once. The
@@ -289,6 +293,7 @@ class Scoreboard:
         self.summary = dict(scenario=self.expected["scenario"], variant=variant.name,
                             height=variant.height, cameras={})
         self.bridge_cuts = {}
+        self.cut_ends = None
 
     # -------------------------------------------------------------------------
     # Events
@@ -305,6 +310,8 @@ class Scoreboard:
         self.bundles = []
         self.cuts = []
         self.training_resets = []
+        self.take_resets = []
+        self.cut_ends = None
         open_resets = {}
         for fields in self.events:
             try:
@@ -335,6 +342,15 @@ class Scoreboard:
                     hit = fields[1] == "hit"
                     self.training_resets.append(dict(hit=hit, time_us=int(fields[2]) / 1e6,
                                                      start_us=int(fields[3]) / 1e6 if hit else None))
+                elif fields[0] == "cut_probe" and fields[1] == "on":
+                    self.cut_ends = [] if self.cut_ends is None else self.cut_ends
+                elif fields[0] == "record_cut":
+                    self.cut_ends = (self.cut_ends or []) + [int(fields[2])]
+                elif fields[0] == "take_reset" and fields[1] in ("hit", "missed"):
+                    hit = fields[1] == "hit"
+                    self.take_resets.append(dict(hit=hit, time_us=int(fields[2]) / 1e6,
+                                                 take_us=int(fields[3]) / 1e6 if hit and int(fields[3]) >= 0
+                                                 else None))
                 elif fields[0] == "handshake" and fields[3] in ("hit", "missed"):
                     self.handshakes.append(dict(window=int(fields[1]), phase=int(fields[2]), hit=fields[3] == "hit",
                                                 time_us=int(fields[4]) / 1e6))
@@ -477,6 +493,12 @@ class Scoreboard:
             return True
         if not item.data.endswith(bytes(8)):
             return False
+
+        # Where the testbench logs the packetizer's cuts, a frame-end record
+        # that ends in zero bytes of its own is not taken for a cut one
+        if self.cut_ends is not None:
+            end = item.offset + records.RECORD_BYTES
+            return any(0 <= end - taken <= CUT_END_BYTES for taken in self.cut_ends)
         for reset in self.resets:
             if reset["domain"] == "hyperram" and \
                     reset["bytes_at_start"] - records.RECORD_BYTES <= item.offset <= \
@@ -1432,6 +1454,23 @@ class Scoreboard:
         report = self.report
         for item in self.bridge_cuts.values():
             self.check_cut_unit(item)
+
+        # HyperRAM resets timed against the first word that the bridge takes
+        # next. Their records are balanced by the ring count checks.
+        gaps = []
+        for planned in self.expected["resets"]:
+            if planned.get("during") != "take":
+                continue
+            label = (f"HyperRAM reset from {planned['start_us']:.0f} us, {planned['offset']} bridge cycles after "
+                     f"the last byte of a record left the packetizer")
+            hits = [t for t in self.take_resets if t["hit"] and planned["start_us"] <= t["time_us"] <= planned["end_us"]]
+            if report.check(len(hits) == 1, f"{label}: the testbench found the record end ({len(hits)} times)"):
+                take = hits[0]["take_us"]
+                gap = None if take is None else round((take - hits[0]["time_us"]) * 1000.0, 1)
+                gaps.append(gap)
+                report.note(f"{label}: next first word taken {gap} ns after the reset")
+        if gaps:
+            self.summary["take_resets"] = gaps
 
         codes = {"keypoint": records.KEYPOINT_TYPE, "frame_end": records.FRAME_END_TYPE, "response": RESPONSE_TYPE}
         for planned in self.expected["resets"]:

@@ -138,6 +138,7 @@ $(eval $(call top_run,run/link_late,link_late,$(call top_model,tracking104)))
 $(eval $(call top_run,run/boundary,boundary,$(call top_model,tracking104)))
 $(eval $(call top_run,run/boundary_mapping,boundary_mapping,$(call top_model,mapping104)))
 $(eval $(call top_run,run/held,held,$(call top_model,tracking104)))
+$(eval $(call top_run,run/begun_resets,begun_resets,$(call top_model,tracking104)))
 $(eval $(call top_run,full/tracking,tracking_full,$(call top_model,tracking)))
 $(eval $(call top_run,full/mapping,mapping_full,$(call top_model,mapping)))
 $(eval $(call top_run,full/dense,dense_full,$(call top_model,tracking)))
@@ -151,7 +152,7 @@ $(eval $(call top_run,full/frame_sync_mapping,frame_sync_mapping_full,$(call top
 
 # Every sim scenario, by the model that it runs on
 COVERAGE_TRACKING     := tracking resets camera_loss link_alignment link_late boundary frame_sync collisions \
-                         bundle_start held
+                         bundle_start held begun_resets
 COVERAGE_MAPPING      := mapping boundary_mapping frame_sync_mapping
 COVERAGE_RING         := ring_full
 COVERAGE_RETRAIN      := retrain
@@ -175,7 +176,7 @@ sim: top-selftest $(TOPSIM)/run/tracking/passed $(TOPSIM)/run/mapping/passed $(T
      $(TOPSIM)/run/frame_sync/passed $(TOPSIM)/run/collisions/passed $(TOPSIM)/run/bundle_start/passed \
      $(TOPSIM)/run/ring_full/passed \
      $(TOPSIM)/run/frame_sync_mapping/passed $(TOPSIM)/run/retrain/passed $(TOPSIM)/run/retrain_ring/passed \
-     $(TOPSIM)/run/held/passed
+     $(TOPSIM)/run/held/passed $(TOPSIM)/run/begun_resets/passed
 	@echo "sim: every top-level scenario passed"
 
 # -----------------------------------------------------------------------------

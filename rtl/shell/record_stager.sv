@@ -968,13 +968,13 @@ module record_stager #(
     // listed output record not in flight are added to the counts before
     // either port opens. That walk starts at the newest entry, because a
     // record in flight is the oldest and stays listed until the chip takes
-    // its first byte. The list is reached at least ten cycles after
-    // release, when out_taken has settled, because the bridge side was
-    // flushed while the reset was still asserted. A reset of the bridge
-    // side alone walks the output list from the oldest entry, while
-    // decisions wait and no read starts. That walk leaves the record being
-    // read listed until its read completes, because its counts are not
-    // known before.
+    // its first byte. The list is reached nine cycles after release at the
+    // earliest, when out_taken has settled, because the bridge side took
+    // its last word within three of its cycles of the reset. A reset of
+    // the bridge side alone walks the output list from the oldest entry,
+    // while decisions wait and no read starts. That walk leaves the record
+    // being read listed until its read completes, because its counts are
+    // not known before.
 
     assign walk_tally  = running && walk == WALK_TALLIES;
     assign walk_held   = running && walk == WALK_FLAGS && jobs_held;

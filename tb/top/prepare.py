@@ -177,6 +177,7 @@ def host_schedule(scenario, out):
     forced = []
     cuts = []
     trainings = []
+    takes = []
     resets = []
     control = 0
     for entry in sorted(scenario.get("reset", []), key=lambda r: r["at_us"]):
@@ -185,7 +186,17 @@ def host_schedule(scenario, out):
         end = start + float(entry["length_us"])
         method = entry.get("method", "training" if "during" in entry else
                            "register" if domain in CONTROL_BIT else "force")
-        if method == "training":
+        if method == "take":
+            # The testbench asserts the reset request offset bridge cycles
+            # after the bridge loads the last byte of a record, two cycles
+            # before it takes the next first word, and releases it at the
+            # planned end
+            offset = int(entry["offset"])
+            if domain != "hyperram" or not 0 <= offset <= 8:
+                raise ScenarioError(f"a {domain} reset cannot be timed {offset} cycles from a record end")
+            takes.append((start, end, offset))
+            command(end, "read", FOLLOW_UP[domain], note=f"first access after {domain}")
+        elif method == "training":
             # The testbench asserts the reset delay_us after the start of the
             # next training and releases it at the planned end
             delay = float(entry.get("delay_us", 10.0))
@@ -228,7 +239,8 @@ def host_schedule(scenario, out):
                     note=f"first access after {domain}")
         resets.append(dict(domain=domain, start_us=start, end_us=end, method=method,
                            unit=entry.get("unit"), position=entry.get("position"),
-                           during=entry.get("during"), delay_us=entry.get("delay_us", 10.0)))
+                           during="take" if method == "take" else entry.get("during"),
+                           offset=entry.get("offset"), delay_us=entry.get("delay_us", 10.0)))
 
     # Resets timed by the testbench against a phase of a window handshake.
     # The access ends with status 3 when the reset finds request high, and
@@ -291,6 +303,10 @@ def host_schedule(scenario, out):
         handle.write(f"{len(trainings)}\n")
         for start, end, delay in trainings:
             handle.write(f"{int(round(start * 1000))} {int(round(end * 1000))} {int(round(delay * 1000))}\n")
+    with open(os.path.join(out, "takes.txt"), "w", encoding="ascii") as handle:
+        handle.write(f"{len(takes)}\n")
+        for start, end, offset in takes:
+            handle.write(f"{int(round(start * 1000))} {int(round(end * 1000))} {offset}\n")
     with open(os.path.join(out, "handshakes.txt"), "w", encoding="ascii") as handle:
         handle.write(f"{len(handshakes)}\n")
         for entry in handshakes:
@@ -386,7 +402,7 @@ def prepare(scenario_path, out, build):
     with open(os.path.join(out, "plusargs"), "w", encoding="ascii") as handle:
         handle.write(f"+camera_dir={out} +host_dir={out} +forced={out}/forced.txt +cuts={out}/cuts.txt "
                      f"+handshakes={out}/handshakes.txt +bundles={out}/bundles.txt +trainings={out}/trainings.txt "
-                     f"+minimum_us={int(minimum_us)} +limit_us={int(limit_us)} +idle_us={int(IDLE_US)}\n")
+                     f"+takes={out}/takes.txt +minimum_us={int(minimum_us)} +limit_us={int(limit_us)} +idle_us={int(IDLE_US)}\n")
     return expected
 
 

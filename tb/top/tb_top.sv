@@ -242,6 +242,22 @@ module tb_top #(
         end
     end
 
+    // Every record that the packetizer completes with zeros is logged with
+    // the bytes taken at the pins by then. Its last byte is then at most four
+    // bytes from the pins.
+`ifdef KPA_CROSSINGS
+    longint records_cut_seen = 0;
+
+    initial $display("event cut_probe on");
+
+    always @(negedge bridge_clock) begin
+        if (`KPA_CROSSINGS.stream.records_cut == 32'(records_cut_seen + 1)) begin
+            $display("event record_cut %0d %0d", now_ps(), pin_count);
+        end
+        records_cut_seen = `KPA_CROSSINGS.stream.records_cut;
+    end
+`endif
+
     // From at_ns on, the reset is forced 1 ns after the edge at which the
     // chip takes byte position of a unit of the given kind. Its release stays
     // at end_ns, so that the first access after it keeps its planned time.
@@ -364,6 +380,71 @@ module tb_top #(
             else             release `KPA_REQUEST_ENGINE;
 `else
             $fatal(1, "tb_top: no window handshake probes in this build");
+`endif
+        end
+        $fclose(schedule);
+    end
+
+    // ========================================================================
+    // HyperRAM resets timed against a first word taken by the bridge
+    // ========================================================================
+
+    // From at_ns on, the testbench waits for the packetizer to load the
+    // last byte of a record, which it does two bridge cycles before it
+    // takes the next first word when one is waiting, and forces the
+    // HyperRAM reset request 1 ns after the rising edge that loads it
+    // (offset 0) or the offset-th edge after. It logs the first word taken
+    // from that edge to six cycles after the reset (-1 when there is none).
+    // The release stays at end_ns.
+    initial begin
+        int     schedule;
+        int     count;
+        longint at_ns;
+        longint end_ns;
+        int     offset;
+        longint reset_ps;
+        longint take_ps;
+        string  name;
+
+        if (!$value$plusargs("takes=%s", name)) $fatal(1, "tb_top: +takes is not given");
+        schedule = $fopen(name, "r");
+        if (schedule == 0) $fatal(1, "tb_top: cannot open %s", name);
+        if ($fscanf(schedule, "%d\n", count) != 1) $fatal(1, "tb_top: %s has a bad first line", name);
+        for (int i = 0; i < count; i++) begin
+            if ($fscanf(schedule, "%d %d %d\n", at_ns, end_ns, offset) != 3) begin
+                $fatal(1, "tb_top: %s has a bad line", name);
+            end
+`ifdef KPA_CROSSINGS
+            if (at_ns * 1000 > now_ps()) #((at_ns * 1000 - now_ps()) * 1ps);
+            while (!(`KPA_CROSSINGS.stream.state == 3'd2 && `KPA_CROSSINGS.stream.load &&
+                     `KPA_CROSSINGS.stream.position == 8'd143) && now_ps() < (end_ns - 2_000) * 1000) begin
+                @(posedge bridge_clock);
+                #0.1ns;
+            end
+            if (now_ps() >= (end_ns - 2_000) * 1000) begin
+                $display("event take_reset missed %0d -1", now_ps());
+                continue;
+            end
+
+            take_ps = -1;
+            for (int edge_count = 0; edge_count < offset + 6; edge_count++) begin
+                bit taking;
+                #0.1ns;
+                taking = `KPA_CROSSINGS.stream.record_ready && `KPA_CROSSINGS.stream.record_valid &&
+                         `KPA_CROSSINGS.stream.record_data[32];
+                @(posedge bridge_clock);
+                if (take_ps < 0 && taking) take_ps = now_ps();
+                if (edge_count == offset) begin
+                    #1ns;
+                    reset_ps = now_ps();
+                    force `KPA_REQUEST_HYPERRAM = 1'b1;
+                end
+            end
+            $display("event take_reset hit %0d %0d", reset_ps, take_ps);
+            #((end_ns * 1000 - now_ps()) * 1ps);
+            release `KPA_REQUEST_HYPERRAM;
+`else
+            $fatal(1, "tb_top: no bridge probes in this build");
 `endif
         end
         $fclose(schedule);

@@ -1533,3 +1533,36 @@ TRAINING_PLANTS = {
 def test_planted_training_fault_fails(tmp_path, run_directory, plant, message):
     report = training_board(tmp_path, run_directory, **plant)
     assert any(line.startswith("  FAIL") and message in line for line in report.lines), "\n".join(report.lines)
+
+
+# =============================================================================
+# Records completed with zeros near a HyperRAM reset
+# =============================================================================
+
+def cut_judge(cut_ends):
+    board = scoreboard.Scoreboard.__new__(scoreboard.Scoreboard)
+    board.bridge_cuts = {}
+    board.resets = [dict(domain="hyperram", start_us=100.0, end_us=120.0, bytes_at_start=14_400)]
+    board.cut_ends = cut_ends
+    return board
+
+
+def frame_end_item(offset):
+    item = scoreboard.Item.__new__(scoreboard.Item)
+    item.offset = offset
+    item.data = bytes([records.FRAME_END_TYPE]) + bytes(range(1, 40)) + bytes(records.RECORD_BYTES - 40)
+    item.cut = None
+    return item
+
+
+def test_frame_end_with_its_own_zeros_is_no_cut_where_cuts_are_logged():
+    item = frame_end_item(14_400)
+    assert cut_judge(None).is_cut(item)
+    assert not cut_judge([]).is_cut(item)
+    assert not cut_judge([14_400 + records.RECORD_BYTES - scoreboard.CUT_END_BYTES - 1]).is_cut(item)
+
+
+def test_logged_cut_marks_the_record_that_ends_there():
+    item = frame_end_item(14_400)
+    assert cut_judge([14_400 + records.RECORD_BYTES - 3]).is_cut(item)
+    assert cut_judge([14_400 + records.RECORD_BYTES]).is_cut(item)

@@ -31,6 +31,7 @@ The scenarios are listed below.
 | `ring_full.toml` | `sim` | tracking | 104 | two triggered cameras, three frames each, on a ring of 200 slots with a reserve of 2, and a 5.1 ms host stall that fills it |
 | `retrain.toml` | `sim` | tracking | 104 | four cameras, two dense frames each, on a model that retrains the HyperRAM every 40,000 cycles, with a 0.6 ms host stall |
 | `retrain_ring.toml` | `sim` | tracking | 104 | two triggered cameras, four frames each, on a model with both the 200-slot ring and the 40,000-cycle training interval, a 4.9 ms host stall that fills the ring while trainings run, and a HyperRAM reset timed 10 us into the training after the drain began (section 12) |
+| `begun_resets.toml` | `sim` | tracking | 104 | four cameras, four dense frames each, and ten HyperRAM resets asserted 0 to 6 bridge cycles after the bridge loads the last byte of a record, from two cycles before the next first word is taken to four after it |
 | `held.toml` | `sim` | tracking | 104 | four triggered cameras, two frames each, cameras 2 and 3 100 us behind cameras 0 and 1, a HyperRAM reset that fills the record FIFO and a descriptor reset that holds builders behind a waiting frame-end record (section 13) |
 | `frame_sync_full.toml` | `full-sim` | tracking | 400 | triggered cameras, two frames each at the default 120 Hz |
 | `frame_sync_mapping_full.toml` | `full-sim` | mapping | 800 | triggered cameras, two frames each at the default 60 Hz, every camera enabled |
@@ -60,6 +61,7 @@ The top-level keys and tables are listed below. Times are in microseconds from t
 | `stops` | forwarded clock stops at `frame`, `line` for `duration_us` |
 | `[[reset]] domain`, `at_us`, `length_us` | one reset of `engine`, `descriptor`, `hyperram`, `bridge` or `camera0` to `camera3` |
 | `unit`, `position` of a bridge reset | the unit (`keypoint`, `frame_end` or `response`) inside which the testbench times the reset, and the bytes of it that the chip takes before (section 11) |
+| `method = "take"`, `offset` of a HyperRAM reset | the testbench asserts the reset request 1 ns after the bridge clock edge at which the packetizer loads the last byte of a record (offset 0) or the offset-th edge after it (0 to 8), at or after `at_us`, and releases it at `at_us` + `length_us` |
 | `during`, `delay_us` of a HyperRAM reset | `training` makes the testbench assert the reset `delay_us` (10) after the start of the next training at or after `at_us`, and release it at `at_us` + `length_us` (section 12) |
 | `require_zero_expired`, `report_delivery` | extra checks of the full-size scenes |
 | `require_boundary_keypoints` | least number of model keypoints kept on each side of an interval boundary in every clean frame |
