@@ -1408,7 +1408,7 @@ The counts, the per-camera tallies of the records held in the ring (keypoint
 records, frame-end records and the counts these carry) and the list of
 records in the output FIFO are held in flops that only configuration clears.
 A record leaves the tallies and joins the list in the cycle after its first
-word is pushed into the output FIFO. The counts that a frame-end record
+word is read from the device. The counts that a frame-end record
 carries are read with its words 9 to 13, so they leave the tallies and join
 its list entry only when its read completes. A reset that cuts the read
 therefore leaves them in the tallies, and they are counted whether or not the

@@ -667,7 +667,7 @@ module record_stager #(
     // frame-end records carry in 63:32 and 95:64, and their job counts in
     // 143:96, modulo 65,536. A record joins when it is accepted, its job
     // counts with its last word. It leaves in the cycle after its first word
-    // is pushed into the output FIFO, and the counts that a frame-end record
+    // is read from the device, and the counts that a frame-end record
     // carries leave when its read completes, because only then are they
     // known. A leave that meets an accept or a cut waits in its own
     // register. The events are exclusive. Each is registered with its data
