@@ -54,7 +54,11 @@ module begun_count #(
         end
     end
 
-    // Stager side
+    // Stager side. Icarus does not take the loop index into both
+    // dimensions, so the four-state run elaborates the same sum through a
+    // variable of one dimension. Synthesis keeps the first form, on which
+    // the shell placement was made.
+`ifndef KPA_FOUR_STATE
     always_comb begin
         for (int index = 0; index < 2; index++) begin
             for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
@@ -62,6 +66,15 @@ module begun_count #(
             end
         end
     end
+`else
+    always_comb begin
+        for (int index = 0; index < 2; index++) begin
+            logic [WIDTH-1:0] binary;
+            for (int bit_index = 0; bit_index < WIDTH; bit_index++) binary[bit_index] = ^(synced[index] >> bit_index);
+            synced_binary[index] = binary;
+        end
+    end
+`endif
 
     always_ff @(posedge write_clock) begin
         meta        <= gray;
