@@ -203,22 +203,24 @@ pnr: $(foreach v,$(VARIANTS),pnr-$(v))
 bitstream: $(foreach v,$(VARIANTS),bitstream-$(v))
 
 # The reference run places the shell for every other run. It is tracking on
-# seed 1 without the lock, with the camera ports kept beside their pins and the
-# HyperRAM capture flops bound beside their pads, and its shell sites and the
+# REFERENCE_SEED (1 unless given) without the lock, with the camera ports kept
+# beside their pins and the HyperRAM capture flops bound beside their pads,
+# and its shell sites and the
 # routes from the DQ pads to the capture flops are written to the committed
 # placement with the hash of the shell netlist they belong to. The file is
 # not written when the reference misses a clock of the shell, because every
 # locked run would inherit the failing paths, nor when nextpnr logs any other
 # error, such as an illegal placement. The core clocks may miss here,
 # since every locked run places the core again.
-REFERENCE := $(BUILD)/pnr/shell-reference
+REFERENCE      := $(BUILD)/pnr/shell-reference
+REFERENCE_SEED ?= 1
 
 .PHONY: shell-reference shell-compare
 shell-reference: synth-tracking
 	@mkdir -p $(REFERENCE)
 	@rm -f $(REFERENCE)/routed.json $(REFERENCE)/report.json
-	@echo "shell-reference: nextpnr-ecp5 seed 1 without the lock, log in $(REFERENCE)/nextpnr.log"
-	-timeout $(PNR_TIMEOUT) nextpnr-ecp5 --json $(BUILD)/synth/tracking.json $(PNR_OPTIONS) --placer static --seed 1 \
+	@echo "shell-reference: nextpnr-ecp5 seed $(REFERENCE_SEED) without the lock, log in $(REFERENCE)/nextpnr.log"
+	-timeout $(PNR_TIMEOUT) nextpnr-ecp5 --json $(BUILD)/synth/tracking.json $(PNR_OPTIONS) --placer static --seed $(REFERENCE_SEED) \
 	    --pre-place flow/shell_floorplan.py $(PNR_FLAGS) --report $(REFERENCE)/report.json \
 	    --sdf $(REFERENCE)/design.sdf --write $(REFERENCE)/routed.json \
 	    --placed-svg $(REFERENCE)/placement.svg --log $(REFERENCE)/nextpnr.log
