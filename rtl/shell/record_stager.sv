@@ -889,7 +889,10 @@ module record_stager #(
     // domain leaves it to the bridge, which completes it, and a reset of
     // the bridge side destroys it. An entry is listed with zero counts and
     // takes those of a frame-end record when its read completes, as they
-    // leave the tallies.
+    // leave the tallies. The count in flight is registered for timing, and
+    // no entry is taken off the front while the walk after a domain reset
+    // runs, so that the registered count holds still while the walk reads
+    // it.
     logic [82:0]          shadow [SHADOW_ENTRIES];
     logic [LIST_BITS-1:0] shadow_tail;
     logic [LIST_BITS-1:0] shadow_begun;
@@ -897,6 +900,7 @@ module record_stager #(
     logic [LIST_BITS-1:0] begun_seen;
     logic [LIST_BITS-1:0] taken_offset;
     logic [LIST_BITS-1:0] in_flight;
+    logic                 list_held;
     logic                 caught_up;
     logic                 shadow_advance;
     logic                 walk_back;
@@ -906,8 +910,8 @@ module record_stager #(
 
     assign shadow_listed  = shadow_tail - shadow_begun;
     assign caught_up      = begun_seen == out_begun;
-    assign in_flight      = out_taken - taken_offset - begun_seen;
-    assign shadow_advance = !caught_up;
+    assign list_held      = walk == WALK_TALLIES || walk == WALK_SHADOW;
+    assign shadow_advance = !caught_up && !list_held;
     assign shadow_read    = shadow[walk == WALK_SHADOW ? shadow_tail - LIST_BITS'(1) : shadow_begun];
 
     initial begin
@@ -916,6 +920,7 @@ module record_stager #(
         shadow_begun = '0;
         begun_seen   = '0;
         taken_offset = '0;
+        in_flight    = '0;
     end
 
     // One write port, so that the list stays in LUT memory
@@ -937,14 +942,16 @@ module record_stager #(
         // The records in flight at a reset of the bridge side are destroyed
         // with it, and no step of out_begun will follow for them
         if (running && bridge_walk && caught_up) taken_offset <= out_taken - begun_seen;
+        in_flight <= out_taken - taken_offset - begun_seen;
     end
 
     // The bridge never begins or holds a record that is not listed
 `ifndef SYNTHESIS
     always_ff @(posedge clock) begin
         if (shadow_advance === 1'b1 && shadow_listed == '0) $error("bridge began a record that is not listed");
-        if (running === 1'b1 && in_flight > shadow_listed) $error("%0d records in flight, %0d listed", in_flight,
-                                                                  shadow_listed);
+        if (running === 1'b1 && walk == WALK_SHADOW && in_flight > shadow_listed) begin
+            $error("%0d records in flight, %0d listed", in_flight, shadow_listed);
+        end
     end
 `endif
 

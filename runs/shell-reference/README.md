@@ -82,6 +82,22 @@ The worst HyperRAM path of the router1 run runs from the stager's `shadow_tail` 
 
 Two references of the same RTL with `--seed 2` and `--seed 3` in place of seed 1 were started as a fallback and stopped unfinished once the seed 1 reference had met every clock; their placers gave 97.46 and 94.60 MHz on the HyperRAM clock. An earlier pair on commit e9ecf16, before the stager change, gave 112.98 MHz with router1 and 90.29 MHz with router2. A trial in a scratch tree that opens the controller's capture one cycle after the start, so that the stager's request stays out of the capture logic, raised the router2 figure on its own placement to 101.95 MHz (engine clock 86.22 MHz, which the reference may miss); it passed `make unit-stager` and `make sim` but was not adopted, because the router1 reference of the committed RTL had met every clock. Its router1 reference was stopped unfinished after 2,164 s of routing with 537 overused wires.
 
-## 6. Not checked
+## 6. Reference of commit be0adb5
 
-The hold, crossing and pad path checks run only in the locked runs, not in the reference. The router2 run of 3bb0255 and the router1 runs of 3bb0255, 511a870 and c113f72 were stopped or did not finish, so their routed figures are missing, as are those of the seed 2 and seed 3 references of section 5.
+The begun counts (commit d57126e) changed the stager, the packetizer and the bridge and added `begun_count`, so the shell was placed again. The router1 reference on seed 1 ran in a clean clone of commit d57126e with `make PYTHON=/usr/bin/python3 shell-reference`. Its router reached 97 overused wires after 4,012 s, the last thousand iterations taking 2,256 s, and it was stopped unfinished just before its 2 h time-out. Fallback references on seeds 2 and 3 were started from commit be0adb5, which adds `REFERENCE_SEED` to the Makefile, with `make PYTHON=/usr/bin/python3 shell-reference REFERENCE_SEED=2` (and 3). The shell netlist of all three trees has the same digest (`26857114...`), because the later commits change only comments and a form of `begun_count.sv` that synthesis does not read. Seed 2 met every clock and wrote the committed placement (22,400 shell cells, 8 DQ routes, 53 min in all, router 1,118 s). Seed 3 was stopped in its placer once seed 2 had finished.
+
+| Clock | Target (MHz) | Placer estimate (MHz) | Routed (MHz) |
+|---|---:|---:|---:|
+| `engine_clock` | 100.00 | 107.54 | 120.93 |
+| `descriptor_clock` | 75.00 | 80.81 | 103.81 |
+| `shell.hyperram_clock` | 100.00 | 95.83 | 107.20 |
+| `shell.hyperram_ck_clock` | 100.00 | 261.10 | 283.29 |
+| `shell.hyperram_capture_clock` | 100.00 | 305.81 | 375.66 |
+| `shell.bridge_domain_clock` | 60.00 | 90.77 | 117.05 |
+| `shell.camera_clock[0]` to `[3]` | 96.01 | 110.71 to 137.25 | 114.81 to 140.23 |
+
+The worst HyperRAM path runs from `out_taken` of `begun_count` through the stager's `in_flight` and `walk_back` into the read address of the output list and on through the count event logic into `applied_dropped` (9.33 ns, 6.77 ns of it routing). Its HyperRAM margin of 7.2 % is below the 13.4 % of the reference of section 5.
+
+## 7. Not checked
+
+The hold, crossing and pad path checks run only in the locked runs, not in the reference. The router2 run of 3bb0255 and the router1 runs of 3bb0255, 511a870 and c113f72 were stopped or did not finish, so their routed figures are missing, as are those of the seed 2 and seed 3 references of section 5 and the seed 1 and seed 3 references of section 6.
