@@ -12,9 +12,9 @@ The bridge keeps two counts without reset, the first words that the packetizer t
 
 ## 3 Tests
 
-`make unit-stager` now runs `+test=begun` on the scaled ring (3,641 slots, 14 records in the output FIFO). It asserts a reset every 2.9 ns over the windows below and, after each one, checks that every record of the camera was delivered, counted or cut exactly once. The host model takes the record's first byte at the pins three bridge cycles after the first word, or later when the pins are held. The same testbench on the RTL of commit 152e33f (its begun_count instance left unconnected) gave the first column.
+`make unit-stager` now runs `+test=begun` on the scaled ring (3,641 slots, 14 records in the output FIFO). It asserts a reset every 2.9 ns over the windows below and, after each one, checks that every record of the camera was delivered, counted or cut exactly once. The host model takes the record's first byte at the pins three bridge cycles after the first word, or later when the pins are held. The same testbench on the RTL of commit 152e33f (its begun_count instance left unconnected) gave the first column. Commit a7002f2 registers the count in flight for timing (runs/ooc, section 11) and gave the same zeros as d57126e.
 
-| Reset | Window | Resets | Unbalanced, 152e33f | Unbalanced, d57126e |
+| Reset | Window | Resets | Unbalanced, 152e33f | Unbalanced, d57126e and a7002f2 |
 |---|---|---:|---:|---:|
 | HyperRAM | -100 to +120 ns from the first word taken | 76 | 25 | 0 |
 | bridge | -100 to +120 ns from the first word taken | 76 | 10 | 0 |
@@ -33,7 +33,7 @@ The top-level scenario `begun_resets` (`make sim`) uses the real packetizer and 
 | Tree | Checks | Cameras 0 to 3, jobs counted by the host against 588 written |
 |---|---|---|
 | 152e33f RTL, new testbench | 399 passed, 2 failed | 588, 588, 590, 594 |
-| d57126e | 401 passed, 0 failed | 588, 588, 588, 588 |
+| d57126e, and a7002f2 in `make coverage` | 401 passed, 0 failed | 588, 588, 588, 588 |
 
 The first version of the scenario also found a scoreboard fault. A whole frame-end record ends in zero bytes of its own, and one that arrived near a HyperRAM reset was taken for a cut one, so `RECORDS_CUT` (3) looked one short. The testbench now logs every cut that the packetizer makes, and the scoreboard uses that log where the probes exist.
 

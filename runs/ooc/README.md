@@ -307,7 +307,18 @@ Commit df78532 changed the asynchronous FIFO and the band pointer crossing (a th
 | `record_merger` | 2,129 | 120.6 | 1,409 | 129.2 | 100 |
 | `record_stager` | 2,839 | 135.1 | 2,839 | 135.1 | 133 |
 
-## 11. Open Items
+## 11. Stager With the Begun Counts
+
+The begun counts (commit d57126e) gave the stager the bridge's count of first words taken (`out_taken`) and a walk that reads the count of records in flight. Run alone with `make PYTHON=/usr/bin/python3 OOC_SEED=N BUILD=... .../ooc/tracking-N/record_stager/summary.json` for seeds 1 to 3, it missed its 133 MHz target on every seed. Its deepest path ran from the `out_taken` port through the in-flight subtraction, the comparison with the listed count and the walk decision into the count event registers (8 levels). Commit a7002f2 registers the count in flight and holds the list front while the walk after a domain reset runs, so that the registered count holds still while the walk reads it.
+
+| Tree | LUTs | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Target |
+|---|---:|---:|---:|---:|---:|
+| d57126e | 2,790 | 127.6 | 113.2 | 129.4 | 133 |
+| a7002f2 | 2,847 | 136.0 | 141.9 | 134.6 | 133 |
+
+The other units did not change and were not run again.
+
+## 12. Open Items
 
 The following items failed or were not checked:
 

@@ -2,7 +2,7 @@
 
 ## 1. Runs
 
-`make shell-reference` places and routes the tracking variant on seed 1 without the lock and writes `constraints/shell_placement.txt` only when every shell clock is met. The shell netlist changed with the carried job counts of the stager (commit 5257fd8), the bridge cut (3bb0255) and the stager changes that followed, so the committed placement no longer matches it and a new reference is needed before any locked run. Each reference was run in a clean clone of its commit, once with the default router and once with `PNR_FLAGS="--router router2"`, side by side. The placement is the same in both, since the placer and its seed are the same, and only the routing differs. The runs are listed below.
+`make shell-reference` places and routes the tracking variant on `REFERENCE_SEED` (seed 1 unless given) without the lock and writes `constraints/shell_placement.txt` only when every shell clock is met. The shell netlist changed with the carried job counts of the stager (commit 5257fd8), the bridge cut (3bb0255) and the stager changes that followed, so the committed placement no longer matches it and a new reference is needed before any locked run. Each reference was run in a clean clone of its commit, once with the default router and once with `PNR_FLAGS="--router router2"`, side by side. The placement is the same in both, since the placer and its seed are the same, and only the routing differs. The runs are listed below.
 
 | Commit | Router | Placer estimate, HyperRAM clock | Routed HyperRAM clock | Routed engine clock | Result |
 |---|---|---:|---:|---:|---|
@@ -82,22 +82,26 @@ The worst HyperRAM path of the router1 run runs from the stager's `shadow_tail` 
 
 Two references of the same RTL with `--seed 2` and `--seed 3` in place of seed 1 were started as a fallback and stopped unfinished once the seed 1 reference had met every clock; their placers gave 97.46 and 94.60 MHz on the HyperRAM clock. An earlier pair on commit e9ecf16, before the stager change, gave 112.98 MHz with router1 and 90.29 MHz with router2. A trial in a scratch tree that opens the controller's capture one cycle after the start, so that the stager's request stays out of the capture logic, raised the router2 figure on its own placement to 101.95 MHz (engine clock 86.22 MHz, which the reference may miss); it passed `make unit-stager` and `make sim` but was not adopted, because the router1 reference of the committed RTL had met every clock. Its router1 reference was stopped unfinished after 2,164 s of routing with 537 overused wires.
 
-## 6. Reference of commit be0adb5
+## 6. References of the begun counts
 
-The begun counts (commit d57126e) changed the stager, the packetizer and the bridge and added `begun_count`, so the shell was placed again. The router1 reference on seed 1 ran in a clean clone of commit d57126e with `make PYTHON=/usr/bin/python3 shell-reference`. Its router reached 97 overused wires after 4,012 s, the last thousand iterations taking 2,256 s, and it was stopped unfinished just before its 2 h time-out. Fallback references on seeds 2 and 3 were started from commit be0adb5, which adds `REFERENCE_SEED` to the Makefile, with `make PYTHON=/usr/bin/python3 shell-reference REFERENCE_SEED=2` (and 3). The shell netlist of all three trees has the same digest (`26857114...`), because the later commits change only comments and a form of `begun_count.sv` that synthesis does not read. Seed 2 met every clock and wrote the committed placement (22,400 shell cells, 8 DQ routes, 53 min in all, router 1,118 s). Seed 3 was stopped in its placer once seed 2 had finished.
+The begun counts (commit d57126e) changed the stager, the packetizer and the bridge and added `begun_count`, so the shell was placed again, twice.
 
-| Clock | Target (MHz) | Placer estimate (MHz) | Routed (MHz) |
+The router1 reference on seed 1 ran in a clean clone of commit d57126e with `make PYTHON=/usr/bin/python3 shell-reference`. Its router reached 97 overused wires after 4,012 s, the last thousand iterations taking 2,256 s, and it was stopped unfinished just before its 2 h time-out. A fallback on seed 2 from commit be0adb5, which adds `REFERENCE_SEED` to the Makefile (`make PYTHON=/usr/bin/python3 shell-reference REFERENCE_SEED=2`), met every clock with 107.20 MHz on the HyperRAM clock and was committed as 18505ff. The shell netlists of both trees have the same digest, because the commits between them change only comments and a form of `begun_count.sv` that synthesis does not read. The worst HyperRAM path of that reference ran from `out_taken` of `begun_count` through the stager's in-flight count and `walk_back` into the read address of the output list and on through the count event logic into `applied_dropped` (9.33 ns, 6.77 ns of it routing), and the stager alone missed its 133 MHz target (runs/ooc, section 11).
+
+Commit a7002f2 registers the count in flight. Its references on seeds 1, 2 and 3 were run side by side in clean clones with `make PYTHON=/usr/bin/python3 shell-reference REFERENCE_SEED=N`. Seed 1 met every clock and wrote the committed placement (commit 2eeaf13, 22,427 shell cells and 8 DQ routes, 51 min in all, router 1,176 s), and seeds 2 and 3 were stopped in their routers once it had. The locked runs of 18505ff were stopped unfinished and are not used. The clocks of both finished references are listed below (routed, in MHz).
+
+| Clock | Target | Seed 2, 18505ff | Seed 1, 2eeaf13 |
 |---|---:|---:|---:|
-| `engine_clock` | 100.00 | 107.54 | 120.93 |
-| `descriptor_clock` | 75.00 | 80.81 | 103.81 |
-| `shell.hyperram_clock` | 100.00 | 95.83 | 107.20 |
-| `shell.hyperram_ck_clock` | 100.00 | 261.10 | 283.29 |
-| `shell.hyperram_capture_clock` | 100.00 | 305.81 | 375.66 |
-| `shell.bridge_domain_clock` | 60.00 | 90.77 | 117.05 |
-| `shell.camera_clock[0]` to `[3]` | 96.01 | 110.71 to 137.25 | 114.81 to 140.23 |
+| `engine_clock` | 100.00 | 120.93 | 115.39 |
+| `descriptor_clock` | 75.00 | 103.81 | 106.32 |
+| `shell.hyperram_clock` | 100.00 | 107.20 | 119.92 |
+| `shell.hyperram_ck_clock` | 100.00 | 283.29 | 312.89 |
+| `shell.hyperram_capture_clock` | 100.00 | 375.66 | 356.13 |
+| `shell.bridge_domain_clock` | 60.00 | 117.05 | 125.72 |
+| `shell.camera_clock[0]` to `[3]` | 96.01 | 114.81 to 140.23 | 132.57 to 135.24 |
 
-The worst HyperRAM path runs from `out_taken` of `begun_count` through the stager's `in_flight` and `walk_back` into the read address of the output list and on through the count event logic into `applied_dropped` (9.33 ns, 6.77 ns of it routing). Its HyperRAM margin of 7.2 % is below the 13.4 % of the reference of section 5.
+The worst HyperRAM path of the committed reference runs from the stager's `begun_seen` (8.34 ns, 6.50 ns of it routing).
 
 ## 7. Not checked
 
-The hold, crossing and pad path checks run only in the locked runs, not in the reference. The router2 run of 3bb0255 and the router1 runs of 3bb0255, 511a870 and c113f72 were stopped or did not finish, so their routed figures are missing, as are those of the seed 2 and seed 3 references of section 5 and the seed 1 and seed 3 references of section 6.
+The hold, crossing and pad path checks run only in the locked runs, not in the reference. The router2 run of 3bb0255 and the router1 runs of 3bb0255, 511a870 and c113f72 were stopped or did not finish, so their routed figures are missing, as are those of the seed 2 and seed 3 references of section 5 and the unfinished references of section 6.
