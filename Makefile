@@ -156,11 +156,11 @@ PNR_TIMEOUT     ?= 2h
 PNR_OPTIONS      = $(DEVICE) --lpf $(LPF) $(addprefix --pre-place ,$(FLOORPLAN))
 
 # The static placer is quicker and uses less wire, but around the locked
-# shell its legaliser leaves a BEL of the tracking design bound twice, and
-# the annealer then stops on nextpnr's slot == nullptr assertion on every
-# seed, so tracking is placed by HeAP.
+# shell its legaliser leaves a BEL bound twice, and the annealer then stops
+# on nextpnr's slot == nullptr assertion. Around the placement of release
+# 1.4 it stopped on every seed of both variants, so both are placed by HeAP.
 PLACER_tracking ?= heap
-PLACER_mapping  ?= static
+PLACER_mapping  ?= heap
 SIGNOFF_FILES   := flow/timing_graph.py flow/hold_check.py flow/crossing_check.py \
                    flow/io_paths.py flow/shell_lock.py
 

@@ -160,3 +160,18 @@ The `coverage` target was run in a clean clone of commit f93e81e, the RTL of rel
 | Total | 4,817 | 4,725 | 11 | 42 | 5 | 98.1 % |
 
 The top-level scenarios alone reach 97.9 %, and with the 42 unmeasured lines counted as missed the total is 97.2 %.
+
+## 10 Commit a7002f2
+
+The `coverage` target was run in a clean clone of commit a7002f2, the RTL of release 1.4 (runs/top-sim, section 9), with the seventeen top-level scenarios, `begun_resets` among them, and it passed. From `build/topsim/coverage/report.txt`:
+
+| File | Lines | Hit | Unit only | Unmeasured | Unreachable | Share |
+|---|---:|---:|---:|---:|---:|---:|
+| `begun_count.sv` | 23 | 23 | 0 | 0 | 0 | 100.0 % |
+| `record_stager.sv` | 392 | 378 | 0 | 0 | 0 | 96.4 % |
+| `packetizer.sv` | 103 | 98 | 0 | 0 | 0 | 95.1 % |
+| `patch_band.sv` | 244 | 244 | 11 | 4 | 2 | 100.0 % |
+| Total | 4,850 | 4,768 | 11 | 42 | 5 | 98.3 % |
+
+The top-level scenarios alone reach 98.1 %, and with the 42 unmeasured lines counted as missed the total is 97.5 %. The four-state form of `begun_count.sv` is elaborated by Icarus only and has no Verilator coverage.
+

@@ -186,6 +186,33 @@ Commit f93e81e holds the HyperRAM write latency of 11 cycles, the crossings clea
 
 The sixteen short scenarios of `make sim` passed on commit 2e26c70 with the corrected device models applied to the tree (the content of commit ff18256), in a scratch clone. Before the scoreboard's training bound was changed in commit 2e26c70, `retrain_ring` failed one check there: a training of 42.75 us, whose centre lay at the phase where its sweep began, against the old band of 57 us within 15 %. The top-level scenarios were not run with the corrected device models and the old controller, so which of them the late write fails is not known. The unit test of adjacent slots in `make unit-stager` fails on it, with word 35 of both slots read back with bytes 142 and 143 zero ("slot 20 word 35 read 000027a4, expected d25e27a4").
 
-## 9 Previous runs
+## 9 Commit a7002f2
+
+Commit a7002f2 holds the bridge's counts of records taken and begun and the stager that uses them (runs/begun-test). Its RTL is that of the shell reference of commit 2eeaf13 and of release 1.4 (runs/release-1.4). In a clean clone of it, `make PYTHON=/usr/bin/python3 -k -j5 rates full-sim netlist-sim four-state coverage` was run beside the shell references and the release place and route runs. `make model` ran in a clean clone of commit be0adb5; the Murphi models did not change. The results other than the rates (runs/rates) are listed below.
+
+| Set | Result |
+|---|---|
+| `full-sim` | ten runs bit-exact, 0 mismatches, 0 expired (table below) |
+| `coverage` | 98.3 % of RTL lines, 98.1 % from the seventeen top-level scenarios alone (runs/coverage, section 10); `begun_resets` 401 passed, 0 failed |
+| `four-state` | "four-state: no unknown control output after reset" |
+| `model` | record path 1,455,573 states (90 s) and stager pipeline 4,300,847 states (167 s), no error; the planted faults gave "PASS" |
+| `netlist-sim` | "netlist-sim: smoke scenario passed on the synthesized netlist", 56 passed, 0 failed, 639 s |
+
+| Run | Frames | Keypoint records | Delivered share | Worst latency | Checks | Wall time |
+|---|---:|---:|---:|---:|---|---:|
+| tracking | 4 | 1,536 | 100.0 % | 139 us | 98 passed, 0 failed | 46 s |
+| mapping | 2 | 3,072 | 100.0 % | 126 us | 64 passed, 0 failed | 79 s |
+| dense | 4 | 1,536 | 100.0 % | 169 us | 99 passed, 0 failed | 47 s |
+| blank | 4 | 940 | 61.2 % | 179 us | 95 passed, 0 failed | 56 s |
+| boundary | 4 | 1,084 | 70.6 % | 199 us | 103 passed, 0 failed | 51 s |
+| boundary_mapping | 2 | 2,376 | 77.3 % | 157 us | 65 passed, 0 failed | 77 s |
+| frame_sync | 8 | 3,072 | 100.0 % | 138 us | 252 passed, 0 failed | 123 s |
+| frame_sync_mapping | 4 | 6,144 | 100.0 % | 130 us | 163 passed, 0 failed | 218 s |
+| camera_loss | 12 | 3,811 | 90.2 % | 151 us | 222 passed, 0 failed | 117 s |
+| link | 12 | 3,239 | 84.3 % | 104 us | 295 passed, 0 failed | 120 s |
+
+The wall times are longer than those of section 8 because eight place and route runs shared the machine. The four-state run also failed once on commit d57126e, because Icarus did not elaborate the first form of `begun_count.sv` ("A reference to a net or variable (`index') is not allowed in a constant expression"). Commit d9c90df gives the four-state run a second form, and synthesis keeps the first, on which the shell was placed.
+
+## 10 Previous runs
 
 The earlier records were made at commit 70e8bdc and on the working tree of commit 0420aa8. Their full-size frames were bit-exact as well, but the tracking and mapping scenes delivered 99.8 to 99.9 % of the cap, and the worst latency was 257 us. The netlist smoke test then took 47 min and passed 42 checks.
