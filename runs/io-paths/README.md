@@ -114,6 +114,19 @@ Release 1.2 (commit 95f824c, runs/release-1.2) replaced the tables of this folde
 
 The TXE_N path takes 4.344 to 4.793 ns, against 3.975 to 4.399 ns in release 1.1, and keeps at least 1.0 ns of the 5.8 ns budget. Tracking seeds 2 and 4 and mapping seed 4 have no tables (runs/release-1.2, section 3).
 
+Release 1.4 (runs/release-1.4) replaced the tables of this folder with those of its runs, on the placement of the router1 reference of commit a7002f2 (runs/shell-reference, section 6):
+
+| Run | Capture spread (ns) | Earliest and latest capture path (ns) | TXE_N latest (ns) | Pad budgets met | Locked routes the same |
+|---|---:|---|---:|---:|---:|
+| tracking seed 1 | 0.138 | 0.628 to 0.766 | 5.003 | 7 of 7 | 8 of 8 |
+| tracking seed 2 | 0.138 | 0.628 to 0.766 | 5.118 | 7 of 7 | 8 of 8 |
+| tracking seed 3 | 0.138 | 0.628 to 0.766 | 5.118 | 7 of 7 | 8 of 8 |
+| tracking seed 4 | 0.138 | 0.628 to 0.766 | 5.030 | 7 of 7 | 8 of 8 |
+
+The mapping runs of release 1.4 stopped before routing (runs/release-1.4, section 1), so this folder has no mapping tables, and those of release 1.3 were removed with the old placement.
+
+The TXE_N path takes 5.003 to 5.118 ns, against 3.964 to 4.498 ns in release 1.3, and keeps at least 0.68 ns of the 5.8 ns budget. The count of records begun at the pins (`begun_count`) steps on the same TXE_N decode as the packetizer's unit at the pins, which adds loads to that net; the worst destination was not read.
+
 ## 7. Not run
 
-The third reference used the Makefile from before commit c703cb1, so it was placed without `flow/multiplier_sites.py`, which the current `make shell-reference` adds. The nextpnr delay model has no variation between pads of one bank, so the routed spread shows only the route differences. The `VARIANT-SEED.txt` files are now those of release 1.2.
+The third reference used the Makefile from before commit c703cb1, so it was placed without `flow/multiplier_sites.py`, which the current `make shell-reference` adds. The nextpnr delay model has no variation between pads of one bank, so the routed spread shows only the route differences. The `VARIANT-SEED.txt` files are now those of release 1.4.

@@ -18,6 +18,8 @@ The command is shown below. The stall run takes most of the time, and its simula
 
 The figures below come from commit f93e81e, the RTL of release 1.3, with `make PYTHON=/usr/bin/python3 -k -j6 rates full-sim coverage four-state model netlist-sim` in a clean clone of it, which reported "rates: 3 runs, 0 faults". The tables are those of its `tables.md`, apart from the specification's figure for the controller during the drain, which the script then gave as 41 % and now gives as 40 %, as the specification does. The simulator wall times were 2.4, 2.6 and 48.8 minutes. Release 1.2 (section 8) gave figures within a few units of these.
 
+The same command in a clean clone of commit a7002f2, the RTL of release 1.4, beside the shell references and the release 1.4 place and route runs, reported "rates: 3 runs, 0 faults" and gave every figure of sections 3 to 5 unchanged: 184,333 and 184,496 records per second at the pins, worst latencies of 173 and 195 us, 53.2 MB/s of HyperRAM traffic with 35.1 % of controller time in bursts, and a stall run of 576 bit-exact frames (8,118 checks) with 0 records dropped and the ring empty 0.789 s after the stall. Its simulator wall times were 5.8, 6.7 and 89.8 minutes.
+
 ## 2. Tree state
 
 The runs used the committed sources of f93e81e with no change, in the build folder of the clone. The rate files, the scenarios and the RTL are those of the commit. In this RTL a write burst takes 91 cycles and a read about 96, one fewer each than in release 1.2.
