@@ -74,7 +74,8 @@ closed on all four seeds around that placement, and mapping did not (known
 issues). Its place and route runs ran in a clean clone of commit 2eeaf13,
 and its simulation
 sets in one of commit a7002f2 (runs/top-sim, section 9). The later commits
-change only documents and run records. Release 1.3 is the RTL of commit
+change only the shell placement file, the mapping placer setting,
+documents and run records. Release 1.3 is the RTL of commit
 2e26c70 with the shell placement of commit 94299f5 (runs/release-1.3),
 release 1.2 commit 95f824c (runs/release-1.2), release 1.1 commit f22f5b4
 (runs/release) and release 1.0 commit 9c4a7af.
