@@ -72,17 +72,16 @@ either side of the output FIFO (d57126e, a7002f2, runs/begun-test), and the
 shell was placed again for it (runs/shell-reference, section 6). Tracking
 closed on all four seeds around that placement, and mapping did not (known
 issues). Its place and route runs ran in a clean clone of commit 2eeaf13,
-and its simulation
-sets in one of commit a7002f2 (runs/top-sim, section 9). The later commits
-change only the shell placement file, the mapping placer setting,
-documents and run records. Release 1.3 is the RTL of commit
-2e26c70 with the shell placement of commit 94299f5 (runs/release-1.3),
+and its simulation sets in one of commit a7002f2 (runs/top-sim, section
+9). The later commits change only the shell placement file, the mapping
+placer setting, documents and run records. Release 1.3 is the RTL of
+commit 2e26c70 with the shell placement of commit 94299f5 (runs/release-1.3),
 release 1.2 commit 95f824c (runs/release-1.2), release 1.1 commit f22f5b4
 (runs/release) and release 1.0 commit 9c4a7af.
 
 | Item | Status | Figure | From |
 |---|---|---|---|
-| Bit-exact model, both variants | Done | 261 model tests pass | `make test` in `.ci/run`, commit e8c5aa2 |
+| Bit-exact model, both variants | Done | 261 model tests pass | `make test` in `.ci/run`, commit a948f85 |
 | Pyramid kernels | Fitted to the untruncated DoG, with a tie rule in the 26-neighbour test | peak gains 0.167 to 0.170, levels 1 and 2 hold 41 % and 59 % of the candidates, 159 of 176 isolated blobs at the octave and level of an untruncated pyramid | runs/pyramid-scales |
 | Relocation (target 90 %) | Met | 92.8 % (640x400), 92.5 % (1280x800) after the cap | runs/relocation, releases 1.0 and 1.1 |
 | Murphi models | Done | record path 1.46 M states (with the carried job counts), stager pipeline 4.30 M states, no error; planted faults caught; neither has the begun counts (known issues) | `make model`, commit be0adb5 |
@@ -97,7 +96,7 @@ release 1.2 commit 95f824c (runs/release-1.2), release 1.1 commit f22f5b4
 | Line coverage | Met | 98.3 % of RTL lines (98.1 % from the top-level scenarios alone) | `make coverage`, commit a7002f2 |
 | Netlist smoke test, four-state run | Met | smoke scenario bit-exact on the synthesized netlist, 56 checks; no unknown control output after reset | runs/top-sim, section 9, commit a7002f2 |
 | Out-of-context unit timing | Met | every unit a third above its clock in both variants (compactor 142.9 and 142.8 MHz against 133, merger 120.6 and 129.2 MHz against 100, stager with the begun counts 136.0, 141.9 and 134.6 MHz against 133 on seeds 1 to 3) | runs/ooc, sections 9 to 11, commits de7e3f9, 2e26c70 and a7002f2 |
-| Shell lock | Met | 22,427 of 22,427 shell cells on their locked sites and the eight DQ capture routes unchanged in every release 1.4 run | runs/release-1.4 |
+| Shell lock | Met where placed | 22,427 of 22,427 shell cells on their locked sites and the eight DQ capture routes unchanged in every tracking run of release 1.4; the mapping runs stopped at the lock (known issues) | runs/release-1.4 |
 | Place and route around the locked shell | Tracking met; mapping not placed | tracking seeds 1 to 4 meet every clock, hold and check (engine 102.16 to 109.63 MHz, descriptor 94.25 to 102.71 MHz, HyperRAM 120.16 to 123.73 MHz); every mapping seed stopped, with the static placer on a nextpnr assertion and with HeAP at the lock's pre-route step, so mapping has no layout around this placement (known issues) | runs/release-1.4 |
 | Synthesis and packing in CI | Done | both variants pack with the real LPF, 65 of 205 pins | `make test` |
 | Planted faults in CI | Done | 3 of 3 caught (one in the LPF, two in the RTL) | `make mutants` |
@@ -128,12 +127,12 @@ comes from `make release` on a clean clone of commit f22f5b4
 | About 65 of 205 I/O, banks at 2.5, 1.8 and 3.3 V | 65 pins, every port with its pin and I/O standard | `flow/pins.py` in `make test` | Met |
 | Last record within 1.5 ms of the last pixel | 195 us worst over consecutive full-size frames | runs/rates, commit a7002f2 | Met |
 | Lost camera flagged, dropped without stalling the others, rejoins at a frame start | flags, counts and rejoin checked | `camera_loss`, `link_late` scenarios, short and full size | Met |
-| Shell placed once and locked, identical cell for cell | 22,427 of 22,427 shell cells on their sites and the DQ capture routes locked in every release 1.4 run | runs/release-1.4 | Met; the other shell nets are routed again per run |
+| Shell placed once and locked, identical cell for cell | 22,427 of 22,427 shell cells on their sites and the DQ capture routes locked in every tracking run of release 1.4 | runs/release-1.4 | Met for tracking; mapping not placed around it; the other shell nets are routed again per run |
 | Each clock domain reset alone, access in the first cycle after | every domain, lost frames and destroyed jobs counted; records begun at a HyperRAM or bridge-side reset counted once | `resets` and `begun_resets` scenarios, stager `begun` test | Met, with the uncounted losses of the known issues |
-| Every crossing listed, synchronized and bounded | 61 groups, none failing, and no reset crossing, in every release 1.4 run | runs/crossings, release 1.4 | Met |
+| Every crossing listed, synchronized and bounded | 61 groups, none failing, and no reset crossing, in every tracking run of release 1.4 | runs/crossings, release 1.4 | Met for tracking; no mapping run |
 | Timing budgets of the external interfaces | camera, HyperRAM and bridge budgets with assumed figures marked; HyperRAM capture spread 0.138 ns against 0.60 ns and TXE_N at most 5.118 ns against 5.8 ns in every release 1.4 run (tracking only) | doc/interface.rst, runs/io-paths, release 1.4 | Met |
 | 90 % line coverage, netlist smoke test, four-state run | 98.3 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, commit a7002f2 | Met |
-| Bitstream packs | packed for every seed | `ecppack` in the release runs, release 1.4 | Met |
+| Bitstream packs | packed for every tracking seed; both variants pack from synthesis in CI | `ecppack` in the release runs, release 1.4, and `make test` | Met for tracking; no routed mapping bitstream |
 | Murphi models of the record path and stager | no error | `make model`, commit be0adb5 | Met |
 | CI of about twenty minutes with three planted faults | 1,178 s on a clean clone with an empty HOME beside the release place and route runs, 3 of 3 faults caught | `.ci/run`, commit a948f85 | Met |
 | Tile masks of 16x16 pixels | not built (a later addition in the requirements) | | Open |
