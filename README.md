@@ -100,7 +100,7 @@ release 1.2 commit 95f824c (runs/release-1.2), release 1.1 commit f22f5b4
 | Place and route around the locked shell | Tracking met; mapping not placed | tracking seeds 1 to 4 meet every clock, hold and check (engine 102.16 to 109.63 MHz, descriptor 94.25 to 102.71 MHz, HyperRAM 120.16 to 123.73 MHz); every mapping seed stopped, with the static placer on a nextpnr assertion and with HeAP at the lock's pre-route step, so mapping has no layout around this placement (known issues) | runs/release-1.4 |
 | Synthesis and packing in CI | Done | both variants pack with the real LPF, 65 of 205 pins | `make test` |
 | Planted faults in CI | Done | 3 of 3 caught (one in the LPF, two in the RTL) | `make mutants` |
-| `.ci/run` on a clean clone, empty HOME | Passes | 1,178 s beside the eight release 1.4 place and route runs and the rate runs, with the `begun` stager test and the `begun_resets` scenario; 594 s with no other run on the machine on commit e8c5aa2, before them | commit a948f85 |
+| `.ci/run` on a clean clone, empty HOME | Passes, above the twenty-minute aim | 1,356 s on commit 5cf46d1 with no other run on the machine, and 1,178 s on commit a948f85 beside the release place and route runs, with the `begun` stager test and the `begun_resets` scenario (594 s on commit e8c5aa2 before them) | commits 5cf46d1 and a948f85 |
 
 ## Targets of the requirements
 
@@ -134,7 +134,7 @@ comes from `make release` on a clean clone of commit f22f5b4
 | 90 % line coverage, netlist smoke test, four-state run | 98.3 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, commit a7002f2 | Met |
 | Bitstream packs | packed for every tracking seed; both variants pack from synthesis in CI | `ecppack` in the release runs, release 1.4, and `make test` | Met for tracking; no routed mapping bitstream |
 | Murphi models of the record path and stager | no error | `make model`, commit be0adb5 | Met |
-| CI of about twenty minutes with three planted faults | 1,178 s on a clean clone with an empty HOME beside the release place and route runs, 3 of 3 faults caught | `.ci/run`, commit a948f85 | Met |
+| CI of about twenty minutes with three planted faults | 1,356 s on a clean clone with an empty HOME and no other run on the machine, 3 of 3 faults caught | `.ci/run`, commit 5cf46d1 | Not met (22.6 min; known issues) |
 | Tile masks of 16x16 pixels | not built (a later addition in the requirements) | | Open |
 
 ## Known issues
@@ -252,6 +252,11 @@ comes from `make release` on a clean clone of commit f22f5b4
   four-state run elaborates the Gray-to-binary sum of `begun_count.sv` in a
   second form that Icarus accepts, because the first, which synthesis
   keeps, does not elaborate there (runs/begun-test).
+- **CI above twenty minutes.** `.ci/run` took 1,356 s on commit 5cf46d1
+  with no other run on the machine, against 594 s on commit e8c5aa2. The
+  stager's `begun` test (about 2 min) and the `begun_resets` scenario were
+  added in between, but the stages were not timed one by one, so what else
+  grew is not known.
 - **Reset length taken, not checked.** A crossing sees the other side's
   reset through a two-flop synchronizer, so every domain reset must last at
   least four cycles of the other clock. Every reset source (a `CONTROL`
