@@ -402,11 +402,18 @@ def restore_placement(ctx, record, members, strength):
 
     The legaliser of the static placer may rip up a locked cell that is not
     in a cluster, and it leaves a locked BEL bound twice when it moves a
-    cluster that holds one. A moved cell is bound at its locked BEL again.
-    A core cell that took the BEL meanwhile swaps places with it, and the
-    slices on both sides must still be legal."""
+    cluster that holds one. HeAP has moved a locked flip-flop as well. A
+    moved cell is bound at its locked BEL again. A core cell that took the
+    BEL meanwhile goes to the BEL that the shell cell left. When either slice
+    is then illegal, because the core cells beside the locked BEL have
+    another clock, set or reset than the shell cell, those core cells move
+    one at a time to the nearest free BEL of their type where both slices
+    stay legal. Every move is logged, and the routed run is checked against
+    the lock afterwards."""
     inside = set(members.values())
     restored = []
+    relocated = []
+    sites = None
     for stable, name in sorted(members.items()):
         bel = record["cells"][stable]["bel"]
         cell = ctx.cells[name]
@@ -416,19 +423,122 @@ def restore_placement(ctx, record, members, strength):
         holder = ctx.getBoundBelCell(bel)
         if holder is not None and holder.name != name and (holder.name in inside or holder.type != cell.type):
             raise LockError(f"{name} was moved to {moved_to} and {holder.name} took its BEL {bel}")
+        print(f"shell_lock: {name} was moved from {bel} to {moved_to}"
+              + (f", where {holder.name} took its place" if holder is not None and holder.name != name else ""))
         ctx.unbindBel(moved_to)
         if holder is not None:
             ctx.unbindBel(bel)
         ctx.bindBel(bel, cell, strength)
-        if holder is not None and holder.name != name:
-            ctx.bindBel(moved_to, holder, STRENGTH_WEAK)  # noqa: F821
         if cell.type == "TRELLIS_FF" and str(cell.params["SD"]).strip() == "1":
             take_bypass_input(ctx, cell, bel)
+        if holder is not None and holder.name != name:
+            ctx.bindBel(moved_to, holder, STRENGTH_WEAK)  # noqa: F821
+            if holder.type == "TRELLIS_FF":
+                take_bypass_input(ctx, holder, moved_to)
+        if not ctx.isBelLocationValid(bel, False):
+            if sites is None:
+                sites = free_sites(ctx)
+            relocated += clear_slice(ctx, bel, inside, sites)
+        if not ctx.isBelLocationValid(moved_to, False):
+            if sites is None:
+                sites = free_sites(ctx)
+            relocated += clear_slice(ctx, moved_to, inside, sites)
         if not (ctx.isBelLocationValid(bel, False) and ctx.isBelLocationValid(moved_to, False)):
-            raise LockError(f"{name} cannot go back to {bel} without breaking a slice")
+            raise LockError(f"{name} cannot go back to {bel} without breaking a slice: "
+                            + slice_contents(ctx, bel))
         restored.append(name)
     if restored:
         print(f"shell_lock: put {len(restored)} moved shell cells back: " + ", ".join(restored[:10]))
+    if relocated:
+        print(f"shell_lock: moved {len(relocated)} core cells out of their slices: " + "; ".join(relocated[:10]))
+
+
+def slice_of(bel):
+    """The tile and slice part of a slice BEL name, as X111/Y31/SLICEB."""
+    return bel.split(".")[0]
+
+
+def slice_contents(ctx, bel):
+    tile = bel.rsplit("/", 1)[0]
+    parts = []
+    for suffix in ("A", "B", "C", "D"):
+        for kind in ("LUT0", "LUT1", "FF0", "FF1"):
+            name = f"{tile}/SLICE{suffix}.{kind}"
+            try:
+                holder = ctx.getBoundBelCell(name)
+            except Exception:
+                continue
+            if holder is not None:
+                parts.append(f"{name}={holder.name}")
+    return ", ".join(parts) or "empty"
+
+
+def free_sites(ctx):
+    """Free slice BELs by type, each with its location."""
+    sites = {}
+    for bel in ctx.getBels():
+        kind = str(ctx.getBelType(bel))
+        if kind in ("TRELLIS_FF", "TRELLIS_COMB") and ctx.checkBelAvail(bel):
+            loc = ctx.getBelLocation(bel)
+            sites.setdefault(kind, []).append((loc.x, loc.y, bel))
+    return sites
+
+
+def clear_slice(ctx, bel, inside, sites):
+    """Move core cells out of the tile of bel until its slices are legal.
+
+    The cells of the same slice go first. Each goes to the nearest free BEL
+    of its type where its new slice is legal too; a flip-flop whose LUT it
+    leaves behind takes its bypass input."""
+    tile = bel.rsplit("/", 1)[0]
+    own = slice_of(bel)
+    loc = ctx.getBelLocation(bel)
+    candidates = []
+    for suffix in ("A", "B", "C", "D"):
+        for kind in ("FF0", "FF1", "LUT0", "LUT1"):
+            name = f"{tile}/SLICE{suffix}.{kind}"
+            try:
+                holder = ctx.getBoundBelCell(name)
+            except Exception:
+                continue
+            if holder is None or holder.name in inside \
+                    or getattr(holder, "belStrength", STRENGTH_WEAK) > STRENGTH_WEAK:  # noqa: F821
+                continue
+            # Only plain logic moves: carry chains and RAM keep their places
+            if str(holder.type) == "TRELLIS_COMB" and str(holder.params["MODE"]).strip() != "LOGIC":
+                continue
+            candidates.append((slice_of(name) != own, name, holder))
+    moved = []
+    for _, name, holder in sorted(candidates, key=lambda item: (item[0], item[1])):
+        if ctx.isBelLocationValid(bel, False):
+            break
+        kind = str(holder.type)
+        options = sorted(sites.get(kind, []), key=lambda site: abs(site[0] - loc.x) + abs(site[1] - loc.y))
+        ctx.unbindBel(name)
+        for _x, _y, target in options[:400]:
+            if not ctx.checkBelAvail(target) or slice_of(target) == slice_of(name):
+                continue
+            ctx.bindBel(target, holder, STRENGTH_WEAK)  # noqa: F821
+            if kind == "TRELLIS_FF":
+                take_bypass_input(ctx, holder, target)
+            else:
+                # The flip-flops that took this LUT on DI now take it on M
+                for _port, port in list(holder.ports):
+                    if port.net is None or port.net.driver.cell is None \
+                            or port.net.driver.cell.name != holder.name:
+                        continue
+                    for user in list(port.net.users):
+                        if user.cell is not None and user.port == "DI" and user.cell.bel:
+                            take_bypass_input(ctx, user.cell, user.cell.bel)
+            if ctx.isBelLocationValid(target, False):
+                sites[kind] = [site for site in sites[kind] if site[2] != target]
+                sites.setdefault(kind, []).append((loc.x, loc.y, name))
+                moved.append(f"{holder.name} {name} -> {target}")
+                break
+            ctx.unbindBel(target)
+        else:
+            ctx.bindBel(name, holder, STRENGTH_WEAK)  # noqa: F821
+    return moved
 
 
 def take_bypass_input(ctx, cell, bel):
