@@ -243,10 +243,14 @@ comes from `make release` on a clean clone of commit f22f5b4
   The walk after a HyperRAM reset reads the bridge's count of first words
   taken nine cycles after release at the earliest, and that count is final
   only if the reset lasted at least four bridge cycles (the reset length
-  issue below). A bridge-side reset that comes after a HyperRAM reset but
-  before the chip has taken the first byte of the record in flight loses
-  that record without a count, because the HyperRAM walk left it to the
-  bridge. No test resets two domains within one record. The Murphi models
+  issue below). A bridge-side reset that begins and ends while a PLL 0 or
+  PLL 1 lock loss holds the HyperRAM domain in reset loses the record in
+  flight without a count: the HyperRAM walk leaves that record to the
+  bridge, and the stager never sees the bridge side in reset after its own
+  release. A `CONTROL` reset of the HyperRAM domain cannot do this, because
+  the bridge reset clears `CONTROL` and so releases the HyperRAM domain while
+  the bridge is still in reset. No test resets two domains within one
+  record. The Murphi models
   have no begun counts, the stager testbench models the packetizer's first
   byte as reaching the pins three cycles after its first word, and the
   four-state run elaborates the Gray-to-binary sum of `begun_count.sv` in a

@@ -41,5 +41,5 @@ The first version of the scenario also found a scoreboard fault. A whole frame-e
 
 - The Murphi models have no begun counts. The record path model's host takes a whole record in one step.
 - The settled count of the walk after a HyperRAM reset rests on the reset lasting at least four bridge cycles, which the known issue on reset length leaves unchecked.
-- A bridge-side reset that follows a HyperRAM reset before the chip has taken the first byte of the record in flight loses that record without a count. No test resets two domains within one record.
+- A bridge-side reset that begins and ends while a PLL 0 or PLL 1 lock loss holds the HyperRAM domain in reset loses the record in flight without a count, because the stager never sees the bridge side in reset after its own release. This follows from the stager's logic and was not run. A bridge-side reset that comes after a `CONTROL` reset of the HyperRAM domain, or during one (the bridge reset clears `CONTROL`, so the HyperRAM domain is released while the bridge is still in reset), leaves the stager to count the record in flight from the oldest entry. No test in the project's testbenches resets two domains within one record.
 - Neither test runs on the synthesized netlist.
