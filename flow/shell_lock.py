@@ -502,7 +502,7 @@ def clear_slice(ctx, bel, inside, sites):
             except Exception:
                 continue
             if holder is None or holder.name in inside \
-                    or getattr(holder, "belStrength", STRENGTH_WEAK) > STRENGTH_WEAK:  # noqa: F821
+                    or int(holder.belStrength) > int(STRENGTH_STRONG):  # noqa: F821
                 continue
             # Only plain logic moves: carry chains and RAM keep their places
             if str(holder.type) == "TRELLIS_COMB" and str(holder.params["MODE"]).strip() != "LOGIC":

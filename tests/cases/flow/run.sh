@@ -105,6 +105,14 @@ expect fail "missing from the lock" "$out/extra.pnr.log" \
 expect fail "straddle the shell boundary" "$out/pair.pnr.log" \
     locked_pnr lock pair --json "$out/top1_pair.json" --lpf $lpf --seed 2 \
     --pre-place flow/shell_lock.py --pre-route flow/shell_lock.py
+# A shell flip-flop moved off its locked BEL, with a core flip-flop of another
+# clock beside that BEL, as a placer legaliser can leave it: the lock puts the
+# shell cell back and moves the core cell out of the slice
+expect pass "" "$out/moved.pnr.log" \
+    locked_pnr lock moved --json "$out/top1.json" --lpf $lpf --seed 2 \
+    --pre-place flow/shell_lock.py --pre-route $case_dir/move_shell_cell.py --pre-route flow/shell_lock.py
+expect pass "" "$out/moved.restore.log" \
+    grep -q "moved 1 core cells out of their slices" "$out/moved.pnr.log"
 expect pass "" "$out/late_clock.pnr.log" pnr late_clock --json "$out/top0_1.json" --lpf $lpf --seed 1
 expect pass "" "$out/unsynchronized.pnr.log" pnr unsynchronized --json "$out/top0_2.json" --lpf $lpf --seed 1
 expect pass "" "$out/logic.pnr.log" pnr logic --json "$out/top0_3.json" --lpf $lpf --seed 1
@@ -127,6 +135,7 @@ expect pass "" "$out/locked.crossing.log" python3 flow/crossing_check.py "$out/l
 expect pass "" "$out/locked.shell.log" \
     python3 flow/shell_lock.py compare --require-routing "$out/reference/routed.json" "$out/locked/routed.json"
 expect pass "" "$out/locked.check.log" python3 flow/shell_lock.py check "$lock" "$out/locked/routed.json"
+expect pass "" "$out/moved.check.log" python3 flow/shell_lock.py check "$lock" "$out/moved/routed.json"
 expect pass "" "$out/locked.io.log" \
     python3 flow/io_paths.py --budgets $case_dir/io_budgets.json "$out/locked"
 expect pass "" "$out/locked.png.log" python3 flow/placement_png.py "$out/locked/routed.json" "$out/locked/placement.png"
