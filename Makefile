@@ -157,10 +157,10 @@ PNR_OPTIONS      = $(DEVICE) --lpf $(LPF) $(addprefix --pre-place ,$(FLOORPLAN))
 
 # The static placer is quicker and uses less wire, but around the locked
 # shell its legaliser leaves a BEL bound twice, and the annealer then stops
-# on nextpnr's slot == nullptr assertion. Around the placement of release
-# 1.4 it stopped on every seed of both variants, so both are set to HeAP.
-# HeAP moved a locked flip-flop of mapping there, which the lock puts back
-# before routing (flow/shell_lock.py, restore_placement).
+# on nextpnr's slot == nullptr assertion, on every seed tried of both
+# variants, so both are set to HeAP.
+# HeAP moves a few locked flip-flops too, which the lock puts back before
+# routing (flow/shell_lock.py, restore_placement).
 PLACER_tracking ?= heap
 PLACER_mapping  ?= heap
 SIGNOFF_FILES   := flow/timing_graph.py flow/hold_check.py flow/crossing_check.py \

@@ -2896,15 +2896,23 @@ that move, and repairs what the placer still moves.
   used M and when the driver is outside the shell, such as the constant
   driver.
 - Before routing, a shell cell that the placer moved is bound at its BEL
-  again. A core cell of the same type that took the BEL swaps places with
-  it, and both slices must stay legal.
+  again. A core cell of the same type that took the BEL goes to the BEL that
+  the shell cell left. Where a slice is then illegal, because core cells of
+  the same slice or tile use clock, clock-enable or set/reset signals that
+  the shell cell cannot share with them, those core cells move one at a
+  time, the cells of the same slice first, to the nearest free BEL of their
+  type where their new slice is legal too. A flip-flop that leaves the LUT feeding its DI takes that
+  signal on M. Carry-chain and RAM cells are not moved, and the lock fails
+  when the slices cannot be made legal this way. Every move is logged.
 
-With the present shell placement, the static placer stopped on that
-assertion on every tracking seed tried (1 to 7, and 1 to 4 on a second
-placement), although no cluster of the packed netlist mixes shell and core
-cells by DI, carry or distributed RAM. The locked tracking runs are
-therefore placed by HeAP (``PLACER_tracking``), with which seeds 1 to 5
-finished, and the mapping runs keep the static placer (``PLACER_mapping``).
+The static placer stopped on that assertion on every mapping seed tried
+around the present shell placement, and on every tracking seed tried around
+earlier ones, although no cluster of the packed
+netlists mixes shell and core cells by DI, carry or distributed RAM. Both
+variants are therefore placed by HeAP (``PLACER_tracking``,
+``PLACER_mapping``). HeAP also moves locked flip-flops, among them the first
+stage of the camera 3 reset synchronizer on every mapping seed, and the lock
+puts them back before routing as above.
 
 The committed file holds the routes of the eight nets from the DQ pads to
 the capture flops (``shell.memory_pads.dq_pin[k].dq_pad/O``), which

@@ -458,18 +458,22 @@ def slice_of(bel):
     return bel.split(".")[0]
 
 
-def slice_contents(ctx, bel):
+def tile_cells(ctx, bel, kinds):
+    """The slice BELs of the tile of bel, slice by slice, with their cells."""
     tile = bel.rsplit("/", 1)[0]
-    parts = []
     for suffix in ("A", "B", "C", "D"):
-        for kind in ("LUT0", "LUT1", "FF0", "FF1"):
+        for kind in kinds:
             name = f"{tile}/SLICE{suffix}.{kind}"
             try:
                 holder = ctx.getBoundBelCell(name)
             except Exception:
                 continue
             if holder is not None:
-                parts.append(f"{name}={holder.name}")
+                yield name, holder
+
+
+def slice_contents(ctx, bel):
+    parts = [f"{name}={holder.name}" for name, holder in tile_cells(ctx, bel, ("LUT0", "LUT1", "FF0", "FF1"))]
     return ", ".join(parts) or "empty"
 
 
@@ -490,24 +494,16 @@ def clear_slice(ctx, bel, inside, sites):
     The cells of the same slice go first. Each goes to the nearest free BEL
     of its type where its new slice is legal too; a flip-flop whose LUT it
     leaves behind takes its bypass input."""
-    tile = bel.rsplit("/", 1)[0]
     own = slice_of(bel)
     loc = ctx.getBelLocation(bel)
     candidates = []
-    for suffix in ("A", "B", "C", "D"):
-        for kind in ("FF0", "FF1", "LUT0", "LUT1"):
-            name = f"{tile}/SLICE{suffix}.{kind}"
-            try:
-                holder = ctx.getBoundBelCell(name)
-            except Exception:
-                continue
-            if holder is None or holder.name in inside \
-                    or int(holder.belStrength) > int(STRENGTH_STRONG):  # noqa: F821
-                continue
-            # Only plain logic moves: carry chains and RAM keep their places
-            if str(holder.type) == "TRELLIS_COMB" and str(holder.params["MODE"]).strip() != "LOGIC":
-                continue
-            candidates.append((slice_of(name) != own, name, holder))
+    for name, holder in tile_cells(ctx, bel, ("FF0", "FF1", "LUT0", "LUT1")):
+        if holder.name in inside or int(holder.belStrength) > int(STRENGTH_STRONG):  # noqa: F821
+            continue
+        # Only plain logic moves: carry chains and RAM keep their places
+        if str(holder.type) == "TRELLIS_COMB" and str(holder.params["MODE"]).strip() != "LOGIC":
+            continue
+        candidates.append((slice_of(name) != own, name, holder))
     moved = []
     for _, name, holder in sorted(candidates, key=lambda item: (item[0], item[1])):
         if ctx.isBelLocationValid(bel, False):

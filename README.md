@@ -69,12 +69,16 @@ commit a7002f2 with the shell placement of commit 2eeaf13
 (runs/release-1.4). Its RTL differs from release 1.3 in the bridge's counts
 of records taken and begun and the stager's use of them at a reset of
 either side of the output FIFO (d57126e, a7002f2, runs/begun-test), and the
-shell was placed again for it (runs/shell-reference, section 6). Tracking
-closed on all four seeds around that placement, and mapping did not (known
-issues). Its place and route runs ran in a clean clone of commit 2eeaf13,
-and its simulation sets in one of commit a7002f2 (runs/top-sim, section
-9). The later commits change only the shell placement file, the mapping
-placer setting, documents and run records. Release 1.3 is the RTL of
+shell was placed again for it (runs/shell-reference, section 6). Both
+variants closed on all four seeds around that placement. Mapping needed the
+lock to put back a shell flip-flop that the placer had moved, which commits
+ce5e7d2 and a45a02c added to `flow/shell_lock.py`. The place and route
+figures come from eight runs in a clean clone of commit ce5e7d2 with the
+lock script of commit a45a02c, and the simulation sets from a clone of
+commit a7002f2 (runs/top-sim, section 9). The commits after a7002f2 change
+the shell placement file, the placer settings, the lock script, the flow
+self-test, an Icarus-only form of `begun_count.sv`, documents and run
+records, so the synthesized RTL is that of the release. Release 1.3 is the RTL of
 commit 2e26c70 with the shell placement of commit 94299f5 (runs/release-1.3),
 release 1.2 commit 95f824c (runs/release-1.2), release 1.1 commit f22f5b4
 (runs/release) and release 1.0 commit 9c4a7af.
@@ -88,7 +92,7 @@ release 1.2 commit 95f824c (runs/release-1.2), release 1.1 commit f22f5b4
 | Main path, camera pins to bridge pins | Built | every keypoint record bit-exact to the model in seventeen short-frame and ten full-size scenarios, 0 expired | `make sim` (`.ci/run`, commit a948f85), `make full-sim` (commit a7002f2), runs/top-sim |
 | Jobs destroyed by core resets | Counted | in `resets` the engine reset destroyed 3 + 3 queued jobs and the descriptor reset 3 + 6 + 3 jobs in flight, each counted in the next frame-end record of its camera; jobs written equal the host's counts on every camera | `make sim` (runs/top-sim), release 1.1 |
 | Records begun at a reset | Counted once | the bridge counts the first words it takes and the first bytes the chip takes, and the stager counts every other listed record at a HyperRAM or bridge-side reset; 388 resets swept in 2.9 ns steps around the first word taken and pushed leave no record counted twice or lost (120 did on the old RTL); `begun_resets` balances every camera with ten HyperRAM resets around the next first word (off by 2 and 6 on the old RTL) | `make unit-stager` (`begun` test), `make sim`, runs/begun-test |
-| Resets across clocks | Mended | no flop is cleared by a reset of another clock under logic that the reset does not clear: the crossing check's group of reset crossings lists none on the synthesized netlist and in every release 1.4 run, and fails its flow case of the old structure | runs/release-1.4, `make test` (synthesis and `flow-selftest`) |
+| Resets across clocks | Mended | no flop is cleared by a reset of another clock under logic that the reset does not clear: the crossing check's group of reset crossings lists none on the synthesized netlist and in every release 1.4 run of both variants, and fails its flow case of the old structure | runs/release-1.4, `make test` (synthesis and `flow-selftest`) |
 | HyperRAM write latency | Mended | write data from CK pulse 15 (11 latency cycles after the command); adjacent slots written before either is read compare whole against the corrected device models | `make unit-stager` |
 | Concurrent requests at the top level | Built, with the gaps of the known issues | resets in every phase of a window handshake answered as specified; bundles landed one cycle before, in and after a frame start (`bundle_start`); merger and stager arbitration checked by a bound monitor; trainings that meet a waiting burst in `retrain`; trainings on a full ring and a HyperRAM reset inside a training (`retrain_ring`); builders held behind a frame-end record and both frame-end records waiting (`held`, one decision each); HyperRAM resets from two cycles before to four after the bridge takes a first word (`begun_resets`) | `make sim`, commit a948f85 |
 | Rates on consecutive full-size frames | Met | every dense frame at its cap (32 tracking frames at 120 Hz, 10 mapping frames at 60 Hz), 184,320 kept per second, 184,333 and 184,496 per second at the pins over the steady windows; worst latency 173 and 195 us; engines 80.6 % busy; HyperRAM 53.2 MB/s | runs/rates, commit a7002f2 |
@@ -96,8 +100,8 @@ release 1.2 commit 95f824c (runs/release-1.2), release 1.1 commit f22f5b4
 | Line coverage | Met | 98.3 % of RTL lines (98.1 % from the top-level scenarios alone) | `make coverage`, commit a7002f2 |
 | Netlist smoke test, four-state run | Met | smoke scenario bit-exact on the synthesized netlist, 56 checks; no unknown control output after reset | runs/top-sim, section 9, commit a7002f2 |
 | Out-of-context unit timing | Met | every unit a third above its clock in both variants (compactor 142.9 and 142.8 MHz against 133, merger 120.6 and 129.2 MHz against 100, stager with the begun counts 136.0, 141.9 and 134.6 MHz against 133 on seeds 1 to 3) | runs/ooc, sections 9 to 11, commits de7e3f9, 2e26c70 and a7002f2 |
-| Shell lock | Met where placed | 22,427 of 22,427 shell cells on their locked sites and the eight DQ capture routes unchanged in every tracking run of release 1.4; the mapping runs stopped at the lock (known issues) | runs/release-1.4 |
-| Place and route around the locked shell | Tracking met; mapping not placed | tracking seeds 1 to 4 meet every clock, hold and check (engine 102.16 to 109.63 MHz, descriptor 94.25 to 102.71 MHz, HyperRAM 120.16 to 123.73 MHz); every mapping seed stopped, with the static placer on a nextpnr assertion and with HeAP at the lock's pre-route step, so mapping has no layout around this placement (known issues) | runs/release-1.4 |
+| Shell lock | Met | 22,427 of 22,427 shell cells on their locked sites and the eight DQ capture routes unchanged in all eight runs of release 1.4; HeAP moved one or two locked flip-flops in every run, and the lock put them back before routing (known issues) | runs/release-1.4 |
+| Place and route around the locked shell | Met, both variants | seeds 1 to 4 of each variant meet every clock, hold and check, and pack: tracking engine 102.16 to 109.63 MHz, descriptor 94.25 to 102.71 MHz, HyperRAM 120.16 to 123.73 MHz; mapping engine 109.52 to 119.90 MHz, descriptor 99.11 to 102.69 MHz, HyperRAM 121.24 to 124.73 MHz | runs/release-1.4 |
 | Synthesis and packing in CI | Done | both variants pack with the real LPF, 65 of 205 pins | `make test` |
 | Planted faults in CI | Done | 3 of 3 caught (one in the LPF, two in the RTL) | `make mutants` |
 | `.ci/run` on a clean clone, empty HOME | Passes, above the twenty-minute aim | 1,356 s on commit 5cf46d1 with no other run on the machine, and 1,178 s on commit a948f85 beside the release place and route runs, with the `begun` stager test and the `begun_resets` scenario (594 s on commit e8c5aa2 before them) | commits 5cf46d1 and a948f85 |
@@ -106,7 +110,7 @@ release 1.2 commit 95f824c (runs/release-1.2), release 1.1 commit f22f5b4
 
 The table below lists every target of the requirements with its figure,
 the run that gave it and its state. Every figure marked release 1.4 comes
-from the runs of runs/release-1.4, whose sign-off summary judged the release condition met for tracking, with all four seeds passing, and not met for mapping, which has no finished run. A figure marked with
+from the runs of runs/release-1.4, whose sign-off summary judged the release condition met for both variants, with all four seeds of each passing. A figure marked with
 commit a7002f2 comes from the simulation sets on the RTL of release 1.4
 (runs/top-sim, section 9). A figure marked release 1.1
 comes from `make release` on a clean clone of commit f22f5b4
@@ -123,58 +127,57 @@ comes from `make release` on a clean clone of commit f22f5b4
 | Relocation of 90 % within one pixel, same octave | 92.8 % (640x400), 92.5 % (1280x800) | runs/relocation, releases 1.0 and 1.1 | Met |
 | 26.5 MB/s of records, 35 MB/s bridge, caps 384 and 1,536 | 26.6 MB/s written to HyperRAM at the cap, 35.0 MB/s at the bridge while the ring drains | runs/rates, commit a7002f2 | Met |
 | 250 ms host stall loses nothing in 8 MB | 0 records lost and every held record whole, 6.65 MB at the stall end, recovery 0.789 s | runs/rates, commit a7002f2 | Met |
-| Camera 96 MHz, engine 100, descriptor 75, HyperRAM 100, bridge 60 MHz, hold too, on the committed seed and one of three others | tracking seeds 1 to 4 meet every clock and hold (engine 102.16, descriptor 94.33, HyperRAM 122.59 MHz on seed 1; worst hold slack +0.017 ns with an assumed 300 ps margin); no mapping run finished around the release 1.4 placement | runs/release-1.4 (`signoff.txt`) | Met for tracking; not met for mapping (known issues) |
+| Camera 96 MHz, engine 100, descriptor 75, HyperRAM 100, bridge 60 MHz, hold too, on the committed seed and one of three others | seeds 1 to 4 of both variants meet every clock and hold (seed 1: engine 102.16 and 119.90, descriptor 94.33 and 102.69, HyperRAM 122.59 and 121.42 MHz in tracking and mapping; worst hold slack +0.017 ns with an assumed 300 ps margin) | runs/release-1.4 (`signoff.txt`) | Met |
 | About 65 of 205 I/O, banks at 2.5, 1.8 and 3.3 V | 65 pins, every port with its pin and I/O standard | `flow/pins.py` in `make test` | Met |
 | Last record within 1.5 ms of the last pixel | 195 us worst over consecutive full-size frames | runs/rates, commit a7002f2 | Met |
 | Lost camera flagged, dropped without stalling the others, rejoins at a frame start | flags, counts and rejoin checked | `camera_loss`, `link_late` scenarios, short and full size | Met |
-| Shell placed once and locked, identical cell for cell | 22,427 of 22,427 shell cells on their sites and the DQ capture routes locked in every tracking run of release 1.4 | runs/release-1.4 | Met for tracking; mapping not placed around it; the other shell nets are routed again per run |
+| Shell placed once and locked, identical cell for cell | 22,427 of 22,427 shell cells on their sites and the DQ capture routes locked in all eight runs of release 1.4 | runs/release-1.4 | Met; the other shell nets are routed again per run |
 | Each clock domain reset alone, access in the first cycle after | every domain, lost frames and destroyed jobs counted; records begun at a HyperRAM or bridge-side reset counted once | `resets` and `begun_resets` scenarios, stager `begun` test | Met, with the uncounted losses of the known issues |
-| Every crossing listed, synchronized and bounded | 61 groups, none failing, and no reset crossing, in every tracking run of release 1.4 | runs/crossings, release 1.4 | Met for tracking; no mapping run |
-| Timing budgets of the external interfaces | camera, HyperRAM and bridge budgets with assumed figures marked; HyperRAM capture spread 0.138 ns against 0.60 ns and TXE_N at most 5.118 ns against 5.8 ns in every release 1.4 run (tracking only) | doc/interface.rst, runs/io-paths, release 1.4 | Met |
+| Every crossing listed, synchronized and bounded | 61 groups, none failing, and no reset crossing, in all eight runs of release 1.4 | runs/crossings, release 1.4 | Met |
+| Timing budgets of the external interfaces | camera, HyperRAM and bridge budgets with assumed figures marked; HyperRAM capture spread 0.138 ns against 0.60 ns and TXE_N at most 5.143 ns against 5.8 ns in all eight release 1.4 runs | doc/interface.rst, runs/io-paths, release 1.4 | Met |
 | 90 % line coverage, netlist smoke test, four-state run | 98.3 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, commit a7002f2 | Met |
-| Bitstream packs | packed for every tracking seed; both variants pack from synthesis in CI | `ecppack` in the release runs, release 1.4, and `make test` | Met for tracking; no routed mapping bitstream |
+| Bitstream packs | packed for every seed of both variants; both variants pack from synthesis in CI | `ecppack` in the release runs, release 1.4, and `make test` | Met |
 | Murphi models of the record path and stager | no error | `make model`, commit be0adb5 | Met |
 | CI of about twenty minutes with three planted faults | 1,356 s on a clean clone with an empty HOME and no other run on the machine, 3 of 3 faults caught | `.ci/run`, commit 5cf46d1 | Not met (22.6 min; known issues) |
 | Tile masks of 16x16 pixels | not built (a later addition in the requirements) | | Open |
 
 ## Known issues
 
-- **Mapping not closed around the release 1.4 shell placement.** Every
-  mapping seed stopped before routing: the static placer on nextpnr's
-  `slot == nullptr` assertion (seeds 1 to 4), and HeAP at the lock's
-  pre-route step, because it had moved a flip-flop of the camera 3 reset
-  synchronizer (`shell.resets.cameras[3].camera_sync.meta`) off its locked
-  site and filled that slice with core cells it cannot share (seeds 1 to
-  4). Tracking met every clock and check on all four seeds around the same
-  placement. The mapping variant therefore has no layout, timing or
-  bitstream for the RTL of release 1.4; its last closed layout is release
-  1.3, on the RTL before the begun counts. Keeping the placer off the shell
-  sites, or placing again, was not tried before the runs had to stop
-  (runs/release-1.4).
-- **Static placer stops on every seed.** Around the shell placement of
-  release 1.4, the static placer stopped with `Assertion failure: slot ==
+- **Static placer stops on every seed tried.** Around the shell placement
+  of release 1.4 the static placer stopped with `Assertion failure: slot ==
   nullptr` at the start of the annealing refinement on mapping seeds 1 to
-  4 as well. Around that of release 1.3 it stopped on tracking seeds 1 to 7
-  and every mapping seed finished. The legaliser leaves a BEL bound twice
+  4. Around earlier placements it stopped on every tracking seed tried (1
+  to 7, and 1 to 4 on another placement), while every mapping seed
+  finished around that of release 1.3. The legaliser leaves a BEL bound twice
   when it moves a cluster that holds a locked cell, but no cluster of the
   packed netlists that mixes shell and core cells by DI, carry or
   distributed RAM was found, and nextpnr's Python API does not show the
   clusters, so the cause is not known. Both variants are therefore set to
-  HeAP (`PLACER_tracking`, `PLACER_mapping`), which placed every tracking
-  seed but stopped every mapping seed at the lock (above)
-  (runs/release-1.3, runs/release-1.4).
+  HeAP (`PLACER_tracking`, `PLACER_mapping`) (runs/release-1.3,
+  runs/release-1.4).
+- **HeAP moves locked flip-flops.** In every run of release 1.4 HeAP moved
+  one or two shell flip-flops off their locked sites: the first stage of
+  the camera 3 reset synchronizer in mapping, and flip-flops of the camera 3
+  port in tracking. The lock puts them back before routing, and in mapping
+  it moves 4 to 6 engine 1 flip-flops out of the slices of that tile, to
+  free sites at most two tiles away, so the placer never timed those cells
+  at their new sites (the router's timing report does). Why HeAP moves a
+  cell bound at the locked strength was not traced (runs/release-1.4).
 - **Engine and descriptor clock margins.** The engine clock ranges from
   102.16 to 109.63 MHz over the four tracking runs of release 1.4 (102.16 MHz on
   tracking seed 1, 2.2 % of margin), down from 107.71 to 123.12 MHz in
-  release 1.3. The core RTL did not change. The worst paths are the same
+  release 1.3; in mapping it ranges from 109.52 to 119.90 MHz. The core RTL did not change. The worst paths are the same
   core paths as before, from the job FIFO's `write_gray` or the
   compactor's `token_active` to `closing_valid`, the compactor's token
   logic and the engine scheduler, with 7.1 to 7.8 ns of routing each, so
   the loss comes from the core's placement around the new shell sites. The
-  descriptor clock ranges from 94.25 to 102.71 MHz, and its worst tracking
-  paths start at a band block RAM output (runs/release-1.4).
+  descriptor clock ranges from 94.25 to 102.71 MHz (99.11 to 102.69 MHz in
+  mapping), and its worst paths start at a block RAM output
+  (runs/release-1.4).
 - **Router time varies from run to run.** The default router took
-  1,100 to 1,657 s on the four tracking runs of release 1.4, under load, 368 to 794 s in release
+  1,100 to 1,657 s on the first four tracking runs of release 1.4 and 515 to
+  883 s on the eight later runs, where the tracking runs routed to the same
+  result, all under load, 368 to 794 s in release
   1.3 and 1,306 to 4,009 s on the five finished runs of release 1.2, most
   of it on its last arcs. The unlocked shell reference of commit d57126e
   still had 97 overused wires after 4,012 s of routing and was stopped
@@ -193,7 +196,7 @@ comes from `make release` on a clean clone of commit f22f5b4
   section 6). The stager alone reaches 134.6 to 141.9 MHz against 133 MHz
   (runs/ooc, section 11); the controller is not timed alone.
 - **Less TXE_N margin.** The routed delay from the TXE_N pad to its
-  registers is 5.003 to 5.118 ns in the tracking runs of release 1.4 against the bridge budget of
+  registers is 5.003 to 5.143 ns in the runs of release 1.4 against the bridge budget of
   5.8 ns, up from 3.964 to 4.498 ns in release 1.3. The count of records
   begun at the pins steps on the TXE_N decode as the packetizer's unit at
   the pins does, which adds loads to that net. The worst destination was
