@@ -1,13 +1,9 @@
 # =============================================================================
-# move_shell_cell.py : nextpnr pre-route script that moves a locked shell
-#                      flip-flop the way a placer legaliser can
+# move_shell_cell.py : locked shell flip-flop moved before the lock
 # =============================================================================
-# Run before flow/shell_lock.py at the pre-route step. It takes one shell
-# flip-flop off its locked BEL to a free slice far away, and binds a core
-# flip-flop of another clock beside that BEL, in the same slice. The lock must
-# put the shell flip-flop back and move the core flip-flop out, since the two
-# flip-flops of a slice share one clock; the shell check of the routed run
-# then finds every shell cell on its locked BEL.
+# Runs at the pre-route step ahead of flow/shell_lock.py. The core flip-flop
+# bound beside the emptied BEL has another clock, so the lock must move it
+# out of the slice before the shell flip-flop can go back.
 
 def sibling(bel):
     return bel[:-1] + ("1" if bel.endswith("0") else "0")

@@ -127,7 +127,7 @@ Release 1.4 (runs/release-1.4) replaced the tables of this folder with those of 
 | mapping seed 3 | 0.138 | 0.628 to 0.766 | 5.118 | 7 of 7 | 8 of 8 |
 | mapping seed 4 | 0.138 | 0.628 to 0.766 | 5.003 | 7 of 7 | 8 of 8 |
 
-The mapping rows come from the second runs of release 1.4, after the lock learned to put back the flip-flop that HeAP had moved (runs/release-1.4, section 1); the tracking tables of those runs compare equal to the first ones. The tables of release 1.3 were removed with the old placement.
+The mapping rows come from the second runs of release 1.4, after the lock learned to put back the flip-flop that HeAP had moved (runs/release-1.4, section 1). The tracking tables of those runs compare equal to the first ones. The tables of release 1.3 were removed with the old placement.
 
 The TXE_N path takes 5.003 to 5.143 ns, against 3.964 to 4.498 ns in release 1.3, and keeps at least 0.65 ns of the 5.8 ns budget. The count of records begun at the pins (`begun_count`) steps on the same TXE_N decode as the packetizer's unit at the pins, which adds loads to that net; the worst destination was not read.
 

@@ -16,7 +16,7 @@ In that clone every mapping seed stopped with the static placer on nextpnr's `As
 
 `flow/release_report.py` then judged the release condition met for tracking and not met for mapping.
 
-Commit ce5e7d2 lets the lock's pre-route step put such a cell back: the core cells of its slice and tile move one at a time to the nearest free BEL of their type where both slices are legal (doc/specification.rst, Shell Placement and Lock). Its first form compared nextpnr's placement strengths directly, which the Python binding refuses; commit a45a02c compares them as integers and adds a flow self-test case (`make flow-selftest`, cases `moved`) that moves a locked shell flip-flop away and binds a core flip-flop of another clock beside its BEL. With the lock script of commit 2330a61 that case stops as the mapping runs did (`shell.bridge_enable_TRELLIS_FF_Q cannot go back to X71/Y36/SLICEA.FF1 without breaking a slice`); with that of a45a02c the lock moves the core flip-flop one tile over and the shell check of the routed case passes. A later commit gathers the tile walk of the script into one function without changing what it does, and the flow self-test passed on it.
+Commit ce5e7d2 lets the lock's pre-route step put such a cell back: the core cells of its slice and tile move one at a time to the nearest free BEL of their type where both slices are legal (doc/specification.rst, Shell Placement and Lock). Its first form compared nextpnr's placement strengths directly, which the Python binding refuses. Commit a45a02c compares them as integers and adds a flow self-test case (`make flow-selftest`, cases `moved`) that moves a locked shell flip-flop away and binds a core flip-flop of another clock beside its BEL. With the lock script of commit 2330a61 that case stops as the mapping runs did (`shell.bridge_enable_TRELLIS_FF_Q cannot go back to X71/Y36/SLICEA.FF1 without breaking a slice`); with that of a45a02c the lock moves the core flip-flop one tile over and the shell check of the routed case passes. A later commit gathers the tile walk of the script into one function without changing what it does, and the flow self-test passed on it.
 
 All eight runs were then made again, on a new machine, in a clean clone of commit ce5e7d2 with the `flow/shell_lock.py` of commit a45a02c put in place before any run reached its pre-route step (the rest of a45a02c changes only the flow self-test). Both netlists were synthesized afresh there, and the shell netlist matched the hash of the committed placement (`shell_lock.py fresh`). The command was the one above, with the eight runs side by side; it ran beside one `make test` and took 31 min 52 s, with exit status 0.
 
@@ -27,7 +27,7 @@ In each mapping run HeAP moved `shell.resets.cameras[3].camera_sync.meta` off X1
     mapping: committed seed passes, other seeds passing: 2, 3, 4, release condition met
     tracking: committed seed passes, other seeds passing: 2, 3, 4, release condition met
 
-The tracking figures, crossing lists and pad tables of these runs are identical to those of the first tracking runs (the files compare equal); only the router times differ.
+The tracking figures, crossing lists and pad tables of these runs are identical to those of the first tracking runs (the files compare equal), and only the router times differ.
 
 ## 2. Place and route
 
@@ -76,7 +76,7 @@ The worst paths of each clock, from the last critical path report of each `nextp
 | mapping-3 | 8.35, 6.31 | compactor `refuse_camera` to the holding table address | 9.76, 4.96 | 8.02, 5.45 |
 | mapping-4 | 9.13, 7.09 | compactor `refuse_tag` to the holding table address | 10.09, 5.29 | 8.25, 6.24 |
 
-The descriptor paths start at a band block RAM output (an orientation histogram write on tracking seed 3 and mapping seed 1), and the HyperRAM paths run from the stager's `shadow_tail` or `begun_seen`, or the bridge's begun count register (mapping seed 2), into the count event register `applied_dropped`; on mapping seed 3 it runs from the HyperRAM pad logic to the stager's `leave_pending`. The mapping paths were read with the same script as the tracking paths after the second runs; the tracking rows are those of the first runs, whose logs the second runs reproduce (tracking seed 1 checked: 9.79, 7.77 ns, same end points).
+The descriptor paths start at a band block RAM output (an orientation histogram write on tracking seed 3 and mapping seed 1), and the HyperRAM paths run from the stager's `shadow_tail` or `begun_seen`, or the bridge's begun count register (mapping seed 2), into the count event register `applied_dropped`. On mapping seed 3 it runs from the HyperRAM pad logic to the stager's `leave_pending`. The mapping rows were read from the logs of the second runs, and the tracking rows from those of the first runs. On tracking seed 1 the second run gives the same engine path (9.79 ns, 7.77 ns of it routing), and the other tracking logs were not compared.
 
 The engine clock has less margin than in release 1.3 (102.16 MHz on tracking seed 1 against 113.20). Its worst paths are the same core paths as before, from the job FIFO's `write_gray` or the compactor's `token_active` to `closing_valid`, with 7.1 to 7.8 ns of routing. The core RTL did not change, so the loss comes from the core's placement around the new shell sites. The HyperRAM clock gained (120.16 to 123.73 MHz against 111.77 to 114.01).
 
@@ -84,6 +84,6 @@ The engine clock has less margin than in release 1.3 (102.16 MHz on tracking see
 
 - The hold check rests on the assumed clock-tree margin, as before.
 - The other shell nets are routed again in every run; only the cells and the eight DQ routes are locked.
-- The static placer stop and the HeAP moves of locked flip-flops were not traced to their causes (README, known issues). The moves that the lock makes are repairs after placement: the engine 1 flip-flops that it moved out of tile X111/Y31 are timed with the rest by the router's timing report, but the placer never saw them at their new sites.
+- The static placer stop and the HeAP moves of locked flip-flops were not traced to their causes (README, known issues). The moves that the lock makes are repairs after placement. The engine 1 flip-flops that it moved out of tile X111/Y31 are timed with the rest by the router's timing report, but the placer never saw them at their new sites.
 - Which of the logged shell cell repairs belongs to which run was inferred from their kind, because the runs share one make log.
 - The crossing lists and pad tables of all eight runs are in runs/crossings and runs/io-paths, and `mapping-placement.png` and `tracking-placement.png` (this folder) show seed 1 of each variant.
