@@ -16,7 +16,7 @@ In that clone every mapping seed stopped with the static placer on nextpnr's `As
 
 `flow/release_report.py` then judged the release condition met for tracking and not met for mapping.
 
-Commit ce5e7d2 lets the lock's pre-route step put such a cell back: the core cells of its slice and tile move one at a time to the nearest free BEL of their type where both slices are legal (doc/specification.rst, Shell Placement and Lock). Its first form compared nextpnr's placement strengths directly, which the Python binding refuses. Commit a45a02c compares them as integers and adds a flow self-test case (`make flow-selftest`, cases `moved`) that moves a locked shell flip-flop away and binds a core flip-flop of another clock beside its BEL. With the lock script of commit 2330a61 that case stops as the mapping runs did (`shell.bridge_enable_TRELLIS_FF_Q cannot go back to X71/Y36/SLICEA.FF1 without breaking a slice`); with that of a45a02c the lock moves the core flip-flop one tile over and the shell check of the routed case passes. A later commit gathers the tile walk of the script into one function without changing what it does, and the flow self-test passed on it.
+Commit ce5e7d2 lets the lock's pre-route step put such a cell back: the core cells of its slice and tile move one at a time to the nearest free BEL of their type where both slices are legal (specification, Shell Lock). Its first form compared nextpnr's placement strengths directly, which the Python binding refuses. Commit a45a02c compares them as integers and adds a flow self-test case (`make flow-selftest`, cases `moved`) that moves a locked shell flip-flop away and binds a core flip-flop of another clock beside its BEL. With the lock script of commit 2330a61 that case stops as the mapping runs did (`shell.bridge_enable_TRELLIS_FF_Q cannot go back to X71/Y36/SLICEA.FF1 without breaking a slice`); with that of a45a02c the lock moves the core flip-flop one tile over and the shell check of the routed case passes. A later commit gathers the tile walk of the script into one function without changing what it does, and the flow self-test passed on it.
 
 All eight runs were then made again, on a new machine, in a clean clone of commit ce5e7d2 with the `flow/shell_lock.py` of commit a45a02c put in place before any run reached its pre-route step (the rest of a45a02c changes only the flow self-test). Both netlists were synthesized afresh there, and the shell netlist matched the hash of the committed placement (`shell_lock.py fresh`). The command was the one above, with the eight runs side by side; it ran beside one `make test` and took 31 min 52 s, with exit status 0.
 
