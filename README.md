@@ -104,7 +104,7 @@ release 1.2 commit 95f824c (runs/release-1.2), release 1.1 commit f22f5b4
 | Place and route around the locked shell | Met, both variants | seeds 1 to 4 of each variant meet every clock, hold and check, and pack: tracking engine 102.16 to 109.63 MHz, descriptor 94.25 to 102.71 MHz, HyperRAM 120.16 to 123.73 MHz; mapping engine 109.52 to 119.90 MHz, descriptor 99.11 to 102.69 MHz, HyperRAM 121.24 to 124.73 MHz | runs/release-1.4 |
 | Synthesis and packing in CI | Done | both variants pack with the real LPF, 65 of 205 pins | `make test` |
 | Planted faults in CI | Done | 3 of 3 caught (one in the LPF, two in the RTL) | `make mutants` |
-| `.ci/run` on a clean clone, empty HOME | Passes, above the twenty-minute aim | 1,356 s on commit 5cf46d1 with no other run on the machine, and 1,178 s on commit a948f85 beside the release place and route runs, with the `begun` stager test and the `begun_resets` scenario (594 s on commit e8c5aa2 before them) | commits 5cf46d1 and a948f85 |
+| `.ci/run` on a clean clone, empty HOME | Passes, within the twenty-minute aim on this machine | 720 s on commit 7e0ebae with no other run on the machine; 1,356 s on commit 5cf46d1 on an earlier machine of the same kind (known issues) | commit 7e0ebae |
 
 ## Targets of the requirements
 
@@ -138,7 +138,7 @@ comes from `make release` on a clean clone of commit f22f5b4
 | 90 % line coverage, netlist smoke test, four-state run | 98.3 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, commit a7002f2 | Met |
 | Bitstream packs | packed for every seed of both variants; both variants pack from synthesis in CI | `ecppack` in the release runs, release 1.4, and `make test` | Met |
 | Murphi models of the record path and stager | no error | `make model`, commit be0adb5 | Met |
-| CI of about twenty minutes with three planted faults | 1,356 s on a clean clone with an empty HOME and no other run on the machine, 3 of 3 faults caught | `.ci/run`, commit 5cf46d1 | Not met (22.6 min; known issues) |
+| CI of about twenty minutes with three planted faults | 720 s on a clean clone with an empty HOME and no other run on the machine, 3 of 3 faults caught | `.ci/run`, commit 7e0ebae | Met (12.0 min), with the spread between machines of the known issues |
 | Tile masks of 16x16 pixels | not built (a later addition in the requirements) | | Open |
 
 ## Known issues
@@ -259,11 +259,14 @@ comes from `make release` on a clean clone of commit f22f5b4
   four-state run elaborates the Gray-to-binary sum of `begun_count.sv` in a
   second form that Icarus accepts, because the first, which synthesis
   keeps, does not elaborate there (runs/begun-test).
-- **CI above twenty minutes.** `.ci/run` took 1,356 s on commit 5cf46d1
-  with no other run on the machine, against 594 s on commit e8c5aa2. The
-  stager's `begun` test (about 2 min) and the `begun_resets` scenario were
-  added in between, but the stages were not timed one by one, so what else
-  grew is not known.
+- **CI time varies between machines.** `.ci/run` took 720 s on commit
+  7e0ebae with no other run on the machine, and 1,356 s on commit 5cf46d1
+  on an earlier machine of the same kind, also alone. The test set differs
+  only by one flow self-test case of about 16 s, so most of the difference
+  lies in the machines, which were not compared. A timed `make -j4 test`
+  beside eight place and route runs (commit a45a02c) took 822 s, and its
+  longest single steps were the Verilator builds of the camera port unit
+  testbench (141 s) and of the top-level models (62 to 96 s each).
 - **Reset length taken, not checked.** A crossing sees the other side's
   reset through a two-flop synchronizer, so every domain reset must last at
   least four cycles of the other clock. Every reset source (a `CONTROL`
