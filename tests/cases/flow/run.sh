@@ -12,6 +12,16 @@ lpf=$case_dir/flow.lpf
 mkdir -p "$out"
 failed=0
 summary=""
+wrong=""
+
+# A tool that is missing would make every check that needs it fail, so the
+# run stops here and names it.
+for tool in yosys nextpnr-ecp5 python3 rsvg-convert; do
+    if ! command -v "$tool" > /dev/null; then
+        echo "run.sh: required tool $tool is missing"
+        exit 1
+    fi
+done
 
 # expect OUTCOME MESSAGE LOG COMMAND... runs the command and checks that it
 # passes, or that it fails and says MESSAGE. A crash never counts as the
@@ -27,6 +37,7 @@ expect() {
     else
         result=WRONG
         failed=1
+        wrong="$wrong $log"
     fi
     summary="$summary$(printf '%-6s %-5s %-44s %s' "$result" "$outcome" "$(basename "$log")" "$message")
 "
@@ -182,6 +193,11 @@ expect fail "missing" "$out/empty.png.log" python3 flow/placement_png.py "$out/e
 
 printf '%s' "$summary"
 if [ "$failed" -ne 0 ]; then
+    # The summary is long, so the end of each wrong log follows it.
+    for log in $wrong; do
+        echo "run.sh: WRONG $(basename "$log"), its last lines:"
+        tail -n 5 "$log" | sed 's/^/    /'
+    done
     echo "run.sh: some checks did not behave as expected"
     exit 1
 fi

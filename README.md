@@ -41,7 +41,11 @@ then plants every fault of
 tests/cases/mutants/table.txt in a copy of the tree and fails unless the named
 check catches each (`flow/mutants.py`). `.ci/run` installs what it needs and
 calls it. The tools are Yosys with `read_slang`, nextpnr-ecp5, ecppack,
-Verilator, Icarus Verilog and Python 3 with numpy and pytest.
+Verilator, Icarus Verilog, Python 3 with numpy and pytest, and
+`rsvg-convert` (Debian package librsvg2-bin), which the flow self-test uses
+to draw a placement. `.ci/run` installs the Debian packages that the machine
+lacks, and the flow self-test stops at once, naming the tool, when one of
+its tools is missing.
 
 The targets are listed below.
 
