@@ -37,7 +37,9 @@ all: test
 # -----------------------------------------------------------------------------
 # Continuous integration set
 # -----------------------------------------------------------------------------
-test: lint model-test unit sim synth pack flow-selftest mutants
+# Synthesis comes first, as the longest chain of steps, so that make starts it
+# at once
+test: synth pack mutants flow-selftest sim unit model-test lint
 	@echo "make test: all stages passed"
 
 # -----------------------------------------------------------------------------

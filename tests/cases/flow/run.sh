@@ -67,29 +67,78 @@ locked_pnr() (
     pnr "$@"
 )
 
+# background NAME COMMAND... starts COMMAND beside the other runs, with its
+# output in NAME.run.log and its exit status in NAME.status. finished NAME,
+# given to expect after the runs have ended, prints that output and returns
+# that status, and fails when the run left no status.
+background() {
+    name=$1
+    shift
+    rm -f "$out/$name.status"
+    ( "$@" > "$out/$name.run.log" 2>&1; echo $? > "$out/$name.status" ) &
+}
+
+finished() {
+    cat "$out/$1.run.log"
+    if [ ! -f "$out/$1.status" ]; then
+        echo "run.sh: $1 left no exit status"
+        return 1
+    fi
+    return "$(cat "$out/$1.status")"
+}
+
 # =============================================================================
 # Netlists
 # =============================================================================
 
+# The shell netlists first, as the top levels read them, then the other
+# netlists side by side
 synth STAGE=shell EXTRA=0 OUT="$out/shell.json"
 synth STAGE=shell EXTRA=1 OUT="$out/shell_extra.json"
+jobs=""
 for fault in 0 1 2 3 4; do
-    synth STAGE=core VARIANT=0 FAULT=$fault OUT="$out/core0_$fault.json"
-    synth STAGE=top CORE_JSON="$out/core0_$fault.json" SHELL_JSON="$out/shell.json" OUT="$out/top0_$fault.json"
+    (
+        synth STAGE=core VARIANT=0 FAULT=$fault OUT="$out/core0_$fault.json"
+        synth STAGE=top CORE_JSON="$out/core0_$fault.json" SHELL_JSON="$out/shell.json" OUT="$out/top0_$fault.json"
+    ) &
+    jobs="$jobs $!"
 done
-synth STAGE=core VARIANT=1 FAULT=0 OUT="$out/core1.json"
-synth STAGE=top CORE_JSON="$out/core1.json" SHELL_JSON="$out/shell.json" OUT="$out/top1.json"
-synth STAGE=top CORE_JSON="$out/core1.json" SHELL_JSON="$out/shell_extra.json" OUT="$out/top1_extra.json"
-synth STAGE=core VARIANT=1 FAULT=5 OUT="$out/core1_pair.json"
-synth STAGE=top CORE_JSON="$out/core1_pair.json" SHELL_JSON="$out/shell.json" OUT="$out/top1_pair.json"
-synth STAGE=reset MENDED=0 OUT="$out/reset_joint.json"
-synth STAGE=reset MENDED=1 OUT="$out/reset_mended.json"
+(
+    synth STAGE=core VARIANT=1 FAULT=0 OUT="$out/core1.json"
+    synth STAGE=top CORE_JSON="$out/core1.json" SHELL_JSON="$out/shell.json" OUT="$out/top1.json"
+    synth STAGE=top CORE_JSON="$out/core1.json" SHELL_JSON="$out/shell_extra.json" OUT="$out/top1_extra.json"
+) &
+jobs="$jobs $!"
+(
+    synth STAGE=core VARIANT=1 FAULT=5 OUT="$out/core1_pair.json"
+    synth STAGE=top CORE_JSON="$out/core1_pair.json" SHELL_JSON="$out/shell.json" OUT="$out/top1_pair.json"
+) &
+jobs="$jobs $!"
+synth STAGE=reset MENDED=0 OUT="$out/reset_joint.json" &
+jobs="$jobs $!"
+synth STAGE=reset MENDED=1 OUT="$out/reset_mended.json" &
+jobs="$jobs $!"
+for job in $jobs; do
+    wait "$job" || exit 1
+done
 
 # =============================================================================
 # Place and route
 # =============================================================================
 
 rm -f "$lock"
+
+# The runs without the lock start beside the reference run, and the locked
+# runs start once the reference has written the lock. Their results are
+# taken in a fixed order after every run has ended.
+background late_clock pnr late_clock --json "$out/top0_1.json" --lpf $lpf --seed 1
+background unsynchronized pnr unsynchronized --json "$out/top0_2.json" --lpf $lpf --seed 1
+background logic pnr logic --json "$out/top0_3.json" --lpf $lpf --seed 1
+background clock_as_data pnr clock_as_data --json "$out/top0_4.json" --lpf $lpf --seed 1
+background far pnr far --json "$out/top0_0.json" --lpf $lpf --lpf $case_dir/fast_bridge.lpf \
+    --seed 1 --pre-place $case_dir/far_crossing.py
+background reset_joint pnr reset_joint --json "$out/reset_joint.json" --lpf $case_dir/reset_case.lpf --seed 1
+background reset_mended pnr reset_mended --json "$out/reset_mended.json" --lpf $case_dir/reset_case.lpf --seed 1
 
 expect pass "" "$out/reference.pnr.log" \
     locked_pnr save reference --json "$out/top0_0.json" --lpf $lpf --seed 1 --post-route flow/shell_lock.py
@@ -107,33 +156,33 @@ expect fail "misses shell clocks" "$out/slow_lock.log" \
     python3 flow/shell_lock.py write --timing "$out/offline/slow_report.json" --shell-clocks bridge_clock \
     "$out/reference/routed.json" "$out/shell.json" "$out/offline/slow_placement.txt"
 expect fail "is stale" "$out/stale.log" python3 flow/shell_lock.py fresh "$lock" "$out/shell_extra.json"
-expect pass "" "$out/locked.pnr.log" \
-    locked_pnr lock locked --json "$out/top1.json" --lpf $lpf --seed 2 \
+
+background locked locked_pnr lock locked --json "$out/top1.json" --lpf $lpf --seed 2 \
     --pre-place flow/shell_lock.py --pre-route flow/shell_lock.py
-expect fail "missing from the lock" "$out/extra.pnr.log" \
-    locked_pnr lock extra --json "$out/top1_extra.json" --lpf $lpf --seed 2 \
+background extra locked_pnr lock extra --json "$out/top1_extra.json" --lpf $lpf --seed 2 \
     --pre-place flow/shell_lock.py --pre-route flow/shell_lock.py
-expect fail "straddle the shell boundary" "$out/pair.pnr.log" \
-    locked_pnr lock pair --json "$out/top1_pair.json" --lpf $lpf --seed 2 \
+background pair locked_pnr lock pair --json "$out/top1_pair.json" --lpf $lpf --seed 2 \
     --pre-place flow/shell_lock.py --pre-route flow/shell_lock.py
 # A shell flip-flop moved off its locked BEL, with a core flip-flop of another
 # clock beside that BEL, as a placer legaliser can leave it: the lock puts the
 # shell cell back and moves the core cell out of the slice
-expect pass "" "$out/moved.pnr.log" \
-    locked_pnr lock moved --json "$out/top1.json" --lpf $lpf --seed 2 \
+background moved locked_pnr lock moved --json "$out/top1.json" --lpf $lpf --seed 2 \
     --pre-place flow/shell_lock.py --pre-route $case_dir/move_shell_cell.py --pre-route flow/shell_lock.py
+wait
+
+expect pass "" "$out/locked.pnr.log" finished locked
+expect fail "missing from the lock" "$out/extra.pnr.log" finished extra
+expect fail "straddle the shell boundary" "$out/pair.pnr.log" finished pair
+expect pass "" "$out/moved.pnr.log" finished moved
 expect pass "" "$out/moved.restore.log" \
     grep -q "moved 1 core cells out of their slices" "$out/moved.pnr.log"
-expect pass "" "$out/late_clock.pnr.log" pnr late_clock --json "$out/top0_1.json" --lpf $lpf --seed 1
-expect pass "" "$out/unsynchronized.pnr.log" pnr unsynchronized --json "$out/top0_2.json" --lpf $lpf --seed 1
-expect pass "" "$out/logic.pnr.log" pnr logic --json "$out/top0_3.json" --lpf $lpf --seed 1
-expect pass "" "$out/clock_as_data.pnr.log" pnr clock_as_data --json "$out/top0_4.json" --lpf $lpf --seed 1
-expect pass "" "$out/far.pnr.log" pnr far --json "$out/top0_0.json" --lpf $lpf --lpf $case_dir/fast_bridge.lpf \
-    --seed 1 --pre-place $case_dir/far_crossing.py
-expect pass "" "$out/reset_joint.pnr.log" \
-    pnr reset_joint --json "$out/reset_joint.json" --lpf $case_dir/reset_case.lpf --seed 1
-expect pass "" "$out/reset_mended.pnr.log" \
-    pnr reset_mended --json "$out/reset_mended.json" --lpf $case_dir/reset_case.lpf --seed 1
+expect pass "" "$out/late_clock.pnr.log" finished late_clock
+expect pass "" "$out/unsynchronized.pnr.log" finished unsynchronized
+expect pass "" "$out/logic.pnr.log" finished logic
+expect pass "" "$out/clock_as_data.pnr.log" finished clock_as_data
+expect pass "" "$out/far.pnr.log" finished far
+expect pass "" "$out/reset_joint.pnr.log" finished reset_joint
+expect pass "" "$out/reset_mended.pnr.log" finished reset_mended
 
 # =============================================================================
 # Checks
