@@ -81,7 +81,7 @@ figures come from eight runs in a clean clone of commit ce5e7d2 with the
 lock script of commit a45a02c, and the simulation sets from a clone of
 commit a7002f2 (runs/top-sim, section 9). The commits after a7002f2 change
 the shell placement file, the placer settings, the lock script, the flow
-self-test, an Icarus-only form of `begun_count.sv`, documents and run
+self-test, the CI script and the order of the `test` target, an Icarus-only form of `begun_count.sv`, documents and run
 records, so the synthesized RTL is that of the release. Release 1.3 is the RTL of
 commit 2e26c70 with the shell placement of commit 94299f5 (runs/release-1.3),
 release 1.2 commit 95f824c (runs/release-1.2), release 1.1 commit f22f5b4
@@ -108,7 +108,7 @@ release 1.2 commit 95f824c (runs/release-1.2), release 1.1 commit f22f5b4
 | Place and route around the locked shell | Met, both variants | seeds 1 to 4 of each variant meet every clock, hold and check, and pack: tracking engine 102.16 to 109.63 MHz, descriptor 94.25 to 102.71 MHz, HyperRAM 120.16 to 123.73 MHz; mapping engine 109.52 to 119.90 MHz, descriptor 99.11 to 102.69 MHz, HyperRAM 121.24 to 124.73 MHz | runs/release-1.4 |
 | Synthesis and packing in CI | Done | both variants pack with the real LPF, 65 of 205 pins | `make test` |
 | Planted faults in CI | Done | 3 of 3 caught (one in the LPF, two in the RTL) | `make mutants` |
-| `.ci/run` on a clean clone, empty HOME | Passes, within the twenty-minute aim on this machine | 720 s on commit 7e0ebae with no other run on the machine; 1,356 s on commit 5cf46d1 on an earlier machine of the same kind (known issues) | commit 7e0ebae |
+| `.ci/run` on a clean clone, empty HOME | Passes, within the twenty-minute aim on this machine | 558 s on commit 3609cf7 with one make job a core (15) and no other run on the machine; 1,519 s at four jobs on commit 534d01a on the same machine (known issues) | commit 3609cf7 |
 
 ## Targets of the requirements
 
@@ -142,7 +142,7 @@ comes from `make release` on a clean clone of commit f22f5b4
 | 90 % line coverage, netlist smoke test, four-state run | 98.3 %; smoke test passed on the netlist; no unknown control output after reset | runs/coverage, runs/top-sim, commit a7002f2 | Met |
 | Bitstream packs | packed for every seed of both variants; both variants pack from synthesis in CI | `ecppack` in the release runs, release 1.4, and `make test` | Met |
 | Murphi models of the record path and stager | no error | `make model`, commit be0adb5 | Met |
-| CI of about twenty minutes with three planted faults | 720 s on a clean clone with an empty HOME and no other run on the machine, 3 of 3 faults caught | `.ci/run`, commit 7e0ebae | Met (12.0 min), with the spread between machines of the known issues |
+| CI of about twenty minutes with three planted faults | 558 s on a clean clone with an empty HOME and no other run on the machine, 3 of 3 faults caught | `.ci/run`, commit 3609cf7 | Met (9.3 min) on a machine of 15 cores; a machine of four cores is over the aim (known issues) |
 | Tile masks of 16x16 pixels | not built (a later addition in the requirements) | | Open |
 
 ## Known issues
@@ -263,14 +263,17 @@ comes from `make release` on a clean clone of commit f22f5b4
   four-state run elaborates the Gray-to-binary sum of `begun_count.sv` in a
   second form that Icarus accepts, because the first, which synthesis
   keeps, does not elaborate there (runs/begun-test).
-- **CI time varies between machines.** `.ci/run` took 720 s on commit
-  7e0ebae with no other run on the machine, and 1,356 s on commit 5cf46d1
-  on an earlier machine of the same kind, also alone. The test set differs
-  only by one flow self-test case of about 16 s, so most of the difference
-  lies in the machines, which were not compared. A timed `make -j4 test`
-  beside eight place and route runs (commit a45a02c) took 822 s, and its
-  longest single steps were the Verilator builds of the camera port unit
-  testbench (141 s) and of the top-level models (62 to 96 s each).
+- **CI time depends on the machine's cores.** `.ci/run` gives make one
+  job a core. On this machine of 15 cores it took 558 s on commit 3609cf7,
+  alone and with its packages already installed. At four jobs it took
+  1,519 s on commit 534d01a on the same machine, including the install of
+  python3-pytest and librsvg2-bin, so a machine of four cores is expected to
+  be over the twenty-minute aim. Earlier machines of the same kind took
+  720 s (commit 7e0ebae) and 1,356 s (commit 5cf46d1) at four jobs. The
+  longest steps at four jobs on this machine were the synthesis of each
+  core (530 s and 522 s), the flow self-test when its runs were made one
+  after another (415 s), the planted-fault run (376 s) and the Verilator
+  build of the camera port unit testbench (308 s).
 - **Reset length taken, not checked.** A crossing sees the other side's
   reset through a two-flop synchronizer, so every domain reset must last at
   least four cycles of the other clock. Every reset source (a `CONTROL`
