@@ -265,7 +265,9 @@ comes from `make release` on a clean clone of commit f22f5b4
   keeps, does not elaborate there (runs/begun-test).
 - **CI time depends on the machine's cores.** `.ci/run` gives make one
   job a core. On this machine of 15 cores it took 558 s on commit 3609cf7,
-  alone and with its packages already installed. At four jobs it took
+  alone and with its packages already installed, and 618 s on commit
+  2fe6f70 with python3-pytest and librsvg2-bin removed first, so that it
+  installed them. At four jobs it took
   1,519 s on commit 534d01a on the same machine, including the install of
   python3-pytest and librsvg2-bin, so a machine of four cores is expected to
   be over the twenty-minute aim. Earlier machines of the same kind took
